@@ -1,0 +1,36 @@
+// Line-store and strip SRAM, 2048 x 64
+
+module sgc_sram_2048x64 (
+    input  wire        clk,
+    input  wire        enable,
+    input  wire        write_enable,
+    input  wire [10:0] address,
+    input  wire [63:0] write_data,
+    input  wire [63:0] write_mask,
+    output wire [63:0] read_data
+);
+
+    // Read on every enabled clock that does not write
+    wire read_enable = ~write_enable;
+
+    RM_IHPSG13_1P_2048x64_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (write_enable),
+        .A_REN       (read_enable),
+        .A_ADDR      (address),
+        .A_DIN       (write_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (read_data),
+        .A_BM        (write_mask),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (11'd0),
+        .A_BIST_DIN  (64'd0),
+        .A_BIST_BM   (64'd0)
+    );
+
+endmodule
