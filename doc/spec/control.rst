@@ -1,0 +1,253 @@
+Control
+=======
+
+The control side is the register file (``u_regs``), the video input
+(``u_vin``), the frame-store relay (``u_fsbus``) and the clock and reset unit
+(``u_clkrst``). The register file has an AHB side on ``ahb_clk`` and a core
+side on ``core_clk``. The AHB side is the AHB-Lite slave and holds ``ID``,
+``CTRL``, ``FRAME_SIZE`` and the written parameter set. The core side holds
+the core's copy of the control set and serves reads of the core-domain
+registers. The two sides exchange one request at a time over a single
+handshake channel, and nothing else crosses between the two clocks.
+
+AHB side
+--------
+
+An access is taken at the rising edge of ``ahb_clk`` where ``ahb_hsel``,
+``ahb_htrans[1]`` and ``ahb_hready`` are high. Its response comes from the
+flip-flops ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata``, so no path
+runs from an AHB input to an AHB output. The decision for each access is
+made from its address phase alone, and the write data is taken from
+``ahb_hwdata`` in its data phase.
+
+.. list-table:: Responses
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Access
+     - Response
+   * - ``ahb_hsize`` other than 3'b010
+     - two-cycle ERROR, no effect
+   * - Read of ``ID``, ``CTRL``, ``FRAME_SIZE`` or an unused offset, write of
+       a read-only or unused offset
+     - OKAY with no wait state, unless a control resend is running (below)
+   * - Write of ``CTRL``, ``FRAME_SIZE`` or ``PARAM_*``, read of
+       ``PARAM_*``, ``STATUS``, ``FRAME_COUNT``, ``FIT_*`` or ``MATCH[i]``
+     - one handshake with the core, with ``ahb_hreadyout`` low until it ends
+
+The two-cycle ERROR is ``ahb_hreadyout`` low and ``ahb_hresp`` high for one
+cycle, then both high for one cycle. An access that waits for the core and
+then fails ends with the same two cycles after its wait states.
+
+A write to the core changes the AHB-side register only when the core has
+taken it, so a write that ends with ERROR leaves ``CTRL``, ``FRAME_SIZE`` and
+the written parameter set as they were. A parameter write saturates the
+16-bit field ``ahb_hwdata[15:0]`` to the limits of its parameter (only the
+offset has limits narrower than the field) and sends all four written values.
+Bits 31:16 of a parameter write are ignored.
+
+Handshake
+---------
+
+Every transfer between the sides is a four-phase handshake. The AHB side
+loads the request data and raises ``request``. The core side sees the request
+through a two-stage synchronizer, acts on it, loads its acknowledge data and
+raises ``acknowledge``. The AHB side sees the acknowledge through a two-stage
+synchronizer and drops ``request``, and the core side then drops
+``acknowledge``. The transfer has ended when the AHB side sees the
+acknowledge low again, and only then is the result used and the next request
+data loaded.
+
+.. list-table:: Signals that cross between ``ahb_clk`` and ``core_clk``
+   :header-rows: 1
+   :widths: 24 14 10 52
+
+   * - Signal
+     - Direction
+     - Width
+     - Scheme
+   * - ``request``
+     - AHB to core
+     - 1
+     - two-stage synchronizer, reset to 1 by the core reset
+   * - ``request_type``, ``request_data``
+     - AHB to core
+     - 2, 64
+     - held while ``request`` is high, sampled by the core only on the
+       rising edge of the synchronized request
+   * - ``acknowledge``
+     - core to AHB
+     - 1
+     - two-stage synchronizer, reset to 1 by the AHB reset
+   * - ``acknowledge_data``
+     - core to AHB
+     - 32
+     - held from the rising edge of ``acknowledge`` until the next request,
+       sampled by the AHB side when the transfer ends
+   * - ``core_up``
+     - core to AHB
+     - 1
+     - two-stage synchronizer, low while the core is in reset
+   * - ``control_ready``
+     - core to AHB
+     - 1
+     - two-stage synchronizer, low from a core reset until the core has
+       taken the resent control set
+
+.. list-table:: Request types
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Type
+     - Data
+     - Core action
+   * - restore
+     - ``CTRL`` in bits 31:0, ``FRAME_SIZE`` in bits 63:32
+     - loads the control set, sets ``control_ready``
+   * - control
+     - the same, with the written register
+     - loads the control set
+   * - parameters
+     - T, R, Z and K in bits 15:0, 31:16, 47:32 and 63:48
+     - loads ``sw_param_*`` and pulses ``sw_param_valid``
+   * - read
+     - the word offset of the register (``ahb_haddr[9:2]``)
+     - returns the register, or reads the match list first
+
+The request and acknowledge data registers have no reset, and each side
+reloads its own only when request and acknowledge are both low. A reset of one
+side therefore never changes data that the other side is sampling. Until the
+control set has been restored after a core reset, the core side answers every
+request other than a restore without acting on it, and the AHB side turns
+that answer into ERROR because it then sees ``control_ready`` low.
+
+A core reset sets the core's ``acknowledge`` and its request synchronizer
+high. A request that was waiting when the core reset came is therefore
+answered as refused and is never carried out later. An AHB reset drops
+``request`` at once, and the AHB side starts from a state that waits for
+``acknowledge`` to be seen low. When an AHB reset drops the request, the core
+side takes any request data within three core clocks, while the AHB side
+reloads it no earlier than three AHB cycles after its reset ends, so the AHB
+reset cannot change data that the core is taking. A request withdrawn by an AHB reset
+during a match-list read is dropped when the read ends.
+
+A handshake takes about 12 AHB cycles at the functional clocks. A match-list
+read adds the time that the estimator takes to give the match list free (see
+*Estimator*).
+
+Core side
+---------
+
+The core side drives the control signals of the core units from the control
+set it has received. ``ctrl_run``, ``ctrl_update``, ``ctrl_passes`` and
+``ctrl_alpha_shift`` change as soon as a set arrives, and the units that use
+them take them at their frame events. ``ctrl_alpha_shift`` is given as the
+value that acts, 1 to 4. The frame sizes are applied at the frame events.
+
+.. list-table:: Core-side outputs
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Outputs
+     - Change
+   * - ``ctrl_run``, ``ctrl_update``, ``ctrl_passes``, ``ctrl_alpha_shift``
+     - when a control set arrives
+   * - ``in_width``, ``in_height``
+     - at ``frame_start``, from the last set received
+   * - ``out_width``, ``out_height``
+     - at ``gen_frame_start``, from the last set received
+   * - ``sw_param_valid``, ``sw_param_t/r/z/k``
+     - pulse and values when a parameter set arrives
+   * - ``control_valid``
+     - high from the first restore after an AHB reset, low during an AHB
+       reset
+
+The received control set has no reset, so a core reset alone keeps it. The
+input and output frame sizes return to 1920 × 1080 in a core reset and take
+the kept set at the next frame events. ``control_valid`` is cleared by the
+AHB reset (synchronized to ``core_clk``), so after power-up the video input
+locks only once the first restore has arrived.
+
+Resets
+------
+
+The three resets are independent. Each is asserted at once and released on
+the second rising edge of its own clock after its port goes high, and in
+``test_mode`` it comes straight from the port. The core side of the register
+file sees the AHB reset through a fourth synchronizer on ``core_clk``.
+
+**Core reset alone.** The AHB side sees the core reset through the ``core_up``
+synchronizer. An access that needs the core waits while ``core_up`` is seen
+low, and once it has been seen low for four AHB cycles the access ends with
+ERROR. The four cycles cover the synchronizer delay, so an access that comes
+in the first cycle after the core reset ends never gets ERROR. An access that
+was already in the channel when the core reset came gets ERROR as well, and
+its handshake finishes in the background. Accesses that do not need the core
+are served as usual. When ``core_up`` is seen high again, the AHB side sends
+the restore before any access that needs the core.
+
+**AHB reset alone.** The AHB port takes no transfer, ``ahb_hreadyout`` is
+high and ``ahb_hresp`` low. The core keeps running with the control set and
+parameters it holds. After the reset the register file holds its reset values
+and sends them as a restore. The written parameter set is zero and is not
+sent.
+
+**Control resend.** A restore is sent after an AHB reset and whenever the AHB
+side sees ``control_ready`` low while the core is out of reset. Every access
+taken while a restore is due or running waits with ``ahb_hreadyout`` low until
+it has ended, local registers included. A restore whose core is reset again
+before it is taken is sent again.
+
+**Frame-store reset alone.** Both valid bits of the relay clear at once, so
+``fs_out_valid`` is low and words offered during the reset never leave. The
+data stages keep their contents.
+
+Video input
+-----------
+
+``u_vin`` registers the video ports and tracks the raster. It locks on the
+first ``vid_in_sof`` after a core reset at which ``control_valid`` is high,
+and before that ``vin_valid``, ``vin_sol`` and ``vin_sof`` stay low and no
+frame or line event is made. Because a core reset keeps the control set, the
+``vid_in_sof`` in the first clock after a core reset ends is taken. The line
+index saturates at 2047, so a stopped video makes no further events.
+
+Frame-store relay
+-----------------
+
+The relay is two 144-bit stages on ``fs_clk``, the first at the west edge and
+the second at the east edge. Each stage loads through its own clock gate,
+whose enable is the valid bit that comes with the word (``fs_in_valid`` for
+the first stage, the first stage's valid bit for the second). The two valid
+bits run on the free ``fs_clk``. A word offered in cycle
+*c* leaves in cycle *c* + 2, and ``fs_out_data`` holds while ``fs_out_valid``
+is low.
+
+Clock gating
+------------
+
+``u_clkrst`` holds one unit gate for each core unit, one for the core side of
+the register file, one for its AHB side and one for the relay. Every gate
+takes ``scan_en`` as its test enable, so every gate is transparent in shift.
+
+.. list-table:: Enables of the control units
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Gate
+     - Enable
+   * - ``u_vin``
+     - ``vid_in_valid``, ``vid_in_sol`` or ``vid_in_sof``, or either of two
+       free-running flip-flops that hold the gate open for two clocks after
+       the last of them
+   * - register file, core side
+     - the synchronized request, ``acknowledge``, a match-list read in
+       progress, ``frame_start`` or ``gen_frame_start``
+   * - register file, AHB side
+     - ``ahb_hsel``, an access or handshake in progress, a restore due,
+       ``control_ready`` or ``core_up`` seen low
+   * - ``u_fsbus``
+     - ``fs_in_valid`` or the first stage's valid bit
+
+The flip-flops that stay on free clocks are the synchronizers, the two
+activity flip-flops of ``u_vin`` and the relay's two valid bits.
