@@ -210,15 +210,17 @@ module sgc_cgen (
         end
     end
 
-    // Form m = e + e*e/2^18 and step X, Y of pixel a (stage 2)
+    // Square the keystone terms and step X, Y of pixel a (stage 2)
     reg               s2_valid;
     reg               s2_first;
     reg               s2_frame_first;
     reg               s2_last;
     reg [10:0]        s2_line;
     reg [5:0]         s2_slot;
-    reg signed [13:0] s2_m_a;
-    reg signed [13:0] s2_m_b;
+    reg signed [13:0] s2_e_a;
+    reg signed [13:0] s2_e_b;
+    reg [7:0]         s2_square_a;
+    reg [7:0]         s2_square_b;
     reg signed [31:0] s2_x;
     reg signed [31:0] s2_y;
 
@@ -242,8 +244,10 @@ module sgc_cgen (
             s2_last <= 1'b0;
             s2_line <= 11'd0;
             s2_slot <= 6'd0;
-            s2_m_a <= 14'sd0;
-            s2_m_b <= 14'sd0;
+            s2_e_a <= 14'sd0;
+            s2_e_b <= 14'sd0;
+            s2_square_a <= 8'd0;
+            s2_square_b <= 8'd0;
             s2_x <= 32'sd0;
             s2_y <= 32'sd0;
         end else if (frame_load) begin
@@ -255,8 +259,10 @@ module sgc_cgen (
             s2_last <= s1_last;
             s2_line <= s1_line;
             s2_slot <= s1_slot;
-            s2_m_a <= s1_e_a + $signed({6'd0, square_a});
-            s2_m_b <= s1_e_b + $signed({6'd0, square_b});
+            s2_e_a <= s1_e_a;
+            s2_e_b <= s1_e_b;
+            s2_square_a <= square_a;
+            s2_square_b <= square_b;
             if (s1_valid && s1_first) begin
                 s2_x <= line_x;
                 s2_y <= line_y;
@@ -267,36 +273,88 @@ module sgc_cgen (
         end
     end
 
-    // Multiply the coordinates by m, split at bit 7 of m (stage 3)
+    // Form m = e + s + s*e/2^18 and scale X, Y of both pixels to 1/256 (stage 3)
     reg               s3_valid;
     reg               s3_first;
     reg               s3_frame_first;
     reg               s3_last;
     reg [10:0]        s3_line;
     reg [5:0]         s3_slot;
+    reg signed [13:0] s3_m_a;
+    reg signed [13:0] s3_m_b;
     reg signed [19:0] s3_x_a;
     reg signed [19:0] s3_x_b;
     reg signed [19:0] s3_y_a;
     reg signed [19:0] s3_y_b;
-    reg signed [27:0] s3_x_a_low;
-    reg signed [26:0] s3_x_a_high;
-    reg signed [27:0] s3_x_b_low;
-    reg signed [26:0] s3_x_b_high;
-    reg signed [27:0] s3_y_a_low;
-    reg signed [26:0] s3_y_a_high;
-    reg signed [27:0] s3_y_b_low;
-    reg signed [26:0] s3_y_b_high;
+
+    // Read the third-order term (s*e) >>> 18 off thresholds of e. Because s depends on e alone, the term is a
+    // step function of e, and these steps equal the product for every e in -8191 .. 8191.
+    function signed [3:0] cube_term;
+        input signed [13:0] e;
+        begin
+            cube_term = 4'sd0;
+            if (e >= 14'sd4096) begin
+                cube_term = 4'sd1;
+            end
+            if (e >= 14'sd5171) begin
+                cube_term = 4'sd2;
+            end
+            if (e >= 14'sd5914) begin
+                cube_term = 4'sd3;
+            end
+            if (e >= 14'sd6513) begin
+                cube_term = 4'sd4;
+            end
+            if (e >= 14'sd7010) begin
+                cube_term = 4'sd5;
+            end
+            if (e >= 14'sd7455) begin
+                cube_term = 4'sd6;
+            end
+            if (e >= 14'sd7842) begin
+                cube_term = 4'sd7;
+            end
+            if (e <= -14'sd512) begin
+                cube_term = -4'sd1;
+            end
+            if (e <= -14'sd4097) begin
+                cube_term = -4'sd2;
+            end
+            if (e <= -14'sd5171) begin
+                cube_term = -4'sd3;
+            end
+            if (e <= -14'sd5914) begin
+                cube_term = -4'sd4;
+            end
+            if (e <= -14'sd6513) begin
+                cube_term = -4'sd5;
+            end
+            if (e <= -14'sd7010) begin
+                cube_term = -4'sd6;
+            end
+            if (e <= -14'sd7455) begin
+                cube_term = -4'sd7;
+            end
+            if (e <= -14'sd7842) begin
+                cube_term = -4'sd8;
+            end
+        end
+    endfunction
+
+    function signed [13:0] reciprocal_term;
+        input signed [13:0] e;
+        input [7:0]         square;
+        reg signed [3:0]    cube;
+        begin
+            cube = cube_term(e);
+            reciprocal_term = e + $signed({6'd0, square}) + {{10{cube[3]}}, cube};
+        end
+    endfunction
 
     wire signed [19:0] scaled_x_b;
     wire signed [19:0] scaled_y_b;
     wire [11:0]        unused_x_b;
     wire [11:0]        unused_y_b;
-    wire signed [19:0] scaled_x_a = s2_x[31:12];
-    wire signed [19:0] scaled_y_a = s2_y[31:12];
-    wire signed [7:0]  m_a_low    = $signed({1'b0, s2_m_a[6:0]});
-    wire signed [6:0]  m_a_high   = s2_m_a[13:7];
-    wire signed [7:0]  m_b_low    = $signed({1'b0, s2_m_b[6:0]});
-    wire signed [6:0]  m_b_high   = s2_m_b[13:7];
 
     assign {scaled_x_b, unused_x_b} = s2_x + scale_wide;
     assign {scaled_y_b, unused_y_b} = s2_y + roll_wide;
@@ -309,18 +367,12 @@ module sgc_cgen (
             s3_last <= 1'b0;
             s3_line <= 11'd0;
             s3_slot <= 6'd0;
+            s3_m_a <= 14'sd0;
+            s3_m_b <= 14'sd0;
             s3_x_a <= 20'sd0;
             s3_x_b <= 20'sd0;
             s3_y_a <= 20'sd0;
             s3_y_b <= 20'sd0;
-            s3_x_a_low <= 28'sd0;
-            s3_x_a_high <= 27'sd0;
-            s3_x_b_low <= 28'sd0;
-            s3_x_b_high <= 27'sd0;
-            s3_y_a_low <= 28'sd0;
-            s3_y_a_high <= 27'sd0;
-            s3_y_b_low <= 28'sd0;
-            s3_y_b_high <= 27'sd0;
         end else if (frame_load) begin
             s3_valid <= 1'b0;
         end else if (advance) begin
@@ -330,22 +382,16 @@ module sgc_cgen (
             s3_last <= s2_last;
             s3_line <= s2_line;
             s3_slot <= s2_slot;
-            s3_x_a <= scaled_x_a;
+            s3_m_a <= reciprocal_term(s2_e_a, s2_square_a);
+            s3_m_b <= reciprocal_term(s2_e_b, s2_square_b);
+            s3_x_a <= s2_x[31:12];
             s3_x_b <= scaled_x_b;
-            s3_y_a <= scaled_y_a;
+            s3_y_a <= s2_y[31:12];
             s3_y_b <= scaled_y_b;
-            s3_x_a_low <= scaled_x_a * m_a_low;
-            s3_x_a_high <= scaled_x_a * m_a_high;
-            s3_x_b_low <= scaled_x_b * m_b_low;
-            s3_x_b_high <= scaled_x_b * m_b_high;
-            s3_y_a_low <= scaled_y_a * m_a_low;
-            s3_y_a_high <= scaled_y_a * m_a_high;
-            s3_y_b_low <= scaled_y_b * m_b_low;
-            s3_y_b_high <= scaled_y_b * m_b_high;
         end
     end
 
-    // Sum the products into source positions in 1/64 pixel (stage 4)
+    // Multiply by m into source positions in 1/64 pixel (stage 4)
     reg               s4_valid;
     reg               s4_first;
     reg               s4_frame_first;
@@ -357,18 +403,17 @@ module sgc_cgen (
     reg signed [18:0] s4_row_a;
     reg signed [18:0] s4_row_b;
 
-    // Add the coordinate at 2^18 so that one floor gives X8 + floor(X8*m/2^18)
+    // Add the coordinate and the centre at 2^18 so that one floor gives X8 + floor(X8*m/2^18) + centre
     function signed [18:0] source_position;
         input signed [19:0] scaled;
-        input signed [27:0] low;
-        input signed [26:0] high;
+        input signed [13:0] m;
         input signed [20:0] centre;
-        reg signed [19:0] total;
-        reg [17:0]        unused_total;
-        reg [1:0]         unused_shifted;
+        reg signed [39:0]   total;
+        reg                 unused_top;
+        reg [19:0]          unused_low;
         begin
-            {total, unused_total} = {{10{low[27]}}, low} + {{4{high[26]}}, high, 7'd0} + {scaled, 18'd0};
-            {source_position, unused_shifted} = {total[19], total} + centre;
+            total = scaled * m + $signed({{2{scaled[19]}}, scaled, 18'd0}) + $signed({centre[20], centre, 18'd0});
+            {unused_top, source_position, unused_low} = total;
         end
     endfunction
 
@@ -393,10 +438,10 @@ module sgc_cgen (
             s4_last <= s3_last;
             s4_line <= s3_line;
             s4_slot <= s3_slot;
-            s4_column_a <= source_position(s3_x_a, s3_x_a_low, s3_x_a_high, column_centre);
-            s4_column_b <= source_position(s3_x_b, s3_x_b_low, s3_x_b_high, column_centre);
-            s4_row_a <= source_position(s3_y_a, s3_y_a_low, s3_y_a_high, row_centre);
-            s4_row_b <= source_position(s3_y_b, s3_y_b_low, s3_y_b_high, row_centre);
+            s4_column_a <= source_position(s3_x_a, s3_m_a, column_centre);
+            s4_column_b <= source_position(s3_x_b, s3_m_b, column_centre);
+            s4_row_a <= source_position(s3_y_a, s3_m_a, row_centre);
+            s4_row_b <= source_position(s3_y_b, s3_m_b, row_centre);
         end
     end
 

@@ -52,7 +52,7 @@ module sgc_rsmp (
     wire        info_top_odd     = d3_info[2];
     wire        info_single_row  = d3_info[3];
     wire [2:0]  info_bank        = d3_info[6:4];
-    wire [2:0]  info_offset_a    = d3_info[9:7];
+    wire [1:0]  info_offset_a    = d3_info[8:7];
     wire [2:0]  info_offset_b    = d3_info[12:10];
     wire [1:0]  info_phase       = d3_info[14:13];
     wire        info_edge_a      = d3_info[15];
@@ -61,67 +61,98 @@ module sgc_rsmp (
     wire [30:0] info_fractions   = d3_info[48:18];
     wire        info_bottom_odd  = info_single_row ? info_top_odd : ~info_top_odd;
 
-    // Order the column samples as luma a left, right, luma b left, right, Cb left, Cr left, Cb right, Cr right
-    wire [2:0] offset [0:7];
-
-    assign offset[0] = info_offset_a;
-    assign offset[1] = info_edge_a ? info_offset_a : info_offset_a + 3'd1;
-    assign offset[2] = info_offset_b;
-    assign offset[3] = info_edge_b ? info_offset_b : info_offset_b + 3'd1;
-    assign offset[4] = {1'b0, info_phase};
-    assign offset[5] = {1'b0, info_phase} + 3'd1;
-    assign offset[6] = info_edge_chroma ? {1'b0, info_phase} : {1'b0, info_phase} + 3'd2;
-    assign offset[7] = info_edge_chroma ? {1'b0, info_phase} + 3'd1 : {1'b0, info_phase} + 3'd3;
-
-    // Turn each window offset into a bank of either group and a pixel position
-    function [4:0] sample_select;
-        input [2:0] offset_in_window;
-        input [2:0] window_bank;
-        reg   [2:0] word;
-        reg   [1:0] position;
-        reg   [3:0] column;
-        begin
-            if (offset_in_window >= 3'd6) begin
-                word = 3'd2;
-                position = offset_in_window[1:0] - 2'd2;
-            end else if (offset_in_window >= 3'd3) begin
-                word = 3'd1;
-                position = offset_in_window[1:0] + 2'd1;
-            end else begin
-                word = 3'd0;
-                position = offset_in_window[1:0];
-            end
-            column = {1'b0, window_bank} + {1'b0, word};
-            if (column >= 4'd6) begin
-                column = column - 4'd6;
-            end
-            sample_select = {column[2:0], position};
-        end
-    endfunction
+    // Drop the top bit of pixel a's offset, which is at most 3 (phase 2 plus one pixel)
+    wire        unused_offset_a  = d3_info[9];
 
     integer i;
 
     // Select each sample in the even and the odd bank group, then order the two rows (stage 1)
-    wire [9:0] even_luma   [0:31];
-    wire [9:0] even_chroma [0:31];
-    wire [9:0] odd_luma    [0:31];
-    wire [9:0] odd_chroma  [0:31];
+    function [9:0] pick_four;
+        input [1:0] index;
+        input [9:0] sample_0;
+        input [9:0] sample_1;
+        input [9:0] sample_2;
+        input [9:0] sample_3;
+        begin
+            case (index)
+                2'd0: pick_four = sample_0;
+                2'd1: pick_four = sample_1;
+                2'd2: pick_four = sample_2;
+                default: pick_four = sample_3;
+            endcase
+        end
+    endfunction
+
+    function [9:0] pick_six;
+        input [2:0] index;
+        input [59:0] samples;
+        begin
+            case (index)
+                3'd0: pick_six = samples[9:0];
+                3'd1: pick_six = samples[19:10];
+                3'd2: pick_six = samples[29:20];
+                3'd3: pick_six = samples[39:30];
+                3'd4: pick_six = samples[49:40];
+                default: pick_six = samples[59:50];
+            endcase
+        end
+    endfunction
+
+    // Order the column samples as luma a left, right, luma b left, right, Cb left, Cr left, Cb right, Cr right
+    wire [79:0] group_samples [0:1];
 
     genvar c;
-    genvar s;
+    genvar g;
+    genvar w;
     generate
-        for (c = 0; c < 32; c = c + 1) begin : g_candidate
-            if (c / 4 < 6 && c % 4 < 3) begin : g_field
-                assign even_luma[c] = read_data[(c / 4) * 60 + (c % 4) * 20 +: 10];
-                assign even_chroma[c] = read_data[(c / 4) * 60 + (c % 4) * 20 + 10 +: 10];
-                assign odd_luma[c] = read_data[360 + (c / 4) * 60 + (c % 4) * 20 +: 10];
-                assign odd_chroma[c] = read_data[360 + (c / 4) * 60 + (c % 4) * 20 + 10 +: 10];
-            end else begin : g_empty
-                assign even_luma[c] = 10'd0;
-                assign even_chroma[c] = 10'd0;
-                assign odd_luma[c] = 10'd0;
-                assign odd_chroma[c] = 10'd0;
+        for (g = 0; g < 2; g = g + 1) begin : g_group
+            wire [9:0] window_luma   [0:6];
+            wire [9:0] window_chroma [0:5];
+            wire [9:0] chroma        [0:3];
+
+            // Rotate the group so that the window's first word comes first
+            for (w = 0; w < 7; w = w + 1) begin : g_window
+                wire [3:0]  bank_sum = {1'b0, info_bank} + w / 3;
+                wire [2:0]  bank     = bank_sum >= 4'd6 ? bank_sum[2:0] - 3'd6 : bank_sum[2:0];
+                wire [59:0] luma_candidates;
+
+                for (c = 0; c < 6; c = c + 1) begin : g_luma
+                    assign luma_candidates[c * 10 +: 10] = read_data[g * 360 + c * 60 + (w % 3) * 20 +: 10];
+                end
+
+                assign window_luma[w] = pick_six(bank, luma_candidates);
+
+                if (w < 6) begin : g_chroma
+                    wire [59:0] chroma_candidates;
+
+                    for (c = 0; c < 6; c = c + 1) begin : g_chroma_bank
+                        assign chroma_candidates[c * 10 +: 10] = read_data[g * 360 + c * 60 + (w % 3) * 20 + 10 +: 10];
+                    end
+
+                    assign window_chroma[w] = pick_six(bank, chroma_candidates);
+                end
             end
+
+            // Pick chroma columns by the phase. It never exceeds 2, so the last fourth choice is a placeholder
+            for (c = 0; c < 4; c = c + 1) begin : g_chroma_column
+                assign chroma[c] = pick_four(info_phase, window_chroma[c], window_chroma[c + 1], window_chroma[c + 2], window_chroma[c == 3 ? 5 : c + 3]);
+            end
+
+            wire [9:0] luma_a_left  = pick_four(info_offset_a, window_luma[0], window_luma[1], window_luma[2], window_luma[3]);
+            wire [9:0] luma_a_next  = pick_four(info_offset_a, window_luma[1], window_luma[2], window_luma[3], window_luma[4]);
+            wire [9:0] luma_b_left  = pick_six(info_offset_b, {window_luma[5], window_luma[4], window_luma[3], window_luma[2], window_luma[1], window_luma[0]});
+            wire [9:0] luma_b_next  = pick_six(info_offset_b, {window_luma[6], window_luma[5], window_luma[4], window_luma[3], window_luma[2], window_luma[1]});
+
+            assign group_samples[g] = {
+                info_edge_chroma ? chroma[1] : chroma[3],
+                info_edge_chroma ? chroma[0] : chroma[2],
+                chroma[1],
+                chroma[0],
+                info_edge_b ? luma_b_left : luma_b_next,
+                luma_b_left,
+                info_edge_a ? luma_a_left : luma_a_next,
+                luma_a_left
+            };
         end
     endgenerate
 
@@ -132,11 +163,11 @@ module sgc_rsmp (
     reg [9:0]  s1_top    [0:7];
     reg [9:0]  s1_bottom [0:7];
 
+    genvar s;
     generate
         for (s = 0; s < 8; s = s + 1) begin : g_sample
-            wire [4:0] select      = sample_select(offset[s], info_bank);
-            wire [9:0] even_sample = s < 4 ? even_luma[select] : even_chroma[select];
-            wire [9:0] odd_sample  = s < 4 ? odd_luma[select] : odd_chroma[select];
+            wire [9:0] even_sample = group_samples[0][s * 10 +: 10];
+            wire [9:0] odd_sample  = group_samples[1][s * 10 +: 10];
 
             always @(posedge gclk or negedge rst_n) begin
                 if (!rst_n) begin

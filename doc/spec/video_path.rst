@@ -98,7 +98,8 @@ flip-flops of the generator, and ``clock_enable``.
      - bank in the group of the first window word, (w\ :sub:`lo` mod 6)
    * - 9:7, 12:10
      - luma offsets
-     - c0 of pixels a and b, in pixels from the first window pixel
+     - c0 of pixels a and b, in pixels from the first window pixel (at most
+       3 and 5)
    * - 14:13
      - chroma offset
      - pixel 2 m0, in pixels from the first window pixel
@@ -166,11 +167,14 @@ macro's clock-to-output has the whole rest of the period (see *SRAM read
 path*). The
 delay stages 1 to 8 can give time to any later stage that needs it, because
 they only delay a pulse. The resampler carries ``pair_info`` in three
-registers from clock 9 to clock 12. In the bank-select stage it turns each
-window offset into a bank and a pixel position, picks that sample in the even
-and in the odd bank group, and then assigns the two to the top and bottom
-rows by the parity of r0. In trial synthesis this took about 700 cells fewer
-than selecting among all twelve banks for each row.
+registers from clock 9 to clock 12. In the bank-select stage it first
+rotates each bank group so that the window's first word comes first, which
+gives seven luma and six chroma samples a group. It then picks each sample
+from this window by its offset and assigns the samples of the even and the
+odd group to the top and bottom rows by the parity of r0. The luma offset of
+pixel a is at most 3 and that of pixel b at most 5, so each pick is a four-
+or six-way choice. In trial synthesis this took about 500 cells fewer than
+selecting every sample among all eighteen of its group's candidates.
 
 Generator pipeline
 ------------------
@@ -196,12 +200,12 @@ next frame that ``u_vin`` locks on.
    * - 1
      - e = E >>> 12 of both pixels (pixel b is E + K)
    * - 2
-     - m = e + ((e · e) >>> 18); X and Y accumulators of pixel a
+     - s = (e · e) >>> 18 of both pixels; X and Y accumulators of pixel a
    * - 3
-     - X8 = X >>> 12 and Y8 = Y >>> 12 of both pixels (pixel b adds one
-       step), products with m split at bit 7 of m
+     - m = e + s + ((s · e) >>> 18) of both pixels; X8 = X >>> 12 and
+       Y8 = Y >>> 12 of both pixels (pixel b adds one step)
    * - 4
-     - source column and row in 1/64 pixel
+     - source column and row in 1/64 pixel, each one sum of a product
    * - 5
      - row clamp and column clamp
    * - 6
@@ -260,13 +264,19 @@ after them are nonlinear, and they are computed directly for every pixel.
      - 3.1 × 10\ :sup:`7`
    * - e, m
      - 14 bits signed
-     - 7,680 and 7,905
+     - 7,680 and 7,911
+   * - s
+     - 8 bits
+     - 225
    * - X8, Y8
      - 20 bits signed
      - 257,760
    * - X8 · m
      - 34 bits signed
      - 2.04 × 10\ :sup:`9`
+   * - source position before the shift by 20
+     - 38 bits signed
+     - 1.34 × 10\ :sup:`11`
    * - column and row before the clamp
      - 19 bits signed
      - 127,500
@@ -274,23 +284,32 @@ after them are nonlinear, and they are computed directly for every pixel.
      - 17 bits
      - (W − 1) · 64 = 122,816
 
-The products X8 · m and Y8 · m are split at bit 7 of m, so each is two 20 × 7
-products in one stage and a sum in the next. The sum also holds X8 shifted
-left by 18, because X8 + ((X8 · m) >>> 18) = (X8 · 2\ :sup:`18` + X8 · m)
->>> 18 exactly, which saves one adder.
+Each source position is formed as one sum of a product,
 
-The map is only second order in k·u, and every shift floors. Against the exact
-map X/W, Y/W over a 1920 × 1080 frame and the 81 corners of the parameter
-range, the largest error is 0.0420 pixel, at T = −5120, R = −32768,
-Z = 32767, K = 32767 (script ``map_error.py``). Of this, 0.026 pixel is the
-missing third-order term of 1/W and the rest comes from the floors and the
-final rounding to 1/64. The error stays below 1/32 pixel for keystone
-values within ±24,576 (0.0255 pixel), but not at the full keystone range, so the map as
-specified misses the 1/32 pixel bound of the plan at the largest keystone.
-Adding the third-order term, m = e + s + ((s · e) >>> 18) with
-s = (e · e) >>> 18, gives 0.0215 pixel over the whole range. That change needs
-a new issue of the map in the specification and the model, and is not in the
-RTL.
+   column = (X8 · m + X8 · 2\ :sup:`18` + (W · 128 + 2) · 2\ :sup:`18`) >>> 20
+
+and likewise for the row with Y8 and H. This equals the specified
+((X8 + ((X8 · m) >>> 18)) + W · 128 + 2) >>> 2 exactly, because the two added
+terms are multiples of 2\ :sup:`18` and two floors in a row equal one floor
+of the whole shift. Synthesis builds each sum as a single tree, in which the
+two added terms cost little more than the product.
+
+The third-order term (s · e) >>> 18 depends on e alone, because s does, and
+it only takes values from −8 to 7 for any 14-bit e (−7 to 6 in the range
+that the map reaches). The generator therefore compares e with fifteen
+constant thresholds instead of multiplying. A check of every e from −8,191
+to 8,191 gives the same term as the product, and the same m for every
+\|e\| ≤ 7,680.
+
+The map is third order in k·u, and every shift floors. Against the exact
+map X/W, Y/W over a 1920 × 1080 frame, the 81 corners of the parameter range
+and 320 further parameter sets drawn at random over the whole range, the
+largest error is 0.0225 pixel, at T = 3524, R = −3711, Z = 24626,
+K = 32219, so the map meets the 1/32 pixel bound of the plan. The map error
+script in the model folder prints this figure. Most of the error comes from
+the floors and the final rounding to 1/64 pixel. The largest error at the
+corners alone is 0.0215 pixel, and without the third-order term it would be
+0.0420 pixel.
 
 Clamps
 ------
@@ -357,11 +376,12 @@ rate at which that row's window moves. The worst case is a horizontal offset
 that keeps the read window on the residue (modulo six words) of the word being
 written, because then each new word finds its bank busy, and a row change
 adds a refetch that takes three banks of the group in one clock, and the same
-bank on two clocks in a row. A clock-by-clock model of the packer, the fetch
-rule and the buffer (script ``wbuf_depth.py``) sweeps the horizontal offset in
-1/8 pixel steps over the 18-pixel bank period, both row parities, five rolls
-and several lines. At widths 192 and 1920 no more than three entries are ever
-in use, and no word waits more than four clocks. The testbench drives a roll
+bank on two clocks in a row. The write buffer depth script in the model
+folder, a clock-by-clock model of the packer, the fetch rule and the buffer,
+sweeps the horizontal offset in 1/8 pixel steps over the 18-pixel bank
+period, both row parities, five rolls and several lines. At widths 192 and
+1920 no more than three entries are ever in use, and no word waits more than
+four clocks. The testbench drives a roll
 that moves the offset through every residue in the course of a 640-line
 frame and also finds three. Four entries leave one spare.
 
