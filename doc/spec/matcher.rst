@@ -1,0 +1,587 @@
+Matcher
+=======
+
+The matcher (``u_match``) measures the vertical disparity between the eyes at
+up to 8 × ``N_ENGINES`` textured patches per frame, capped at 64. It reduces
+the luma of both eyes to half resolution, keeps the last 17 half-resolution
+rows of the left eye in a rolling strip, picks one patch per stripe of each of
+eight bands in the right eye, and searches every patch by sum of absolute
+differences (SAD) in the strip around the position that the current
+parameters predict. Each result is one 64-bit word of the match list.
+
+In this section N stands for ``N_ENGINES``, W and H for the input frame size
+(``FRAME_SIZE`` as applied at the input frame start), Wh = W/2 and Hh = H/2
+for the half-resolution size, and Nw = Wh div 8 for the number of strip words
+in a half-resolution row. Half-resolution columns from 8 × Nw on are never
+used (none at 1920 or 192 pixels). P is the number of passes,
+``CTRL.PASSES`` + 1. The unit needs 24 ≤ H ≤ 1080 and 32 ≤ W ≤ 1920, and it
+does nothing in a frame outside these sizes. Division written "div" rounds toward minus infinity, and
+``>>>`` is an arithmetic shift to the right.
+
+Frames and hold
+---------------
+
+The matcher samples ``CTRL.RUN``, ``CTRL.PASSES`` and the input frame size at
+every input frame start (``frame_start``, with the registered
+``vid_in_sof``). With ``RUN`` = 1 it processes that frame. With ``RUN`` = 0
+the frame is in hold: the matcher writes no strip word and no match, raises
+no ``search_done``, keeps both strip SRAMs disabled and keeps every engine
+clock stopped, until an input frame start finds ``RUN`` = 1. A change of
+``RUN`` in mid-frame therefore takes effect at the next ``vid_in_sof``. Lines
+before the first ``vid_in_sof`` after a core reset are ignored.
+
+Half-resolution luma
+--------------------
+
+Half-resolution sample *k* of row *R* of an eye is the rounded mean of the
+2 × 2 block of 10-bit luma at columns 2\ *k*, 2\ *k* + 1 and lines
+2\ *R*, 2\ *R* + 1 of the input frame:
+
+   h = min((Y[2\ *R*][2\ *k*] + Y[2\ *R*][2\ *k* + 1] + Y[2\ *R* + 1][2\ *k*] + Y[2\ *R* + 1][2\ *k* + 1] + 8) >> 4, 255)
+
+where Y[*n*][*p*] is the 10-bit luma of pixel *p* of input line *n*. Pair *k*
+of a line gives column *k*, for the left eye from ``vid_in_luma`` and for the right eye from
+bits 19:0 of ``vid_in_pair``. Only active lines (*n* < H) are used.
+
+The vertical sum needs the pair sums of the even line when the odd line
+arrives. They are kept in a line buffer in the strip SRAMs. On even line
+2\ *R* the matcher writes the 11-bit pair sums (Y0 + Y1) of both eyes, two
+columns to a word. On odd line 2\ *R* + 1 it reads them back, adds the odd
+line's pair sums and forms row *R* of both eyes. Row *R* is therefore
+complete shortly after the last pair of input line 2\ *R* + 1, and the
+matcher needs at least 16 clocks of horizontal blanking to finish writing it.
+
+.. list-table:: Line-buffer word *k* (half-resolution columns 2\ *k* and 2\ *k* + 1)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - 10:0
+     - left-eye pair sum of column 2\ *k*
+   * - 21:11
+     - right-eye pair sum of column 2\ *k*
+   * - 32:22
+     - left-eye pair sum of column 2\ *k* + 1
+   * - 43:33
+     - right-eye pair sum of column 2\ *k* + 1
+   * - 63:44
+     - zero
+
+Strip SRAMs
+-----------
+
+The two strip banks are 2048 × 64 SRAMs, the wrappers ``u_sram`` in the
+generate blocks ``u_strip[0]`` and ``u_strip[1]`` of ``u_match``. A strip word holds 8 half-resolution samples of one row,
+sample 8\ *w* + *i* of the row in bits 8\ *i* + 7 to 8\ *i*. Word *w* of a row
+is stored in bank *w* mod 2, so a row segment of three words reads from both
+banks. Each bank holds five areas.
+
+.. list-table:: Areas of each strip bank (addresses per bank)
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - Area
+     - Addresses
+     - Content and address of a word
+   * - Left strip
+     - 0 to 1087
+     - left-eye row *R*, word *w*: (*R* mod 17) × 64 + *w* div 2
+   * - Right rows
+     - 1088 to 1599
+     - right-eye row *R*, word *w*: 1088 + (*R* mod 8) × 64 + *w* div 2
+   * - Patches
+     - 1600 to 1791
+     - row *j* (0 to 3) of the patch of stripe *e* in band *b*, in bank
+       *j* mod 2: 1600 + (*b* × 12 + *e*) × 2 + *j* div 2
+   * - Band words
+     - 1792 to 1799
+     - selection of band *b* at 1792 + *b*, a byte a stripe (bit 7 set for
+       a patch, bits 6:0 the best word), stripes 0 to 7 in bank 0 and 8 to
+       11 in bank 1
+   * - Line buffer
+     - 1800 to 2039
+     - line-buffer word *k*, in bank *k* mod 2: 1800 + *k* div 2
+
+The left strip is a rolling window. Row *R* replaces row *R* − 17, so the
+strip holds rows *R* − 16 to *R* once row *R* is complete.
+Row *R* is written during input line 2\ *R* + 1, word by word as its samples
+form. The right rows keep the last eight right-eye rows for the patch
+selector, which copies the chosen patches into the patch area and notes the
+chosen words in the band word. Every row of an active frame is written to
+both the left strip and the right rows.
+
+Each bank does one read or one write per clock. Video-side accesses come
+first, in this order: line-buffer accesses, strip and right-row writes, then
+the patch selector. SAD engines take the remaining cycles through the demand
+arbiter. A bank is enabled only in a clock in which it is read or written.
+
+Bands and patch rows
+--------------------
+
+The usable patch top rows are 4 to Hh − 8, so U = Hh − 11 rows, because a
+search reaches 4 rows above and 7 rows below a patch's top row. The matcher
+cuts them into eight bands and scores only one candidate patch row in each:
+
+   r\ :sub:`b` = 4 + ((2\ *b* + 1) × U) div 16, for band *b* = 0 to 7
+
+.. list-table:: Candidate rows
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Raster
+     - r\ :sub:`0` to r\ :sub:`7`
+   * - 1920 × 1080 (U = 529)
+     - 37, 103, 169, 235, 301, 367, 433, 499
+   * - 192 × 48 (U = 13)
+     - 4, 6, 8, 9, 11, 12, 14, 16
+
+A patch is 8 samples wide and 4 rows tall, right-eye rows r\ :sub:`b` to
+r\ :sub:`b` + 3, and its left edge lies on a strip word. The single candidate
+row per band is what makes the search possible at 1080p. A band there is
+about 66 half-resolution rows tall while the strip holds only 17, so by the
+time a best row of a whole band had been found, the left rows around the
+first rows of the band would long have been overwritten. With one row per
+band the choice is made as soon as row r\ :sub:`b` + 3 is complete, while the
+rows of its search window are still in the strip or still to come.
+
+On the 192 × 48 raster the bands are about 1.6 rows apart, so the patches of
+neighbouring bands share right-eye rows (rows 8 and 9 start the patches of
+bands 2 and 3). Each band still has its own candidate row, its own patches
+and its own search, and the search queue below sets the line period that this
+needs.
+
+Stripes and patch selection
+---------------------------
+
+In every band the Nw word columns are cut into N stripes. Stripe *e*
+(0 to N − 1) takes words (*e* × Nw) div N up to, but not including,
+((*e* + 1) × Nw) div N, and engine *e* searches its patch. A stripe can be
+empty when Nw < N.
+
+Every word *w* of the stripe is a candidate window. Its score is the
+vertical-gradient energy of the right-eye rows r\ :sub:`b` to r\ :sub:`b` + 3,
+with hR[*R*][*k*] the right-eye half-resolution luma:
+
+   E(*w*) = Σ\ :sub:`j=0..2` Σ\ :sub:`i=0..7` \|hR[r\ :sub:`b` + *j* + 1][8\ *w* + *i*] − hR[r\ :sub:`b` + *j*][8\ *w* + *i*]\|
+
+The window with the highest E is the stripe's patch, and on equal scores the
+one with the lowest *w* wins. When the best E is below the texture floor of
+192 (a mean vertical step of 8 codes), or the stripe is empty, the stripe has
+no patch and its engine does not run.
+
+The selector starts on band *b* at the registered ``vid_in_sol`` of input line
+2\ r\ :sub:`b` + 8, when row r\ :sub:`b` + 3 is complete, or when it has
+finished band *b* − 1 if that is later. It reads the four right rows of every
+word, scores them and copies the four words of each stripe's patch into the
+patch area, which takes about 4 × Nw + 30 × N clocks (264 on the test raster
+with eight engines).
+
+Search centre
+-------------
+
+The selector computes the search centres of band *b* once its selection is
+finished, the generator frame start of the frame has occurred and band
+*b* − 1 has started, and holds them until band *b* starts. The parameters
+are therefore the ones that became current at the generator frame start.
+One sequential multiplier forms the products, and the centres of a band take
+about 30 + 78 × N clocks (650 with eight engines), which is less than the
+search of the band before it. For band 0, and for a band that becomes ready
+as soon as its selection ends (s = 4), this time adds to the start.
+
+With *w*\* the patch word, the patch centre in full-resolution centred
+coordinates is
+
+   x = 16 × *w*\* + 8 − W/2, y = 2 × r\ :sub:`b` + 4 − H/2
+
+The predicted vertical disparity (dy = t + θx + zy + kxy) and column shift
+are computed in units of 2\ :sup:`−8` line or pixel, with T, R, Z and K the
+signed parameters of *Ouarzazate-SGC interface*, section *Registers*:
+
+   kx = (K × x) >>> 11
+
+   dyp = T + ((R × x) >>> 12) + ((Z × y) >>> 12) + ((kx × y) >>> 11)
+
+   dxp = ((Z × x) >>> 12) − ((R × y) >>> 12) + ((kx × x) >>> 11)
+
+The predicted shift is rounded to whole half-resolution rows and clamped, and
+the column shift to whole strip words:
+
+   s = min(max((dyp + 256) >>> 9, −10), 4)
+
+   c = min(max(r\ :sub:`b` − s, 4), Hh − 8)
+
+   w\ :sub:`c` = min(max(*w*\* − ((dxp + 2048) >>> 12), 0), Nw − 1)
+
+Row c is the left-eye row compared with the patch's top row at row offset 0,
+and column X\ :sub:`c` = 8 × w\ :sub:`c` the left-eye column compared with its
+left edge at column offset 0.
+
+The clamps keep every search inside what the strip can reach. A shift s above
+4 rows (right eye more than 8 lines low) would need left rows that the strip
+has overwritten before the patch exists, so s is clamped there. Below −10
+rows the resampler cannot correct the offset, because its source rows are
+clamped to −20 lines. The second clamp keeps rows c − 4 to c + 7 inside the
+frame. All engines of a band start together, so their centres must also fit
+in the strip at once. With c\ :sub:`hi` the largest c of the band's patches,
+every centre is raised to at least c\ :sub:`hi` − 3:
+
+   c\ :sub:`e` = max(c, c\ :sub:`hi` − 3), c\ :sub:`lo` = the smallest c\ :sub:`e`
+
+For a band without any patch, c\ :sub:`hi` = c\ :sub:`lo` = r\ :sub:`b`.
+
+Valid matches lie at row offsets −3 to 3 (±6 lines) around centres that
+reach from 20 lines above to 8 lines below the patch, so the matcher
+measures disparities of −26 to +14 lines. Across the width of a band it
+follows a roll of up to 6 lines between centres plus the ±6 lines of the
+search.
+
+Search
+------
+
+Engine *e* compares its patch p[*j*][*i*] (*j* = 0 to 3, *i* = 0 to 7) with
+the left-eye half-resolution luma hL at row offsets *d* = −4 to +4 and column
+offsets *o*:
+
+   SAD(*d*, *o*) = Σ\ :sub:`j` Σ\ :sub:`i` \|p[*j*][*i*] − hL[c\ :sub:`e` + *d* + *j*][X\ :sub:`c` + *o* + *i*]\|
+
+A pass covers 17 column offsets. Pass *q* (0 to P − 1) covers
+*o* = −8P + 16\ *q* to −8P + 16\ *q* + 16, so the passes together cover
+−8P to +8P (±8, ±16, ±24 or ±32 columns) and each pass starts on a strip word.
+Neighbouring passes share one offset, which gives the same SAD twice.
+
+.. list-table:: Column offsets of each pass
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - P
+     - Pass 0
+     - Pass 1
+     - Pass 2
+     - Pass 3
+   * - 1
+     - −8 to 8
+     -
+     -
+     -
+   * - 2
+     - −16 to 0
+     - 0 to 16
+     -
+     -
+   * - 3
+     - −24 to −8
+     - −8 to 8
+     - 8 to 24
+     -
+   * - 4
+     - −32 to −16
+     - −16 to 0
+     - 0 to 16
+     - 16 to 32
+
+An offset whose window leaves the frame (X\ :sub:`c` + *o* < 0 or
+X\ :sub:`c` + *o* + 7 > 8 × Nw − 1) has SAD = 8191, above any real SAD
+(at most 8,160), so it is never chosen. Offset 0 always lies inside.
+
+For every row offset the engine keeps the smallest SAD over all columns:
+
+   m(*d*) = min over *o* of SAD(*d*, *o*), and o\*(*d*) the smallest *o* that gives it
+
+The best row offset *d*\* is the *d* with the smallest m(*d*), and on equal
+values the lowest *d*.
+
+For every row offset *d* = −4 to 4 and every pass *q*, the engine streams,
+for *j* = 0 to 3, a segment of three strip words (24 samples from column
+X\ :sub:`c` − 8P + 16\ *q*) of row c\ :sub:`e` + *d* + *j* through 8
+absolute-difference lanes, one sample per clock. The lanes form one row SAD
+per clock and add it to one of 17 column sums. A pass takes
+9 × 4 × 24 = 864 clocks. Loading the patches and draining the lanes add
+about 32 clocks, and the sub-row fit and the match-list writes take 8 clocks
+a stripe (11 with ranking, N > 8). A band therefore takes
+
+   S = 864 × P + 40 + 8 × N clocks (N ≤ 8), S = 864 × P + 40 + 12 × N clocks (N > 8)
+
+plus the clocks in which an engine waits for a word that the demand arbiter
+has not yet delivered. Each engine holds the word it streams and one more,
+and it asks for the following word while the last four samples drain. The
+engines of a band start together and ask for the same banks at first, and
+a segment that starts on an even word takes two of its three words from
+bank 0. On the 192 × 48 raster at one pass, the waits came to at most 50
+clocks a band with eight engines and 190 with twelve in simulation. The band
+ends when its last engine ends and its words are written.
+
+Sub-row fit and validity
+------------------------
+
+When *d*\* is an inner offset (−3 to 3), the curvature and the sub-row offset
+follow from the three values around the minimum:
+
+   c2 = m(*d*\* − 1) + m(*d*\* + 1) − 2 × m(*d*\*)
+
+   num = m(*d*\* − 1) − m(*d*\* + 1)
+
+   f = sign(num) × ((32 × \|num\| + c2) div (2 × c2)), and f = 0 when c2 = 0
+
+f is the parabola's vertex in 1/32 of a half-resolution row (1/16 of a line)
+and lies in −16 to 16. When *d*\* is −4 or 4, c2 = 0 and f = 0. The matched
+left row is c\ :sub:`e` + *d*\* + f/32, and the measured total disparity, in
+1/16 line at full resolution, is
+
+   dy = 32 × (r\ :sub:`b` − c\ :sub:`e` − *d*\*) − f
+
+A match is valid when all of the following hold:
+
+- the stripe has a patch and its band did not overrun
+- *d*\* is −3 to 3, because a minimum on the row edge may lie beyond the search
+- o\*(*d*\*) is neither −8P nor +8P, because a minimum on the outer column edge
+  of the searched range may lie beyond it
+- c2 ≥ 64, because a flatter curve gives no usable disparity
+
+Confidence is min(c2 >> 4, 127) for an inner *d*\* and 0 otherwise.
+
+Match word
+----------
+
+.. list-table:: Match-list word
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Bits
+     - Field
+     - Content
+   * - 63
+     - valid
+     - 1 for a valid match
+   * - 62:60
+     - band
+     - *b*
+   * - 59:56
+     - stripe
+     - *e*
+   * - 55:44
+     - x
+     - patch centre x, full-resolution pixels, centred, two's complement
+   * - 43:32
+     - y
+     - patch centre y, full-resolution lines, centred, two's complement
+   * - 31:20
+     - dy
+     - measured total disparity (source row minus output row), 1/16 line,
+       two's complement
+   * - 19:7
+     - sad
+     - m(*d*\*)
+   * - 6:0
+     - confidence
+     - as above
+
+A stripe with no patch gives x of its best window (of its first word when the
+stripe is empty), and zero dy, sad and confidence. A band that overruns gives
+the same for all its stripes. Every other match carries its computed fields,
+valid or not.
+
+Match-list writes
+-----------------
+
+When the engines of a band have ended, the matcher writes the band's words
+to the match list (``match_write``, ``match_address``, ``match_data``) in
+stripe order. With N ≤ 8, stripe *e* of band *b* goes to entry *b* × N + *e*, and
+entries from 8 × N on are not written. With N > 8 each band keeps its 8 most
+confident stripes. The key of a stripe is {valid, confidence}, compared as an
+8-bit number, and its rank is the number of stripes of the band with a higher
+key, or an equal key and a lower stripe index. A stripe of rank below 8 goes
+to entry *b* × 8 + rank, and the others are dropped. Keeping 8 per band
+rather than the 64 best of the frame keeps every band in the list, which the
+estimator needs to spread its fit over the frame, and the choice is made
+within one band.
+
+Every entry that is written is written once per frame. After the words of
+band 7 the matcher raises ``search_done`` for one clock. Entries of a frame in
+hold are not written, and ``search_done`` does not occur.
+
+Search queue
+------------
+
+A band's search starts when every one of these holds, and all its engines
+with a patch start in the same clock:
+
+- the generator frame start of the frame has occurred
+- the band's selection and centres are finished
+- its left rows have arrived, that is the input line index has reached
+  n\ :sub:`b` = 2 × c\ :sub:`hi` + 16 (row c\ :sub:`hi` + 7 is complete)
+- the previous band has ended
+
+Row c\ :sub:`lo` − 4, the first row a search of the band reads, is overwritten
+by row c\ :sub:`lo` + 13 during input line 2 × c\ :sub:`lo` + 27. When
+c\ :sub:`lo` + 13 ≤ Hh − 1, the band's deadline is the registered
+``vid_in_sol`` of input line D\ :sub:`b` = 2 × c\ :sub:`lo` + 27, and a
+band that has not ended by then overruns. If it had not started, it is not
+searched. If it is running, its engines stop. Its matches are written
+invalid as above, ``overrun`` pulses for one clock (the estimator shows it
+in ``STATUS.SEARCH_OVERRUN``), and the next band may start.
+
+A band with c\ :sub:`lo` + 13 > Hh − 1 has no deadline within the frame,
+because its rows are not overwritten before the next frame. At the next input
+frame start, every band of the old frame that has not been written is
+abandoned. Its entries keep their previous contents, no ``overrun`` pulse is
+given, and ``search_done`` does not occur for that frame.
+
+Because c\ :sub:`lo` ≥ c\ :sub:`hi` − 3, every band has at least
+D\ :sub:`b` − n\ :sub:`b` ≥ 5 line periods from its ready line to its
+deadline, and 11 when all its centres are equal. The first ready line is 24,
+after the generator frame start at line 16.
+
+Raster minimums of the matcher
+------------------------------
+
+With Lp the line period in clocks and S the length of a band with its waits
+(see *Search*), no band overruns when, for every run of bands *a* to
+*b* in which band *b* has a line deadline (c\ :sub:`lo` + 13 ≤ Hh − 1),
+
+   (*b* − *a* + 1) × S ≤ (D\ :sub:`b` − n\ :sub:`a`) × Lp
+
+because bands *a* to *b* cannot start before line n\ :sub:`a` and run one
+after another. D\ :sub:`b` − n\ :sub:`b` is 11 lines when the centres of
+band *b* are equal and 5 at the largest spread. Bands with the frame-start
+deadline must end before the next input frame start, which the vertical
+blanking below covers. Lp must also be at least W/2 + 16.
+
+On the 192 × 48 raster at zero disparity the ready lines are 24, 28, 32, 34,
+38, 40, 44 and 48 and the deadlines of bands 0 to 3 are lines 35, 39, 43 and
+45. Bands 4 to 7 (c ≥ 11) have the frame-start deadline. The binding run is
+bands 2 and 3, which gives Lp ≥ 2 × S / 7. With equal centres the binding
+run is bands 0 to 3, which gives Lp ≥ 4 × S / 21. At one pass and eight
+engines (S = 968, up to 1,018 with waits) that is 291 clocks at the largest
+spread and 194 with equal centres. The testbench's 288 clocks meet the
+equal-centre case with a wide margin, and they meet the largest spread only
+when the arbiter adds fewer than 40 clocks to bands 2 and 3. The largest
+spread needs a roll near the register limit on this raster. Two passes
+(S = 1,832) need Lp ≥ 524 clocks at the largest spread and 349 with equal
+centres, so a two-pass case needs its own, longer line period. The
+table shows the queue at 288 clocks, one pass and zero disparity.
+
+.. list-table:: Search queue on the 192 × 48 raster at 288 clocks, one pass
+   :header-rows: 1
+   :widths: 10 14 18 18 18 22
+
+   * - Band
+     - r\ :sub:`b`
+     - Ready (line)
+     - Start (clock)
+     - End (clock)
+     - Deadline (line)
+   * - 0
+     - 4
+     - 24
+     - 6,912
+     - 7,926
+     - 35
+   * - 1
+     - 6
+     - 28
+     - 8,064
+     - 9,047
+     - 39
+   * - 2
+     - 8
+     - 32
+     - 9,216
+     - 10,213
+     - 43
+   * - 3
+     - 9
+     - 34
+     - 10,216
+     - 11,187
+     - 45
+   * - 4
+     - 11
+     - 38
+     - 11,190
+     - 12,163
+     - next frame start
+   * - 5
+     - 12
+     - 40
+     - 12,166
+     - 13,139
+     - next frame start
+   * - 6
+     - 14
+     - 44
+     - 13,142
+     - 14,110
+     - next frame start
+   * - 7
+     - 16
+     - 48
+     - 14,113
+     - 15,080
+     - next frame start
+
+Clocks count from the input frame start. They come from a simulation of
+eight engines on a textured scene. The last band ends 1,256 clocks (4.4
+lines) after the last active line. On such a small raster a
+large offset pushes many centres onto the frame clamp (c = 4 or c = Hh − 8),
+so several bands become ready in the same line and some may overrun. At
+1080p the bands are 132 lines apart and a four-pass search takes under 3
+lines, so the queue never forms there.
+
+The vertical blanking that the matcher needs is the time from the last
+active line to the end of band 7, which includes its writes. At zero
+disparity it is the queue wait of band 7 plus S, 1,256 clocks or 4.4 lines
+on the test raster. The estimator's fit
+follows ``search_done`` and sets the larger part of the vertical blanking.
+
+Unit ports
+----------
+
+.. list-table:: Ports of ``sgc_match``
+   :header-rows: 1
+   :widths: 24 8 10 58
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``gclk``, ``rst_n``
+     - in
+     - 1
+     - free core clock, unit-gated clock, core reset
+   * - ``scan_en``
+     - in
+     - 1
+     - test enable of the engine clock gates
+   * - ``vin_valid``, ``vin_luma``, ``vin_pair``, ``vin_line``, ``vin_pair_index``
+     - in
+     -
+     - registered video input
+   * - ``frame_start``, ``gen_frame_start``
+     - in
+     - 1
+     - frame events
+   * - ``in_width``, ``in_height``
+     - in
+     - 11
+     - input frame size
+   * - ``ctrl_run``, ``ctrl_passes``
+     - in
+     - 1, 2
+     - run and passes − 1
+   * - ``param_t``, ``param_r``, ``param_z``, ``param_k``
+     - in
+     - 16
+     - current parameters
+   * - ``match_write``, ``match_address``, ``match_data``
+     - out
+     - 1, 6, 64
+     - match-list write
+   * - ``search_done``, ``overrun``
+     - out
+     - 1
+     - one-clock pulses
+   * - ``clock_enable``
+     - out
+     - 1
+     - enable of the unit's clock gate

@@ -1,0 +1,144 @@
+// Matcher search queue
+
+module sgc_match_queue #(
+    parameter N = 8
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         frame_start,
+    input  wire         run,
+    input  wire [10:0]  vin_line,
+    input  wire [9:0]   half_height,
+
+    // band prepared by the selector
+    input  wire         prepared,
+    input  wire [2:0]   prepared_band,
+    input  wire [9:0]   prepared_row,
+    input  wire [9:0]   prepared_high,
+    input  wire [9:0]   prepared_low,
+
+    // engines and writer
+    input  wire [N-1:0] engine_busy,
+    output reg          start,
+    output reg          skip,
+    output reg          abort,
+    output reg          write_request,
+    output reg  [2:0]   write_band,
+    output reg  [9:0]   write_row,
+    output reg          write_overrun,
+    input  wire         write_done,
+
+    output reg          search_done,
+    output reg          overrun
+);
+
+    localparam [2:0] Q_WAIT = 3'd0;
+    localparam [2:0] Q_READY = 3'd1;
+    localparam [2:0] Q_LAUNCH = 3'd2;
+    localparam [2:0] Q_RUN = 3'd3;
+    localparam [2:0] Q_ABORT = 3'd4;
+    localparam [2:0] Q_WRITE = 3'd5;
+    localparam [2:0] Q_DONE = 3'd6;
+
+    reg [2:0]  state;
+    reg [3:0]  head;
+    reg [10:0] ready_line;
+    reg [10:0] deadline;
+    reg        has_deadline;
+
+    wire late = has_deadline && (vin_line >= deadline);
+    wire any_busy = |engine_busy;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= Q_WAIT;
+            head <= 4'd0;
+            start <= 1'b0;
+            skip <= 1'b0;
+            abort <= 1'b0;
+            write_request <= 1'b0;
+            write_overrun <= 1'b0;
+            search_done <= 1'b0;
+            overrun <= 1'b0;
+        end else if (frame_start) begin
+            state <= Q_WAIT;
+            head <= 4'd0;
+            start <= 1'b0;
+            skip <= 1'b0;
+            abort <= 1'b0;
+            write_request <= 1'b0;
+            search_done <= 1'b0;
+            overrun <= 1'b0;
+        end else begin
+            start <= 1'b0;
+            abort <= 1'b0;
+            write_request <= 1'b0;
+            search_done <= 1'b0;
+            overrun <= 1'b0;
+            case (state)
+                // take the next band once the selector has prepared it
+                Q_WAIT: begin
+                    if (run && prepared && ({1'b0, prepared_band} == head)) begin
+                        ready_line <= {prepared_high, 1'b0} + 11'd16;
+                        deadline <= {prepared_low, 1'b0} + 11'd27;
+                        has_deadline <= (prepared_low + 10'd13) <= (half_height - 10'd1);
+                        write_band <= prepared_band;
+                        write_row <= prepared_row;
+                        write_overrun <= 1'b0;
+                        state <= Q_READY;
+                    end
+                end
+
+                // start when the left rows are in, or skip once they are gone
+                Q_READY: begin
+                    if (late) begin
+                        start <= 1'b1;
+                        skip <= 1'b1;
+                        write_overrun <= 1'b1;
+                        state <= Q_LAUNCH;
+                    end else if (vin_line >= ready_line) begin
+                        start <= 1'b1;
+                        skip <= 1'b0;
+                        state <= Q_LAUNCH;
+                    end
+                end
+                Q_LAUNCH: begin
+                    state <= Q_RUN;
+                end
+                Q_RUN: begin
+                    if (late && any_busy) begin
+                        abort <= 1'b1;
+                        write_overrun <= 1'b1;
+                        state <= Q_ABORT;
+                    end else if (!any_busy) begin
+                        write_request <= 1'b1;
+                        state <= Q_WRITE;
+                    end
+                end
+                Q_ABORT: begin
+                    if (!any_busy) begin
+                        write_request <= 1'b1;
+                        state <= Q_WRITE;
+                    end
+                end
+
+                // next band after the writes
+                Q_WRITE: begin
+                    if (write_done) begin
+                        overrun <= write_overrun;
+                        head <= head + 4'd1;
+                        if (head == 4'd7) begin
+                            search_done <= 1'b1;
+                            state <= Q_DONE;
+                        end else begin
+                            state <= Q_WAIT;
+                        end
+                    end
+                end
+                default: begin
+                end
+            endcase
+        end
+    end
+
+endmodule
