@@ -1,7 +1,7 @@
 // Stereo geometry corrector
 
 module sgc_top #(
-    parameter N_ENGINES = 8
+    parameter N_ENGINES = 4
 ) (
     input  wire         core_clk,
     input  wire         core_rst_n,
