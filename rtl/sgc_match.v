@@ -212,12 +212,14 @@ module sgc_match #(
     wire [N*13-1:0] engine_best;
     wire [N*13-1:0] engine_left;
     wire [N*13-1:0] engine_right;
+    wire [N*17-1:0] engine_total;
     wire [N*4-1:0]  engine_offset;
     wire [N-1:0]    engine_edge;
     wire            write_request;
     wire [2:0]      write_band;
     wire [9:0]      write_row;
     wire            write_overrun;
+    wire [N-1:0]    write_late;
     wire            write_done;
 
     sgc_match_queue #(
@@ -229,6 +231,7 @@ module sgc_match #(
         .run           (run),
         .vin_line      (vin_line),
         .half_height   (half_height),
+        .passes        (passes),
         .prepared      (prepared),
         .prepared_band (prepared_band),
         .prepared_row  (prepared_row),
@@ -242,6 +245,7 @@ module sgc_match #(
         .write_band    (write_band),
         .write_row     (write_row),
         .write_overrun (write_overrun),
+        .write_late    (write_late),
         .write_done    (write_done),
         .search_done   (search_done),
         .overrun       (overrun)
@@ -259,6 +263,7 @@ module sgc_match #(
         .band          (write_band),
         .band_row      (write_row),
         .band_overrun  (write_overrun),
+        .late          (write_late),
         .done          (write_done),
         .has_patch     (engine_has),
         .row           (engine_row),
@@ -266,6 +271,7 @@ module sgc_match #(
         .best          (engine_best),
         .left          (engine_left),
         .right         (engine_right),
+        .total         (engine_total),
         .best_offset   (engine_offset),
         .best_edge     (engine_edge),
         .match_write   (match_write),
@@ -390,6 +396,7 @@ module sgc_match #(
                 .best            (engine_best[13*engine +: 13]),
                 .left            (engine_left[13*engine +: 13]),
                 .right           (engine_right[13*engine +: 13]),
+                .total           (engine_total[17*engine +: 17]),
                 .best_offset     (engine_offset[4*engine +: 4]),
                 .best_edge       (engine_edge[engine])
             );

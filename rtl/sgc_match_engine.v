@@ -34,6 +34,7 @@ module sgc_match_engine #(
     output reg  [12:0] best,
     output reg  [12:0] left,
     output reg  [12:0] right,
+    output reg  [16:0] total,
     output reg  [3:0]  best_offset,
     output reg         best_edge
 );
@@ -420,6 +421,7 @@ module sgc_match_engine #(
     always @(posedge clk) begin
         if (offset_valid) begin
             previous <= offset_min;
+            total <= ((offset_d == 4'd0) ? 17'd0 : total) + {4'd0, offset_min};
             if ((offset_d == 4'd0) || (offset_min < best)) begin
                 best <= offset_min;
                 best_offset <= offset_d;

@@ -9,6 +9,7 @@ module sgc_match_queue #(
     input  wire         run,
     input  wire [10:0]  vin_line,
     input  wire [9:0]   half_height,
+    input  wire [1:0]   passes,
 
     // band prepared by the selector
     input  wire         prepared,
@@ -26,6 +27,7 @@ module sgc_match_queue #(
     output reg  [2:0]   write_band,
     output reg  [9:0]   write_row,
     output reg          write_overrun,
+    output reg  [N-1:0] write_late,
     input  wire         write_done,
 
     output reg          search_done,
@@ -36,15 +38,24 @@ module sgc_match_queue #(
     localparam [2:0] Q_READY = 3'd1;
     localparam [2:0] Q_LAUNCH = 3'd2;
     localparam [2:0] Q_RUN = 3'd3;
-    localparam [2:0] Q_ABORT = 3'd4;
-    localparam [2:0] Q_WRITE = 3'd5;
-    localparam [2:0] Q_DONE = 3'd6;
+    localparam [2:0] Q_WRITE = 3'd4;
+    localparam [2:0] Q_DONE = 3'd5;
 
     reg [2:0]  state;
     reg [3:0]  head;
     reg [10:0] ready_line;
     reg [10:0] deadline;
     reg        has_deadline;
+    reg [12:0] allowance;
+    reg [12:0] elapsed;
+
+    // Give every band the same length, so that its end never depends on
+    // arbiter waits; an engine still busy at the end is stopped and its match
+    // written as late
+    localparam integer PASS_CLOCKS = 864 + 32 * (N - 2);
+    localparam [12:0] PASS_LENGTH = PASS_CLOCKS[12:0];
+    localparam [12:0] FIXED_CLOCKS = 13'd64;
+    wire [12:0] pass_multiple = PASS_LENGTH + (passes[0] ? PASS_LENGTH : 13'd0) + (passes[1] ? {PASS_LENGTH[11:0], 1'b0} : 13'd0);
 
     wire late = has_deadline && (vin_line >= deadline);
     wire any_busy = |engine_busy;
@@ -58,6 +69,7 @@ module sgc_match_queue #(
             abort <= 1'b0;
             write_request <= 1'b0;
             write_overrun <= 1'b0;
+            write_late <= {N{1'b0}};
             search_done <= 1'b0;
             overrun <= 1'b0;
         end else if (frame_start) begin
@@ -85,6 +97,8 @@ module sgc_match_queue #(
                         write_band <= prepared_band;
                         write_row <= prepared_row;
                         write_overrun <= 1'b0;
+                        write_late <= {N{1'b0}};
+                        allowance <= pass_multiple + FIXED_CLOCKS;
                         state <= Q_READY;
                     end
                 end
@@ -103,20 +117,22 @@ module sgc_match_queue #(
                     end
                 end
                 Q_LAUNCH: begin
+                    elapsed <= 13'd1;
                     state <= Q_RUN;
                 end
                 Q_RUN: begin
-                    if (late && any_busy) begin
-                        abort <= 1'b1;
-                        write_overrun <= 1'b1;
-                        state <= Q_ABORT;
-                    end else if (!any_busy) begin
+                    elapsed <= elapsed + 13'd1;
+                    if (skip) begin
                         write_request <= 1'b1;
                         state <= Q_WRITE;
-                    end
-                end
-                Q_ABORT: begin
-                    if (!any_busy) begin
+                    end else if (late) begin
+                        abort <= any_busy;
+                        write_overrun <= 1'b1;
+                        write_request <= 1'b1;
+                        state <= Q_WRITE;
+                    end else if (elapsed == allowance) begin
+                        abort <= any_busy;
+                        write_late <= engine_busy;
                         write_request <= 1'b1;
                         state <= Q_WRITE;
                     end

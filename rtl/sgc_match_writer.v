@@ -14,6 +14,7 @@ module sgc_match_writer #(
     input  wire [2:0]    band,
     input  wire [9:0]    band_row,
     input  wire          band_overrun,
+    input  wire [N-1:0]  late,
     output reg           done,
 
     // engine results
@@ -23,6 +24,7 @@ module sgc_match_writer #(
     input  wire [N*13-1:0] best,
     input  wire [N*13-1:0] left,
     input  wire [N*13-1:0] right,
+    input  wire [N*17-1:0] total,
     input  wire [N*4-1:0]  best_offset,
     input  wire [N-1:0]    best_edge,
 
@@ -54,16 +56,19 @@ module sgc_match_writer #(
 
     // one stripe's results
     reg          stripe_has;
+    reg          stripe_late;
     reg [9:0]    stripe_row;
     reg [6:0]    stripe_word;
     reg [12:0]   stripe_best;
     reg [12:0]   stripe_left;
     reg [12:0]   stripe_right;
+    reg [16:0]   stripe_total;
     reg [3:0]    stripe_offset;
     reg          stripe_edge;
 
     // fit
     reg          inner;
+    reg          distinct;
     reg [14:0]   curvature;
     reg          negative;
     reg [20:0]   remainder;
@@ -75,13 +80,15 @@ module sgc_match_writer #(
     wire         load_inner = (stripe_offset != 4'd0) && (stripe_offset != 4'd8);
     wire [14:0]  load_curvature = {2'd0, stripe_left} + {2'd0, stripe_right} - {1'b0, stripe_best, 1'b0};
     wire [12:0]  slope = (stripe_left >= stripe_right) ? stripe_left - stripe_right : stripe_right - stripe_left;
-    wire         fit_valid = stripe_has && !band_overrun && inner && !stripe_edge && (curvature >= FLAT_FLOOR);
+    wire         fit_valid = stripe_has && !band_overrun && !stripe_late && inner && !stripe_edge && (curvature >= FLAT_FLOOR) && distinct;
     wire [6:0]   confidence = !inner ? 7'd0 : (curvature[14:11] != 4'd0) ? 7'd127 : curvature[10:4];
     wire [20:0]  trial = {5'd0, divisor} << position;
 
     // Rank the stripe among the band's keys when more than 8 engines
     reg [3:0] rank;
-    wire [7:0] stripe_key = {fit_valid, confidence};
+    wire       measured = stripe_has && !band_overrun && !stripe_late;
+    wire [6:0] reported = measured ? confidence : 7'd0;
+    wire [7:0] stripe_key = {fit_valid, reported};
     always @* begin
         rank = 4'd0;
         for (i = 0; i < N; i = i + 1) begin
@@ -96,9 +103,8 @@ module sgc_match_writer #(
     wire signed [11:0] disparity = (row_difference <<< 5) - {{6{fraction[5]}}, fraction};
     wire [11:0] centre_x = {1'b0, stripe_word, 4'd8} - {2'd0, half_width};
     wire [11:0] centre_y = {1'b0, band_row, 1'b0} + 12'd4 - {2'd0, half_height};
-    wire        measured = stripe_has && !band_overrun;
     wire [63:0] word = {fit_valid, band, stripe, centre_x, centre_y,
-                        measured ? disparity : 12'd0, measured ? stripe_best : 13'd0, measured ? confidence : 7'd0};
+                        measured ? disparity : 12'd0, measured ? stripe_best : 13'd0, reported};
     wire [5:0]  direct_address = {3'd0, band} * STRIPES + {2'd0, stripe};
     wire [5:0]  ranked_address = {band, rank[2:0]};
 
@@ -130,11 +136,13 @@ module sgc_match_writer #(
                     for (i = 0; i < N; i = i + 1) begin
                         if (stripe == i[3:0]) begin
                             stripe_has <= has_patch[i];
+                            stripe_late <= late[i];
                             stripe_row <= row[10*i +: 10];
                             stripe_word <= patch_word[7*i +: 7];
                             stripe_best <= best[13*i +: 13];
                             stripe_left <= left[13*i +: 13];
                             stripe_right <= right[13*i +: 13];
+                            stripe_total <= total[17*i +: 17];
                             stripe_offset <= best_offset[4*i +: 4];
                             stripe_edge <= best_edge[i];
                         end
@@ -143,6 +151,7 @@ module sgc_match_writer #(
                 end
                 W_PREPARE: begin
                     inner <= load_inner;
+                    distinct <= {stripe_best, 4'd0} < stripe_total;
                     curvature <= load_inner ? load_curvature : 15'd0;
                     negative <= stripe_left < stripe_right;
                     remainder <= {3'd0, slope, 5'd0} + {6'd0, load_curvature};

@@ -174,20 +174,43 @@ The selector starts on band *b* at the registered ``vid_in_sol`` of input line
 2\ r\ :sub:`b` + 8, when row r\ :sub:`b` + 3 is complete, or when it has
 finished band *b* − 1 if that is later. It reads the four right rows of every
 word, scores them and copies the four words of each stripe's patch into the
-patch area, which takes about 4 × Nw + 30 × N clocks (264 on the test raster
-with eight engines).
+patch area. The selection occupies the clocks from the one after that
+``vid_in_sol`` (or after the end of the previous selection) through its last
+clock. With k\ :sub:`e` the words of stripe *e*, a stripe takes
+10 + 5 × k\ :sub:`e` clocks, 20 more when it has a patch, and 4 clocks when
+it is empty. The band adds 2 clocks, or 3 with N > 8, and every clock in
+which a selector access is refused because a video-side access holds its
+bank (v\ :sub:`s`). The selection of a band with no empty stripe therefore
+takes exactly
+
+   T\ :sub:`sel` = 10 × N + 5 × Nw + 20 × (patches of the band) + 2 + [N > 8] + v\ :sub:`s`
+
+clocks, where [N > 8] is 1 with more than eight engines. That is
+182 + v\ :sub:`s` on the test raster with four engines and a patch in every
+stripe. v\ :sub:`s` is at most the number of video-side accesses in the
+same clocks, and it was at most 35 a band in simulation.
 
 Search centre
 -------------
 
 The selector computes the search centres of band *b* once its selection is
 finished, the generator frame start of the frame has occurred and band
-*b* − 1 has started, and holds them until band *b* starts. The parameters
+*b* − 1 has started. Its first clock is 2 clocks after the last of the
+selection's last clock, the generator frame start and the start clock of
+band *b* − 1. It holds the centres until band *b* starts. The parameters
 are therefore the ones that became current at the generator frame start.
 One sequential multiplier forms the products, and the centres of a band take
-about 30 + 78 × N clocks (650 with eight engines), which is less than the
-search of the band before it. For band 0, and for a band that becomes ready
-as soon as its selection ends (s = 4), this time adds to the start.
+exactly
+
+   T\ :sub:`c` = 29 + 77 × N + v\ :sub:`c`
+
+clocks, where v\ :sub:`c` counts the clocks in which a read of the band word
+is refused because a video-side access or the selector holds its bank. That
+is 337 + v\ :sub:`c` with four engines and 953 + v\ :sub:`c` with twelve,
+less than the band period S of the band before it (see *Search*), and
+v\ :sub:`c` was at most 29 in simulation. For band 0, and for a band that
+becomes ready as soon as its selection ends (s = 4), this time adds to the
+start.
 
 With *w*\* the patch word, the patch centre in full-resolution centred
 coordinates is
@@ -296,20 +319,45 @@ for *j* = 0 to 3, a segment of three strip words (24 samples from column
 X\ :sub:`c` − 8P + 16\ *q*) of row c\ :sub:`e` + *d* + *j* through 8
 absolute-difference lanes, one sample per clock. The lanes form one row SAD
 per clock and add it to one of 17 column sums. A pass takes
-9 × 4 × 24 = 864 clocks. Loading the patches and draining the lanes add
-about 32 clocks, and the sub-row fit and the match-list writes take 8 clocks
-a stripe (11 with ranking, N > 8). A band therefore takes
+9 × 4 × 24 = 864 clocks when every word arrives in time.
 
-   S = 864 × P + 40 + 8 × N clocks (N ≤ 8), S = 864 × P + 40 + 12 × N clocks (N > 8)
+The engines of a band share the two strip banks through the demand arbiter,
+whose service order is fixed. In each clock it grants each bank to the first
+of these that asks for it: the line buffer, strip and right-row writes, the
+patch selector (its selection ahead of its centre reads), and then the
+engines in turn. Among the engines the first requester at or after the
+bank's pointer, in the order 0 to N − 1, is served, and the pointer moves to
+the engine after it. An engine waits when other engines or video-side
+accesses hold the bank of its next word, so its search varies in length by
+some tens of clocks.
 
-plus the clocks in which an engine waits for a word that the demand arbiter
-has not yet delivered. Each engine holds the word it streams and one more,
-and it asks for the following word while the last four samples drain. The
-engines of a band start together and ask for the same banks at first, and
-a segment that starts on an even word takes two of its three words from
-bank 0. On the 192 × 48 raster at one pass, the waits came to at most 50
-clocks a band with eight engines and 190 with twelve in simulation. The band
-ends when its last engine ends and its words are written.
+To keep the matcher's timing independent of these waits, every band is given
+the same number of clocks. Its allowance ends exactly A clocks after its
+start clock (the clock in which its engines start), with
+
+   A = P × (864 + 32 × (N − 2)) + 64
+
+An engine that is still searching then is stopped, and its match is written
+late (see *Match word*). The allowance lies well above the searches measured
+on the test raster, so a late match is not expected in normal operation.
+At one pass the longest search in simulation took 914 clocks with four
+engines (A = 992), 951 with eight (A = 1,120) and 1,083 with twelve
+(A = 1,248), and at four passes 3,503 with four engines (A = 3,776).
+
+The writes take 8 clocks a stripe, or 11 with ranking (N > 8). With
+t\ :sub:`s` the start clock, the word of stripe *e* is written at
+t\ :sub:`s` + A + 10 + 8\ *e* (N ≤ 8), or at t\ :sub:`s` + A + 10 + 3 × N + 8\ *e*
+when its rank keeps it (N > 8). The band ends with its last write, at
+
+   t\ :sub:`s` + A + 2 + 8 × N (N ≤ 8), t\ :sub:`s` + A + 2 + 11 × N (N > 8)
+
+and the next band can start 3 clocks later. Bands that queue therefore start
+S clocks apart:
+
+   S = A + 5 + 8 × N (N ≤ 8), S = A + 5 + 11 × N (N > 8)
+
+At one pass S is 1,029 clocks with four engines, 1,189 with eight and 1,385
+with twelve.
 
 Sub-row fit and validity
 ------------------------
@@ -332,11 +380,70 @@ left row is c\ :sub:`e` + *d*\* + f/32, and the measured total disparity, in
 
 A match is valid when all of the following hold:
 
-- the stripe has a patch and its band did not overrun
+- the stripe has a patch, its band did not overrun and its match is not late
 - *d*\* is −3 to 3, because a minimum on the row edge may lie beyond the search
 - o\*(*d*\*) is neither −8P nor +8P, because a minimum on the outer column edge
   of the searched range may lie beyond it
 - c2 ≥ 64, because a flatter curve gives no usable disparity
+- 16 × m(*d*\*) < m(−4) + m(−3) + … + m(4), that is the minimum lies below
+  9/16 of the mean of the row-offset curve
+
+The last rule rejects false minima. When the true position lies outside the
+search, because the parallax exceeds the passes or the offset exceeds the
+reach of the rows, the column minimum of every row offset still finds some
+texture, and the curve is shallow with an inner minimum. On textured scenes
+of the test raster it removes about nine in ten of such matches and keeps
+about 97 % of the correct matches of ordinary scenes.
+
+.. list-table:: Matches with a patch on 192 × 48 textured scenes, before and after the last rule
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Scenes
+     - Matches
+     - Valid (wrong) before
+     - Valid (wrong) after
+     - Correct kept
+   * - Parallax ±29 pixels, one pass (18 scenes)
+     - 1,129
+     - 596 (500)
+     - 79 (70)
+     -
+   * - Offset ±10 to 12 lines from identity (12 scenes)
+     - 748
+     - 95 (95)
+     - 18 (18)
+     -
+   * - In range, offsets −5 to 4 lines, parallax up to 6 pixels (45 scenes)
+     - 2,773
+     - 2,643 (237)
+     - 2,466 (131)
+     - 2,335 of 2,406
+   * - Parallax 28 and −30 pixels, four passes (8 scenes)
+     - 500
+     - 456 (103)
+     - 310 (24)
+     - 286 of 353
+
+A match counts as wrong when its dy is more than one line from the truth.
+Most wrong matches that remain in range come from fractional offsets, where
+the sub-row fit is least accurate (see below), and from texture whose
+orientation trades a horizontal for a vertical shift. Several passes flatten
+the curve, because every row offset then takes its minimum over more columns,
+so the rule costs them more of their correct matches.
+
+The sub-row fit pulls toward whole half-resolution rows (even lines). At a
+true offset of a quarter row (0.5 line) it measures about 0.11 line on
+average, at three quarters (1.5 lines) about 1.88 lines, and at whole and
+half rows it is unbiased within 0.1 line. The cause
+is the column minimum. At a fractional row offset the nearest whole row
+finds a column that partly makes up the difference, so m(*d*) is lowest at
+whole rows. The equiangular fit, f = (m(*d*\* − 1) − m(*d*\* + 1)) /
+(2 × (max(m(*d*\* − 1), m(*d*\* + 1)) − m(*d*\*))), reduced this pull by only
+about a tenth on the same scenes, so the parabola is kept. Because the loop
+feeds the measured disparity back, it settles where the measurement lies,
+so you can expect a steady offset of up to about 0.4 line when the true
+offset is near a quarter row.
 
 Confidence is min(c2 >> 4, 127) for an inner *d*\* and 0 otherwise.
 
@@ -378,17 +485,18 @@ Match word
 
 A stripe with no patch gives x of its best window (of its first word when the
 stripe is empty), and zero dy, sad and confidence. A band that overruns gives
-the same for all its stripes. Every other match carries its computed fields,
+the same for all its stripes, and so does a late match. Every other match carries its computed fields,
 valid or not.
 
 Match-list writes
 -----------------
 
-When the engines of a band have ended, the matcher writes the band's words
+When the band's allowance A has passed, the matcher writes the band's words
 to the match list (``match_write``, ``match_address``, ``match_data``) in
 stripe order. With N ≤ 8, stripe *e* of band *b* goes to entry *b* × N + *e*, and
 entries from 8 × N on are not written. With N > 8 each band keeps its 8 most
-confident stripes. The key of a stripe is {valid, confidence}, compared as an
+confident stripes. The key of a stripe is {valid, confidence} as written in
+its word (so 0 for a stripe without a patch, an overrun band or a late match), compared as an
 8-bit number, and its rank is the number of stripes of the band with a higher
 key, or an equal key and a lower stripe index. A stripe of rank below 8 goes
 to entry *b* × 8 + rank, and the others are dropped. Keeping 8 per band
@@ -403,23 +511,32 @@ hold are not written, and ``search_done`` does not occur.
 Search queue
 ------------
 
-A band's search starts when every one of these holds, and all its engines
-with a patch start in the same clock:
+A band's search starts in the clock after every one of these holds, and all
+its engines with a patch start in that clock (the start clock):
 
 - the generator frame start of the frame has occurred
 - the band's selection and centres are finished
 - its left rows have arrived, that is the input line index has reached
   n\ :sub:`b` = 2 × c\ :sub:`hi` + 16 (row c\ :sub:`hi` + 7 is complete)
-- the previous band has ended
+- the previous band has ended and 2 more clocks have passed
+
+When the ready line binds, the start clock is therefore 1 clock after the
+registered ``vid_in_sol`` of line n\ :sub:`b`. When the previous band binds
+it is 3 clocks after that band's last write, and when the centres bind it is
+T\ :sub:`c` + 2 clocks after the first clock of the centres.
 
 Row c\ :sub:`lo` − 4, the first row a search of the band reads, is overwritten
 by row c\ :sub:`lo` + 13 during input line 2 × c\ :sub:`lo` + 27. When
 c\ :sub:`lo` + 13 ≤ Hh − 1, the band's deadline is the registered
 ``vid_in_sol`` of input line D\ :sub:`b` = 2 × c\ :sub:`lo` + 27, and a
-band that has not ended by then overruns. If it had not started, it is not
-searched. If it is running, its engines stop. Its matches are written
-invalid as above, ``overrun`` pulses for one clock (the estimator shows it
-in ``STATUS.SEARCH_OVERRUN``), and the next band may start.
+band whose allowance has not ended before the clock of that ``vid_in_sol``
+overruns. If it had not started, it starts at the deadline as if that were
+its ready line, but without searching, and its writes follow as if its
+allowance had ended 1 clock after its start clock. If it is running, its
+engines stop, and its writes follow as if its allowance had ended in the
+clock of that ``vid_in_sol``. Its matches are written invalid as above,
+``overrun`` pulses for one clock in the clock after its last write (the estimator shows it in ``STATUS.SEARCH_OVERRUN``), and the
+next band may start.
 
 A band with c\ :sub:`lo` + 13 > Hh − 1 has no deadline within the frame,
 because its rows are not overwritten before the next frame. At the next input
@@ -435,8 +552,8 @@ after the generator frame start at line 16.
 Raster minimums of the matcher
 ------------------------------
 
-With Lp the line period in clocks and S the length of a band with its waits
-(see *Search*), no band overruns when, for every run of bands *a* to
+With Lp the line period in clocks and S the band period (see *Search*), no
+band overruns when, for every run of bands *a* to
 *b* in which band *b* has a line deadline (c\ :sub:`lo` + 13 ≤ Hh − 1),
 
    (*b* − *a* + 1) × S ≤ (D\ :sub:`b` − n\ :sub:`a`) × Lp
@@ -451,17 +568,45 @@ On the 192 × 48 raster at zero disparity the ready lines are 24, 28, 32, 34,
 38, 40, 44 and 48 and the deadlines of bands 0 to 3 are lines 35, 39, 43 and
 45. Bands 4 to 7 (c ≥ 11) have the frame-start deadline. The binding run is
 bands 2 and 3, which gives Lp ≥ 2 × S / 7. With equal centres the binding
-run is bands 0 to 3, which gives Lp ≥ 4 × S / 21. At one pass and eight
-engines (S = 968, up to 1,018 with waits) that is 291 clocks at the largest
-spread and 194 with equal centres. The testbench's 288 clocks meet the
-equal-centre case with a wide margin, and they meet the largest spread only
-when the arbiter adds fewer than 40 clocks to bands 2 and 3. The largest
-spread needs a roll near the register limit on this raster. Two passes
-(S = 1,832) need Lp ≥ 524 clocks at the largest spread and 349 with equal
-centres, so a two-pass case needs its own, longer line period. The
-table shows the queue at 288 clocks, one pass and zero disparity.
+run is bands 0 to 3, which gives Lp ≥ 4 × S / 21.
 
-.. list-table:: Search queue on the 192 × 48 raster at 288 clocks, one pass
+.. list-table:: Line period needed on the 192 × 48 raster
+   :header-rows: 1
+   :widths: 16 12 14 24 24
+
+   * - Engines
+     - Passes
+     - S (clocks)
+     - Largest spread (2S/7)
+     - Equal centres (4S/21)
+   * - 4
+     - 1
+     - 1,029
+     - 294
+     - 196
+   * - 8
+     - 1
+     - 1,189
+     - 340
+     - 227
+   * - 12
+     - 1
+     - 1,385
+     - 396
+     - 264
+   * - 4
+     - 2
+     - 1,957
+     - 560
+     - 373
+
+The testbench's 288 clocks meet the equal-centre case at every engine count.
+The largest spread needs a roll near the register limit on this raster, and
+its bands 2 and 3 overrun at 288 clocks. A case with two or more passes needs
+its own, longer line period. The table shows the queue at 288 clocks, four
+engines, one pass and zero disparity.
+
+.. list-table:: Search queue on the 192 × 48 raster at 288 clocks, four engines, one pass
    :header-rows: 1
    :widths: 10 14 18 18 18 22
 
@@ -469,70 +614,71 @@ table shows the queue at 288 clocks, one pass and zero disparity.
      - r\ :sub:`b`
      - Ready (line)
      - Start (clock)
-     - End (clock)
+     - Last write (clock)
      - Deadline (line)
    * - 0
      - 4
      - 24
-     - 6,912
-     - 7,926
+     - 6,913
+     - 7,939
      - 35
    * - 1
      - 6
      - 28
-     - 8,064
-     - 9,047
+     - 8,065
+     - 9,091
      - 39
    * - 2
      - 8
      - 32
-     - 9,216
-     - 10,213
+     - 9,217
+     - 10,243
      - 43
    * - 3
      - 9
      - 34
-     - 10,216
-     - 11,187
+     - 10,246
+     - 11,272
      - 45
    * - 4
      - 11
      - 38
-     - 11,190
-     - 12,163
+     - 11,275
+     - 12,301
      - next frame start
    * - 5
      - 12
      - 40
-     - 12,166
-     - 13,139
+     - 12,304
+     - 13,330
      - next frame start
    * - 6
      - 14
      - 44
-     - 13,142
-     - 14,110
+     - 13,333
+     - 14,359
      - next frame start
    * - 7
      - 16
      - 48
-     - 14,113
-     - 15,080
+     - 14,362
+     - 15,388
      - next frame start
 
-Clocks count from the input frame start. They come from a simulation of
-eight engines on a textured scene. The last band ends 1,256 clocks (4.4
-lines) after the last active line. On such a small raster a
-large offset pushes many centres onto the frame clamp (c = 4 or c = Hh − 8),
-so several bands become ready in the same line and some may overrun. At
-1080p the bands are 132 lines apart and a four-pass search takes under 3
-lines, so the queue never forms there.
+Clocks count from the input frame start, whose registered ``vid_in_sof`` is
+clock 0. They follow from the rules above and agree with a simulation of
+four engines on a textured scene. ``search_done`` follows in the clock after
+the last write of band 7, 1,565 clocks (5.4 lines) after the start of line
+48. On such a small raster a large offset pushes many centres onto the frame
+clamp (c = 4 or c = Hh − 8), so several bands become ready in the same line
+and some may overrun. At 1080p the bands are 132 lines apart and a four-pass
+search takes under 3 lines, so the queue never forms there.
 
 The vertical blanking that the matcher needs is the time from the last
-active line to the end of band 7, which includes its writes. At zero
-disparity it is the queue wait of band 7 plus S, 1,256 clocks or 4.4 lines
-on the test raster. The estimator's fit
-follows ``search_done`` and sets the larger part of the vertical blanking.
+active line to ``search_done``. At zero disparity it is the queue wait of
+band 7 plus its length, 1,565 clocks or 5.4 lines on the test raster with
+four engines. The estimator's fit follows ``search_done`` and sets the larger
+part of the vertical blanking.
 
 Unit ports
 ----------
