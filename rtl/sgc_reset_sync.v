@@ -22,6 +22,13 @@ module sgc_reset_sync (
     end
 
     // Take the reset from the port in test mode
-    assign rst_n_sync = test_mode ? rst_n : stage2;
+    // A kit multiplexer keeps the bypass a plain choice, because synthesis
+    // otherwise joins the port to the synchronizer's output with a consensus term.
+    sg13g2_mux2_1 u_bypass (
+        .A0 (stage2),
+        .A1 (rst_n),
+        .S  (test_mode),
+        .X  (rst_n_sync)
+    );
 
 endmodule
