@@ -1,0 +1,12 @@
+# Layout constraints
+
+# Functional mode
+source [file join [file dirname [info script]] func.sdc]
+
+# Scan enable
+# Bound scan enable as a quasi-static input while the layout is built, so that its tree to every
+# domain is buffered and shift paths get hold repair. Each sign-off mode holds it by case analysis.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$core_ref 0.0 [get_ports scan_en]
+set_max_delay 8.0 -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]

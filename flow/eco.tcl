@@ -1,0 +1,4 @@
+# ECO of sgc_top
+
+# Stop until the stage is written
+error "eco: the ECO stage is not written yet"

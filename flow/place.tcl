@@ -1,0 +1,46 @@
+# Global placement of sgc_top
+
+source [file dirname [info script]]/settings.tcl
+set out_dir $::env(OUT_DIR)
+set start_db $out_dir/floorplan.odb
+source [file dirname [info script]]/setup.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+# Buffer every port and plan trees for the wide nets
+buffer_ports -inputs -outputs
+repair_design -pre_placement
+
+# Spread the cells
+global_placement -timing_driven -density $place_density
+
+# Repair slew, capacitance and fanout, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Join the new cells to the supplies
+global_connect
+foreach net_name {VDD VSS} {
+    check_power_grid -net $net_name
+}
+
+# Fail on an unconstrained endpoint
+if {![check_setup -verbose -unconstrained_endpoints -no_output_delay -no_clock -generated_clocks -loops]} {
+    error "place: the constraints leave endpoints, outputs or registers untimed"
+}
+
+# Report timing at both corners
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    puts [format "place: %s corner setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+report_checks -path_delay max -corner slow -group_path_count 10 > $out_dir/place_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 > $out_dir/place_hold.rpt
+report_design_area
+
+# Write the placed design
+write_db $out_dir/place.odb
+write_def $out_dir/place.def
+write_verilog $out_dir/place.v

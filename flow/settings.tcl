@@ -1,0 +1,65 @@
+# Flow settings
+
+# Kit views
+# The flow reads the platform's copies of the kit's views, which sign-off reads too.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set line_macro RM_IHPSG13_1P_2048x64_c2_bm_bist
+set list_macro RM_IHPSG13_1P_64x64_c2_bm_bist
+set macro_lefs [list $platform_dir/lef/$line_macro.lef $platform_dir/lef/$list_macro.lef]
+set corner_libs [dict create \
+    slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $platform_dir/lib/${line_macro}_slow_1p08V_125C.lib \
+               $platform_dir/lib/${list_macro}_slow_1p08V_125C.lib] \
+    fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+               $platform_dir/lib/${line_macro}_fast_1p32V_m55C.lib \
+               $platform_dir/lib/${list_macro}_fast_1p32V_m55C.lib]]
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_dl*}
+
+# Floorplan
+# Regions are listed west to east with their widths in microns. The die is as wide as the regions and
+# the five macro columns together, and two thirds as tall.
+# The core margin is a whole number of both track pitches, 0.48 and 0.42 um.
+set core_space 3.36
+set west_strip 30.0
+set channel_a 330.0
+set channel_b 125.0
+set channel_d 210.0
+set channel_c 100.0
+set east_strip 30.0
+set stack_gap 1.26
+set pin_halo 20.0
+set back_halo 2.0
+set macro_orient_east R90
+set macro_orient_west R270
+
+# Routing layers
+set min_signal_layer Metal2
+set max_signal_layer TopMetal1
+set pin_hor_layer Metal3
+set pin_ver_layer Metal2
+
+# Power grid
+# TopMetal1 straps of both nets repeat about every 75 um. The pitch is a tenth of the pitch of the wide
+# pinned straps, so that the wide ones fall midway between narrow pairs.
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch_target 75.0
+set strap_offset 10.0
+set wide_strap_width 10.0
+set wide_strap_count 5
+set wide_strap_first 4
+set metal5_width 2.0
+set metal5_pitch 100.0
+set metal5_offset 50.0
+set list_strap_pitch 36.0
+set list_strap_offset 6.0
+set supply_pin_length 10.0
+
+# Placement
+set place_density 0.58
+
+# Floorplan checks
+set region_utilization_max 0.60
+set scan_chains_expected 0
