@@ -1,0 +1,925 @@
+============================
+Ouarzazate-SGC specification
+============================
+
+Design
+======
+
+Ouarzazate-SGC is the stereo geometry corrector of the broadcast 3D image
+processor. It aligns the right eye of a live 1080p60, 4:2:2, 10-bit camera pair
+to the left eye, so that a point of the scene lies on the same line in both
+eyes. You feed it the right eye as pixel pairs and the left eye as luma pairs,
+one of each per clock, and it returns the right eye resampled through a
+projective transform made of vertical offset, roll, zoom and keystone.
+
+The transform is measured from the video itself. In every frame a matcher
+picks up to 64 textured patches in the right-eye luma and searches each of them
+by sum of absolute differences (SAD) in a half-resolution strip of the
+left-eye luma. During vertical blanking a robust estimator fits the four
+parameters to the measured vertical disparities by iteratively reweighted least
+squares (IRLS) and smooths the result over time. Parameters measured in frame N
+apply from the first line of frame N + 1. The loop is first order, so it
+follows a lens zoom with a constant lag and never overshoots.
+
+The block is one flat level, ``sgc`` (top module ``sgc_top``), in IHP SG13G2.
+The core runs at 90 MHz and takes one pixel pair per clock. Software controls
+the block through a 32-bit AHB-Lite slave on the 50 MHz fabric clock, and a
+144-bit frame-store bus passes through it on its own 125 MHz clock. The ports,
+the registers and all behaviour seen at them are specified in the document
+*Ouarzazate-SGC interface*. This document says how the block is built.
+
+Data flow and units
+===================
+
+The right-eye video is written into a line store of 38 lines in twelve SRAM
+banks. The coordinate generator maps every output pixel to a source position
+with the current parameters, and the resampler reads the neighbourhood of each
+output pair from the line store in one cycle and interpolates it bilinearly.
+Output line *y* is made while input line *y* + 17 is written, which sets the
+latency of 17 lines.
+
+Beside this path, the video input reduces the luma of both eyes to half
+resolution. The matcher keeps a rolling strip of left-eye rows in two SRAM
+banks, chooses patches in the right eye and searches them with ``N_ENGINES``
+SAD engines. Every match is written to the match list, a 64-word SRAM. When
+the searches of the last band have finished, the estimator fits the residual
+and writes the smoothed parameters into the next-frame bank, which the
+coordinate generator takes at its frame start. The search of the next frame is
+centred on the rows that these parameters predict, so the matcher measures
+only the residual disparity and the loop is closed.
+
+.. list-table:: Units, with cells of the plan and of the first synthesis, both at ``N_ENGINES`` = 8
+   :header-rows: 1
+   :widths: 16 10 8 44 11 11
+
+   * - Unit
+     - Instance
+     - Clock
+     - Function
+     - Plan
+     - Synthesis
+   * - Video input
+     - ``u_vin``
+     - core
+     - input registers, raster tracking, half-resolution luma of both eyes,
+       frame and line events
+     - 1,000
+     - 234
+   * - Line store
+     - ``u_lstore``
+     - core
+     - write packer and write buffer, 12 bank wrappers, address and capture
+       registers, bank scheduler
+     - 3,000
+     - 6,458
+   * - Coordinate generator
+     - ``u_cgen``
+     - core
+     - projective map of each output pixel to a source position and bank
+       addresses
+     - 3,000
+     - 12,562
+   * - Resampler
+     - ``u_rsmp``
+     - core
+     - bank select, pixel alignment, bilinear luma and chroma, output timing
+     - 5,000
+     - 9,018
+   * - Matcher
+     - ``u_match``
+     - core
+     - strip writer, patch selector, ``N_ENGINES`` SAD engines, strip feed
+       arbiter, match-list writer
+     - 14,000
+     - 49,129
+   * - Estimator
+     - ``u_est``
+     - core
+     - match list, IRLS fit, temporal smoothing, double-buffered parameter
+       bank
+     - 4,000
+     - 11,301
+   * - Registers
+     - ``u_regs``
+     - ahb
+     - AHB-Lite slave, register file, crossing to and from the core
+     - 1,500
+     - 1,871
+   * - Frame-store relay
+     - ``u_fsbus``
+     - fs
+     - two pipeline stages of the 144-bit bus
+     - 400
+     - 294
+   * - Clocks and resets
+     - ``u_clkrst``
+     - all
+     - unit clock gates, reset synchronizers, test-mode control
+     - 300
+     - not listed
+
+The number of SAD engines moves the size most, and you set it with the
+parameter ``N_ENGINES`` of ``sgc_top`` (4 to 12). The plan counted about
+32,000 cells and 7,600 flip-flops before scan, with 1,400 cells an engine,
+and set ``N_ENGINES`` to the value that comes nearest 33,000 cells at the
+first synthesis. The first synthesis (run records *First synthesis of the
+integrated RTL* and *Cell counts by engine count*) found about 5,500 cells an
+engine, with 71,162 cells at four engines, 90,940 at eight and 115,106 at
+twelve, so no engine count comes near 33,000. ``N_ENGINES`` is therefore 4,
+the nearest. The matcher finds 8 × ``N_ENGINES`` features per frame, 32 at
+four engines, capped at 64 by the match list. Above eight engines each band
+keeps its eight most confident matches, so that every band stays in the list
+(section *Matcher*).
+
+Video timing
+============
+
+The video path runs in registered time. ``u_vin`` registers every input port
+once, and every unit sees the input one clock after the pins. The input line
+index *n* counts line periods from the ``vid_in_sof`` line (*n* = 0) and
+includes blanking lines. The exact port rule, with the output latency of
+17 lines plus L = 16 clocks, is given in *Ouarzazate-SGC interface*, section
+*Video timing*. Inside the block it becomes the following events.
+
+.. list-table:: Frame and line events in the core
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Event
+     - When (registered time)
+     - What happens there
+   * - Input frame start (``frame_start``)
+     - with the registered ``vid_in_sof``, once the block is locked
+     - The matcher and estimator start on the frame, and ``CTRL.RUN`` and
+       the input frame size take effect. The fit of a partial frame is
+       skipped.
+   * - Generator frame start (``gen_frame_start``)
+     - the clock after the last valid pair of input line 16
+     - The next-frame parameter bank, or a software-written set, becomes
+       current and the output frame size takes effect. It is the deadline of
+       the previous frame's fit.
+   * - Output line start (``out_line_start``)
+     - the registered ``vid_in_sol`` of input line *y* + 17, for
+       0 ≤ *y* < H
+     - The generator and resampler start output line *y*, and
+       ``vid_out_sol`` leaves the pins 15 clocks later.
+
+The two frame events are kept apart on purpose. Modes of the matcher and
+estimator change at the input frame start so that a search never uses strip
+rows from before a mode change. The parameter bank changes at the generator
+frame start, which lies before the generator prepares output line 0, so line 0
+of every frame already uses the new parameters.
+
+Output line *y* reads source rows *y* − 20 to *y* + 16 only. The generator
+clamps every source row to *y* − 20 … *y* + 15 63/64 and to the frame, so the
+vertical correction range is −20 to +15 lines and the line being written is
+never read.
+
+Parameters and the projective map
+=================================
+
+The generator maps output pixel (*x*, *y*) to a source position in the right
+eye. Coordinates are centred, *u* = *x* − W/2 (pixel column) and
+*v* = *y* − H/2 (output line), and the four parameters T, R, Z and K are the
+signed 16-bit values whose units and limits are given in *Ouarzazate-SGC
+interface*, section *Registers*. All arithmetic is on integers, and ``>>>`` is
+an arithmetic shift right (floor)::
+
+   X   = (2^20 + Z)·u − R·v              units 2^-20 pixel
+   Y   = R·u + (2^20 + Z)·v + T·2^12     units 2^-20 line
+   E   = K·u                             units 2^-30
+   e   = E >>> 12                        units 2^-18
+   s   = (e·e) >>> 18                    units 2^-18
+   m   = e + s + ((s·e) >>> 18)          units 2^-18
+   X8  = X >>> 12,  Y8 = Y >>> 12        units 2^-8
+   sx8 = X8 + ((X8·m) >>> 18)
+   sy8 = Y8 + ((Y8·m) >>> 18)
+   SX  = (sx8 + W·128 + 2) >>> 2         source column, 2^-6 pixel from the left edge
+   SY  = (sy8 + H·128 + 2) >>> 2         source row, 2^-6 line from the top
+
+m is 1/(1 − k·u) − 1 to third order, so the source is (X, Y)/(1 − k·u) and
+the source row is, to first order, *y* + t + θ·u + z·v + k·u·v, the model that
+the estimator fits. The source position is then clamped::
+
+   SY = min(max(SY, (y − 20)·64), (y + 15)·64 + 63)
+   SY = min(max(SY, 0), (H − 1)·64)
+   SX = min(max(SX, 0), (W − 1)·64)
+
+Forward differences along a line and down the frame give exactly these
+integers, and the generator uses them (section *Video path*).
+
+Against the exact map over a 1920 × 1080 frame, at the corners of the
+parameter range and at random sets over the whole range, the error of this
+arithmetic is at most 0.0225 pixel, within the bound of 1/32 pixel. The
+third-order term is what meets the bound, because without it the error
+reaches 0.042 pixel at the largest keystone values (section *Video path*,
+*Map arithmetic*).
+
+Bilinear resampling
+===================
+
+Output pair *k* of line *y* holds pixels *a* = 2\ *k* and *b* = 2\ *k* + 1,
+each with its own (SX, SY). Y[*r*][*c*] and C[*r*][*c*] are the luma and the
+chroma field of pixel *c* of input line *r*, where C is Cb for even *c* and Cr
+for odd *c*. Both pixels use the row pair of pixel *a*, and the vertical
+weight of pixel *b* is clamped within it::
+
+   r0 = SY_a >> 6,  fy_a = SY_a & 63,  r1 = min(r0 + 1, H − 1)
+   fy_b = min(max(SY_b − 64·r0, 0), 64)
+
+The luma of pixel *q* (*a* or *b*) is::
+
+   c0  = SX_q >> 6,  fx = SX_q & 63,  c1 = min(c0 + 1, W − 1)
+   top = Y[r0][c0]·(64 − fx) + Y[r0][c1]·fx
+   bot = Y[r1][c0]·(64 − fx) + Y[r1][c1]·fx
+   out = (top·(64 − fy) + bot·fy + 2048) >> 12       fy = fy_a for a, fy_b for b
+
+The chroma of the pair follows pixel *a* at half the horizontal rate::
+
+   S  = SX_a >> 1,  m0 = S >> 6,  fc = S & 63,  m1 = min(m0 + 1, W/2 − 1)
+
+Cb is interpolated from the C fields of pixels 2·m0 and 2·m1, and Cr from those
+of pixels 2·m0 + 1 and 2·m1 + 1, each like the luma with fx = fc, rows r0 and
+r1 and fy = fy_a. The output pair is {Cr, Cb, Y_b, Y_a}. Taking both pixels
+from one row pair costs an error below sin(roll) pixels in pixel *b*.
+
+Memories
+========
+
+Every macro sits behind a wrapper that ties the BIST pins inactive and
+``A_DLY`` to 1. Sizes are from the kit's LEF views and delays from its
+slow-corner Liberty (1.08 V, 125 °C).
+
+.. list-table:: SRAM macros
+   :header-rows: 1
+   :widths: 22 22 14 14 28
+
+   * - Instance
+     - Macro (wrapper)
+     - Size (µm)
+     - Clock to output
+     - Content
+   * - ``u_lstore.u_bank[0..11]``
+     - RM_IHPSG13_1P_2048x64_c2_bm_bist (``sgc_sram_2048x64``)
+     - 784.48 × 626.7
+     - 8.88 to 9.29 ns
+     - 38 right-eye lines
+   * - ``u_match.u_strip[0..1]``
+     - RM_IHPSG13_1P_2048x64_c2_bm_bist (``sgc_sram_2048x64``)
+     - 784.48 × 626.7
+     - 8.88 to 9.29 ns
+     - left-eye strip, right-eye band rows, averaging line buffer
+   * - ``u_est.u_mlist``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist (``sgc_sram_64x64``)
+     - 784.48 × 64.36
+     - 5.04 to 5.46 ns
+     - match list
+
+Each line-store word holds three 20-bit pixels in bits 59:0 (bits 63:60 are
+zero). Line *y* lives in slot *y* mod 38, and word *w* of the line (0 to
+W/3 − 1, at most 639) is stored in bank (*y* mod 2) × 6 + (*w* mod 6) at
+address ((*y* mod 38) div 2) × 107 + *w* div 6. This uses 2,033 of the 2,048
+words. Any two adjacent lines and any six consecutive words lie in twelve
+different banks, so the neighbourhood of a pixel pair (two rows, at most three
+words in each) reads in one cycle. The line-store macros are enabled only in a
+clock that reads or writes them, the strip and match-list macros are disabled
+in hold, and no macro is enabled in idle.
+
+SRAM read path
+--------------
+
+A line-store read takes one cycle from a registered address to a flip-flop at
+the macro output, and bank select follows in the next stage. The macro's
+clock-to-output at the slow corner decides whether this fits. The Liberty
+tables span 8.88 ns (falling data, fast clock slew, light load) to 9.29 ns
+(rising data, 0.6 ns clock slew, 64 fF). The capture flip-flops sit at the
+output pins, so the operating point is a clock slew of at most 0.19 ns and a
+load of at most 10 fF.
+
+.. list-table:: Read cycle of a 2048x64 bank at the slow corner
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - Operating point
+     - Table corner
+   * - Clock period
+     - 11.111 ns
+     - 11.111 ns
+   * - Clock to output (rising data, Liberty)
+     - 9.076 ns
+     - 9.294 ns
+   * - Late derate, 5%
+     - 0.454 ns
+     - 0.465 ns
+   * - Setup uncertainty, 3% of the period
+     - 0.333 ns
+     - 0.333 ns
+   * - Left for wire, flip-flop setup and skew
+     - 1.248 ns
+     - 1.019 ns
+
+The setup time of a scan flip-flop (``sg13g2_sdfrbp_1``) at the slow corner
+is about 0.35 ns, so about 0.9 ns is left for wire and clock skew. To keep the
+skew on the side of the margin, the clock pin of every 2048x64 takes a branch
+that arrives no later than its capture flip-flops. The address side is not
+critical. The macro's address and enable setup is at most 0.85 ns, which
+leaves more than 9 ns for address wires and bank selection. The 64x64 macro
+gives at most 5.5 ns and is not critical either.
+
+Clocks, resets and modes
+========================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 26 24 36
+
+   * - Clock
+     - Period (``func``, ``capture``)
+     - Setup / hold uncertainty
+     - Domain
+   * - ``core_clk``
+     - 11.111 ns (90 MHz)
+     - 0.333 / 0.05 ns
+     - all video, matcher and estimator logic
+   * - ``ahb_clk``
+     - 20 ns (50 MHz)
+     - 0.6 / 0.05 ns
+     - AHB side of ``u_regs``
+   * - ``fs_clk``
+     - 8 ns (125 MHz)
+     - 0.24 / 0.05 ns
+     - ``u_fsbus``
+
+The three clocks are asynchronous to each other. Setup uncertainty is 3% of
+each period. Timing is closed with a 5% on-chip variation derate, early and
+late, at the slow corner (1.08 V, 125 °C) and, for hold, at the fast corner
+too.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Mode
+     - Clocks
+     - Settings
+   * - ``func``
+     - functional periods
+     - ``scan_en`` and ``test_mode`` low
+   * - ``shift``
+     - every clock at 100 ns (10 MHz), setup uncertainty 3 ns
+     - ``scan_en`` high, so every clock gate is transparent
+   * - ``capture``
+     - functional periods
+     - ``scan_en`` low, ``test_mode`` high
+
+Each domain has its own active-low reset (``core_rst_n``, ``ahb_rst_n``,
+``fs_rst_n``), asserted asynchronously and released through a two-stage
+synchronizer in ``u_clkrst``. A reset ends at its synchronized release. In
+``test_mode`` the synchronizers are bypassed, so the resets come straight from
+their ports. What a reset of each domain alone does at the ports is specified
+in *Ouarzazate-SGC interface*, section *Resets*.
+
+Control crosses between ``ahb_clk`` and ``core_clk`` only, by request and
+acknowledge handshakes through two-stage synchronizers, with the data held
+stable while the request is raised. The crossing data registers have no
+asynchronous reset, so a reset of one side never changes data that the other
+side may be sampling. The frame-store relay stays within ``fs_clk`` and has
+no crossing.
+
+Gating and enable timing
+------------------------
+
+Clock gating has three levels. A unit gate in ``u_clkrst`` is driven by the
+mode and the unit's activity. An engine or sub-unit gate is driven by its busy
+flag. Register-bank gates are inferred by synthesis from load enables. Every
+gate is an ``sg13g2_slgcp_1`` behind the wrapper ``sgc_clock_gate``, with its
+test enable on ``scan_en``. At least 92% of the flip-flops sit behind a gate,
+and the only ungated ones are synchronizers and the flip-flops that drive gate
+enables.
+
+A gate's clock arrives up to 1 ns ahead of the leaves that launch its enable,
+so the enable path loses that time. Every enable comes straight from a
+flip-flop or through at most two levels of logic. The margin that is left is
+large at every clock, as the table shows (clock to output of the launching
+flip-flop about 0.5 ns, setup of the gate's latch at most 0.4 ns, the rest
+derated by 5%).
+
+.. list-table:: Gate-enable budget at the slow corner
+   :header-rows: 1
+   :widths: 16 14 14 14 14 28
+
+   * - Clock
+     - Period
+     - Gate clock early
+     - Uncertainty
+     - Launch and setup
+     - Left for two levels and wire
+   * - ``core_clk``
+     - 11.111 ns
+     - 1.0 ns
+     - 0.333 ns
+     - 0.9 ns
+     - 8.45 ns
+   * - ``fs_clk``
+     - 8 ns
+     - 1.0 ns
+     - 0.24 ns
+     - 0.9 ns
+     - 5.58 ns
+   * - ``ahb_clk``
+     - 20 ns
+     - 1.0 ns
+     - 0.6 ns
+     - 0.9 ns
+     - 16.67 ns
+
+Two levels of logic take well under 1 ns at the slow corner, so more than
+5 ns is left at every clock for the wire from the enable's flip-flop to a gate
+anywhere in its unit.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the registers, and every
+port register sits within 500 ps of that mean. Every port is driven by an
+``sg13g2_buf_4`` and loaded with 20 fF and has a buffer of its own. The video
+and frame-store inputs are registered at the pin edge, the AHB inputs pass
+through the slave's address decode first, and every output leaves a
+flip-flop.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 18 12 12 16 14 28
+
+   * - Ports
+     - Clock
+     - Period
+     - Outside delay
+     - Uncertainty
+     - Left inside the block
+   * - ``vid_in_*``
+     - core
+     - 11.111 ns
+     - 4.4 ns in
+     - 0.333 ns
+     - 6.38 ns
+   * - ``vid_out_*``
+     - core
+     - 11.111 ns
+     - 5.0 ns out
+     - 0.333 ns
+     - 5.78 ns
+   * - ``ahb_h*`` inputs
+     - ahb
+     - 20 ns
+     - 10 ns in
+     - 0.6 ns
+     - 9.40 ns
+   * - ``ahb_h*`` outputs
+     - ahb
+     - 20 ns
+     - 10 ns out
+     - 0.6 ns
+     - 9.40 ns
+   * - ``fs_in_*``
+     - fs
+     - 8 ns
+     - 3.6 ns in
+     - 0.24 ns
+     - 4.16 ns
+   * - ``fs_out_*``
+     - fs
+     - 8 ns
+     - 3.2 ns out
+     - 0.24 ns
+     - 4.56 ns
+   * - ``scan_*`` (``shift``)
+     - every clock
+     - 100 ns
+     - 40 ns each way
+     - 3 ns
+     - 57 ns
+
+What stays inside must carry the port buffer, the wire to the register at
+the edge, the register's setup or clock to output, and up to 0.5 ns of its
+offset from the mean arrival. The tightest case is the frame-store input,
+which keeps about 2.8 ns spare after 0.35 ns of setup, 0.5 ns of offset and
+0.5 ns for the buffer and wire. Two inputs also drive clock-gate enables
+(section *Control*), whose gate clock may be 1 ns early and whose latch needs
+0.4 ns of setup. That leaves ``fs_in_valid`` about 2.3 ns, and the video
+strobes about 4.5 ns, for the buffer, the wire and the logic in front of the
+gate. Because the smallest outside delay is 0, every
+input also needs a hold margin as large as its register's offset from the
+mean, which is another reason to keep the port registers at the edge on a
+shallow branch.
+
+Between the relay's two stages (west strip to east strip, about 4 mm) the
+whole ``fs_clk`` period is available, 8 − 0.24 − 0.5 − 0.35 = 6.9 ns before
+derate, for the repeated Metal5 wire and the skew between the two strips.
+
+.. include:: spec/video_path.rst
+
+.. include:: spec/matcher.rst
+
+.. include:: spec/estimator.rst
+
+.. include:: spec/control.rst
+
+Raster minimums
+===============
+
+The output latency, the matcher's search queue and the estimator's fit each
+set a minimum on the raster that you feed the block. The rules below come from the sections
+*Matcher* (subsections *Search* and *Raster minimums of the matcher*) and
+*Estimator* (subsection *Timing*). The limits that result for the two rasters
+in use are stated in *Ouarzazate-SGC interface*, section *Raster limits*.
+
+The line period Lp must be at least W/2 + 16 clocks, because the matcher needs
+16 clocks after the last pair of a line to finish its half-resolution row. It
+must also keep the search queue from overrunning. Every band is given a fixed
+allowance of A = P × (864 + 32 × (N − 2)) + 64 clocks for P passes and N
+engines, and bands that queue start S clocks apart, S = A + 5 + 8 × N for
+N ≤ 8 and A + 5 + 11 × N above. Bands *a* to *b* run one after another, so
+for every run of bands in which band *b* has a line deadline
+
+   (*b* − *a* + 1) × S ≤ (D\ :sub:`b` − n\ :sub:`a`) × Lp
+
+where n\ :sub:`a` is the ready line of band *a* and D\ :sub:`b` the deadline
+line of band *b*. A band has at least 5 lines from its ready line to its
+deadline, and 11 when all its centres are equal. On the 192 × 48 raster the
+binding run is bands 2 and 3 at the largest spread of centres, which gives
+Lp ≥ 2S/7, and bands 0 to 3 with equal centres, which gives Lp ≥ 4S/21. At
+1080p the bands are 132 lines apart and never queue, so W/2 + 16 = 976 clocks
+binds.
+
+The vertical blanking V, in lines, has three lower bounds:
+
+* Output. Output lines H − 17 to H − 1 leave during input lines H to H + 16
+  of the same frame, so V ≥ 17.
+* Searches. The last band must end before the next ``vid_in_sof``, or the
+  frame is partial and its fit is skipped. With T\ :sub:`tail` the time from
+  the start of line H to ``search_done``, V × Lp ≥ T\ :sub:`tail`.
+* Fit. The fit takes up to T\ :sub:`fit` = 6,700 clocks after
+  ``search_done`` and must end by the generator frame start, which lies
+  16 lines plus W/2 clocks into the next frame, so
+  T\ :sub:`tail` + T\ :sub:`fit` ≤ (V + 16) × Lp + W/2.
+
+On the 192 × 48 raster at zero disparity the bands become ready at lines 24,
+28, 32, 34, 38, 40, 44 and 48, and the queue follows from the matcher's
+rules. The table gives the bounds at one pass and 288 clocks a line.
+
+.. list-table:: Bounds on the 192 × 48 raster, one pass, Lp = 288
+   :header-rows: 1
+   :widths: 12 12 19 19 14 12 12
+
+   * - Engines
+     - S
+     - Lp, largest spread
+     - Lp, equal centres
+     - T\ :sub:`tail`
+     - V for searches
+     - V for the fit
+   * - 4
+     - 1,029
+     - 294
+     - 196
+     - 1,565
+     - 6
+     - 13
+   * - 8
+     - 1,189
+     - 340
+     - 227
+     - 2,599
+     - 10
+     - 16
+   * - 12
+     - 1,385
+     - 396
+     - 264
+     - 4,167
+     - 15
+     - 22
+
+At two passes and four engines S is 1,957, so Lp must be at least 560 at the
+largest spread and 373 with equal centres. At 1080p with four passes band 7
+ends within the frame, T\ :sub:`tail` is 0, and neither the searches nor the
+fit need blanking.
+
+The output bound of 17 lines binds at four and eight engines, and the fit
+needs 22 lines at twelve engines on the test raster. Because the fit's
+deadline reaches into the next frame, it needs far less blanking than its own
+length would suggest, and none at all at 1080p.
+
+Floorplan and power grid
+========================
+
+Outline
+-------
+
+The outline is a 3:2 rectangle (width to height) whose area is the macros and
+their halos plus the standard-cell area at 52% utilization. The macro sizes
+are from the kit's LEF views. The plan's cell area was an estimate made before
+the first synthesis: 32,000 cells at 29.7 µm² a cell, with scan, clock tree
+and repair included.
+
+.. list-table:: Outline derivation of the plan (estimate before the first synthesis)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - 14 macros 2048x64, 784.48 × 626.7 µm
+     - 6.883 mm²
+   * - 1 macro 64x64, 784.48 × 64.36 µm
+     - 0.050 mm²
+   * - Halos, 20 µm on each 784.48 µm pin edge, 15 macros
+     - 0.235 mm²
+   * - Standard cells, 0.950 mm² / 0.52
+     - 1.827 mm²
+   * - Outline
+     - 8.996 mm², 3,673 × 2,449 µm
+
+Every 1,000 cells more adds 0.057 mm² to the outline at that cell size. The
+first synthesis at eight engines gave 1.40 mm² of logic before scan. The scan
+flip-flops add 14.5 µm² a flip-flop and the clock tree and repair were taken
+at 15% more, so about 1.9 mm² of cells must fit, and the outline was widened
+to 4,100 × 2,733 µm (run record *First synthesis of the integrated RTL*). At
+four engines the same rule gives 1.07 mm² of logic, about 1.4 mm² of cells
+and an outline of about 9.9 mm² (3,850 × 2,570 µm), an estimate. The outline
+is fixed at RTL freeze from the measured cell area, rounded up to whole rows
+(3.78 µm) and sites (0.48 µm), and the floorplan script derives the die from
+the region widths below.
+
+Macro placement
+---------------
+
+The macros stand in five columns of three slots. Each macro is turned by 90°
+so that its 784.48 µm pin edge runs north to south and faces a logic channel,
+while its pinless short edges face the next macro of the column. The three
+slots of a column and their gaps take 2,356 µm of the height, and the north
+band takes the rest above the columns. The five columns take 3,134 µm of the
+width, and the channels and edge strips take the rest.
+
+Columns 2 and 3 face each other across channel B, and columns 4 and 5 across
+channel C, so the address and capture registers of six banks sit in each of
+these narrow channels. Channel D lies between the pinless backs of columns 3
+and 4. Of the 768 output bits of the twelve banks, the capture flip-flops
+keep 720, because bits 63:60 of every word are zero. The two halves of this
+read data cross one column each on Metal5, which the macros leave free, to
+reach the resampler in channel D. The bank addresses return the same way, and
+the 64-bit write data runs from channel B to channel C.
+
+Regions
+-------
+
+Each region is sized for its logic at 52%, and no region may exceed 60% at
+placement. The plan's widths were an estimate, and the first synthesis, at
+2.8 times the planned cell count, redid them. Width moves between channel B,
+channel C and the edge strips when a region runs above 60%.
+
+.. list-table:: Regions from west to east
+   :header-rows: 1
+   :widths: 18 30 13 13 26
+
+   * - Region
+     - Contents
+     - Plan width
+     - Width now
+     - Plan: needed / available at 52%
+   * - West strip
+     - video and frame-store input registers, frame-store first stage
+     - 30 µm
+     - 30 µm
+     - 0.06 / 0.07 mm²
+   * - Column 1
+     - strip banks 0 and 1 and the match list, pins east
+     - 627 µm
+     - 627 µm
+     -
+   * - Slot beside the match list
+     - estimator, patch selector, strip controller
+     - 543 µm
+     - 562 µm
+     - 0.39 / 0.43 mm²
+   * - Channel A
+     - SAD engines, 20 µm halo
+     - 200 µm
+     - 415 µm
+     - 0.64 / 0.42 mm²
+   * - Column 2
+     - line-store banks 0 to 2, pins east
+     - 627 µm
+     - 627 µm
+     -
+   * - Channel B
+     - address and capture registers of banks 0 to 5, write buffer, two
+       halos
+     - 80 µm
+     - 125 µm
+     - 0.09 / 0.09 mm²
+   * - Column 3
+     - line-store banks 3 to 5, pins west
+     - 627 µm
+     - 627 µm
+     -
+   * - Channel D
+     - coordinate generator, resampler
+     - 120 µm
+     - 250 µm
+     - 0.46 / 0.28 mm²
+   * - Column 4
+     - line-store banks 6 to 8, pins east
+     - 627 µm
+     - 627 µm
+     -
+   * - Channel C
+     - address and capture registers of banks 6 to 11, two halos
+     - 80 µm
+     - 110 µm
+     - 0.09 / 0.09 mm²
+   * - Column 5
+     - line-store banks 9 to 11, pins west
+     - 627 µm
+     - 627 µm
+     -
+   * - East strip
+     - output registers, frame-store second stage
+     - 30 µm
+     - 30 µm
+     - 0.03 / 0.07 mm²
+   * - North band
+     - AHB slave, registers, reset synchronizers, test control, overflow of
+       channels A and D
+     - 75 µm high
+     - 369 µm high
+     - 0.10 / 0.28 mm² and the overflow
+
+In the plan, channels A and D were short by 0.22 and 0.18 mm², so the SAD
+engines and the resampler were to spill into the north band above them and
+into the slot. Taken together, the slot, channels A and D and the north band
+held 1.41 mm² for logic that needed 1.59 mm² at 52%, about 59%, within the
+60% bar but with little room. The widths now in use come from the first
+synthesis, and the utilization that each region reached in the first
+placement is in the run record *First placement*. They are set again at RTL
+freeze.
+
+Pins
+----
+
+Pins follow the edges that the port table of *Ouarzazate-SGC interface*
+gives. Signal pins on the west and east edges are on Metal3, and those on the
+north edge on Metal2.
+
+.. list-table:: Pins by edge, pitch on the 4,100 × 2,733 µm outline
+   :header-rows: 1
+   :widths: 14 54 12 20
+
+   * - Edge
+     - Ports
+     - Pins
+     - Mean pitch
+   * - West
+     - ``vid_in_*``, ``fs_in_*``, ``core_clk``, ``core_rst_n``, ``fs_clk``,
+       ``fs_rst_n``
+     - 212
+     - 12.9 µm
+   * - East
+     - ``vid_out_*``, ``fs_out_*``
+     - 188
+     - 14.5 µm
+   * - North
+     - ``ahb_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 126
+     - 32.5 µm
+
+Routing layers
+--------------
+
+Signals use Metal1 to TopMetal1, and nothing is drawn on TopMetal2, which
+belongs to the chip. The macros block Metal1 to Metal4 over the columns, so
+every signal that crosses a column runs on Metal5 or TopMetal1. Three wide
+paths compete for those crossings and for Metal5, which the grid also needs.
+They are the 720 captured bits of line-store read data, the matcher feed and
+the 144-bit frame-store bus, whose first stage stands at the west strip and
+second at the east strip.
+
+Power grid
+----------
+
+Metal1 and Metal5 both run east to west, so the grid joins the Metal1 rails to
+TopMetal1 straps, which run north to south, by via stacks. TopMetal1 straps of
+both nets, 2.2 µm wide, cover the whole core, channels and macro columns
+alike. They come in pairs at a pitch near 75 µm, set so that a whole number
+of tens of pairs fills the core width (50 pairs, about 82 µm apart, on the
+current outline). Once a macro is turned, its Metal4 supply bars run east to west
+and the TopMetal1 straps cross them with via stacks. Metal5 straps tie the
+TopMetal1 straps together between the macros' signal crossings.
+
+Five wider TopMetal1 straps per rail, 10 µm wide, run from the north edge to
+the south edge, one every ten narrow pitches and midway between narrow pairs.
+Their end segments, 10 µm long, are the block's only supply pins, five per rail on each of the north and
+south edges, and they lie under the chip's TopMetal2 straps, which drop the
+supply there. Nothing of the grid is drawn on TopMetal2.
+
+IR budget
+---------
+
+The static drop limit is 2% of the supply per rail at 1.25 times full-load
+power. Static drop is proportional to current, so at the workload's own power,
+which sign-off uses, the limit is 2% / 1.25 = 1.6% (19.2 mV at 1.2 V).
+
+The block is flat, so the whole limit belongs to its one level and no share is
+set aside for a lower level. For the same reason flat timing across a
+hierarchy does not apply to this block, whose timing is closed on the flat
+layout.
+
+Test and power
+==============
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. There are 18 chains: 16 on ``core_clk``,
+one on ``ahb_clk`` and one on ``fs_clk``. No chain crosses a clock and none
+ends on the first stage of a synchronizer. The first synthesis gives 10,680
+flip-flops at four engines, so a core chain will hold about 640, an estimate
+until the chains are stitched. Scan is inserted after the floorplan by the project's
+own script and stitched by location after global placement. The scan ports
+stand in the RTL with the outputs tied low until stitching. A scan shift
+simulation of the final netlist flushes every chain.
+
+Power states
+------------
+
+.. list-table:: Power states
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - State
+     - Condition
+     - Standard-cell power
+   * - Full load
+     - the testbench workload: six frames of a 192 × 48 raster through a
+       zoom ramp, estimation running
+     - reference
+   * - Hold
+     - ``CTRL.RUN`` = 0, with the geometry locked and the matcher, the
+       estimator and the strip and match-list SRAMs stopped
+     - at most 70%
+   * - Idle
+     - no video, clocks running, registers live, no SRAM enabled
+     - at most 15%
+
+Each figure comes from the final netlist with extracted parasitics and the
+activity of its own simulation. The frame-store bus carries the same traffic
+in all three runs, about one word in three ``fs_clk`` cycles with random data,
+and the relay's share is reported on its own. Both relay stages are gated by
+their valid bit, because 290 ungated relay flip-flops and 144 long wires would
+otherwise take about a fifth of full-load power in idle (an estimate).
+
+Testbench runs
+--------------
+
+A bit-exact reference model writes the expected output of every testbench
+case into ``tests/cases/``, and the self-checking testbench is written from
+this specification and the interface document.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it checks
+   * - workload
+     - Sustained load through a zoom ramp, checked for overshoot. It prints
+       ``FIGURE pair_rate_pct``, the searches completed, the fit deadlines
+       met and the features per frame, and gives the full-load activity.
+   * - hold
+     - parameters locked, matcher and estimator stopped, for the hold
+       activity
+   * - idle
+     - no video and registers live, for the idle activity
+   * - reset_core, reset_ahb, reset_fs
+     - each reset alone in mid-traffic, with an access in the first cycle
+       after it ends
+   * - access
+     - AHB access order, requests that meet on one register or resource,
+       including a parameter write that meets a fit, and error responses
+   * - bank_conflict
+     - line-store bank conflicts at their worst case
+   * - geometry
+     - keystone alone, parameters at their range limits, frame corners
+   * - search
+     - parallax beyond one pass, acquisition from written start values, and a
+       raster whose bands are taller than the strip
+   * - hold_to_run
+     - hold to run and run to hold in mid-frame
+   * - degenerate
+     - fade to black and texture in one band only
+
+Builds with 4 and 12 engines are synthesized and simulated once each, outside
+sign-off. Idle and hold power, the share of gated flip-flops, scan flushing,
+the four-state check after reset and the floorplan rules are checked by the
+project's own scripts.
