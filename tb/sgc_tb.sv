@@ -1,0 +1,1488 @@
+// Ouarzazate-SGC testbench
+`timescale 1ns/1ps
+
+module sgc_tb;
+
+  // Register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_FRAME_SIZE = 12'h008;
+  localparam logic [11:0] REG_OFFSET = 12'h010;
+  localparam logic [11:0] REG_ROLL = 12'h014;
+  localparam logic [11:0] REG_ZOOM = 12'h018;
+  localparam logic [11:0] REG_KEYSTONE = 12'h01C;
+  localparam logic [11:0] REG_STATUS = 12'h020;
+  localparam logic [11:0] REG_FRAME_COUNT = 12'h024;
+  localparam logic [11:0] REG_FIT_OFFSET = 12'h028;
+  localparam logic [11:0] REG_FIT_ROLL = 12'h02C;
+  localparam logic [11:0] REG_FIT_ZOOM = 12'h030;
+  localparam logic [11:0] REG_FIT_KEYSTONE = 12'h034;
+  localparam logic [11:0] REG_MATCH = 12'h200;
+
+  localparam logic [31:0] ID_VALUE = 32'h53474301;
+  localparam logic [31:0] CTRL_RESET = 32'h00000203;
+  localparam logic [31:0] CTRL_FIELDS = 32'h00000733;
+  localparam logic [31:0] FRAME_SIZE_RESET = 32'h04380780;
+  localparam logic [31:0] CTRL_HOLD = 32'h00000200;
+
+  // Timing rules
+  localparam int SYNC_STAGES = 2;
+  localparam int OUT_LATENCY = 16;
+  localparam int OUT_LINE_DELAY = 17;
+  localparam int EXPECT_LINE = 24;
+  localparam int LIST_LINES = 16;
+  localparam int AHB_WAIT_LIMIT = 64;
+  localparam int MAX_PAIRS = 1 << 18;
+
+  // Sources of the video input
+  localparam int SOURCE_CASE = 0;
+  localparam int SOURCE_PATTERN = 1;
+
+  // Clocks
+  real core_period_ns = 11.111;
+  logic core_clk = 0;
+  logic ahb_clk = 0;
+  logic fs_clk = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 11.111;
+    #2.1;
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #3.7;
+    forever #10 ahb_clk = ~ahb_clk;
+  end
+
+  initial begin
+    #1.3;
+    forever #4 fs_clk = ~fs_clk;
+  end
+
+  // Rising edges of core_clk so far; stable when read at a falling edge
+  longint core_cycle = 0;
+  always @(posedge core_clk)
+    core_cycle <= core_cycle + 1;
+
+  // Ports
+  // Resets start high so that their first assertion is an edge for every flip-flop
+  logic         core_rst_n = 1;
+  logic         ahb_rst_n = 1;
+  logic         fs_rst_n = 1;
+  logic         vid_in_valid = 0;
+  logic         vid_in_sof = 0;
+  logic         vid_in_sol = 0;
+  logic [39:0]  vid_in_pair = '0;
+  logic [19:0]  vid_in_luma = '0;
+  wire          vid_out_valid;
+  wire          vid_out_sof;
+  wire          vid_out_sol;
+  wire  [39:0]  vid_out_pair;
+  logic         ahb_hsel = 0;
+  logic [11:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = '0;
+  logic         ahb_hwrite = 0;
+  logic [2:0]   ahb_hsize = 3'b010;
+  logic [31:0]  ahb_hwdata = '0;
+  wire          ahb_hready;
+  wire  [31:0]  ahb_hrdata;
+  wire          ahb_hreadyout;
+  wire          ahb_hresp;
+  wire          fs_in_valid;
+  wire  [143:0] fs_in_data;
+  wire          fs_out_valid;
+  wire  [143:0] fs_out_data;
+  wire  [17:0]  scan_out;
+
+  // The block is the only slave on its bus
+  assign ahb_hready = ahb_hreadyout;
+
+  sgc_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .ahb_clk       (ahb_clk),
+    .ahb_rst_n     (ahb_rst_n),
+    .fs_clk        (fs_clk),
+    .fs_rst_n      (fs_rst_n),
+    .vid_in_valid  (vid_in_valid),
+    .vid_in_sof    (vid_in_sof),
+    .vid_in_sol    (vid_in_sol),
+    .vid_in_pair   (vid_in_pair),
+    .vid_in_luma   (vid_in_luma),
+    .vid_out_valid (vid_out_valid),
+    .vid_out_sof   (vid_out_sof),
+    .vid_out_sol   (vid_out_sol),
+    .vid_out_pair  (vid_out_pair),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .fs_in_valid   (fs_in_valid),
+    .fs_in_data    (fs_in_data),
+    .fs_out_valid  (fs_out_valid),
+    .fs_out_data   (fs_out_data),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (18'd0),
+    .scan_out      (scan_out)
+  );
+
+  // Frame-store traffic and protocol rules
+  logic [1:0] relay_mode = 2'd1;
+  logic       armed = 0;
+  logic       done = 0;
+
+  sgc_tb_relay #(.SYNC_STAGES(SYNC_STAGES)) relay (
+    .fs_clk       (fs_clk),
+    .fs_rst_n     (fs_rst_n),
+    .mode         (relay_mode),
+    .armed        (armed),
+    .done         (done),
+    .fs_in_valid  (fs_in_valid),
+    .fs_in_data   (fs_in_data),
+    .fs_out_valid (fs_out_valid),
+    .fs_out_data  (fs_out_data)
+  );
+
+  sgc_tb_rules #(.OUT_LATENCY(OUT_LATENCY), .AHB_WAIT_LIMIT(AHB_WAIT_LIMIT)) rules (
+    .armed         (armed),
+    .done          (done),
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .vid_in_sol    (vid_in_sol),
+    .vid_out_valid (vid_out_valid),
+    .vid_out_sof   (vid_out_sof),
+    .vid_out_sol   (vid_out_sol),
+    .vid_out_pair  (vid_out_pair),
+    .ahb_clk       (ahb_clk),
+    .ahb_rst_n     (ahb_rst_n),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp)
+  );
+
+  // Reporting
+  string test_name;
+  string case_root = "tests/cases";
+  int errors = 0;
+  int checks = 0;
+
+  task automatic fail(string text);
+    errors++;
+    if (errors <= 40)
+      $display("%t ERROR %s", $realtime, text);
+  endtask
+
+  task automatic check(bit condition, string text);
+    checks++;
+    if (!condition)
+      fail(text);
+  endtask
+
+  task automatic finish_run();
+    int total;
+    done = 1;
+    total = errors + relay.errors + rules.errors;
+    $display("%t %s: %0d checks, %0d relay words, %0d bench errors, %0d relay errors, %0d rule errors",
+             $realtime, test_name, checks, relay.words_out, errors, relay.errors, rules.errors);
+    if (total == 0 && checks > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Stop a run that hangs
+  real watchdog_ns = 1.0e6;
+  initial begin
+    forever begin
+      #10000;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: run still going at %0.0f ns", $realtime));
+        finish_run();
+      end
+    end
+  end
+
+  // Reset state of each domain as its logic sees it
+  int core_released = 0;
+  always @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)
+      core_released <= 0;
+    else if (core_released < 1000)
+      core_released <= core_released + 1;
+
+  // AHB-Lite master
+
+  typedef struct {
+    bit          select;
+    logic [1:0]  trans;
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [2:0]  size;
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+    int          waits;
+  } transfer_t;
+
+  transfer_t transfers[$];
+  bit ahb_busy = 0;
+
+  function automatic transfer_t make_transfer(bit write, logic [11:0] address, logic [31:0] wdata,
+                                              logic [2:0] size = 3'b010);
+    transfer_t t;
+    t.select = 1;
+    t.trans = 2'b10;
+    t.write = write;
+    t.address = address;
+    t.wdata = wdata;
+    t.size = size;
+    t.rdata = '0;
+    t.error = 0;
+    t.aborted = 0;
+    t.waits = 0;
+    return t;
+  endfunction
+
+  task automatic ahb_idle_bus();
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 0;
+  endtask
+
+  // Run the queued transfers back to back, address phase of one beside the data phase of the previous one.
+  // Inputs change at the falling edge and responses are sampled there, half a cycle from the block's edge.
+  task automatic ahb_run();
+    int issue = 0;
+    int data = -1;
+    int waits = 0;
+    bit ready;
+    bit response;
+    logic [31:0] rdata;
+
+    while (ahb_busy)
+      @(negedge ahb_clk);
+    ahb_busy = 1;
+    @(posedge ahb_clk);
+    @(negedge ahb_clk);
+    forever begin
+      if (issue < transfers.size()) begin
+        ahb_hsel = transfers[issue].select;
+        ahb_htrans = transfers[issue].trans;
+        ahb_haddr = transfers[issue].address;
+        ahb_hwrite = transfers[issue].write;
+        ahb_hsize = transfers[issue].size;
+      end else begin
+        ahb_idle_bus();
+      end
+      if (data >= 0 && transfers[data].write)
+        ahb_hwdata = transfers[data].wdata;
+      if (issue >= transfers.size() && data < 0)
+        break;
+      ready = ahb_hreadyout;
+      response = ahb_hresp;
+      rdata = ahb_hrdata;
+      @(negedge ahb_clk);
+
+      // A reset of the AHB side resets the master too
+      if (!ahb_rst_n) begin
+        for (int i = (data >= 0 ? data : issue); i < transfers.size(); i++)
+          transfers[i].aborted = 1;
+        ahb_idle_bus();
+        break;
+      end
+
+      if (ready) begin
+        if (data >= 0) begin
+          transfers[data].rdata = rdata;
+          transfers[data].error = response;
+        end
+        if (issue < transfers.size()) begin
+          data = issue;
+          issue++;
+        end else begin
+          data = -1;
+        end
+        waits = 0;
+      end else begin
+        if (data >= 0)
+          transfers[data].waits++;
+        waits++;
+        if (waits > 4 * AHB_WAIT_LIMIT) begin
+          fail($sformatf("AHB transfer to %h hangs with ahb_hreadyout low",
+                         transfers[data >= 0 ? data : issue].address));
+          finish_run();
+        end
+      end
+    end
+    ahb_busy = 0;
+  endtask
+
+  task automatic ahb_write(logic [11:0] address, logic [31:0] data, output bit error,
+                           input logic [2:0] size = 3'b010);
+    while (ahb_busy)
+      @(negedge ahb_clk);
+    transfers.delete();
+    transfers.push_back(make_transfer(1, address, data, size));
+    ahb_run();
+    error = transfers[0].error || transfers[0].aborted;
+  endtask
+
+  task automatic ahb_read(logic [11:0] address, output logic [31:0] data, output bit error,
+                          input logic [2:0] size = 3'b010);
+    while (ahb_busy)
+      @(negedge ahb_clk);
+    transfers.delete();
+    transfers.push_back(make_transfer(0, address, '0, size));
+    ahb_run();
+    data = transfers[0].rdata;
+    error = transfers[0].error || transfers[0].aborted;
+  endtask
+
+  task automatic write_ok(logic [11:0] address, logic [31:0] data);
+    bit error;
+    ahb_write(address, data, error);
+    check(!error, $sformatf("write %h <= %h: expected OKAY, got ERROR", address, data));
+  endtask
+
+  task automatic read_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = '1,
+                             string what = "");
+    bit error;
+    logic [31:0] data;
+    ahb_read(address, data, error);
+    check(!error, $sformatf("read %h%s: expected OKAY, got ERROR", address, what));
+    check((data & mask) == (expected & mask),
+          $sformatf("read %h%s: expected %h (mask %h), got %h", address, what, expected, mask, data));
+  endtask
+
+  task automatic read_value(logic [11:0] address, output logic [31:0] data);
+    bit error;
+    ahb_read(address, data, error);
+    check(!error, $sformatf("read %h: expected OKAY, got ERROR", address));
+  endtask
+
+  task automatic write_error(logic [11:0] address, logic [31:0] data, logic [2:0] size = 3'b010);
+    bit error;
+    ahb_write(address, data, error, size);
+    check(error, $sformatf("write %h size %0d: expected ERROR, got OKAY", address, size));
+  endtask
+
+  task automatic read_error(logic [11:0] address, logic [2:0] size = 3'b010);
+    bit error;
+    logic [31:0] data;
+    ahb_read(address, data, error, size);
+    check(error, $sformatf("read %h size %0d: expected ERROR, got OKAY with %h", address, size, data));
+  endtask
+
+  task automatic write_parameters(logic [15:0] t, logic [15:0] r, logic [15:0] z, logic [15:0] k);
+    write_ok(REG_OFFSET, {16'h0, t});
+    write_ok(REG_ROLL, {16'h0, r});
+    write_ok(REG_ZOOM, {16'h0, z});
+    write_ok(REG_KEYSTONE, {16'h0, k});
+  endtask
+
+  task automatic read_parameters(logic [15:0] t, logic [15:0] r, logic [15:0] z, logic [15:0] k,
+                                 string what);
+    read_expect(REG_OFFSET, {{16{t[15]}}, t}, '1, what);
+    read_expect(REG_ROLL, {{16{r[15]}}, r}, '1, what);
+    read_expect(REG_ZOOM, {{16{z[15]}}, z}, '1, what);
+    read_expect(REG_KEYSTONE, {{16{k[15]}}, k}, '1, what);
+  endtask
+
+  // Test cases from the reference model
+
+  typedef struct {
+    int          frame;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] mask;
+  } register_item_t;
+
+  string           case_name;
+  int              raster_w = 192;
+  int              raster_h = 48;
+  int              line_period = 288;
+  int              vblank_lines = 17;
+  int              case_frames = 0;
+  register_item_t  case_writes[$];
+  register_item_t  case_expects[$];
+  register_item_t  list_expects[$];
+  int              true_zoom[int];
+  int              video_frames[$];
+  int              video_base[int];
+  logic [39:0]     stim_pair [MAX_PAIRS];
+  logic [19:0]     stim_luma [MAX_PAIRS];
+  logic [39:0]     expect_video [MAX_PAIRS];
+
+  // Count the data lines of a hex file, or -1 when it can't be opened
+  function automatic int hex_entries(string path);
+    int fd;
+    int count = 0;
+    string line;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return -1;
+    while ($fgets(line, fd) > 0) begin
+      string word;
+      if ($sscanf(line, "%s", word) == 1 && word.substr(0, 1) != "//")
+        count++;
+    end
+    $fclose(fd);
+    return count;
+  endfunction
+
+  task automatic load_hex(string name, int expected, output bit ok);
+    string path = {case_root, "/", case_name, "/", name};
+    int count = hex_entries(path);
+    ok = 0;
+    if (count < 0 && expected == 0)
+      ok = 1;
+    else if (count < 0)
+      fail($sformatf("case %s: %s is missing", case_name, path));
+    else if (count != expected)
+      fail($sformatf("case %s: %s holds %0d entries, expected %0d", case_name, name, count, expected));
+    else if (expected > MAX_PAIRS)
+      fail($sformatf("case %s: %s too large for the bench (%0d entries)", case_name, name, count));
+    else
+      ok = 1;
+  endtask
+
+  // Take the true zoom of a frame from its comment, as in "# frame 2: ... (true T 320 R 3146 Z 12583 K 0)"
+  function automatic void read_true_zoom(string line);
+    int frame;
+    int t;
+    int r;
+    int z;
+    int k;
+    if ($sscanf(line, "# frame %d:", frame) != 1)
+      return;
+    for (int i = 0; i + 6 <= line.len(); i++)
+      if (line.substr(i, i + 5) == "(true ") begin
+        if ($sscanf(line.substr(i, line.len() - 1), "(true T %d R %d Z %d K %d)", t, r, z, k) == 4)
+          true_zoom[frame] = z;
+        return;
+      end
+  endfunction
+
+  // Read case.txt and the hex files of one case
+  task automatic load_case(string name, output bit ok);
+    string path;
+    string line;
+    string keyword;
+    int fd;
+    int fields;
+    int line_number = 0;
+    int frame;
+    logic [31:0] address;
+    logic [31:0] data;
+    logic [31:0] mask;
+    bit found_raster = 0;
+    bit ok_pair;
+    bit ok_luma;
+    bit ok_video;
+    int pairs_per_frame;
+
+    ok = 0;
+    case_name = name;
+    case_writes.delete();
+    case_expects.delete();
+    list_expects.delete();
+    true_zoom.delete();
+    video_frames.delete();
+    video_base.delete();
+    path = {case_root, "/", name, "/case.txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("case %s: %s is missing", name, path));
+      return;
+    end
+
+    while ($fgets(line, fd) > 0) begin
+      line_number++;
+      if ($sscanf(line, "%s", keyword) != 1)
+        continue;
+      if (keyword.substr(0, 0) == "#") begin
+        read_true_zoom(line);
+        continue;
+      end
+      if (keyword == "raster") begin
+        fields = $sscanf(line, "%s %d %d %d %d %d", keyword, raster_w, raster_h, line_period, vblank_lines,
+                         case_frames);
+        found_raster = (fields == 6);
+      end else if (keyword == "write") begin
+        fields = $sscanf(line, "%s %d %h %h", keyword, frame, address, data);
+        if (fields == 4)
+          case_writes.push_back('{frame, address[11:0], data, '1});
+      end else if (keyword == "expect") begin
+        fields = $sscanf(line, "%s %d %h %h %h", keyword, frame, address, data, mask);
+        if (fields == 5)
+          case_expects.push_back('{frame, address[11:0], data, mask});
+      end else if (keyword == "expect_list") begin
+        fields = $sscanf(line, "%s %d %h %h %h", keyword, frame, address, data, mask);
+        if (fields == 5)
+          list_expects.push_back('{frame, address[11:0], data, mask});
+      end else if (keyword == "check_video") begin
+        fields = $sscanf(line, "%s %d", keyword, frame);
+        if (fields == 2)
+          video_frames.push_back(frame);
+      end else begin
+        fields = -1;
+      end
+      if (fields != (keyword == "raster" ? 6 : keyword == "write" ? 4 : keyword.substr(0, 5) == "expect" ? 5 : 2)) begin
+        fail($sformatf("case %s: case.txt line %0d not understood: %s", name, line_number, line));
+        $fclose(fd);
+        return;
+      end
+    end
+    $fclose(fd);
+
+    if (!found_raster || raster_w <= 0 || raster_h <= 0 || case_frames < 0) begin
+      fail($sformatf("case %s: no valid raster line", name));
+      return;
+    end
+
+    pairs_per_frame = raster_h * raster_w / 2;
+    foreach (video_frames[i])
+      video_base[video_frames[i]] = i * pairs_per_frame;
+    load_hex("stim_pair.hex", case_frames * pairs_per_frame, ok_pair);
+    load_hex("stim_luma.hex", case_frames * pairs_per_frame, ok_luma);
+    load_hex("expect_video.hex", video_frames.size() * pairs_per_frame, ok_video);
+    if (!(ok_pair && ok_luma && ok_video))
+      return;
+    if (case_frames > 0) begin
+      $readmemh({case_root, "/", name, "/stim_pair.hex"}, stim_pair, 0, case_frames * pairs_per_frame - 1);
+      $readmemh({case_root, "/", name, "/stim_luma.hex"}, stim_luma, 0, case_frames * pairs_per_frame - 1);
+    end
+    if (video_frames.size() > 0)
+      $readmemh({case_root, "/", name, "/expect_video.hex"}, expect_video, 0,
+                video_frames.size() * pairs_per_frame - 1);
+    $display("%t case %s: %0d x %0d, line period %0d, %0d blanking lines, %0d frames, %0d writes, %0d expects, %0d match-list expects, %0d video frames",
+             $realtime, name, raster_w, raster_h, line_period, vblank_lines, case_frames, case_writes.size(),
+             case_expects.size(), list_expects.size(), video_frames.size());
+    ok = 1;
+  endtask
+
+  // Video input driver
+
+  int video_source = SOURCE_PATTERN;
+  int vid_frame = -1;
+  int vid_line = -1;
+  bit video_running = 0;
+  event line_started;
+  int drive_last = 0;
+  int drive_frame = 0;
+  int drive_line = 0;
+  int drive_clock = 0;
+
+  function automatic logic [63:0] mix(logic [63:0] x);
+    x = x ^ (x >> 31);
+    x = x * 64'hBF58476D1CE4E5B9;
+    x = x ^ (x >> 29);
+    x = x * 64'h94D049BB133111EB;
+    return x ^ (x >> 32);
+  endfunction
+
+  function automatic logic [39:0] pattern_pair(int frame, int line, int pair);
+    return mix({16'h5347, 16'(frame), 16'(line), 16'(pair)})[39:0];
+  endfunction
+
+  function automatic logic [19:0] pattern_luma(int frame, int line, int pair);
+    return mix({16'h4c55, 16'(frame), 16'(line), 16'(pair)})[19:0];
+  endfunction
+
+  // Drive the video input at the falling edge, one line period after another.
+  // After the last frame, blanking lines go on until its last output line has left.
+  always @(negedge core_clk) begin
+    bit active;
+    int index;
+    if (video_running) begin
+      active = drive_line < raster_h && drive_frame <= drive_last;
+      if (drive_clock == 0) begin
+        vid_frame = drive_frame;
+        vid_line = drive_line;
+        -> line_started;
+      end
+      vid_in_sol = (drive_clock == 0);
+      vid_in_sof = (drive_clock == 0) && active && drive_line == 0;
+      if (active && drive_clock < raster_w / 2) begin
+        vid_in_valid = 1;
+        if (video_source == SOURCE_CASE) begin
+          index = (drive_frame * raster_h + drive_line) * (raster_w / 2) + drive_clock;
+          vid_in_pair = stim_pair[index];
+          vid_in_luma = stim_luma[index];
+        end else begin
+          vid_in_pair = pattern_pair(drive_frame, drive_line, drive_clock);
+          vid_in_luma = pattern_luma(drive_frame, drive_line, drive_clock);
+        end
+      end else if (video_source == SOURCE_PATTERN) begin
+        // pattern runs put data on the bus between pairs, which the block must ignore
+        vid_in_valid = 0;
+        vid_in_pair = pattern_pair(-1 - drive_frame, drive_line, drive_clock);
+        vid_in_luma = pattern_luma(-1 - drive_frame, drive_line, drive_clock);
+      end else begin
+        vid_in_valid = 0;
+        vid_in_pair = '0;
+        vid_in_luma = '0;
+      end
+
+      drive_clock++;
+      if (drive_clock == line_period) begin
+        drive_clock = 0;
+        drive_line++;
+        if (drive_frame < drive_last && drive_line == raster_h + vblank_lines) begin
+          drive_frame++;
+          drive_line = 0;
+        end else if (drive_frame == drive_last && drive_line >= raster_h + vblank_lines
+                     && drive_line >= raster_h + OUT_LINE_DELAY + 2) begin
+          video_running = 0;
+          -> line_started;
+        end
+      end
+    end else begin
+      vid_in_sol = 0;
+      vid_in_sof = 0;
+      vid_in_valid = 0;
+      vid_in_pair = '0;
+      vid_in_luma = '0;
+    end
+  end
+
+  // Drive whole frames and wait until the last one has left
+  task automatic drive_frames(int first, int count);
+    @(posedge core_clk);
+    vid_frame = -1;
+    vid_line = -1;
+    drive_frame = first;
+    drive_last = first + count - 1;
+    drive_line = 0;
+    drive_clock = 0;
+    video_running = 1;
+    while (video_running)
+      @(line_started);
+    @(negedge core_clk);
+  endtask
+
+  task automatic wait_video(int frame, int line);
+    while (!(vid_frame == frame && vid_line == line))
+      @(line_started);
+  endtask
+
+  // Return at the falling edge of core_clk that follows rising edge number cycle
+  task automatic wait_core_cycle(longint cycle);
+    while (core_cycle < cycle)
+      @(negedge core_clk);
+  endtask
+
+  // Return at rising edge number cycle of core_clk
+  task automatic wait_core_edge(longint cycle);
+    wait_core_cycle(cycle - 1);
+    @(posedge core_clk);
+  endtask
+
+  // Video output checker
+
+  localparam int CHECK_NONE = 0;
+  localparam int CHECK_CASE = 1;
+  localparam int CHECK_PATTERN = 2;
+
+  typedef struct {
+    longint cycle;
+    int     frame;
+    int     line;
+  } out_line_t;
+
+  int        check_mode = CHECK_NONE;
+  int        pattern_shift [int];
+  out_line_t out_due[$];
+  longint    in_lines = 0;
+  bit        locked = 0;
+  longint    sof_line [2];
+  int        sof_frame [2];
+  bit        line_open = 0;
+  out_line_t line_now;
+  int        line_pairs = 0;
+  longint    line_last = 0;
+  longint    rate_pairs = 0;
+  longint    rate_clocks = 0;
+  int        lines_out = 0;
+  int        pairs_checked [int];
+  int        mismatches = 0;
+
+  task automatic clear_video_state();
+    out_due.delete();
+    locked = 0;
+    line_open = 0;
+    line_pairs = 0;
+    pairs_checked.delete();
+  endtask
+
+  function automatic logic [39:0] expected_pair(int frame, int line, int pair, output bit known);
+    int row;
+    known = 0;
+    if (check_mode == CHECK_CASE && video_base.exists(frame)) begin
+      known = 1;
+      return expect_video[video_base[frame] + line * (raster_w / 2) + pair];
+    end
+    if (check_mode == CHECK_PATTERN && pattern_shift.exists(frame)) begin
+      known = 1;
+      row = line + pattern_shift[frame];
+      row = row < 0 ? 0 : row > raster_h - 1 ? raster_h - 1 : row;
+      return pattern_pair(frame, row, pair);
+    end
+    return '0;
+  endfunction
+
+  // Name the components of a pair that differ
+  function automatic string pair_difference(logic [39:0] expected, logic [39:0] got);
+    string names [4] = '{"Y0", "Y1", "Cb", "Cr"};
+    string text = "";
+    for (int i = 0; i < 4; i++)
+      if (expected[10*i +: 10] !== got[10*i +: 10])
+        text = {text, text == "" ? "" : ", ", $sformatf("%s %0d not %0d", names[i], got[10*i +: 10],
+                                                        expected[10*i +: 10])};
+    return text;
+  endfunction
+
+  task automatic close_line(string why);
+    if (line_pairs != raster_w / 2)
+      fail($sformatf("output frame %0d line %0d: %0d pairs, expected %0d (%s)", line_now.frame, line_now.line,
+                     line_pairs, raster_w / 2, why));
+    rate_pairs += line_pairs;
+    rate_clocks += line_last - line_now.cycle + 1;
+    lines_out++;
+    line_open = 0;
+  endtask
+
+  // Input side, at the edge where the block samples it: when each output line is due
+  always @(posedge core_clk) begin
+    if (!(core_rst_n && core_released >= SYNC_STAGES)) begin
+      out_due.delete();
+      locked = 0;
+    end else if (vid_in_sol) begin
+      in_lines++;
+      if (vid_in_sof) begin
+        sof_line[1] = locked ? sof_line[0] : -1000000;
+        sof_frame[1] = sof_frame[0];
+        sof_line[0] = in_lines;
+        sof_frame[0] = vid_frame;
+        locked = 1;
+      end
+      if (locked)
+        for (int i = 1; i >= 0; i--) begin
+          longint n;
+          n = in_lines - sof_line[i];
+          if (n >= OUT_LINE_DELAY && n < OUT_LINE_DELAY + raster_h)
+            out_due.push_back('{core_cycle + OUT_LATENCY, sof_frame[i], int'(n - OUT_LINE_DELAY)});
+        end
+    end
+  end
+
+  // Output side, half a cycle after the block's edge
+  always @(negedge core_clk) begin
+    bit known;
+    logic [39:0] expected;
+
+    if (armed && core_rst_n && !done) begin
+      while (out_due.size() > 0 && out_due[0].cycle < core_cycle) begin
+        fail($sformatf("output frame %0d line %0d: no vid_out_sol at cycle %0d", out_due[0].frame,
+                       out_due[0].line, out_due[0].cycle));
+        void'(out_due.pop_front());
+      end
+      if (vid_out_sol) begin
+        if (line_open)
+          close_line("cut by the next vid_out_sol");
+        if (out_due.size() > 0 && out_due[0].cycle == core_cycle) begin
+          line_now = out_due.pop_front();
+          line_now.cycle = core_cycle;
+          line_open = 1;
+          line_pairs = 0;
+          if (vid_out_sof != (line_now.line == 0))
+            fail($sformatf("output frame %0d line %0d: vid_out_sof is %b", line_now.frame, line_now.line,
+                           vid_out_sof));
+        end else begin
+          fail($sformatf("vid_out_sol at cycle %0d where no output line starts", core_cycle));
+        end
+      end else if (out_due.size() > 0 && out_due[0].cycle == core_cycle) begin
+        fail($sformatf("output frame %0d line %0d: no vid_out_sol at cycle %0d", out_due[0].frame,
+                       out_due[0].line, core_cycle));
+        void'(out_due.pop_front());
+      end
+
+      if (vid_out_valid) begin
+        if (!line_open) begin
+          fail($sformatf("vid_out_valid at cycle %0d outside an output line", core_cycle));
+        end else begin
+          expected = expected_pair(line_now.frame, line_now.line, line_pairs, known);
+          if (known) begin
+            if (!pairs_checked.exists(line_now.frame))
+              pairs_checked[line_now.frame] = 0;
+            pairs_checked[line_now.frame]++;
+            if (vid_out_pair !== expected) begin
+              mismatches++;
+              if (mismatches <= 10)
+                fail($sformatf("output frame %0d line %0d pair %0d: expected %h, got %h (%s)", line_now.frame,
+                               line_now.line, line_pairs, expected, vid_out_pair,
+                               pair_difference(expected, vid_out_pair)));
+              else
+                errors++;
+            end
+          end
+          line_pairs++;
+          line_last = core_cycle;
+          if (line_pairs == raster_w / 2)
+            close_line("complete");
+        end
+      end
+    end else begin
+      line_open = 0;
+    end
+  end
+
+  // Every frame named for a bit-exact check was seen whole
+  task automatic check_video_complete();
+    int expected = raster_h * raster_w / 2;
+    foreach (video_frames[i]) begin
+      int frame = video_frames[i];
+      int seen = pairs_checked.exists(frame) ? pairs_checked[frame] : 0;
+      check(seen == expected, $sformatf("case %s output frame %0d: %0d pairs compared, expected %0d", case_name,
+                                        frame, seen, expected));
+    end
+  endtask
+
+  // Resets and set-up
+
+  // Assert each reset just after a falling edge of its clock, as every other input changes
+  task automatic reset_all();
+    @(negedge fs_clk);
+    #1;
+    fs_rst_n = 0;
+    @(negedge core_clk);
+    #1;
+    core_rst_n = 0;
+    @(negedge ahb_clk);
+    #1;
+    ahb_rst_n = 0;
+    repeat (4) @(posedge ahb_clk);
+
+    // Judge the outputs only once the reset has acted
+    armed = 1;
+    @(negedge fs_clk);
+    #1;
+    fs_rst_n = 1;
+    @(negedge core_clk);
+    #1;
+    core_rst_n = 1;
+    @(negedge ahb_clk);
+    #1;
+    ahb_rst_n = 1;
+    repeat (SYNC_STAGES + 1) @(posedge ahb_clk);
+  endtask
+
+  task automatic set_raster(int width, int height, int period, int blanking);
+    raster_w = width;
+    raster_h = height;
+    line_period = period;
+    vblank_lines = blanking;
+  endtask
+
+  function automatic logic [31:0] frame_size_word();
+    return {5'd0, 11'(raster_h), 5'd0, 11'(raster_w)};
+  endfunction
+
+  function automatic real frame_ns();
+    return (raster_h + vblank_lines) * line_period * core_period_ns;
+  endfunction
+
+  task automatic extend_watchdog(real ns);
+    watchdog_ns = $realtime + ns;
+  endtask
+
+  // Case runner
+
+  typedef struct {
+    int frame;
+    logic [31:0] status;
+    logic [31:0] frame_count;
+    logic [31:0] zoom;
+    logic [31:0] fit_zoom;
+  } frame_report_t;
+
+  frame_report_t reports[$];
+  bit report_frames = 0;
+
+  task automatic apply_writes(int frame);
+    foreach (case_writes[i])
+      if (case_writes[i].frame == frame)
+        write_ok(case_writes[i].address, case_writes[i].data);
+  endtask
+
+  task automatic read_expects(int frame);
+    foreach (case_expects[i])
+      if (case_expects[i].frame == frame)
+        read_expect(case_expects[i].address, case_expects[i].data, case_expects[i].mask,
+                    $sformatf(" (case %s, frame %0d)", case_name, frame));
+  endtask
+
+  task automatic read_list_expects(int frame);
+    foreach (list_expects[i])
+      if (list_expects[i].frame == frame)
+        read_expect(list_expects[i].address, list_expects[i].data, list_expects[i].mask,
+                    $sformatf(" (case %s, match list of frame %0d)", case_name, frame));
+  endtask
+
+  task automatic report_frame(int frame);
+    frame_report_t report;
+    report.frame = frame;
+    read_value(REG_STATUS, report.status);
+    read_value(REG_FRAME_COUNT, report.frame_count);
+    read_value(REG_ZOOM, report.zoom);
+    read_value(REG_FIT_ZOOM, report.fit_zoom);
+    reports.push_back(report);
+    $display("%t frame %0d: %0d features (%0d valid), searches %s, fit deadline %s, fit %s; FRAME_COUNT %0d, PARAM_ZOOM %0d, FIT_ZOOM %0d after it",
+             $realtime, frame - 1, report.status[23:16], report.status[15:8],
+             report.status[4] ? "overran" : "completed", report.status[2] ? "missed" : "met",
+             report.status[0] ? "applied" : report.status[1] ? "rejected" : report.status[3] ? "skipped" : "none",
+             report.frame_count[15:0], $signed(report.zoom), $signed(report.fit_zoom));
+  endtask
+
+  // Register traffic of each frame: the previous frame's match list from the vid_in_sof until the generator frame
+  // start clears it, then from input line 24 the previous frame's results and the writes for the next frame
+  task automatic case_registers();
+    for (int frame = 0; frame < case_frames; frame++) begin
+      if (frame > 0 && list_expects.size() > 0) begin
+        wait_video(frame, 0);
+        read_list_expects(frame - 1);
+        check(vid_frame == frame && vid_line < LIST_LINES,
+              $sformatf("case %s: match-list reads of frame %0d ran to input line %0d", case_name, frame - 1,
+                        vid_line));
+      end
+      wait_video(frame, EXPECT_LINE);
+      if (frame > 0)
+        read_expects(frame - 1);
+      if (report_frames && frame > 0)
+        report_frame(frame);
+      apply_writes(frame + 1);
+      $display("%t case %s frame %0d: registers done at input line %0d", $realtime, case_name, frame, vid_line);
+      check(vid_frame == frame && vid_line < raster_h + vblank_lines - 1,
+            $sformatf("case %s: register traffic of frame %0d ran past the frame", case_name, frame));
+    end
+  endtask
+
+  task automatic run_case(string name);
+    bit ok;
+    load_case(name, ok);
+    if (!ok)
+      return;
+    lines_out = 0;
+    mismatches = 0;
+    extend_watchdog((case_frames + 2) * frame_ns() * 1.5 + 100000.0);
+    reset_all();
+    clear_video_state();
+    check_mode = CHECK_CASE;
+    video_source = SOURCE_CASE;
+    write_ok(REG_FRAME_SIZE, frame_size_word());
+    apply_writes(0);
+    fork
+      drive_frames(0, case_frames);
+      case_registers();
+    join
+    check_video_complete();
+    $display("%t case %s done: %0d output lines, %0d mismatching pairs", $realtime, name, lines_out, mismatches);
+  endtask
+
+  // Runs
+
+  // Sustained load through a zoom ramp
+  task automatic test_workload();
+    int zoom_sign;
+    int features = 0;
+    void'($value$plusargs("features=%d", features));
+    report_frames = 1;
+    run_case("workload");
+    if (reports.size() == 0) begin
+      fail("workload: no frame was reported");
+      return;
+    end
+
+    // Searches, fit deadlines and features of every reported frame, 8 for each of 4 to 12 engines
+    if (features == 0)
+      features = reports[0].status[23:16];
+    check(features % 8 == 0 && features >= 32 && features <= 64,
+          $sformatf("%0d features, not 8 for each of 4 to 12 engines", features));
+    foreach (reports[i]) begin
+      check(reports[i].status[4] == 0, $sformatf("frame %0d: STATUS.SEARCH_OVERRUN set", reports[i].frame - 1));
+      check(reports[i].status[2] == 0, $sformatf("frame %0d: STATUS.FIT_LATE set", reports[i].frame - 1));
+      check(reports[i].status[23:16] == features, $sformatf("frame %0d: %0d features, expected %0d",
+                                                             reports[i].frame - 1, reports[i].status[23:16], features));
+      check(reports[i].frame_count[15:0] == reports[i].frame + 1,
+            $sformatf("frame %0d: FRAME_COUNT %0d", reports[i].frame, reports[i].frame_count[15:0]));
+    end
+
+    // PARAM_ZOOM lags the true zoom of its frame and never passes it
+    check(true_zoom.exists(0) && true_zoom.exists(case_frames - 1), "workload: no true zoom in the case comments");
+    if (true_zoom.exists(0) && true_zoom.exists(case_frames - 1)) begin
+      zoom_sign = true_zoom[case_frames - 1] >= true_zoom[0] ? 1 : -1;
+      foreach (reports[i])
+        if (true_zoom.exists(reports[i].frame)) begin
+          $display("%t frame %0d: true zoom %0d, PARAM_ZOOM %0d, lag %0d", $realtime, reports[i].frame,
+                   true_zoom[reports[i].frame], $signed(reports[i].zoom),
+                   true_zoom[reports[i].frame] - $signed(reports[i].zoom));
+          check(zoom_sign * (true_zoom[reports[i].frame] - $signed(reports[i].zoom)) >= 0,
+                $sformatf("frame %0d: PARAM_ZOOM %0d overshoots the true zoom %0d", reports[i].frame,
+                          $signed(reports[i].zoom), true_zoom[reports[i].frame]));
+        end
+    end
+
+    $display("FIGURE pair_rate_pct %0d", rate_clocks > 0 ? rate_pairs * 100 / rate_clocks : 0);
+    check(rate_clocks > 0 && rate_pairs == rate_clocks,
+          $sformatf("pair rate %0d pairs in %0d clocks of output lines", rate_pairs, rate_clocks));
+  endtask
+
+  // Video and registers without the matcher and estimator
+  task automatic test_hold();
+    run_case("hold");
+  endtask
+
+  // Registers live, no video
+  task automatic test_idle();
+    bit ok;
+    load_case("idle", ok);
+    if (!ok)
+      return;
+    extend_watchdog(300000.0);
+    reset_all();
+    clear_video_state();
+    check_mode = CHECK_NONE;
+    apply_writes(0);
+    for (int round = 0; round < 40; round++) begin
+      read_expect(REG_ID, ID_VALUE);
+      read_expect(REG_CTRL, CTRL_RESET, '1);
+      read_expect(REG_FRAME_SIZE, frame_size_word());
+      read_expect(REG_STATUS, 0);
+      read_expect(REG_FRAME_COUNT, 0);
+      write_ok(REG_ROLL, 32'(round * 3));
+      read_expect(REG_ROLL, 0, '1, " (no generator frame start without video)");
+      repeat (40) @(posedge ahb_clk);
+    end
+  endtask
+
+  // Pattern video with a known vertical shift per frame
+  task automatic start_pattern(int frames);
+    set_raster(192, 48, 288, 17);
+    video_source = SOURCE_PATTERN;
+    check_mode = CHECK_PATTERN;
+    pattern_shift.delete();
+    extend_watchdog((frames + 2) * frame_ns() * 1.5 + 100000.0);
+  endtask
+
+  task automatic setup_hold(logic [15:0] offset);
+    write_ok(REG_FRAME_SIZE, frame_size_word());
+    write_ok(REG_CTRL, CTRL_HOLD);
+    write_parameters(offset, 0, 0, 0);
+  endtask
+
+  // Core reset alone
+  task automatic test_reset_core();
+    bit error;
+    logic [31:0] data;
+    longint sof_cycle;
+
+    start_pattern(5);
+    reset_all();
+    clear_video_state();
+    setup_hold(16'h0000);
+    for (int frame = 0; frame < 5; frame++)
+      pattern_shift[frame] = frame < 2 ? 0 : 1;
+
+    fork
+      drive_frames(0, 5);
+      begin
+        // Assert the reset while frame 1 is leaving
+        wait_video(1, 30);
+        repeat (40) @(negedge core_clk);
+        #1;
+        core_rst_n = 0;
+        $display("%t core reset asserted", $realtime);
+        repeat (4) @(posedge ahb_clk);
+
+        // Accesses that need the core fail, the others work
+        read_error(REG_STATUS);
+        read_error(REG_FRAME_COUNT);
+        read_error(REG_OFFSET);
+        write_error(REG_ROLL, 32'h1234);
+        write_error(REG_CTRL, 32'h201);
+        write_error(REG_FRAME_SIZE, 32'h00300060);
+        read_expect(REG_CTRL, CTRL_HOLD, '1, " during core reset");
+        read_expect(REG_FRAME_SIZE, frame_size_word(), '1, " during core reset");
+        read_expect(REG_ID, ID_VALUE, '1, " during core reset");
+
+        // End the reset so that the sof of frame 2 comes in the first cycle after it
+        wait_video(1, raster_h + vblank_lines - 1);
+        sof_cycle = core_cycle + line_period;
+        wait_core_cycle(sof_cycle - SYNC_STAGES);
+        #1;
+        core_rst_n = 1;
+        wait_core_edge(sof_cycle);
+        $display("%t core reset ends, vid_in_sof of frame 2 in the next cycle", $realtime);
+
+        // An access that needs the core, in the first AHB cycle after the end
+        ahb_read(REG_STATUS, data, error);
+        $display("%t first STATUS read after the core reset: %s, %0d wait cycles", $realtime,
+                 error ? "ERROR" : "OKAY", transfers[0].waits);
+        check(!error, "STATUS read in the first cycle after the core reset ended got ERROR");
+        check(data == 0, $sformatf("STATUS after the core reset: expected 0, got %h", data));
+        read_expect(REG_FRAME_COUNT, 1, '1, " after the core reset");
+        read_parameters(0, 0, 0, 0, " after the core reset");
+
+        // One write sends the whole written set, without the roll refused during the reset
+        write_ok(REG_OFFSET, 32'h0100);
+        wait_video(2, EXPECT_LINE);
+        read_parameters(16'h0100, 0, 0, 0, " in frame 2");
+        read_expect(REG_FRAME_COUNT, 1, '1, " in frame 2");
+
+        // A second reset whose end comes one cycle after the sof of frame 4, which is ignored
+        wait_video(3, raster_h + 12);
+        @(negedge core_clk);
+        #1;
+        core_rst_n = 0;
+        wait_video(3, raster_h + vblank_lines - 1);
+        sof_cycle = core_cycle + line_period;
+        wait_core_cycle(sof_cycle - SYNC_STAGES + 1);
+        #1;
+        core_rst_n = 1;
+        wait_video(4, EXPECT_LINE);
+        read_expect(REG_FRAME_COUNT, 0, '1, " after a vid_in_sof during the core reset");
+      end
+    join
+    check(lines_out >= 2 * raster_h + 30, $sformatf("only %0d output lines", lines_out));
+  endtask
+
+  // AHB reset alone
+  task automatic test_reset_ahb();
+    bit stop = 0;
+    start_pattern(4);
+    reset_all();
+    clear_video_state();
+    setup_hold(16'h0100);
+    for (int frame = 0; frame < 4; frame++)
+      pattern_shift[frame] = frame < 3 ? 1 : 0;
+
+    fork
+      drive_frames(0, 4);
+      begin
+        wait_video(1, 20);
+        fork
+          // Background register traffic, cut by the reset
+          while (ahb_rst_n) begin
+            bit error;
+            logic [31:0] data;
+            ahb_read(REG_OFFSET, data, error);
+            if (ahb_rst_n)
+              check(!error && data == 32'h0100, $sformatf("PARAM_OFFSET before the AHB reset: %h", data));
+          end
+          begin
+            repeat (37) @(posedge ahb_clk);
+            @(negedge ahb_clk);
+            #1;
+            ahb_rst_n = 0;
+            $display("%t AHB reset asserted", $realtime);
+          end
+        join
+        repeat (6) @(posedge ahb_clk);
+        @(negedge ahb_clk);
+        #1;
+        ahb_rst_n = 1;
+        @(posedge ahb_clk);
+
+        // Accesses from the first cycle after the end: reset values, then the hold set again
+        transfers.delete();
+        transfers.push_back(make_transfer(0, REG_CTRL, 0));
+        transfers.push_back(make_transfer(0, REG_FRAME_SIZE, 0));
+        transfers.push_back(make_transfer(1, REG_CTRL, CTRL_HOLD));
+        transfers.push_back(make_transfer(1, REG_FRAME_SIZE, frame_size_word()));
+        transfers.push_back(make_transfer(0, REG_OFFSET, 0));
+        transfers.push_back(make_transfer(0, REG_CTRL, 0));
+        ahb_run();
+        $display("%t first access after the AHB reset waited %0d cycles", $realtime, transfers[0].waits);
+        check(transfers[0].waits > 0, "the first access after the AHB reset did not wait for the control resend");
+        foreach (transfers[i])
+          check(!transfers[i].error && !transfers[i].aborted,
+                $sformatf("transfer %0d after the AHB reset: ERROR", i));
+        check(transfers[0].rdata == CTRL_RESET,
+              $sformatf("CTRL after the AHB reset: %h", transfers[0].rdata));
+        check(transfers[1].rdata == FRAME_SIZE_RESET, $sformatf("FRAME_SIZE after the AHB reset: %h",
+                                                                 transfers[1].rdata));
+        check(transfers[4].rdata == 32'h0100, $sformatf("PARAM_OFFSET after the AHB reset: %h",
+                                                          transfers[4].rdata));
+        check(transfers[5].rdata == CTRL_HOLD, $sformatf("CTRL rewritten: %h",
+                                                                          transfers[5].rdata));
+
+        // The written set is zero after the reset, so one write returns the offset to zero
+        wait_video(2, EXPECT_LINE);
+        read_parameters(16'h0100, 0, 0, 0, " in frame 2");
+        write_ok(REG_ROLL, 0);
+        wait_video(3, EXPECT_LINE);
+        read_parameters(0, 0, 0, 0, " in frame 3");
+      end
+    join
+    check(lines_out == 4 * raster_h, $sformatf("%0d output lines, expected %0d", lines_out, 4 * raster_h));
+  endtask
+
+  // Frame-store reset alone
+  task automatic test_reset_fs();
+    start_pattern(2);
+    relay_mode = 2'd2;
+    reset_all();
+    clear_video_state();
+    setup_hold(16'h0000);
+    pattern_shift[0] = 0;
+    pattern_shift[1] = 0;
+
+    fork
+      drive_frames(0, 2);
+      begin
+        for (int pulse = 0; pulse < 4; pulse++) begin
+          wait_video(pulse / 2, 20 + 20 * (pulse % 2));
+          @(negedge fs_clk);
+          #1;
+          fs_rst_n = 0;
+          repeat (1 + 4 * pulse) @(negedge fs_clk);
+          #1;
+          fs_rst_n = 1;
+          $display("%t frame-store reset pulse %0d ended", $realtime, pulse);
+        end
+      end
+      begin
+        while (video_running || vid_frame < 0) begin
+          read_expect(REG_ID, ID_VALUE);
+          read_expect(REG_FRAME_SIZE, frame_size_word());
+          repeat (20) @(posedge ahb_clk);
+        end
+      end
+    join
+    check(relay.dropped_in_reset > 0, "no word was offered during a frame-store reset");
+    check(lines_out == 2 * raster_h, $sformatf("%0d output lines, expected %0d", lines_out, 2 * raster_h));
+  endtask
+
+  // AHB access order, error responses and the frame-store relay
+  task automatic test_access();
+    bit error;
+    logic [31:0] data;
+    logic [11:0] unused [5] = '{12'h00C, 12'h038, 12'h1FC, 12'h400, 12'hFFC};
+    logic [11:0] read_only [4] = '{REG_ID, REG_STATUS, REG_FRAME_COUNT, REG_FIT_ZOOM};
+    relay_mode = 2'd2;
+    start_pattern(2);
+    reset_all();
+    clear_video_state();
+
+    // Reset values
+    read_expect(REG_ID, ID_VALUE);
+    read_expect(REG_CTRL, CTRL_RESET, '1);
+    read_expect(REG_FRAME_SIZE, FRAME_SIZE_RESET);
+    read_parameters(0, 0, 0, 0, " after reset");
+    for (logic [11:0] address = REG_STATUS; address <= REG_FIT_KEYSTONE; address += 4)
+      read_expect(address, 0, '1, " after reset");
+
+    // Unused offsets read zero and ignore writes; reads on the AHB side take no wait state
+    foreach (unused[i]) begin
+      logic [11:0] address = unused[i];
+      write_ok(address, 32'hFFFFFFFF);
+      check(transfers[0].waits == 0, $sformatf("write of unused offset %h waited %0d cycles", address,
+                                                transfers[0].waits));
+      read_expect(address, 0, '1, " (unused)");
+      check(transfers[0].waits == 0, $sformatf("read of unused offset %h waited %0d cycles", address,
+                                                transfers[0].waits));
+    end
+    foreach (read_only[i]) begin
+      ahb_write(read_only[i], 32'h0, error);
+      check(!error && transfers[0].waits == 0, $sformatf("write of read-only %h: error %b, %0d waits", read_only[i],
+                                                          error, transfers[0].waits));
+    end
+    read_expect(REG_ID, ID_VALUE, '1, " after a write");
+    check(transfers[0].waits == 0, "ID read waited");
+    read_expect(REG_STATUS, 0, '1, " after a write");
+    read_expect(REG_FRAME_COUNT, 0, '1, " after a write");
+
+    // Low address bits are ignored
+    write_ok(REG_CTRL | 12'h3, 32'h00000312);
+    read_expect(REG_CTRL | 12'h1, 32'h00000312, '1, " with haddr[1:0] set");
+
+    // Idle, busy and unselected cycles change nothing, and SEQ counts as NONSEQ
+    transfers.delete();
+    transfers.push_back(make_transfer(1, REG_CTRL, 32'h00000001));
+    transfers.push_back(make_transfer(1, REG_CTRL, 32'h00000001));
+    transfers.push_back(make_transfer(1, REG_FRAME_SIZE, 32'h00000000));
+    transfers.push_back(make_transfer(0, REG_CTRL, 0));
+    transfers[0].trans = 2'b00;
+    transfers[1].trans = 2'b01;
+    transfers[2].select = 0;
+    transfers[3].trans = 2'b11;
+    ahb_run();
+    for (int i = 0; i < 3; i++)
+      check(!transfers[i].error && transfers[i].waits == 0,
+            $sformatf("idle, busy or unselected cycle %0d: %0d waits, error %b", i, transfers[i].waits,
+                      transfers[i].error));
+    check(!transfers[3].error && transfers[3].rdata == 32'h312,
+          $sformatf("SEQ read of CTRL: %h", transfers[3].rdata));
+    read_expect(REG_FRAME_SIZE, FRAME_SIZE_RESET, '1, " after an unselected write");
+
+    // Back-to-back writes and reads of one register
+    transfers.delete();
+    transfers.push_back(make_transfer(1, REG_CTRL, 32'h00000122));
+    transfers.push_back(make_transfer(1, REG_CTRL, 32'h00000431));
+    transfers.push_back(make_transfer(0, REG_CTRL, 0));
+    transfers.push_back(make_transfer(1, REG_CTRL, 32'h00000203));
+    transfers.push_back(make_transfer(0, REG_CTRL, 0));
+    transfers.push_back(make_transfer(0, REG_CTRL, 0));
+    ahb_run();
+    foreach (transfers[i])
+      check(!transfers[i].error, $sformatf("back-to-back transfer %0d: ERROR", i));
+    check(transfers[2].rdata == 32'h431, $sformatf("CTRL after two writes: %h", transfers[2].rdata));
+    check(transfers[4].rdata == 32'h203, $sformatf("CTRL after a third write: %h", transfers[4].rdata));
+    check(transfers[5].rdata == 32'h203, $sformatf("CTRL read twice: %h", transfers[5].rdata));
+    check(transfers[1].waits > 0, "a CTRL write behind another did not wait for the core");
+
+    // Bits that no field names read 0
+    write_ok(REG_CTRL, 32'hFFFFFFFF);
+    read_expect(REG_CTRL, CTRL_FIELDS, '1, " with every bit written");
+    write_ok(REG_CTRL, CTRL_RESET);
+
+    // Back-to-back accesses to different registers
+    transfers.delete();
+    transfers.push_back(make_transfer(1, REG_FRAME_SIZE, 32'h00300060));
+    transfers.push_back(make_transfer(0, REG_CTRL, 0));
+    transfers.push_back(make_transfer(1, REG_CTRL, 32'h00000202));
+    transfers.push_back(make_transfer(0, REG_FRAME_SIZE, 0));
+    transfers.push_back(make_transfer(1, REG_FRAME_SIZE, 32'hFFFFFFFF));
+    transfers.push_back(make_transfer(0, REG_FRAME_SIZE, 0));
+    transfers.push_back(make_transfer(0, REG_ID, 0));
+    transfers.push_back(make_transfer(0, REG_STATUS, 0));
+    transfers.push_back(make_transfer(1, REG_FRAME_SIZE, frame_size_word()));
+    transfers.push_back(make_transfer(0, REG_CTRL, 0));
+    ahb_run();
+    foreach (transfers[i])
+      check(!transfers[i].error, $sformatf("mixed transfer %0d: ERROR", i));
+    check(transfers[1].rdata == 32'h203, $sformatf("CTRL: %h", transfers[1].rdata));
+    check(transfers[3].rdata == 32'h00300060, $sformatf("FRAME_SIZE: %h", transfers[3].rdata));
+    check(transfers[5].rdata == 32'h07FF07FF, $sformatf("FRAME_SIZE with every bit written: %h", transfers[5].rdata));
+    check(transfers[6].rdata == ID_VALUE, $sformatf("ID: %h", transfers[6].rdata));
+    check(transfers[7].rdata == 0, $sformatf("STATUS: %h", transfers[7].rdata));
+    check(transfers[9].rdata == 32'h202, $sformatf("CTRL: %h", transfers[9].rdata));
+
+    // Sizes other than a word get the two-cycle ERROR and change nothing
+    write_error(REG_CTRL, 32'h00000001, 3'b000);
+    write_error(REG_CTRL, 32'h00000001, 3'b001);
+    write_error(REG_FRAME_SIZE, 32'h0, 3'b011);
+    write_error(REG_OFFSET, 32'h0100, 3'b001);
+    read_error(REG_ID, 3'b000);
+    read_error(REG_STATUS, 3'b001);
+    read_expect(REG_CTRL, 32'h202, '1, " after refused writes");
+    read_expect(REG_FRAME_SIZE, frame_size_word(), '1, " after refused writes");
+
+    // The match list reads 0 after a reset and in hold
+    read_expect(REG_MATCH, 0, '1, " (MATCH[0] low word)");
+    read_expect(REG_MATCH + 12'h1FC, 0, '1, " (MATCH[63] high word)");
+
+    // A core reset while an access waits for the core
+    transfers.delete();
+    transfers.push_back(make_transfer(0, REG_FRAME_COUNT, 0));
+    fork
+      ahb_run();
+      begin
+        @(posedge ahb_clk);
+        @(negedge ahb_clk);
+        #1;
+        core_rst_n = 0;
+      end
+    join
+    check(transfers[0].error, "an access waiting at a core reset did not end with ERROR");
+    read_error(REG_STATUS);
+    @(negedge core_clk);
+    #1;
+    core_rst_n = 1;
+    repeat (2 * SYNC_STAGES + 4) @(posedge ahb_clk);
+    read_expect(REG_STATUS, 0, '1, " after the core reset");
+
+    // Parameter writes saturate, and the last set before the generator frame start wins
+    transfers.delete();
+    transfers.push_back(make_transfer(1, REG_OFFSET, 32'hABCD0100));
+    transfers.push_back(make_transfer(1, REG_OFFSET, 32'h00007FFF));
+    transfers.push_back(make_transfer(1, REG_ROLL, 32'h00012345));
+    transfers.push_back(make_transfer(1, REG_ZOOM, 32'h00008000));
+    transfers.push_back(make_transfer(1, REG_KEYSTONE, 32'hFFFF8001));
+    transfers.push_back(make_transfer(0, REG_OFFSET, 0));
+    ahb_run();
+    foreach (transfers[i])
+      check(!transfers[i].error, $sformatf("parameter transfer %0d: ERROR", i));
+    check(transfers[5].rdata == 0, $sformatf("PARAM_OFFSET changed before a generator frame start: %h",
+                                              transfers[5].rdata));
+    fork
+      drive_frames(0, 2);
+      begin
+        wait_video(0, EXPECT_LINE);
+        read_parameters(16'h0FFF, 16'h2345, 16'h8000, 16'h8001, " after saturating writes");
+        write_parameters(16'h8000, 0, 0, 0);
+        wait_video(1, EXPECT_LINE);
+        read_parameters(16'hEC00, 0, 0, 0, " after a saturating write");
+        write_parameters(0, 0, 0, 0);
+      end
+    join
+    check(relay.words_out > 1000, $sformatf("only %0d relay words", relay.words_out));
+  endtask
+
+  // Run selection
+
+  initial begin
+    $timeformat(-9, 1, " ns", 14);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("cases=%s", case_root));
+    $display("%t run %s, core clock %0.3f ns", $realtime, test_name, core_period_ns);
+
+    case (test_name)
+      "workload": test_workload();
+      "hold": test_hold();
+      "idle": test_idle();
+      "reset_core": test_reset_core();
+      "reset_ahb": test_reset_ahb();
+      "reset_fs": test_reset_fs();
+      "access": test_access();
+      "bank_conflict": run_case("bank_conflict");
+      "geometry": begin
+        run_case("keystone");
+        run_case("limits");
+        run_case("limits_wide");
+        run_case("line_zero");
+      end
+      "search": begin
+        run_case("parallax_one_pass");
+        run_case("parallax_3_passes");
+        run_case("acquire_identity");
+        run_case("acquire_written_start");
+        run_case("offset_beyond_reach");
+        run_case("search_overrun");
+      end
+      "hold_to_run": run_case("hold_to_run");
+      "degenerate": begin
+        run_case("fade_to_black");
+        run_case("one_band_texture");
+      end
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    repeat (10) @(posedge ahb_clk);
+    finish_run();
+  end
+
+endmodule
