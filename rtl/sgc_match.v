@@ -215,6 +215,8 @@ module sgc_match #(
     wire [N*17-1:0] engine_total;
     wire [N*4-1:0]  engine_offset;
     wire [N-1:0]    engine_edge;
+    wire [N*13-1:0] engine_column_left;
+    wire [N*13-1:0] engine_column_right;
     wire            write_request;
     wire [2:0]      write_band;
     wire [9:0]      write_row;
@@ -274,6 +276,8 @@ module sgc_match #(
         .total         (engine_total),
         .best_offset   (engine_offset),
         .best_edge     (engine_edge),
+        .column_left   (engine_column_left),
+        .column_right  (engine_column_right),
         .match_write   (match_write),
         .match_address (match_address),
         .match_data    (match_data)
@@ -398,7 +402,9 @@ module sgc_match #(
                 .right           (engine_right[13*engine +: 13]),
                 .total           (engine_total[17*engine +: 17]),
                 .best_offset     (engine_offset[4*engine +: 4]),
-                .best_edge       (engine_edge[engine])
+                .best_edge       (engine_edge[engine]),
+                .column_left     (engine_column_left[13*engine +: 13]),
+                .column_right    (engine_column_right[13*engine +: 13])
             );
         end
     endgenerate

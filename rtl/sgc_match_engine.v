@@ -36,7 +36,9 @@ module sgc_match_engine #(
     output reg  [12:0] right,
     output reg  [16:0] total,
     output reg  [3:0]  best_offset,
-    output reg         best_edge
+    output reg         best_edge,
+    output reg  [12:0] column_left,
+    output reg  [12:0] column_right
 );
 
     localparam [10:0] PATCH_BASE = 11'd1600;
@@ -66,6 +68,7 @@ module sgc_match_engine #(
     reg        [10:0] patch_address;
 
     reg aborting;
+    reg rescan;
     reg request_patch;
     reg [1:0] request_row;
     reg pending;
@@ -118,9 +121,11 @@ module sgc_match_engine #(
     reg        final_first;
     reg        final_last;
     reg [3:0]  final_d;
+    reg [6:0]  final_index;
 
     reg [12:0] column_min;
     reg        column_edge;
+    reg [6:0]  column_index;
     reg        offset_valid;
     reg [12:0] offset_min;
     reg        offset_edge;
@@ -128,6 +133,7 @@ module sgc_match_engine #(
 
     reg [12:0] previous;
     reg        need_right;
+    reg [6:0]  best_index;
 
     // Address the next word
     wire signed [8:0] fetch_word = word_start + $signed({6'd0, fetch_q, 1'b0}) + $signed({7'd0, fetch_k});
@@ -144,14 +150,18 @@ module sgc_match_engine #(
     wire fetch_phantom = fetch_free && !next_valid && !fetch_patch && !fetch_inside;
     wire fetch_read = fetch_free && (!next_valid || draining) && (fetch_patch || fetch_inside);
     wire fetch_step = fetch_read || fetch_phantom;
-    wire fetch_last = (fetch_k == 2'd2) && (fetch_j == 2'd3) && (fetch_q == last_pass) && (fetch_d == 4'd8);
+    wire [1:0] rescan_first_k = best_index[4:3];
+    wire [1:0] rescan_last_k = best_index[4:3] + 2'd1;
+    wire fetch_row_end = rescan ? (fetch_k == rescan_last_k) : (fetch_k == 2'd2);
+    wire fetch_last = fetch_row_end && (fetch_j == 2'd3) && (rescan || ((fetch_q == last_pass) && (fetch_d == 4'd8)));
 
     // Advance the stream
     wire advance = busy && !aborting && patch_ready && !stream_done && (current_count != 4'd0);
     wire load_current = next_valid && ((current_count == 4'd0) || ((current_count == 4'd1) && advance));
     wire [63:0] read_data = pending_bank ? read_data1 : read_data0;
     wire [63:0] patch_row = patch[0];
-    wire rotate = advance && (stream_t == 5'd23);
+    wire stream_row_end = (stream_t == (rescan ? 5'd15 : 5'd23));
+    wire rotate = advance && stream_row_end;
     wire [7:0] sample = current[7:0];
 
     // Differences of the sample against the patch row. A negative one is
@@ -170,15 +180,25 @@ module sgc_match_engine #(
     // Place the candidate leaving the lanes
     wire signed [11:0] out_column = column_base + $signed({5'd0, out_q, 4'd0}) + $signed({7'd0, out_candidate});
     wire signed [11:0] column_limit = $signed({2'd0, word_count, 3'd0}) - 12'sd8;
-    wire out_outside = (out_column < 0) || (out_column > column_limit);
-    wire [12:0] accumulated = ((out_j == 2'd0) ? 13'd0 : column_sum[0]) + {2'd0, lane7};
+    wire out_outside = !rescan && ((out_column < 0) || (out_column > column_limit));
+    wire [12:0] carried = rescan ? column_sum[16] : column_sum[0];
+    wire [12:0] accumulated = ((out_j == 2'd0) ? 13'd0 : carried) + {2'd0, lane7};
     wire offset_better = final_sad < column_min;
+
+    // The re-read keeps only the window of the minimum's column
+    wire rescan_hit = out_candidate == {2'd0, best_index[2:0]};
+    wire out_kept = !rescan || rescan_hit;
+
+    // Re-read row offset d* - 1 after the last offset unless d* lies on the row edge
+    wire last_better = offset_min < best;
+    wire rescan_begin = offset_valid && (offset_d == 4'd8) && !last_better && (best_offset != 4'd0);
 
     // Sequence the search
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy <= 1'b0;
             aborting <= 1'b0;
+            rescan <= 1'b0;
             request <= 1'b0;
             request_bank <= 1'b0;
             request_address <= 11'd0;
@@ -211,6 +231,7 @@ module sgc_match_engine #(
             busy <= job_has;
             has_patch <= job_has;
             aborting <= 1'b0;
+            rescan <= 1'b0;
             request <= 1'b0;
             fetch_patch <= 1'b1;
             fetch_done <= 1'b0;
@@ -237,6 +258,7 @@ module sgc_match_engine #(
             if ((abort || aborting) && !pending && !(request && grant)) begin
                 busy <= 1'b0;
                 aborting <= 1'b0;
+                rescan <= 1'b0;
             end
 
             // issue and return of reads
@@ -269,12 +291,12 @@ module sgc_match_engine #(
                 end else begin
                     if (fetch_last)
                         fetch_done <= 1'b1;
-                    if (fetch_k != 2'd2) begin
+                    if (!fetch_row_end) begin
                         fetch_k <= fetch_k + 2'd1;
                     end else begin
-                        fetch_k <= 2'd0;
+                        fetch_k <= rescan ? rescan_first_k : 2'd0;
                         fetch_j <= fetch_j + 2'd1;
-                        if (fetch_j == 2'd3) begin
+                        if ((fetch_j == 2'd3) && !rescan) begin
                             if (fetch_q != last_pass) begin
                                 fetch_q <= fetch_q + 2'd1;
                             end else begin
@@ -300,12 +322,14 @@ module sgc_match_engine #(
 
             // step the stream position
             if (advance) begin
-                if (stream_t != 5'd23) begin
+                if (!stream_row_end) begin
                     stream_t <= stream_t + 5'd1;
                 end else begin
                     stream_t <= 5'd0;
                     stream_j <= stream_j + 2'd1;
-                    if (stream_j == 2'd3) begin
+                    if ((stream_j == 2'd3) && rescan) begin
+                        stream_done <= 1'b1;
+                    end else if (stream_j == 2'd3) begin
                         if (stream_q != last_pass) begin
                             stream_q <= stream_q + 2'd1;
                         end else begin
@@ -318,17 +342,34 @@ module sgc_match_engine #(
                 end
             end
             out_valid <= advance && (stream_t >= 5'd7);
-            final_valid <= out_valid && (out_j == 2'd3);
-            offset_valid <= final_valid && final_last;
+            final_valid <= out_valid && (out_j == 2'd3) && out_kept;
+            offset_valid <= final_valid && final_last && !rescan;
 
-            // finish after the last row offset
+            // finish after the last row offset, or start the re-read
             if (offset_valid) begin
-                if ((offset_d == 4'd0) || (offset_min < best))
+                if ((offset_d == 4'd0) || last_better)
                     need_right <= 1'b1;
                 else if (need_right)
                     need_right <= 1'b0;
-                if (offset_d == 4'd8)
+                if ((offset_d == 4'd8) && !rescan_begin)
                     busy <= 1'b0;
+            end
+            if (rescan_begin) begin
+                rescan <= 1'b1;
+                fetch_done <= 1'b0;
+                fetch_k <= rescan_first_k;
+                fetch_j <= 2'd0;
+                fetch_q <= best_index[6:5];
+                fetch_d <= best_offset - 4'd1;
+                stream_t <= 5'd0;
+                stream_j <= 2'd0;
+                stream_done <= 1'b0;
+            end
+            // End the re-read when its last word has streamed, not at its
+            // hit, so that no read is left in flight behind the clock gate
+            if (rescan && stream_done) begin
+                busy <= 1'b0;
+                rescan <= 1'b0;
             end
         end
     end
@@ -386,28 +427,32 @@ module sgc_match_engine #(
 
     // Add the patch rows into the column sums
     always @(posedge clk) begin
-        if (out_valid) begin
+        if (out_valid && !rescan) begin
             for (i = 0; i < 16; i = i + 1)
                 column_sum[i] <= column_sum[i + 1];
-            column_sum[16] <= accumulated;
         end
+        if (out_valid && out_kept)
+            column_sum[16] <= accumulated;
         if (out_valid && (out_j == 2'd3)) begin
             final_sad <= out_outside ? 13'd8191 : accumulated;
             final_first <= (out_q == 2'd0) && (out_candidate == 5'd0);
             final_last <= (out_q == last_pass) && (out_candidate == 5'd16);
             final_d <= out_d;
+            final_index <= {out_q, out_candidate};
         end
     end
 
     // Keep the smallest sum of each row offset
     always @(posedge clk) begin
-        if (final_valid) begin
+        if (final_valid && !rescan) begin
             if (final_first) begin
                 column_min <= final_sad;
                 column_edge <= 1'b1;
+                column_index <= final_index;
             end else if (offset_better) begin
                 column_min <= final_sad;
                 column_edge <= final_last;
+                column_index <= final_index;
             end
         end
         if (final_valid && final_last) begin
@@ -422,15 +467,24 @@ module sgc_match_engine #(
         if (offset_valid) begin
             previous <= offset_min;
             total <= ((offset_d == 4'd0) ? 17'd0 : total) + {4'd0, offset_min};
-            if ((offset_d == 4'd0) || (offset_min < best)) begin
+            if ((offset_d == 4'd0) || last_better) begin
                 best <= offset_min;
                 best_offset <= offset_d;
                 best_edge <= offset_edge;
+                best_index <= column_index;
                 left <= previous;
             end else if (need_right) begin
                 right <= offset_min;
             end
         end
+    end
+
+    // Take the sums at the minimum's column on both sides
+    always @(posedge clk) begin
+        if (final_valid && !rescan && need_right && (final_index == best_index))
+            column_right <= final_sad;
+        if (final_valid && rescan)
+            column_left <= final_sad;
     end
 
 endmodule

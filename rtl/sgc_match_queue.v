@@ -54,7 +54,7 @@ module sgc_match_queue #(
     // written as late
     localparam integer PASS_CLOCKS = 864 + 32 * (N - 2);
     localparam [12:0] PASS_LENGTH = PASS_CLOCKS[12:0];
-    localparam [12:0] FIXED_CLOCKS = 13'd64;
+    localparam [12:0] FIXED_CLOCKS = 13'd128;
     wire [12:0] pass_multiple = PASS_LENGTH + (passes[0] ? PASS_LENGTH : 13'd0) + (passes[1] ? {PASS_LENGTH[11:0], 1'b0} : 13'd0);
 
     wire late = has_deadline && (vin_line >= deadline);

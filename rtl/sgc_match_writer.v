@@ -27,6 +27,8 @@ module sgc_match_writer #(
     input  wire [N*17-1:0] total,
     input  wire [N*4-1:0]  best_offset,
     input  wire [N-1:0]    best_edge,
+    input  wire [N*13-1:0] column_left,
+    input  wire [N*13-1:0] column_right,
 
     // match list
     output reg           match_write,
@@ -65,6 +67,9 @@ module sgc_match_writer #(
     reg [16:0]   stripe_total;
     reg [3:0]    stripe_offset;
     reg          stripe_edge;
+    reg          stripe_column_negative;
+    reg [12:0]   stripe_column_high;
+    reg [12:0]   stripe_column_low;
 
     // fit
     reg          inner;
@@ -76,10 +81,28 @@ module sgc_match_writer #(
     reg [4:0]    quotient;
     reg [2:0]    position;
 
-    // Form the curvature and slope of the row-offset curve
+    // Form the curvature of the row-offset curve
     wire         load_inner = (stripe_offset != 4'd0) && (stripe_offset != 4'd8);
     wire [14:0]  load_curvature = {2'd0, stripe_left} + {2'd0, stripe_right} - {1'b0, stripe_best, 1'b0};
-    wire [12:0]  slope = (stripe_left >= stripe_right) ? stripe_left - stripe_right : stripe_right - stripe_left;
+
+    // Order the sums at the minimum's column as they are loaded
+    reg [12:0] chosen_left;
+    reg [12:0] chosen_right;
+    always @* begin
+        chosen_left = 13'd0;
+        chosen_right = 13'd0;
+        for (i = 0; i < N; i = i + 1) begin
+            if (stripe == i[3:0]) begin
+                chosen_left = column_left[13*i +: 13];
+                chosen_right = column_right[13*i +: 13];
+            end
+        end
+    end
+    wire chosen_negative = chosen_left < chosen_right;
+
+    // Form the slope and rise of the equiangular fit
+    wire [12:0]  slope = stripe_column_high - stripe_column_low;
+    wire [12:0]  rise = stripe_column_high - stripe_best;
     wire         fit_valid = stripe_has && !band_overrun && !stripe_late && inner && !stripe_edge && (curvature >= FLAT_FLOOR) && distinct;
     wire [6:0]   confidence = !inner ? 7'd0 : (curvature[14:11] != 4'd0) ? 7'd127 : curvature[10:4];
     wire [20:0]  trial = {5'd0, divisor} << position;
@@ -147,15 +170,18 @@ module sgc_match_writer #(
                             stripe_edge <= best_edge[i];
                         end
                     end
+                    stripe_column_negative <= chosen_negative;
+                    stripe_column_high <= chosen_negative ? chosen_right : chosen_left;
+                    stripe_column_low <= chosen_negative ? chosen_left : chosen_right;
                     state <= W_PREPARE;
                 end
                 W_PREPARE: begin
                     inner <= load_inner;
                     distinct <= {stripe_best, 4'd0} < stripe_total;
                     curvature <= load_inner ? load_curvature : 15'd0;
-                    negative <= stripe_left < stripe_right;
-                    remainder <= {3'd0, slope, 5'd0} + {6'd0, load_curvature};
-                    divisor <= {load_curvature, 1'b0};
+                    negative <= stripe_column_negative;
+                    remainder <= {3'd0, slope, 5'd0} + {8'd0, rise};
+                    divisor <= {2'd0, rise, 1'b0};
                     quotient <= 5'd0;
                     position <= 3'd4;
                     state <= ranking ? W_KEY : W_DIVIDE;

@@ -321,6 +321,21 @@ absolute-difference lanes, one sample per clock. The lanes form one row SAD
 per clock and add it to one of 17 column sums. A pass takes
 9 × 4 × 24 = 864 clocks when every word arrives in time.
 
+The sub-row fit (see *Sub-row fit and validity*) needs the SADs of row
+offsets *d*\* − 1 and *d*\* + 1 in the column of the minimum. The sum of
+*d*\* + 1 comes from the search itself: while row offset *d* + 1 is streamed
+after *d* became the smallest so far, the engine keeps the column sum of
+o\*(*d*). The sum of *d*\* − 1 has already passed when *d*\* is known, so
+after the last row offset the engine re-reads it when *d*\* is −3 to 3.
+With X\* = X\ :sub:`c` + o\*(*d*\*), it streams, for *j* = 0 to 3, strip
+words X\* div 8 and X\* div 8 + 1 of row c\ :sub:`e` + *d*\* − 1 + *j*
+through the same lanes, 16 samples a row, and keeps the row SAD of the
+window that starts at sample X\* mod 8 of the first word. A second word
+beyond the last word of the row is not read, because its samples are not
+used (X\* mod 8 is then 0). The re-read takes 64 clocks of streaming after
+about 10 clocks of refill, and it reads the strip through the demand
+arbiter like the search.
+
 The engines of a band share the two strip banks through the demand arbiter,
 whose service order is fixed. In each clock it grants each bank to the first
 of these that asks for it: the line buffer, strip and right-row writes, the
@@ -335,14 +350,52 @@ To keep the matcher's timing independent of these waits, every band is given
 the same number of clocks. Its allowance ends exactly A clocks after its
 start clock (the clock in which its engines start), with
 
-   A = P × (864 + 32 × (N − 2)) + 64
+   A = P × (864 + 32 × (N − 2)) + 128
 
-An engine that is still searching then is stopped, and its match is written
-late (see *Match word*). The allowance lies well above the searches measured
-on the test raster, so a late match is not expected in normal operation.
-At one pass the longest search in simulation took 914 clocks with four
-engines (A = 992), 951 with eight (A = 1,120) and 1,083 with twelve
-(A = 1,248), and at four passes 3,503 with four engines (A = 3,776).
+An engine that is still searching or re-reading then is stopped, and its
+match is written late (see *Match word*). Of the constant, 64 clocks cover
+the streaming of the re-read of row offset *d*\* − 1, and its refill and
+waits come out of the margin that the other terms leave. The constant is
+held this low so that the test raster's 288-clock line still meets the
+equal-centre case with twelve engines (see *Raster minimums of the
+matcher*), which allows A up to 1,375 there. The allowance lies above the
+searches measured on the test raster by at least 71 clocks, so a late match
+is not expected in normal operation.
+
+.. list-table:: Longest search in simulation, re-read included
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Engines
+     - Passes
+     - Without re-read (clocks)
+     - With re-read (clocks)
+     - A (clocks)
+   * - 4
+     - 1
+     - 914
+     - 985
+     - 1,056
+   * - 8
+     - 1
+     - 951
+     - 1,027
+     - 1,184
+   * - 12
+     - 1
+     - 1,083
+     - 1,159
+     - 1,312
+   * - 4
+     - 4
+     - 3,503
+     - 3,576
+     - 3,840
+   * - 8
+     - 4
+     -
+     - 3,593
+     - 4,352
 
 The writes take 8 clocks a stripe, or 11 with ranking (N > 8). With
 t\ :sub:`s` the start clock, the word of stripe *e* is written at
@@ -356,27 +409,39 @@ S clocks apart:
 
    S = A + 5 + 8 × N (N ≤ 8), S = A + 5 + 11 × N (N > 8)
 
-At one pass S is 1,029 clocks with four engines, 1,189 with eight and 1,385
+At one pass S is 1,093 clocks with four engines, 1,253 with eight and 1,449
 with twelve.
 
 Sub-row fit and validity
 ------------------------
 
-When *d*\* is an inner offset (−3 to 3), the curvature and the sub-row offset
-follow from the three values around the minimum:
+The sub-row offset is fitted to the SADs of the three row offsets around the
+minimum, all taken in the column of the minimum, o\* = o\*(*d*\*):
 
-   c2 = m(*d*\* − 1) + m(*d*\* + 1) − 2 × m(*d*\*)
+   S\ :sub:`−` = SAD(*d*\* − 1, o\*), S\ :sub:`+` = SAD(*d*\* + 1, o\*),
+   and SAD(*d*\*, o\*) = m(*d*\*)
 
-   num = m(*d*\* − 1) − m(*d*\* + 1)
+When *d*\* is an inner offset (−3 to 3), the equiangular fit gives
 
-   f = sign(num) × ((32 × \|num\| + c2) div (2 × c2)), and f = 0 when c2 = 0
+   rise = max(S\ :sub:`−`, S\ :sub:`+`) − m(*d*\*)
 
-f is the parabola's vertex in 1/32 of a half-resolution row (1/16 of a line)
-and lies in −16 to 16. When *d*\* is −4 or 4, c2 = 0 and f = 0. The matched
-left row is c\ :sub:`e` + *d*\* + f/32, and the measured total disparity, in
-1/16 line at full resolution, is
+   num = S\ :sub:`−` − S\ :sub:`+`
+
+   f = sign(num) × ((32 × \|num\| + rise) div (2 × rise))
+
+Because *d*\* is the lowest offset with the smallest m, S\ :sub:`−` ≥
+m(*d*\* − 1) > m(*d*\*) and S\ :sub:`+` ≥ m(*d*\*), so rise ≥ 1 and
+\|num\| ≤ rise. f is the vertex of the V in 1/32 of a half-resolution row
+(1/16 of a line), rounded to the nearest, and lies in −16 to 16. When *d*\*
+is −4 or 4, f = 0 and no re-read is made. The matched left row is
+c\ :sub:`e` + *d*\* + f/32, and the measured total disparity, in 1/16 line
+at full resolution, is
 
    dy = 32 × (r\ :sub:`b` − c\ :sub:`e` − *d*\*) − f
+
+Validity and confidence use the curvature of the row-offset curve itself:
+
+   c2 = m(*d*\* − 1) + m(*d*\* + 1) − 2 × m(*d*\*), and c2 = 0 when *d*\* is −4 or 4
 
 A match is valid when all of the following hold:
 
@@ -426,24 +491,115 @@ about 97 % of the correct matches of ordinary scenes.
      - 286 of 353
 
 A match counts as wrong when its dy is more than one line from the truth.
-Most wrong matches that remain in range come from fractional offsets, where
-the sub-row fit is least accurate (see below), and from texture whose
-orientation trades a horizontal for a vertical shift. Several passes flatten
-the curve, because every row offset then takes its minimum over more columns,
-so the rule costs them more of their correct matches.
+The wrong counts of the table were taken with the earlier parabola on m(*d*).
+With the fit at the minimum's column they are 74, 18, 157 and 38 of the same
+valid matches, because that fit misses by more at half rows and at
+fractional columns (see below). Most wrong matches that remain in range come
+from such fractional offsets and from texture whose orientation trades a
+horizontal for a vertical shift. Several passes flatten the curve, because
+every row offset then takes its minimum over more columns, so the rule costs
+them more of their correct matches.
 
-The sub-row fit pulls toward whole half-resolution rows (even lines). At a
-true offset of a quarter row (0.5 line) it measures about 0.11 line on
-average, at three quarters (1.5 lines) about 1.88 lines, and at whole and
-half rows it is unbiased within 0.1 line. The cause
-is the column minimum. At a fractional row offset the nearest whole row
-finds a column that partly makes up the difference, so m(*d*) is lowest at
-whole rows. The equiangular fit, f = (m(*d*\* − 1) − m(*d*\* + 1)) /
-(2 × (max(m(*d*\* − 1), m(*d*\* + 1)) − m(*d*\*))), reduced this pull by only
-about a tenth on the same scenes, so the parabola is kept. Because the loop
-feeds the measured disparity back, it settles where the measurement lies,
-so you can expect a steady offset of up to about 0.4 line when the true
-offset is near a quarter row.
+The plan fits a parabola to the row-offset curve m(*d*). That fit pulls
+toward whole half-resolution rows, because m(*d*) takes the best column of
+every row offset. At a fractional row offset the nearest whole row finds a
+column that partly makes up the difference, so m(*d*) is lowest at whole
+rows. The sums in one column cannot trade a horizontal for a vertical shift,
+so the fit above refines the plan's fit by taking its three values at the
+column of the minimum, and the equiangular fit replaces the parabola because
+it is the better of the two on those values. At quarter and three-quarter
+rows and a whole-column horizontal offset, the parabola on the same sums
+still measured −2.9/16 and +2.8/16 line on average, the equiangular fit
+−0.4/16 and +0.3/16.
+
+The column of the minimum is exact only when the horizontal offset is a
+whole number of half-resolution columns. Otherwise it lies up to half a
+column off, and with oblique texture the sums in that column reach their
+lowest value at a shifted row. The fit then carries an error that follows
+the horizontal fraction and the texture orientation rather than the row
+fraction, and at half rows it more often takes the wrong side. The table
+gives the mean and rms error of the matches within one line of the truth,
+with the count of valid matches further off in parentheses, on textured
+192 × 48 scenes (vertical offsets of the row fraction plus 0, 1 and −2
+rows, three textures each).
+
+.. list-table:: Sub-row error in 1/16 line, earlier parabola on m(*d*) and fit at the minimum's column
+   :header-rows: 1
+   :widths: 16 22 12 25 25
+
+   * - Row fraction
+     - Horizontal offset
+     - Valid
+     - Parabola on m(*d*)
+     - Fit at the column
+   * - 0
+     - whole columns
+     - 553
+     - 0.0, rms 2.2 (0)
+     - −0.1, rms 1.6 (0)
+   * - 1/4
+     - whole columns
+     - 551
+     - −5.0, rms 7.2 (49)
+     - −0.4, rms 1.3 (23)
+   * - 1/2
+     - whole columns
+     - 403
+     - −0.2, rms 3.0 (61)
+     - −0.3, rms 3.6 (114)
+   * - 3/4
+     - whole columns
+     - 553
+     - 5.7, rms 8.0 (44)
+     - 0.3, rms 1.3 (30)
+   * - 0
+     - 1/4 column
+     - 547
+     - −1.5, rms 5.7 (67)
+     - 6.6, rms 7.2 (67)
+   * - 1/4
+     - 1/4 column
+     - 424
+     - 2.3, rms 6.7 (101)
+     - 4.3, rms 8.6 (90)
+   * - 1/2
+     - 1/4 column
+     - 553
+     - 6.0, rms 9.5 (83)
+     - 6.1, rms 8.6 (56)
+   * - 3/4
+     - 1/4 column
+     - 554
+     - 3.8, rms 4.9 (0)
+     - 7.0, rms 7.7 (0)
+   * - 0
+     - 1/2 column
+     - 403
+     - 1.0, rms 5.6 (161)
+     - 0.2, rms 10.6 (158)
+   * - 1/4
+     - 1/2 column
+     - 552
+     - 2.9, rms 7.9 (137)
+     - −4.9, rms 12.1 (186)
+   * - 1/2
+     - 1/2 column
+     - 552
+     - 0.5, rms 3.3 (40)
+     - 1.7, rms 11.7 (196)
+   * - 3/4
+     - 1/2 column
+     - 550
+     - −1.7, rms 8.4 (94)
+     - 8.1, rms 11.7 (215)
+
+The row fraction is in half-resolution rows and the horizontal offset in
+half-resolution columns (a quarter column is half a pixel). Because the loop
+feeds the measured disparity back, it settles where the measurement lies.
+With whole-column parallax the fit at the column removes the steady pull
+toward even lines. Where the horizontal offset is fractional, you can expect
+errors of up to about half a line on single matches, whose sign varies
+across the frame with the horizontal fraction.
 
 Confidence is min(c2 >> 4, 127) for an inner *d*\* and 0 otherwise.
 
@@ -581,24 +737,24 @@ run is bands 0 to 3, which gives Lp ≥ 4 × S / 21.
      - Equal centres (4S/21)
    * - 4
      - 1
-     - 1,029
-     - 294
-     - 196
+     - 1,093
+     - 313
+     - 209
    * - 8
      - 1
-     - 1,189
-     - 340
-     - 227
+     - 1,253
+     - 358
+     - 239
    * - 12
      - 1
-     - 1,385
-     - 396
-     - 264
+     - 1,449
+     - 414
+     - 276
    * - 4
      - 2
-     - 1,957
-     - 560
-     - 373
+     - 2,021
+     - 578
+     - 385
 
 The testbench's 288 clocks meet the equal-centre case at every engine count.
 The largest spread needs a roll near the register limit on this raster, and
@@ -620,63 +776,63 @@ engines, one pass and zero disparity.
      - 4
      - 24
      - 6,913
-     - 7,939
+     - 8,003
      - 35
    * - 1
      - 6
      - 28
      - 8,065
-     - 9,091
+     - 9,155
      - 39
    * - 2
      - 8
      - 32
      - 9,217
-     - 10,243
+     - 10,307
      - 43
    * - 3
      - 9
      - 34
-     - 10,246
-     - 11,272
+     - 10,310
+     - 11,400
      - 45
    * - 4
      - 11
      - 38
-     - 11,275
-     - 12,301
+     - 11,403
+     - 12,493
      - next frame start
    * - 5
      - 12
      - 40
-     - 12,304
-     - 13,330
+     - 12,496
+     - 13,586
      - next frame start
    * - 6
      - 14
      - 44
-     - 13,333
-     - 14,359
+     - 13,589
+     - 14,679
      - next frame start
    * - 7
      - 16
      - 48
-     - 14,362
-     - 15,388
+     - 14,682
+     - 15,772
      - next frame start
 
 Clocks count from the input frame start, whose registered ``vid_in_sof`` is
 clock 0. They follow from the rules above and agree with a simulation of
 four engines on a textured scene. ``search_done`` follows in the clock after
-the last write of band 7, 1,565 clocks (5.4 lines) after the start of line
+the last write of band 7, 1,949 clocks (6.8 lines) after the start of line
 48. On such a small raster a large offset pushes many centres onto the frame
 clamp (c = 4 or c = Hh − 8), so several bands become ready in the same line
 and some may overrun. At 1080p the bands are 132 lines apart and a four-pass
-search takes under 3 lines, so the queue never forms there.
+search takes under 4 lines, so the queue never forms there.
 
 The vertical blanking that the matcher needs is the time from the last
 active line to ``search_done``. At zero disparity it is the queue wait of
-band 7 plus its length, 1,565 clocks or 5.4 lines on the test raster with
+band 7 plus its length, 1,949 clocks or 6.8 lines on the test raster with
 four engines. The estimator's fit follows ``search_done`` and sets the larger
 part of the vertical blanking.
 
