@@ -1,0 +1,826 @@
+#!/usr/bin/env python3
+# Testbench case generator
+
+import argparse
+import itertools
+import os
+import random
+import shutil
+import sys
+import tempfile
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import sgc_model as model  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+COMMAND = "python3 model/make_cases.py"
+
+WIDTH = 192
+HEIGHT = 48
+LINE_PERIOD = 288
+
+A = model.ADDRESS
+CLEARED_READ_MARGIN = 3000
+ALL_BITS = 0xFFFFFFFF
+
+
+def header(comment):
+    return [
+        f"{comment} Generated file, do not edit.",
+        f"{comment} Written by {COMMAND} from the reference model in model/sgc_model.py.",
+    ]
+
+
+class Case:
+    """One testbench case: register traffic, stimulus frames and expected results."""
+
+    def __init__(self, name, title, scene=None, width=WIDTH, height=HEIGHT, line_period=None,
+                 vertical_blanking=None, passes=1, shifts=(0,)):
+        self.name = name
+        self.title = title
+        self.scene = scene
+        self.width = width
+        self.height = height
+        if line_period is None:
+            minimum_period, _ = model.raster_minimum(width, height, passes, shifts=shifts)
+            line_period = max(LINE_PERIOD, -(-minimum_period // 8) * 8)
+        self.line_period = line_period
+        self.vertical_blanking = model.minimum_vertical_blanking(width, height, line_period, passes, shifts=shifts) \
+            if vertical_blanking is None else vertical_blanking
+        self.block = model.Block(line_period=line_period, vertical_blanking=self.vertical_blanking)
+        self.frames = 0
+        self.items = []
+        self.notes = []
+        self.stimulus_pairs = []
+        self.stimulus_luma = []
+        self.expected_video = []
+        self.requested_reads = None
+        self.requested_list = None
+        self.cleared_bands = set()
+        self.records = []
+
+    def note(self, text):
+        self.notes.append(text)
+
+    # register traffic before the next frame
+    def write(self, address, data):
+        self.items.append(f"write {self.frames} {address:03x} {data & ALL_BITS:08x}")
+        self.block.write(address, data)
+
+    def write_parameters(self, params):
+        for address, value in zip(model.PARAM_ADDRESSES, params):
+            self.write(address, value & 0xFFFF)
+
+    # one input frame
+    def frame(self, real=(0.0, 0.0, 0.0, 0.0), parallax=0.0, brightness=1.0, check_video=True, expect=(),
+              expect_list=(), scene=None):
+        scene = self.scene if scene is None else scene
+        left, right, chroma = scene.render(self.width, self.height, real, parallax, brightness)
+        self.stimulus_pairs.append(model.pack_pairs(right, chroma))
+        self.stimulus_luma.append(model.pack_luma_pairs(left))
+
+        self.block.input_frame_start()
+        self._read_list_requested()
+        output = self.block.generator_frame(right, chroma)
+        params = self.block.params
+        if check_video:
+            self.items.append(f"check_video {self.frames}")
+            self.expected_video.append(output)
+        self._read_requested()
+
+        search = self.block.end_frame(right, left)
+        if search is not None and self.cleared_bands:
+            self._check_cleared_reads(search)
+        self.requested_reads = (self.frames, list(expect))
+        self.requested_list = (self.frames, list(expect_list))
+        record = dict(frame=self.frames, real=real, params=params, output=output, right=right, left=left,
+                      search=search)
+        self.records.append(record)
+        self.frames += 1
+        return record
+
+    def _read_list_requested(self):
+        if self.requested_list is None:
+            return
+        frame, entries = self.requested_list
+        for entry in entries:
+            for half in (0, 4):
+                address = model.MATCH_BASE + 8 * entry + half
+                self.items.append(f"expect_list {frame} {address:03x} {self.block.read(address):08x} {ALL_BITS:08x}")
+        self.requested_list = None
+
+    def _check_cleared_reads(self, search):
+        """Fail if the matcher may rewrite an entry read from line 24 before the reads can have ended."""
+        earliest = 24 * self.line_period + CLEARED_READ_MARGIN
+        for band, _, end in search["timing"][0]["schedule"]:
+            if band in self.cleared_bands and end < earliest:
+                raise ValueError(f"{self.name}: band {band} may be written at clock {end}, before the reads from "
+                                 f"line 24 end")
+        self.cleared_bands = set()
+
+    def _read_requested(self):
+        if self.requested_reads is None:
+            return
+        frame, reads = self.requested_reads
+        for address in reads:
+            mask = ALL_BITS
+            if address == A["STATUS"]:
+                mask &= ~self.block.status_unknown
+            value = self.block.read(address) & mask
+            if address >= model.MATCH_BASE:
+                self.cleared_bands.add(model.entry_band((address - model.MATCH_BASE) // 8, self.block.engines))
+            self.items.append(f"expect {frame} {address:03x} {value:08x} {mask:08x}")
+        self.requested_reads = None
+
+    # output files
+    def save(self, folder):
+        for requested in (self.requested_reads, self.requested_list):
+            if requested is not None and requested[1]:
+                raise ValueError(f"{self.name}: expectations on the last frame cannot be read")
+        path = os.path.join(folder, self.name)
+        os.makedirs(path, exist_ok=True)
+
+        lines = header("#")
+        lines.append(f"# {self.title}")
+        lines += [f"# {text}" for text in self.notes]
+        lines.append(f"raster {self.width} {self.height} {self.line_period} {self.vertical_blanking} {self.frames}")
+        lines += self.items
+        self._write_text(os.path.join(path, "case.txt"), lines)
+
+        if self.frames:
+            self._write_hex(os.path.join(path, "stim_pair.hex"), self.stimulus_pairs, 10)
+            self._write_hex(os.path.join(path, "stim_luma.hex"), self.stimulus_luma, 5)
+        if self.expected_video:
+            self._write_hex(os.path.join(path, "expect_video.hex"), self.expected_video, 10)
+
+    @staticmethod
+    def _write_text(filename, lines):
+        with open(filename, "w", newline="\n") as handle:
+            handle.write("\n".join(lines) + "\n")
+
+    @staticmethod
+    def _write_hex(filename, frames, digits):
+        lines = header("//")
+        for frame in frames:
+            lines += [f"{value:0{digits}x}" for value in np.asarray(frame).reshape(-1).tolist()]
+        Case._write_text(filename, lines)
+
+
+def describe(params):
+    return f"T {params.t} R {params.r} Z {params.z} K {params.k}"
+
+
+def parameter_reads():
+    return list(model.PARAM_ADDRESSES)
+
+
+def open_loop(case, params):
+    case.write(A["CTRL"], model.ctrl_value(run=0, update=1))
+    case.write(A["FRAME_SIZE"], model.frame_size_value(case.width, case.height))
+    case.write_parameters(params)
+
+
+def note_residual(case, params, real):
+    error_x, error_y = model.map_error(params, real, case.width, case.height)
+    case.note(f"frame {case.frames}: {describe(params)}, map residual against the true geometry "
+              f"{error_x:.4f} pixel, {error_y:.4f} line")
+    return error_x, error_y
+
+
+def note_corners(case, params):
+    sx, sy = model.source_positions(params, case.width, case.height)
+    corners = [(0, 0), (0, case.width - 1), (case.height - 1, 0), (case.height - 1, case.width - 1)]
+    text = ", ".join(f"({line},{column}) from ({sx[line, column] / 64:.4f},{sy[line, column] / 64:.4f})"
+                     for line, column in corners)
+    case.note(f"frame {case.frames}: {describe(params)}, corners (line,column) from (column,row): {text}")
+
+
+# video path cases
+def case_hold():
+    case = Case("hold", "Hold: geometry written by software, matcher and estimator stopped.", model.Scene(2),
+                line_period=LINE_PERIOD, vertical_blanking=17)
+    real = (3.25, 0.004, -0.006, 1.0e-5)
+    params = model.parameters_from_real(*real)
+    open_loop(case, params)
+    note_residual(case, params, model.parameters_to_real(params))
+    reads = parameter_reads() + [A["CTRL"], A["FRAME_COUNT"], A["ID"]]
+    for index in range(2):
+        case.frame(model.parameters_to_real(params), parallax=2.0, expect=reads if index < 1 else (),
+                   expect_list=(0, 8 * model.N_ENGINES - 1) if index < 1 else ())
+    return case
+
+
+def case_keystone():
+    case = Case("keystone", "Keystone alone, both signs, open loop against the true geometry.", model.Scene(3),
+                height=24, line_period=LINE_PERIOD, vertical_blanking=17)
+    open_loop(case, model.IDENTITY)
+    for index, keystone in enumerate((3.0e-5, -3.0e-5)):
+        real = (0.0, 0.0, 0.0, keystone)
+        params = model.parameters_from_real(*real)
+        case.write_parameters(params)
+        error = note_residual(case, params, real)
+        if max(error) >= 1.0 / 32:
+            raise ValueError(f"keystone residual {error} reaches 1/32")
+        case.frame(real, expect=parameter_reads() if index < 1 else ())
+    return case
+
+
+def case_limits():
+    case = Case("limits", "Parameters at their limits, written out of range and saturated on write.", model.Scene(4),
+                line_period=LINE_PERIOD, vertical_blanking=17)
+    case.write(A["CTRL"], model.ctrl_value(run=0, update=1))
+    case.write(A["FRAME_SIZE"], model.frame_size_value(case.width, case.height))
+    settings = [
+        (0x7FFF, 0x7FFF, 0x7FFF, 0x7FFF),
+        (0x8000, 0x8000, 0x8000, 0x8000),
+        (0xEB00, 0x7FFF, 0x8000, 0x7FFF),
+        (0x1500, 0x8000, 0x7FFF, 0x8000),
+    ]
+    for index, written in enumerate(settings):
+        for address, value in zip(model.PARAM_ADDRESSES, written):
+            case.write(address, value)
+        params = model.Parameters(*case.block.shadow)
+        note_corners(case, params)
+        case.frame(model.parameters_to_real(params), expect=parameter_reads() if index < len(settings) - 1 else ())
+    return case
+
+
+def case_line_zero():
+    case = Case("line_zero", "Each frame's output line 0 uses the parameters that became current at its "
+                "generator frame start.", model.Scene(5), height=24, line_period=LINE_PERIOD,
+                vertical_blanking=17)
+    sets = [
+        model.parameters_from_real(8.0, 0.0, 0.0, 0.0),
+        model.parameters_from_real(-8.0, 0.01, 0.0, 0.0),
+        model.parameters_from_real(12.5, -0.01, 0.02, 2.0e-5),
+    ]
+    open_loop(case, sets[0])
+    previous = None
+    for index, params in enumerate(sets):
+        if index:
+            case.write_parameters(params)
+        record = case.frame(model.parameters_to_real(params), expect=parameter_reads() if index < len(sets) - 1 else ())
+        if previous is not None:
+            stale = model.resample(previous, record["right"], model.unpack_pairs(
+                case.stimulus_pairs[-1])[1], case.width, case.height)
+            differing = int(np.count_nonzero(stale[0] != record["output"][0]))
+            case.note(f"frame {index}: {differing} of {case.width // 2} pairs of line 0 differ from the "
+                      f"previous frame's parameters")
+        previous = params
+    return case
+
+
+def case_bank_conflict():
+    case = Case("bank_conflict", "Line-store bank conflicts: the largest roll moves the read window through "
+                "every residue of the written word over a tall frame.", model.Scene(6), width=96, height=600,
+                line_period=80, vertical_blanking=17)
+    params = model.Parameters(256, 32767, 0, 0)
+    open_loop(case, params)
+    sx, _ = model.source_positions(params, case.width, case.height)
+    shift = sx[:, 0::2] - 128 * np.arange(case.width // 2)[None, :]
+    case.note(f"frame 0: {describe(params)}, source column minus output column from {shift.min() / 64:.3f} to "
+              f"{shift.max() / 64:.3f} pixels, more than the 18-pixel period of the banks")
+    case.frame(model.parameters_to_real(params))
+    return case
+
+
+def case_limits_wide():
+    case = Case("limits_wide", "Opposite corners of the parameter range on a full-width raster, where the "
+                "keystone term reaches its largest values.", model.Scene(7), width=1920, height=18,
+                line_period=976, vertical_blanking=17)
+    case.write(A["CTRL"], model.ctrl_value(run=0, update=1))
+    case.write(A["FRAME_SIZE"], model.frame_size_value(case.width, case.height))
+    sets = [model.Parameters(-5120, -32768, 32767, 32767), model.Parameters(4095, 32767, -32768, -32768)]
+    for index, params in enumerate(sets):
+        case.write_parameters(params)
+        note_corners(case, params)
+        error_x, error_y = model.map_error(params, model.parameters_to_real(params), case.width, case.height)
+        case.note(f"frame {index}: map error against the exact map {error_x:.4f} pixel, {error_y:.4f} line")
+        case.frame(model.parameters_to_real(params), expect=parameter_reads() if index == 0 else ())
+    return case
+
+
+# loop cases
+def loop_reads():
+    return list(model.PARAM_ADDRESSES) + list(model.FIT_ADDRESSES) + [A["STATUS"], A["FRAME_COUNT"]]
+
+
+def list_entries(extra=False):
+    """Match-list entries read before the generator frame start: every entry the matcher writes, and with
+    extra the first entry above them and the last entry, which it never writes."""
+    count = min(8 * model.N_ENGINES, 64)
+    entries = list(range(count))
+    if extra:
+        entries += [entry for entry in (count, 63) if entry >= count and entry < 64]
+    return sorted(set(entries))
+
+
+def cleared_reads():
+    """Entries of bands 6 and 7, read from line 24 after the clear and before the matcher rewrites them."""
+    engines = min(model.N_ENGINES, 8)
+    return [model.MATCH_BASE + 8 * entry + half for entry in (6 * engines, 8 * engines - 1) for half in (0, 4)]
+
+
+def loop_expect(frame, frames, extra=False, video_every_frame=False):
+    """Reads of every frame but the last, and the video of the last frame only unless asked for every frame."""
+    options = dict(check_video=video_every_frame or frame == frames - 1)
+    if frame < frames - 1:
+        options.update(expect=loop_reads() + cleared_reads(), expect_list=list_entries(extra))
+    return options
+
+
+def closed_loop(case, run=1, update=1, passes=1, alpha_shift=2, start=None):
+    case.write(A["CTRL"], model.ctrl_value(run=run, update=update, passes=passes, alpha_shift=alpha_shift))
+    case.write(A["FRAME_SIZE"], model.frame_size_value(case.width, case.height))
+    if start is not None:
+        case.write_parameters(start)
+
+
+def note_loop(case, truth=None):
+    """Summarize every frame: parameters used, valid matches, fit and reported status."""
+    for record in case.records:
+        text = f"frame {record['frame']}: {describe(record['params'])}"
+        if truth is not None:
+            text += f" (true {describe(truth(record['frame']))})"
+        search = record["search"]
+        if search is None:
+            text += ", hold"
+        else:
+            valid = sum(1 for _, word in search["writes"] if word >> 63)
+            text += f", {valid} of {len(search['writes'])} matches valid"
+            fit = search["fit"]
+            if fit is None:
+                text += ", searches not finished"
+            elif fit["accepted"]:
+                text += f", fit {describe(fit['residual'])}"
+            else:
+                text += f", fit rejected ({fit['reason']})"
+            if "status" in search:
+                text += f", STATUS {search['status']:08x} from frame {record['frame'] + 1} on"
+        case.note(text)
+
+
+def true_parameters(real):
+    return model.parameters_from_real(*real)
+
+
+def case_workload():
+    case = Case("workload", "Workload: six frames through a zoom ramp with estimation running and UPDATE set.",
+                model.Scene(21), shifts=(0, 1))
+    closed_loop(case)
+
+    def real(frame):
+        return (1.25, 0.003, 0.006 * frame, 0.0)
+
+    for frame in range(6):
+        case.frame(real(frame), parallax=4.0, **loop_expect(frame, 6, extra=True, video_every_frame=True))
+    note_loop(case, lambda frame: true_parameters(real(frame)))
+    for record in case.records:
+        lead = record["params"].z - true_parameters(real(record["frame"])).z
+        if lead > 0:
+            case.note(f"frame {record['frame']}: zoom overshoots the ramp by {lead} LSB")
+    return case
+
+
+def case_parallax(passes):
+    name = "parallax_one_pass" if passes == 1 else f"parallax_{passes}_passes"
+    case = Case(name, f"Parallax of 29 pixels (14.5 half-resolution columns) searched with {passes} "
+                f"pass{'es' if passes > 1 else ''}, UPDATE clear.", model.Scene(31), passes=passes)
+    closed_loop(case, passes=passes, update=0)
+    real = (1.0, 0.0, 0.0, 0.0)
+    for frame in range(2):
+        case.frame(real, parallax=29.0, **loop_expect(frame, 2, extra=True))
+    note_loop(case, lambda frame: true_parameters(real))
+    return case
+
+
+def case_parallax_one_pass():
+    return case_parallax(1)
+
+
+def case_parallax_3_passes():
+    return case_parallax(3)
+
+
+def case_acquire_written_start():
+    case = Case("acquire_written_start", "True offset 10 lines, loop started from software-written values "
+                "6 lines away from identity.", model.Scene(41), shifts=(3, 4))
+    real = (10.0, 0.002, 0.0, 0.0)
+    closed_loop(case, alpha_shift=1, start=model.parameters_from_real(6.0, 0.0, 0.0, 0.0))
+    for frame in range(3):
+        case.frame(real, parallax=3.0, **loop_expect(frame, 3))
+    note_loop(case, lambda frame: true_parameters(real))
+    return case
+
+
+def case_acquire_identity():
+    case = Case("acquire_identity", "True offset -5.5 lines, inside the reach of a search centred on identity.",
+                model.Scene(42), shifts=(-3, -2, -1, 0))
+    real = (-5.5, -0.002, 0.0, 0.0)
+    closed_loop(case, alpha_shift=1)
+    for frame in range(3):
+        case.frame(real, parallax=-3.0, **loop_expect(frame, 3))
+    note_loop(case, lambda frame: true_parameters(real))
+    return case
+
+
+def case_offset_beyond_reach():
+    case = Case("offset_beyond_reach", "True offset 10 lines from identity with no written start, so "
+                "the true match lies beyond the row reach of the search.", model.Scene(43), shifts=(-2, -1, 0, 1))
+    real = (10.0, 0.0, 0.0, 0.0)
+    closed_loop(case)
+    for frame in range(2):
+        case.frame(real, **loop_expect(frame, 2))
+    note_loop(case, lambda frame: true_parameters(real))
+    return case
+
+
+def case_hold_to_run():
+    case = Case("hold_to_run", "Hold to run and run to hold, switched in mid-frame.", model.Scene(51),
+                shifts=(0, 1))
+    real = (2.0, 0.003, 0.004, 0.0)
+    closed_loop(case, run=0)
+    case.note("The CTRL writes before frames 1 and 3 are meant to land in mid-frame of frames 0 and 2; RUN "
+              "takes effect at the next vid_in_sof wherever the write lands in the frame.")
+    for frame in range(4):
+        if frame == 1:
+            case.write(A["CTRL"], model.ctrl_value(run=1))
+        if frame == 3:
+            case.write(A["CTRL"], model.ctrl_value(run=0))
+        case.frame(real, parallax=2.0, **loop_expect(frame, 4, extra=True))
+    note_loop(case, lambda frame: true_parameters(real))
+    return case
+
+
+def case_fade_to_black():
+    case = Case("fade_to_black", "Fade to black: no valid match, fit rejected, parameters kept.", model.Scene(61),
+                shifts=(0, 1))
+    real = (2.5, 0.002, 0.0, 0.0)
+    closed_loop(case, alpha_shift=1)
+    for frame, brightness in enumerate((1.0, 0.0, 0.0)):
+        case.frame(real, brightness=brightness, **loop_expect(frame, 3))
+    note_loop(case, lambda frame: true_parameters(real))
+    return case
+
+
+def band_rows_mask(top, bottom):
+    def mask(x, y):
+        return np.where((y >= top) & (y < bottom), 1.0, 0.0)
+    return mask
+
+
+def cross_mask(top, bottom, left, right):
+    def mask(x, y):
+        return np.where(((y >= top) & (y < bottom)) | ((x >= left) & (x < right)), 1.0, 0.0)
+    return mask
+
+
+def case_one_band_texture():
+    case = Case("one_band_texture", "Texture in one band only, then in one band and one stripe column, then "
+                "everywhere.", model.Scene(71))
+    closed_loop(case)
+    band = model.Scene(71, mask=band_rows_mask(36.0, 40.0))
+    cross = model.Scene(71, mask=cross_mask(36.0, 40.0, 80.0, 96.0))
+    case.note("Frame 0 has texture in full-resolution lines 36 to 39 only, which only band 7 scores. Frame 1 "
+              "adds the column of pixels 80 to 95, so the matches form a cross and the keystone pivot falls "
+              "below its floor, so the fit is accepted with the keystone held. Frame 2 is textured everywhere.")
+    for frame, scene in enumerate((band, cross, None)):
+        case.frame(scene=scene, **loop_expect(frame, 3))
+    note_loop(case)
+    return case
+
+
+def case_idle():
+    case = Case("idle", "Idle: registers written, no video.")
+    case.write(A["CTRL"], model.ctrl_value())
+    case.write(A["FRAME_SIZE"], model.frame_size_value(case.width, case.height))
+    case.note("No frame is sent, so there is no stimulus, expectation or video file.")
+    return case
+
+
+def case_search_overrun():
+    case = Case("search_overrun", "Line period of 200 clocks, too short for the search queue: band 3 overruns, "
+                "band 7 cannot end before the next frame, so every fit is skipped as partial.", model.Scene(81),
+                line_period=200, vertical_blanking=17)
+    closed_loop(case, update=0)
+    for frame in range(2):
+        case.frame((1.0, 0.002, 0.0, 0.0), **loop_expect(frame, 2))
+    for record in case.records:
+        case.note(f"frame {record['frame']}: overruns bands {sorted(record['search']['overrun'])} and abandons "
+                  f"bands {sorted(record['search']['abandoned'])}")
+    return case
+
+
+VIDEO_CASES = [case_idle, case_hold, case_keystone, case_limits, case_limits_wide, case_line_zero, case_bank_conflict]
+LOOP_CASES = [
+    case_workload,
+    case_parallax_one_pass,
+    case_parallax_3_passes,
+    case_acquire_written_start,
+    case_acquire_identity,
+    case_offset_beyond_reach,
+    case_hold_to_run,
+    case_fade_to_black,
+    case_one_band_texture,
+    case_search_overrun,
+]
+
+
+# generation, check and report
+def generate(folder, builders):
+    names = []
+    for case in build_cases(builders):
+        case.save(folder)
+        names.append(case.name)
+    return names
+
+
+def list_files(root, names=None):
+    found = set()
+    for folder, _, files in os.walk(root):
+        for name in files:
+            relative = os.path.relpath(os.path.join(folder, name), root)
+            if names is None or relative.split(os.sep)[0] in names:
+                found.add(relative)
+    return found
+
+
+def compare_trees(generated, committed, names=None):
+    differences = []
+    generated_files = list_files(generated)
+    committed_files = list_files(committed, names)
+    for name in sorted(generated_files - committed_files):
+        differences.append(f"missing from tests/cases: {name}")
+    for name in sorted(committed_files - generated_files):
+        differences.append(f"not generated by the model: {name}")
+    for name in sorted(generated_files & committed_files):
+        with open(os.path.join(generated, name), "rb") as first, open(os.path.join(committed, name), "rb") as second:
+            if first.read() != second.read():
+                differences.append(f"differs: {name}")
+    return differences
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases of tests/cases from the reference model.")
+    parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
+    parser.add_argument("--report", action="store_true", help="print the map accuracy and loop overshoot figures")
+    parser.add_argument("--only", nargs="*", help="case builder names to run")
+    arguments = parser.parse_args()
+
+    if arguments.report:
+        return report()
+
+    builders = VIDEO_CASES + LOOP_CASES
+    if arguments.only:
+        builders = [b for b in builders if b.__name__.removeprefix("case_") in arguments.only]
+
+    if arguments.check:
+        with tempfile.TemporaryDirectory() as folder:
+            names = generate(folder, builders)
+            differences = compare_trees(folder, CASES, names if arguments.only else None)
+        for line in differences:
+            print(line)
+        if differences:
+            print(f"FAIL: tests/cases differs from the model in {len(differences)} files")
+            return 1
+        print("PASS: tests/cases matches the model")
+        return 0
+
+    with tempfile.TemporaryDirectory() as folder:
+        names = generate(folder, builders)
+        if os.path.isdir(CASES) and not arguments.only:
+            for name in os.listdir(CASES):
+                shutil.rmtree(os.path.join(CASES, name))
+        for name in names:
+            target = os.path.join(CASES, name)
+            if os.path.isdir(target):
+                shutil.rmtree(target)
+            shutil.copytree(os.path.join(folder, name), target)
+    return 0
+
+
+def map_parameter_sets(random_sets=320):
+    """The 81 corners of the parameter range, then random sets over the whole range (seed 1)."""
+    limits = model.PARAMETER_LIMITS
+    yield from itertools.product(*[(low, 0, high) for low, high in limits])
+    generator = random.Random(1)
+    for _ in range(random_sets):
+        yield tuple(generator.randint(low, high) for low, high in limits)
+
+
+def map_accuracy(width, height):
+    """Worst column, row and overall map error over every pixel, for the corner and random parameter sets."""
+    worst = {"column": (0.0, None), "row": (0.0, None), "overall": (0.0, None)}
+    count = 0
+    for values in map_parameter_sets():
+        params = model.Parameters(*values)
+        error_x, error_y = model.map_error(params, model.parameters_to_real(params), width, height)
+        for axis, error in (("column", error_x), ("row", error_y), ("overall", max(error_x, error_y))):
+            if error > worst[axis][0]:
+                worst[axis] = (error, params)
+        count += 1
+    return worst, count
+
+
+def keystone_bound(width, height, line_step):
+    """Largest keystone magnitude whose map error stays below 1/32 pixel with the other parameters at their limits."""
+    lines = np.unique(np.concatenate([np.arange(0, height, line_step), [height - 1]]))
+    limits = model.PARAMETER_LIMITS
+
+    def worst(magnitude):
+        error = 0.0
+        for t in (limits.t[0], limits.t[1]):
+            for r in (limits.r[0], limits.r[1]):
+                for z in (limits.z[0], limits.z[1]):
+                    for k in (-magnitude, magnitude):
+                        params = model.Parameters(t, r, z, k)
+                        error = max(error, *model.map_error(params, model.parameters_to_real(params),
+                                                            width, height, lines=lines))
+        return error
+
+    low, high = 0, limits.k[1]
+    if worst(high) < 1.0 / 32:
+        return high
+    while high - low > 1:
+        middle = (low + high) // 2
+        if worst(middle) < 1.0 / 32:
+            low = middle
+        else:
+            high = middle
+    return low
+
+
+def ideal_zoom_ramp(alpha_shift, frames=40, ramp_frames=20, step=1049):
+    """First-order loop on a zoom ramp with a perfect residual measurement, largest overshoot in LSB."""
+    zoom = 0
+    overshoot = 0
+    lag = 0
+    for frame in range(frames):
+        true_zoom = step * min(frame, ramp_frames)
+        residual = true_zoom - zoom
+        lag = max(lag, residual)
+        overshoot = max(overshoot, zoom - true_zoom)
+        zoom = model.saturate(zoom + (residual >> alpha_shift), model.PARAMETER_LIMITS.z)
+    overshoot = max(overshoot, zoom - step * min(frames, ramp_frames))
+    return overshoot, lag, zoom - step * ramp_frames
+
+
+def report():
+    failures = []
+    print("Map accuracy against the exact X/W and Y/W (81 corners and 320 random parameter sets, every pixel)",
+          flush=True)
+    for width, height in ((1920, 1080), (WIDTH, HEIGHT)):
+        worst, sets = map_accuracy(width, height)
+        for axis in ("column", "row", "overall"):
+            error, params = worst[axis]
+            verdict = "below" if error < 1.0 / 32 else "ABOVE"
+            if error >= 1.0 / 32 and axis == "overall":
+                failures.append(f"map error {error:.4f} pixel at {width} x {height}")
+            print(f"  {width} x {height}, {sets} parameter sets: worst {axis} error {error:.4f} pixel "
+                  f"({verdict} 1/32) at {describe(params)}", flush=True)
+    bound = keystone_bound(1920, 1080, 27)
+    print(f"  1920 x 1080, every 27th line: every |K| up to {bound} keeps the error below 1/32 pixel "
+          f"with T, R and Z at their limits", flush=True)
+
+    print("Zoom ramp with a perfect measurement (Z rises 1049 LSB a frame for 20 frames, then holds)", flush=True)
+    for shift in range(1, 5):
+        overshoot, lag, final = ideal_zoom_ramp(shift)
+        verdict = "no overshoot" if overshoot <= 0 else "OVERSHOOT"
+        if overshoot > 0:
+            failures.append(f"ideal zoom ramp overshoots at ALPHA_SHIFT {shift}")
+        print(f"  ALPHA_SHIFT {shift}: largest lag {lag} LSB, largest overshoot {max(overshoot, 0)} LSB, "
+              f"final error {final} LSB, {verdict}", flush=True)
+
+    cases = build_cases(VIDEO_CASES + LOOP_CASES)
+    workload = next(case for case in cases if case.name == "workload")
+    print("Zoom ramp of the workload case (192 x 48, Z rises 6291 LSB a frame, ALPHA_SHIFT 2)", flush=True)
+    leads = []
+    for record in workload.records:
+        true_zoom = true_parameters(record["real"]).z
+        leads.append(record["params"].z - true_zoom)
+        print(f"  frame {record['frame']}: Z {record['params'].z:6d}, true {true_zoom:6d}, "
+              f"difference {leads[-1]:+6d} LSB", flush=True)
+    zooms = [record["params"].z for record in workload.records]
+    monotone = all(later >= earlier for earlier, later in zip(zooms, zooms[1:]))
+    passed = max(leads) <= 0
+    if not passed:
+        failures.append("workload zoom passes the true zoom")
+    print(f"  largest lead over the true zoom {max(leads):+d} LSB, {'no overshoot' if passed else 'OVERSHOOT'}; "
+          f"Z moves one way: {'yes' if monotone else 'NO'}", flush=True)
+
+    print("Zoom ramp through the whole model, continued (Z rises 3146 LSB a frame for 6 frames, then holds for 10)",
+          flush=True)
+    history = list(closed_loop_zoom_ramp())
+    for frame, params, true_zoom in history:
+        print(f"  frame {frame:2d}: Z {params.z:6d}, true {true_zoom:6d}, difference {params.z - true_zoom:+6d} LSB",
+              flush=True)
+    zooms = [params.z for _, params, _ in history]
+    monotone = all(later >= earlier for earlier, later in zip(zooms, zooms[1:]))
+    settled = zooms[-1]
+    peak = max(zooms)
+    if peak > settled:
+        failures.append("continued zoom ramp: Z falls back from its peak")
+    print(f"  peak {peak}, last {settled}, fall from the peak {peak - settled} LSB: "
+          f"{'no overshoot of the loop' if peak <= settled else 'OVERSHOOT'}; "
+          f"Z moves one way: {'yes' if monotone else 'NO'}", flush=True)
+    bias = settled - history[-1][2]
+    print(f"  last value against the true zoom {bias:+d} LSB, {bias * 12 / 2.0**20 * 16:+.2f} disparity steps "
+          f"(1/16 line) at the outer patch rows (y = +-12), the bias of the measured zoom on this raster",
+          flush=True)
+
+    print("Keystone residual against the true geometry", flush=True)
+    for keystone in (3.0e-5, -3.0e-5, 1.2e-5, -1.2e-5):
+        real = (0.0, 0.0, 0.0, keystone)
+        params = model.parameters_from_real(*real)
+        for width, height in ((WIDTH, HEIGHT), (1920, 1080)):
+            error_x, error_y = model.map_error(params, real, width, height)
+            print(f"  k {keystone:+.1e} (K {params.k}), {width} x {height}: {error_x:.4f} pixel, "
+                  f"{error_y:.4f} line", flush=True)
+
+    print(f"Features of the workload ({model.N_ENGINES} engines, {min(8 * model.N_ENGINES, 64)} features a frame)",
+          flush=True)
+    for record in workload.records:
+        search = record["search"]
+        valid = sum(1 for _, word in search["writes"] if word >> 63)
+        status = search.get("status")
+        outcome = "reported at the end of the case" if status is None else f"STATUS {status:08x}"
+        print(f"  frame {record['frame']}: {len(search['writes'])} features written, {valid} valid, {outcome}",
+              flush=True)
+
+    print("Bit-exact checks of each case", flush=True)
+    for case in cases:
+        for line in case_checks(case):
+            print(f"  {line}", flush=True)
+
+    if failures:
+        print("FAIL: " + "; ".join(failures))
+        return 1
+    print("PASS: map error, zoom overshoot and case checks reported")
+    return 0
+
+
+def build_cases(builders):
+    cases = []
+    for builder in builders:
+        case = builder()
+        print(f"case {case.name}: {case.frames} frames, {len(case.expected_video)} checked", flush=True)
+        cases.append(case)
+    return cases
+
+
+def case_checks(case):
+    """What the testbench compares bit for bit in a case."""
+    names = {address: name for name, address in A.items()}
+    raster = f"{case.width} x {case.height}, {case.line_period} clocks, {case.vertical_blanking} blanking lines"
+    video = [item.split()[1] for item in case.items if item.startswith("check_video")]
+    lines = [f"{case.name} ({raster}, {case.frames} frames): video of frames "
+             f"{', '.join(video) if video else 'none'}"]
+    registers = {}
+    masked = 0
+    words = 0
+    list_frames = set()
+    for item in case.items:
+        fields = item.split()
+        if fields[0] not in ("expect", "expect_list"):
+            continue
+        address = int(fields[2], 16)
+        mask = int(fields[4], 16)
+        if mask != ALL_BITS:
+            masked += 1
+        if fields[0] == "expect_list":
+            words += 1
+            list_frames.add(int(fields[1]))
+            continue
+        name = names.get(address, "MATCH" if address >= model.MATCH_BASE else f"0x{address:03x}")
+        registers.setdefault(name, set()).add(int(fields[1]))
+    if registers:
+        text = ", ".join(f"{name} (frames {', '.join(str(f) for f in sorted(frames))})"
+                         for name, frames in registers.items())
+        lines.append(f"    registers from line 24: {text}")
+    if words:
+        lines.append(f"    match-list words before the generator frame start: {words} of frames "
+                     f"{', '.join(str(f) for f in sorted(list_frames))}")
+    if masked:
+        lines.append(f"    {masked} reads compare only part of the word")
+    return lines
+
+
+def closed_loop_zoom_ramp(frames=16, ramp_frames=6, step=0.003):
+    scene = model.Scene(21)
+    block = model.Block(line_period=LINE_PERIOD, vertical_blanking=model.minimum_vertical_blanking(
+        WIDTH, HEIGHT, LINE_PERIOD, shifts=(0, 1)))
+    block.write(A["CTRL"], model.ctrl_value())
+    block.write(A["FRAME_SIZE"], model.frame_size_value(WIDTH, HEIGHT))
+    for frame in range(frames):
+        real = (1.25, 0.003, step * min(frame, ramp_frames), 0.0)
+        left, right, chroma = scene.render(WIDTH, HEIGHT, real, 4.0)
+        block.begin_frame(right, chroma)
+        yield frame, block.params, model.parameters_from_real(*real).z
+        block.end_frame(right, left)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
