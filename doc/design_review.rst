@@ -12,8 +12,10 @@ case, its severity, the fix or the reason for none, and the testbench run or
 layout run that covers it. Severity is high where the plan could not meet a
 requirement, and medium where a requirement failed in some case. The coverage
 column names the run that must show the fix, with its result once the run has
-passed. Later work that changes the architecture is reviewed the same way, and
-its findings are added here.
+passed. Testbench results are those of the sign-off command's bench check
+(``signoff run signoff/sgc.toml --only lock,design,bench``), in which all
+twelve runs pass at commit eb07a00 with four engines. Later work that changes
+the architecture is reviewed the same way, and its findings are added here.
 
 Findings of the plan review
 ===========================
@@ -36,7 +38,9 @@ Findings of the plan review
      - W = 1 − kx. Disparity is the source row minus the output row, in
        full-resolution units centred on the frame, and half-resolution
        matches are doubled.
-     - planned: run geometry
+     - Run geometry (case ``keystone``, both signs) passes at commit
+       eb07a00. The model's report gives a keystone residual of at most
+       0.014 line.
    * - R2
      - Searches queued on the 192 × 48 test raster. Only half-resolution
        rows 4 to 16 can hold a patch, so the 8 bands came 3.25 lines apart,
@@ -47,7 +51,8 @@ Findings of the plan review
      - Bands are spaced by the usable rows. The specification derives the
        minimum line period and vertical blanking from the queue, and the
        testbench uses a 288-clock line.
-     - planned: run workload
+     - Run workload passes at commit eb07a00, with 32 features in every
+       frame and no ``SEARCH_OVERRUN`` or ``FIT_LATE``.
    * - R3
      - A search of ±8 columns missed ordinary stereo parallax. At +1.5%
        parallax (29 pixels, 14.4 half-resolution columns) no candidate
@@ -57,7 +62,8 @@ Findings of the plan review
      - medium
      - One to four passes of 17 columns, set in ``CTRL.PASSES``. A minimum on
        the column edge of the search is invalid.
-     - planned: run search
+     - Run search (cases ``parallax_one_pass`` and ``parallax_3_passes``)
+       passes at commit eb07a00.
    * - R4
      - An open-loop measurement covered only about ±7 lines. A right camera
        10 lines low put every minimum on the +4 row edge, all 64 matches
@@ -66,7 +72,8 @@ Findings of the plan review
      - Each search is centred on the row that the current parameters
        predict, and the estimator fits the residual. Software can write a
        starting geometry, and the acquisition range from it is stated.
-     - planned: run search
+     - Run search (cases ``acquire_written_start``, ``acquire_identity`` and
+       ``offset_beyond_reach``) passes at commit eb07a00.
    * - R5
      - The parameter bank was swapped after the generator had started the
        frame. The generator runs ahead of ``vid_out_sof``, so output line 0
@@ -75,7 +82,8 @@ Findings of the plan review
      - medium
      - The generator frame start, at the end of the active part of input
        line 16, swaps the bank and is the estimator's deadline.
-     - planned: run workload
+     - Runs geometry (case ``line_zero``) and workload pass at commit
+       eb07a00.
    * - R6
      - Frame events were tied to the output frame start. Switching from hold
        to run there let band searches read strip rows left from before the
@@ -84,7 +92,7 @@ Findings of the plan review
      - Matcher and estimator modes change at the input ``vid_in_sof``, the
        fit of a partial frame is skipped, and output-side changes wait for
        the generator frame start.
-     - planned: run hold_to_run
+     - Run hold_to_run passes at commit eb07a00.
    * - R7
      - Source rows could leave the read window. With t = −20 lines and
        θ = 2\ :sup:`−9`, the source at x = −960 is row y − 21.9, whose slot
@@ -92,7 +100,8 @@ Findings of the plan review
      - medium
      - Every source row is clamped to y − 20 … y + 15 63/64 and to the
        frame, and the estimator's output saturates.
-     - planned: run geometry
+     - Run geometry (cases ``limits`` and ``limits_wide``) passes at commit
+       eb07a00.
    * - R8
      - A degenerate match list gave an accepted fit. On a fade to black every
        match is invalid, the normal matrix is zero and the first pivot
@@ -103,7 +112,8 @@ Findings of the plan review
        the pivots of offset, roll and zoom above a floor. Otherwise the
        parameters stay and ``STATUS.FIT_REJECTED`` is set. A keystone that
        the matches cannot resolve is held at zero.
-     - planned: run degenerate
+     - Run degenerate (cases ``fade_to_black`` and ``one_band_texture``)
+       passes at commit eb07a00.
    * - R9
      - Register copies disagreed after a reset of one domain. A core reset
        alone returned the core's copy of ``CTRL.RUN`` to run while the AHB
@@ -114,7 +124,7 @@ Findings of the plan review
        either reset the AHB side sends the whole control set to the core
        again, with ``ahb_hreadyout`` low for that bounded time. A reset ends
        at its synchronized release.
-     - planned: run reset_core, run reset_ahb
+     - Runs reset_core and reset_ahb pass at commit eb07a00.
    * - R10
      - Channels A and D were too small for their logic. The matcher and
        estimator need about 1.0 mm² at 52% against 0.42 mm² in channel A.
@@ -125,7 +135,10 @@ Findings of the plan review
        selector in the slot beside the match list and the overflow in the
        north band. The table is redone from the first synthesis, with no
        region above 60%.
-     - planned: the first placement's region utilization
+     - The placement run records give utilization by region, and every
+       region stays under 60%, with at most 52.4% in run 2 (*First
+       placement*) and 51.7% in run 6 (*Four engines and a smaller
+       outline*). No density map is recorded yet.
    * - R11
      - The grid could not reach the cell rails or the SRAM supply pins.
        Metal1 and Metal5 both run east to west, the five TopMetal1 straps
@@ -135,7 +148,10 @@ Findings of the plan review
      - TopMetal1 straps of both nets at about 75 µm over the whole core,
        joined to Metal1 by via stacks and crossing the SRAM bars, tied
        together by Metal5 straps, with five wider pinned straps per rail.
-     - planned: the grid and IR checks
+     - The grid is built, with five pinned TopMetal1 straps per rail on the
+       north and south edges, in every placement run from the first on. The
+       sign-off grid and IR checks have not run yet, and no picture of the
+       grid is recorded.
    * - R12
      - The frame-store relay could take the idle budget (an estimate). With
        bus traffic in every run, 290 ungated relay flip-flops and 144 wires
@@ -145,14 +161,16 @@ Findings of the plan review
      - Both relay stages are gated by their valid bit, ungated flip-flops are
        limited to synchronizers and gate-enable flip-flops, every power run
        carries the same bus traffic, and the relay's share is reported.
-     - planned: the power script on runs idle, hold and workload
+     - Not run. The power script has not been written yet, so there is no
+       idle, hold or full-load figure.
 
 Cases found by reading the plan
 ===============================
 
 The four cases below were found later by reading the plan and the review
 against each other. Nothing was run when they were found. Each fix is now in
-the specification or the interface document, and each test is still to run.
+the specification or the interface document. Each case now has a directed
+test in the run named, and its result is entered here once that test passes.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +190,7 @@ the specification or the interface document, and each test is still to run.
      - Only one candidate row is scored in each band, so its patch and its
        search window are still stored when the choice is made.
      - fix specified
-     - planned: run search
+     - directed test in run search (case ``tall_bands``, 1,080 lines)
    * - C2
      - A software parameter write meets the estimator's result in the
        next-frame bank. The fit was measured against the earlier parameters,
@@ -181,7 +199,7 @@ the specification or the interface document, and each test is still to run.
      - The written set alone becomes current, and fits measured against
        earlier parameters are dropped with ``STATUS.FIT_SKIPPED``.
      - fix specified
-     - planned: run access
+     - directed test in run hold_to_run (case ``write_meets_fit``)
    * - C3
      - A core reset arrives while an AHB access waits for the core. The core
        never acknowledges, so ``ahb_hreadyout`` stays low and the fabric
@@ -190,7 +208,7 @@ the specification or the interface document, and each test is still to run.
      - The waiting access ends with ERROR, and the control transfer restarts
        after the reset.
      - fix specified
-     - planned: run reset_core
+     - directed test in run access
    * - C4
      - An AHB reset alone clears the held crossing data while the core
        samples it, so the core can take a control word that was never
@@ -199,4 +217,90 @@ the specification or the interface document, and each test is still to run.
      - The crossing data registers have no asynchronous reset and are
        reloaded only when request and acknowledge are both idle.
      - fix specified
-     - planned: run reset_ahb
+     - directed test in run reset_ahb
+
+Findings from running the model and the design
+===============================================
+
+The five faults below were found after the review, by running the reference
+model and the RTL on the model's synthetic scenes, and each changed the
+architecture. The figures of F3 and F4 come from the study in the
+specification, section *Matcher*, subsection *Sub-row fit and validity*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The second-order reciprocal of the map, m = e + ((e·e) >>> 18), left
+       the source position up to 0.042 pixel from the exact projective map
+       at 1920 × 1080 for \|K\| above 24,576, beyond the bound of 1/32
+       pixel.
+     - medium
+     - A third-order term, m = e + s + ((s·e) >>> 18) with
+       s = (e·e) >>> 18. The worst error over the parameter range is now
+       0.0225 pixel.
+     - The model's report, which fails at 1/32 pixel, gives 0.0225 pixel.
+       Run geometry (cases ``keystone``, ``limits`` and ``limits_wide``)
+       passes at commit eb07a00.
+   * - F2
+     - On the 192 × 48 raster the keystone term spans about ±0.035 line even
+       at the limit of K, half a disparity step. In closed loop the fitted
+       keystone followed the noise of the matches and drove K to its limit.
+     - high
+     - A floor on the keystone's pivot, F3 = max(64, 2\ :sup:`2q+1`). Below
+       it the keystone residual is 0, the other three parameters are still
+       fitted, and ``STATUS.KEYSTONE_HELD`` (bit 5) is set. The keystone is
+       always held on 192 × 48.
+     - Runs workload (every accepted fit with the keystone held) and
+       degenerate (case ``one_band_texture``) pass at commit eb07a00.
+   * - F3
+     - With parallax beyond one pass, the column minimum of every row offset
+       still found other texture and left an inner row minimum. Of 1,129
+       matches with 29 pixels of parallax and one pass, 596 passed the
+       checks and 500 of them were wrong. With 10 to 12 lines of offset from
+       identity, 95 of 748 passed, all wrong.
+     - medium
+     - A match is valid only when 16 × m(*d*\*) lies below the sum of the
+       nine row-offset minima. Wrong valid matches fell from 500 to 70 of
+       1,129 and from 95 to 18 of 748, and 2,335 of 2,406 correct matches in
+       range stay valid.
+     - Run search (cases ``parallax_one_pass``, ``parallax_3_passes`` and
+       ``offset_beyond_reach``) passes at commit eb07a00.
+   * - F4
+     - The parabola on the row-offset curve m(*d*) pulled toward whole
+       half-resolution rows, because each row offset takes its best column,
+       which partly makes up a fractional row. At a quarter row with
+       whole-column offsets it measured −5.0/16 line on average, and
+       +5.7/16 at three quarters, so the loop settled near whole rows.
+     - medium
+     - The three SADs around the minimum are taken in the minimum's column,
+       with row offset *d*\* − 1 read again (64 clocks more in the band
+       allowance), and an equiangular fit replaces the parabola. The mean
+       error is now −0.4/16 line at a quarter row and +0.3/16 at three
+       quarters. With fractional horizontal offsets single matches can still
+       be off by about half a line.
+     - Runs workload and search pass at commit eb07a00, bit-exact against the
+       model, which follows the fit. The zoom bias that remains on the test
+       raster is given in the specification, section *Loop response*.
+   * - F5
+     - The demand arbiter's waits varied the length of a search by some tens
+       of clocks, with the video and with the other engines. ``search_done``,
+       the start of the fit and overruns near a deadline could not be
+       predicted to the clock, so the model could not give the testbench
+       exact ``STATUS`` values.
+     - medium
+     - Every band takes a fixed allowance of
+       A = P × (864 + 32 × (N − 2)) + 128 clocks, with fixed start and write
+       clocks. An engine still running at its end is stopped and its match
+       written late. The allowance lies at least 71 clocks above the longest
+       search seen in simulation. ``search_done`` and overruns no longer
+       depend on arbitration waits.
+     - Runs workload (``STATUS`` exact in every frame) and search (case
+       ``search_overrun``, band 3 overruns at 200 clocks a line) pass at
+       commit eb07a00.

@@ -297,55 +297,74 @@ The parameters measured in input frame N become current at the generator
 frame start of frame N + 1, the clock after the last valid pair of input
 line 16, and are used from output line 0 of frame N + 1 on. The corrected
 pixel values follow the specification, sections *Parameters and the
-projective map* and *Bilinear resampling*, bit for bit.
+projective map* and *Bilinear resampling*, bit for bit. The integer map,
+with its third-order term for the keystone, stays within 0.0225 pixel of the
+exact projective map over the whole parameter range at 1920 × 1080.
 
 Raster limits
 -------------
 
 The block needs a minimum line period and a minimum vertical blanking. The
 line period must be at least W/2 + 16 clocks, and long enough for the
-matcher's search queue. The output latency sets 17 blanking lines. The
-searches and the estimator's fit set further blanking bounds, which lie below
-17 lines except with twelve engines on the test raster (specification,
-sections *Matcher* and *Estimator*, derived in section *Raster minimums*).
+matcher's search queue. The output latency sets 17 blanking lines, and the
+searches and the estimator's fit can set more. The table gives the limits for
+the rasters in use. They are derived in the specification, section *Raster
+minimums*, from the section *Matcher*, subsection *Raster minimums of the
+matcher*. Every band of a search takes a fixed number of clocks, so whether a
+raster meets them depends only on the raster, ``N_ENGINES``, ``CTRL.PASSES``
+and the search centres, never on the traffic inside the block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 28 20 26
+   :widths: 28 28 22 22
 
-   * - Raster
+   * - Raster, passes, engines
      - Line period, at least
      - Vertical blanking, at least
      - In use
-   * - 1920 × 1080, 1 to 4 passes, any engine count
+   * - 1920 × 1080, 1 to 4 passes, 4 to 12 engines, but for the next row
      - 976 clocks
      - 17 lines
      - about 1,333 clocks, 45 lines
+   * - 1920 × 1080, 4 passes, 12 engines
+     - 1,001 clocks (976 with equal search centres in a band)
+     - 17 lines
+     -
    * - 192 × 48, 1 pass, 4 engines
-     - 294 clocks (196 with equal search centres in a band)
+     - 313 clocks (209 with equal search centres in a band)
      - 17 lines
      - 288 clocks, 17 lines
    * - 192 × 48, 1 pass, 8 engines
-     - 340 clocks (227)
-     - 17 lines
-     - 288 clocks, 17 lines
+     - 358 clocks (239)
+     - 18 lines at 288 clocks
+     -
    * - 192 × 48, 1 pass, 12 engines
-     - 396 clocks (264)
-     - 22 lines
-     - 288 clocks, blanking to be set
+     - 414 clocks (276)
+     - 24 lines at 288 clocks
+     -
    * - 192 × 48, 2 passes, 4 engines
-     - 560 clocks (373)
-     - 17 lines
+     - 578 clocks (385)
+     - 17 lines at 578 clocks, 20 at 385
      - a line period of its own
 
-These limits hold for any disparity within the search range. At 288 clocks the
-192 × 48 raster meets the queue limit only with equal search centres in each
-band. The largest spread of centres needs a roll near its register limit on
-that raster, and its bands 2 and 3 then overrun. A line period below the queue
-limit costs matches and not video. A band that cannot be searched in time
-gives invalid matches and sets ``STATUS.SEARCH_OVERRUN``. A fit that misses
-the generator frame start sets ``STATUS.FIT_LATE`` and leaves the parameters
-unchanged.
+The shipped block has four engines. The limits hold for any disparity within
+the search range. At 288 clocks the 192 × 48 raster meets the queue limit only
+with equal search centres in each band. The largest spread of centres needs a
+roll near its register limit on that raster, and its bands 2 and 3 then
+overrun. The figures take the refused strip accesses of the patch selector to
+stay as small as in simulation. The specification says what happens when they
+do not, which matters only above four engines.
+
+A raster below these limits costs matches and not video:
+
+* A band that cannot be searched in time is written with invalid matches, and
+  ``STATUS.SEARCH_OVERRUN`` is set.
+* A frame whose last band has not ended by the next ``vid_in_sof`` is
+  partial. Its remaining bands are abandoned, and its fit is skipped
+  (``STATUS.FIT_SKIPPED``).
+* A fit that misses the generator frame start sets ``STATUS.FIT_LATE``.
+
+In each case the parameters stay as they are.
 
 Frame-store relay
 =================
@@ -534,6 +553,14 @@ Every search is centred on the row that the current parameters predict, so
 from written start values the loop acquires a residual offset of up to ±6
 lines (specification, section *Matcher*).
 
+The loop is first order. With an exact measurement it follows a zoom ramp
+with a lag of about 2\ :sup:`ALPHA_SHIFT` frames of the ramp and never
+overshoots. It follows what the matcher measures, though, and on the
+192 × 48 test raster the zoom measurement is noisy and biased. The workload's
+first fit at zero zoom steps Z to −470, and a ramp that stops leaves Z
+settled 3,374 LSB, a scale of 0.32%, above the true zoom. The specification,
+section *Loop response*, gives the figures and their cause.
+
 .. list-table:: ``STATUS`` fields
    :header-rows: 1
    :widths: 12 22 66
@@ -546,9 +573,9 @@ lines (specification, section *Matcher*).
      - 1: the fit was accepted and applied (``UPDATE`` = 1)
    * - [1]
      - ``FIT_REJECTED``
-     - 1: the fit had too few valid matches, too narrow a spread, or a
-       pivot of offset, roll or zoom below its floor, so the parameters
-       stayed
+     - 1: the fit had fewer than 8 valid matches, valid matches in fewer
+       than 3 bands or 3 stripes, or a pivot of offset, roll or zoom below
+       its floor, so the parameters and ``FIT_*`` stayed
    * - [2]
      - ``FIT_LATE``
      - 1: the fit missed the generator frame start, so the parameters
@@ -563,8 +590,9 @@ lines (specification, section *Matcher*).
        frame start
    * - [5]
      - ``KEYSTONE_HELD``
-     - 1: the fit was accepted with the keystone held, because the matches
-       cannot resolve it, so ``FIT_KEYSTONE`` is 0
+     - 1: the fit was accepted with the keystone held, because the raster
+       or the spread of the matches cannot measure it, so ``FIT_KEYSTONE``
+       is 0 and K keeps its value
    * - [15:8]
      - ``VALID_MATCHES``
      - valid matches used by the fit, 0 if the fit ended before its spread
@@ -578,9 +606,37 @@ lines (specification, section *Matcher*).
 changes only at the generator frame start that ends that frame's fit. At most
 one of bits 3:0 is set, and all four are 0 when the fit was accepted with
 ``UPDATE`` = 0, which reports it only in ``FIT_*``. ``KEYSTONE_HELD`` comes
-only with an accepted fit. On the 192 × 48 raster the keystone is always
-held. The match-list word is
-given in the specification, section *Matcher*.
+only with an accepted fit, with ``FIT_APPLIED`` or alone.
+
+The keystone is held where its term spans too little of a line to be
+measured, because a fitted keystone would follow the noise of the matches and
+the loop would walk K to its limit. On the 192 × 48 raster it is always held,
+so every accepted fit there sets ``KEYSTONE_HELD`` and K keeps its value. At
+1920 × 1080, 1280 × 720, 720 × 576 and 640 × 480 a list over eight bands and
+eight stripes fits it, and at 320 × 240 it is held (specification, section
+*Estimator*, subsection *Keystone floor*).
+
+A rejected fit means that the matches of the frame cannot determine the
+geometry: a fade to black, texture in too few bands or stripes, or matches
+that failed their own checks. ``VALID_MATCHES`` and the valid bits of the
+``MATCH[i]`` words show which. A match is
+written valid only when its SAD minimum lies inside the searched rows and
+columns, the row-offset curve is curved enough, and 16 times the minimum lies
+below the sum of the nine row-offset minima (the minimum is below 9/16 of the
+curve's mean). The last rule rejects most matches whose true position lies
+outside the search. A low ``VALID_MATCHES`` on textured video with a large
+horizontal parallax therefore asks for more passes in ``CTRL.PASSES``, and
+on a large vertical offset for written start values.
+
+The measured disparity dy of a match word comes from an equiangular fit on
+the SADs of the three row offsets around the minimum, all in the column of
+the minimum, in 1/16 line. With whole-column horizontal offsets the mean
+error of the matches within a line of the truth stays within 0.4/16 line,
+although at half rows more matches fall on the wrong side. With fractional
+offsets single matches can be off by up to about half a line, with a sign
+that varies across the frame. The match-list word and these rules are given
+in the specification, section *Matcher*.
+
 The match list holds one frame's entries. It is cleared to zero at the
 generator frame start of every frame that runs with ``RUN`` = 1, and the
 matcher then fills it band by band, from input line 24 on. From the input

@@ -13,13 +13,18 @@ one of each per clock, and it returns the right eye resampled through a
 projective transform made of vertical offset, roll, zoom and keystone.
 
 The transform is measured from the video itself. In every frame a matcher
-picks up to 64 textured patches in the right-eye luma and searches each of them
+picks up to 8 × ``N_ENGINES`` textured patches (32 in the shipped block, at
+most 64) in the right-eye luma and searches each of them
 by sum of absolute differences (SAD) in a half-resolution strip of the
 left-eye luma. During vertical blanking a robust estimator fits the four
 parameters to the measured vertical disparities by iteratively reweighted least
-squares (IRLS) and smooths the result over time. Parameters measured in frame N
-apply from the first line of frame N + 1. The loop is first order, so it
-follows a lens zoom with a constant lag and never overshoots.
+squares (IRLS) and smooths the result over time. Where the raster cannot
+measure the keystone, as on the 192 × 48 test raster, the estimator holds it
+and reports that in ``STATUS.KEYSTONE_HELD``. Parameters measured in frame N
+apply from the first line of frame N + 1. The loop is first order, so with
+an exact measurement it follows a lens zoom with a lag and never overshoots.
+What it follows is the measurement, and section *Loop response* gives what the
+workload shows on the test raster.
 
 The block is one flat level, ``sgc`` (top module ``sgc_top``), in IHP SG13G2.
 The core runs at 90 MHz and takes one pixel pair per clock. Software controls
@@ -48,7 +53,7 @@ coordinate generator takes at its frame start. The search of the next frame is
 centred on the rows that these parameters predict, so the matcher measures
 only the residual disparity and the loop is closed.
 
-.. list-table:: Units, with cells of the plan and of the first synthesis, both at ``N_ENGINES`` = 8
+.. list-table:: Units, with cells of the plan at eight engines and of synthesis at four
    :header-rows: 1
    :widths: 16 10 8 44 11 11
 
@@ -56,55 +61,55 @@ only the residual disparity and the loop is closed.
      - Instance
      - Clock
      - Function
-     - Plan
-     - Synthesis
+     - Plan, 8 engines
+     - Synthesis, 4 engines
    * - Video input
      - ``u_vin``
      - core
      - input registers, raster tracking, half-resolution luma of both eyes,
        frame and line events
      - 1,000
-     - 234
+     - 238
    * - Line store
      - ``u_lstore``
      - core
      - write packer and write buffer, 12 bank wrappers, address and capture
        registers, bank scheduler
      - 3,000
-     - 6,458
+     - 6,866
    * - Coordinate generator
      - ``u_cgen``
      - core
      - projective map of each output pixel to a source position and bank
        addresses
      - 3,000
-     - 12,562
+     - 13,062
    * - Resampler
      - ``u_rsmp``
      - core
      - bank select, pixel alignment, bilinear luma and chroma, output timing
      - 5,000
-     - 9,018
+     - 9,417
    * - Matcher
      - ``u_match``
      - core
      - strip writer, patch selector, ``N_ENGINES`` SAD engines, strip feed
        arbiter, match-list writer
      - 14,000
-     - 49,129
+     - 30,877
    * - Estimator
      - ``u_est``
      - core
      - match list, IRLS fit, temporal smoothing, double-buffered parameter
        bank
      - 4,000
-     - 11,301
+     - 11,504
    * - Registers
      - ``u_regs``
      - ahb
      - AHB-Lite slave, register file, crossing to and from the core
      - 1,500
-     - 1,871
+     - 1,899
    * - Frame-store relay
      - ``u_fsbus``
      - fs
@@ -116,19 +121,25 @@ only the residual disparity and the loop is closed.
      - all
      - unit clock gates, reset synchronizers, test-mode control
      - 300
-     - not listed
+     - 23
 
 The number of SAD engines moves the size most, and you set it with the
 parameter ``N_ENGINES`` of ``sgc_top`` (4 to 12). The plan counted about
-32,000 cells and 7,600 flip-flops before scan, with 1,400 cells an engine,
-and set ``N_ENGINES`` to the value that comes nearest 33,000 cells at the
-first synthesis. The first synthesis (run records *First synthesis of the
-integrated RTL* and *Cell counts by engine count*) found about 5,500 cells an
-engine, with 71,162 cells at four engines, 90,940 at eight and 115,106 at
-twelve, so no engine count comes near 33,000. ``N_ENGINES`` is therefore 4,
-the nearest. The matcher finds 8 × ``N_ENGINES`` features per frame, 32 at
-four engines, capped at 64 by the match list. Above eight engines each band
-keeps its eight most confident matches, so that every band stays in the list
+32,000 cells and 7,600 flip-flops before scan at eight engines, with 1,400
+cells an engine, and set ``N_ENGINES`` to the value that comes nearest 33,000
+cells once the first synthesis had counted them. Synthesis of the same RTL at
+4, 8 and 12 engines gave 74,220, 95,194 and 116,886 cells, about 5,300 cells
+an engine (run record *Cell counts by engine count*), so no engine count comes
+near 33,000. The shipped value is ``N_ENGINES`` = 4, chosen because four
+engines come nearest the planned size. The unit counts at four engines in the
+table are from the netlist of that run, in which synthesis keeps the units,
+and include the SRAM macros of each unit. The top level adds 40 cells. The
+latest layout, run 12 of the table of runs, holds 1.395 mm² of standard cells
+at global routing.
+
+The matcher finds 8 × ``N_ENGINES`` features per frame, capped at 64 by the
+match list, so the shipped block finds 32. Above eight engines each band keeps
+its eight most confident matches, so that every band stays in the list
 (section *Matcher*).
 
 Video timing
@@ -530,18 +541,27 @@ Raster minimums
 ===============
 
 The output latency, the matcher's search queue and the estimator's fit each
-set a minimum on the raster that you feed the block. The rules below come from the sections
-*Matcher* (subsections *Search* and *Raster minimums of the matcher*) and
-*Estimator* (subsection *Timing*). The limits that result for the two rasters
-in use are stated in *Ouarzazate-SGC interface*, section *Raster limits*.
+set a minimum on the raster that you feed the block. The rules below come from
+the section *Matcher* (subsections *Search*, *Search queue* and *Raster
+minimums of the matcher*), which is their source, and from the section
+*Estimator* (subsection *Timing*). The limits that result for the rasters in
+use are stated in *Ouarzazate-SGC interface*, section *Raster limits*.
 
 The line period Lp must be at least W/2 + 16 clocks, because the matcher needs
 16 clocks after the last pair of a line to finish its half-resolution row. It
 must also keep the search queue from overrunning. Every band is given a fixed
-allowance of A = P × (864 + 32 × (N − 2)) + 64 clocks for P passes and N
-engines, and bands that queue start S clocks apart, S = A + 5 + 8 × N for
-N ≤ 8 and A + 5 + 11 × N above. Bands *a* to *b* run one after another, so
-for every run of bands in which band *b* has a line deadline
+allowance of
+
+   A = P × (864 + 32 × (N − 2)) + 128 clocks
+
+for P passes and N engines. Of the constant, 64 clocks cover the re-read of
+row offset *d*\* − 1 that the sub-row fit at the minimum's column needs. The
+band's writes follow the end of its allowance at fixed clocks, and bands that
+queue start S clocks apart, S = A + 5 + 8 × N for N ≤ 8 and A + 5 + 11 × N
+above. Because the allowance is fixed, ``search_done`` and every overrun
+follow from the raster and the search centres alone, and not from the waits of
+the strip arbiter. Bands *a* to *b* run one after another, so for every run of
+bands in which band *b* has a line deadline
 
    (*b* − *a* + 1) × S ≤ (D\ :sub:`b` − n\ :sub:`a`) × Lp
 
@@ -550,8 +570,9 @@ line of band *b*. A band has at least 5 lines from its ready line to its
 deadline, and 11 when all its centres are equal. On the 192 × 48 raster the
 binding run is bands 2 and 3 at the largest spread of centres, which gives
 Lp ≥ 2S/7, and bands 0 to 3 with equal centres, which gives Lp ≥ 4S/21. At
-1080p the bands are 132 lines apart and never queue, so W/2 + 16 = 976 clocks
-binds.
+1080p the bands are 132 lines apart and never queue, so a single band binds,
+S ≤ 5 × Lp, and W/2 + 16 = 976 clocks is enough except with twelve engines and
+four passes, where the largest spread needs 1,001.
 
 The vertical blanking V, in lines, has three lower bounds:
 
@@ -560,57 +581,149 @@ The vertical blanking V, in lines, has three lower bounds:
 * Searches. The last band must end before the next ``vid_in_sof``, or the
   frame is partial and its fit is skipped. With T\ :sub:`tail` the time from
   the start of line H to ``search_done``, V × Lp ≥ T\ :sub:`tail`.
-* Fit. The fit takes up to T\ :sub:`fit` = 6,700 clocks after
-  ``search_done`` and must end by the generator frame start, which lies
-  16 lines plus W/2 clocks into the next frame, so
-  T\ :sub:`tail` + T\ :sub:`fit` ≤ (V + 16) × Lp + W/2.
+* Fit. The fit takes 6,635 clocks after ``search_done`` whatever the list
+  holds, and the limits take T\ :sub:`fit` = 6,700 to keep a margin. It must
+  end by the generator frame start, which lies 16 lines plus W/2 clocks into
+  the next frame, so T\ :sub:`tail` + T\ :sub:`fit` ≤ (V + 16) × Lp + W/2.
 
 On the 192 × 48 raster at zero disparity the bands become ready at lines 24,
-28, 32, 34, 38, 40, 44 and 48, and the queue follows from the matcher's
-rules. The table gives the bounds at one pass and 288 clocks a line.
+28, 32, 34, 38, 40, 44 and 48, and the queue follows from the matcher's rules.
+The table gives the bounds at one pass and 288 clocks a line. The allowance,
+band period and line periods are those of the matcher's tables in *Search* and
+*Raster minimums of the matcher*.
 
 .. list-table:: Bounds on the 192 × 48 raster, one pass, Lp = 288
    :header-rows: 1
-   :widths: 12 12 19 19 14 12 12
+   :widths: 10 9 9 13 13 11 11 11 13
 
    * - Engines
+     - A
      - S
      - Lp, largest spread
      - Lp, equal centres
      - T\ :sub:`tail`
      - V for searches
      - V for the fit
+     - V at least
    * - 4
-     - 1,029
-     - 294
-     - 196
-     - 1,565
-     - 6
-     - 13
+     - 1,056
+     - 1,093
+     - 313
+     - 209
+     - 1,949
+     - 7
+     - 14
+     - 17
    * - 8
-     - 1,189
-     - 340
-     - 227
-     - 2,599
-     - 10
-     - 16
+     - 1,184
+     - 1,253
+     - 358
+     - 239
+     - 3,111
+     - 11
+     - 18
+     - 18
    * - 12
-     - 1,385
-     - 396
-     - 264
-     - 4,167
-     - 15
-     - 22
+     - 1,312
+     - 1,449
+     - 414
+     - 276
+     - 4,679
+     - 17
+     - 24
+     - 24
 
-At two passes and four engines S is 1,957, so Lp must be at least 560 at the
-largest spread and 373 with equal centres. At 1080p with four passes band 7
-ends within the frame, T\ :sub:`tail` is 0, and neither the searches nor the
-fit need blanking.
+The minimum vertical blanking at 288 clocks is therefore 17 lines with four
+engines, where the output binds, 18 with eight and 24 with twelve, where the
+fit binds. With the fit's exact 6,635 clocks twelve engines would need 23
+lines, with 14 clocks to spare. At 288 clocks every engine count meets the
+queue only with equal centres in each band. The largest spread needs a roll
+near its register limit on this raster, and bands 2 and 3 then overrun.
 
-The output bound of 17 lines binds at four and eight engines, and the fit
-needs 22 lines at twelve engines on the test raster. Because the fit's
-deadline reaches into the next frame, it needs far less blanking than its own
-length would suggest, and none at all at 1080p.
+At two passes and four engines A is 1,984 and S is 2,021, so Lp must be at
+least 578 at the largest spread and 385 with equal centres. At 385 clocks
+``search_done`` comes 6,927 clocks after the start of line 48 and the fit
+needs 20 blanking lines. At 578 clocks the output's 17 lines bind. At 1080p
+with four passes band 7 ends within the frame, T\ :sub:`tail` is 0, and
+neither the searches nor the fit need blanking.
+
+These bounds take the patch selection and the centre arithmetic of a band to
+end within the band period before it. That holds for the refused strip
+accesses seen in simulation (v\ :sub:`s` up to 35 and v\ :sub:`c` up to 29,
+section *Matcher*), which have no stated bound. When the reference model
+takes every video-side access of the lines they touch as refused, band 3
+overruns at 288 clocks with twelve engines, and 1080p with eight or twelve
+engines and four passes needs 1,057 clocks a line. Four engines are not
+affected.
+
+Loop response
+=============
+
+The estimator adds 2\ :sup:`−ALPHA_SHIFT` of each accepted residual to the
+parameters, so the loop is first order. With an exact measurement it follows a
+ramp with a lag that settles near 2\ :sup:`ALPHA_SHIFT` frames of the ramp and
+never overshoots. In the reference model a zoom ramp of 1,049 LSB a frame for
+20 frames gives a largest lag of 2,098 LSB at ``ALPHA_SHIFT`` = 1 and
+4,184 LSB at 2, no overshoot at 1 to 4, and a final error of at most 15 LSB
+at 1 and 2 once the ramp holds.
+
+The loop follows the measured disparity, and on the 192 × 48 test raster the
+zoom measurement is weak. The zoom term z·y spans only about two disparity
+steps of 1/16 line at the outer patch rows (y = ±12 lines), so the sub-row
+error of single matches, which follows the horizontal fraction and the
+texture of each patch rather than the row fraction (section *Matcher*,
+subsection *Sub-row fit and validity*), moves the fitted zoom by a large share
+of the ramp. The workload (six frames, Z rising 6,291 LSB a frame,
+``ALPHA_SHIFT`` = 2) gives the following in the reference model, whose values
+the workload run checks bit for bit.
+
+.. list-table:: ``PARAM_ZOOM`` in the workload, reference model
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Frame
+     - Z (LSB 2\ :sup:`−20`)
+     - True zoom
+     - Difference
+   * - 0
+     - 0
+     - 0
+     - 0
+   * - 1
+     - −470
+     - 6,291
+     - −6,761
+   * - 2
+     - 986
+     - 12,583
+     - −11,597
+   * - 3
+     - 4,184
+     - 18,874
+     - −14,690
+   * - 4
+     - 8,972
+     - 25,166
+     - −16,194
+   * - 5
+     - 11,086
+     - 31,457
+     - −20,371
+
+Z lags the true zoom in every frame and never passes it, which is what the
+workload run checks. It does not move one way. The fit of frame 0, at a true
+zoom of 0, measures ``FIT_ZOOM`` = −1,880, and Z first steps to −470.
+
+The measurement also carries a bias. Continued in the reference model with a
+ramp of 3,146 LSB a frame for six frames and a hold of ten, Z rises without
+falling back and settles at 22,248 against a true zoom of 18,874, 3,374 LSB (a
+scale of 0.32%) above it. That is 0.62 of a disparity step at the outer patch
+rows. Because the same loop settles on the true zoom with an exact
+measurement, the bias comes from the matcher's sub-row measurement on this
+scene and raster, and it is not an overshoot of the loop. At 1920 × 1080 the
+outer patch rows lie at y = ±462 lines, so the same disparity error would move
+the zoom about 38 times less, but no case measures the zoom there. You can
+reproduce the figures with ``python3 model/make_cases.py --report``.
 
 Floorplan and power grid
 ========================
@@ -624,7 +737,7 @@ are from the kit's LEF views. The plan's cell area was an estimate made before
 the first synthesis: 32,000 cells at 29.7 µm² a cell, with scan, clock tree
 and repair included.
 
-.. list-table:: Outline derivation of the plan (estimate before the first synthesis)
+.. list-table:: Outline derivation of the plan (estimate at eight engines before the first synthesis)
    :header-rows: 1
    :widths: 60 40
 
@@ -646,8 +759,10 @@ first synthesis at eight engines gave 1.40 mm² of logic before scan. The scan
 flip-flops add 14.5 µm² a flip-flop and the clock tree and repair were taken
 at 15% more, so about 1.9 mm² of cells must fit, and the outline was widened
 to 4,100 × 2,733 µm (run record *First synthesis of the integrated RTL*). At
-four engines the same rule gives 1.07 mm² of logic, about 1.4 mm² of cells
-and an outline of about 9.9 mm² (3,850 × 2,570 µm), an estimate. The outline
+four engines synthesis gives 1.099 mm² of logic (run record *Cell counts by
+engine count*), and the outline was cut to 3,965 × 2,643 µm (10.48 mm²),
+where placement holds 1.32 mm² of cells and channels A and D about 47% and
+37% (run record *Four engines and a smaller outline*, run 6). The outline
 is fixed at RTL freeze from the measured cell area, rounded up to whole rows
 (3.78 µm) and sites (0.48 µm), and the floorplan script derives the die from
 the region widths below.
@@ -676,7 +791,8 @@ Regions
 
 Each region is sized for its logic at 52%, and no region may exceed 60% at
 placement. The plan's widths were an estimate, and the first synthesis, at
-2.8 times the planned cell count, redid them. Width moves between channel B,
+2.8 times the planned cell count, redid them. The move to four engines
+narrowed channels A, D and C again. Width moves between channel B,
 channel C and the edge strips when a region runs above 60%.
 
 .. list-table:: Regions from west to east
@@ -706,7 +822,7 @@ channel C and the edge strips when a region runs above 60%.
    * - Channel A
      - SAD engines, 20 µm halo
      - 200 µm
-     - 415 µm
+     - 330 µm
      - 0.64 / 0.42 mm²
    * - Column 2
      - line-store banks 0 to 2, pins east
@@ -727,7 +843,7 @@ channel C and the edge strips when a region runs above 60%.
    * - Channel D
      - coordinate generator, resampler
      - 120 µm
-     - 250 µm
+     - 210 µm
      - 0.46 / 0.28 mm²
    * - Column 4
      - line-store banks 6 to 8, pins east
@@ -737,7 +853,7 @@ channel C and the edge strips when a region runs above 60%.
    * - Channel C
      - address and capture registers of banks 6 to 11, two halos
      - 80 µm
-     - 110 µm
+     - 100 µm
      - 0.09 / 0.09 mm²
    * - Column 5
      - line-store banks 9 to 11, pins west
@@ -753,17 +869,19 @@ channel C and the edge strips when a region runs above 60%.
      - AHB slave, registers, reset synchronizers, test control, overflow of
        channels A and D
      - 75 µm high
-     - 369 µm high
+     - 279 µm high
      - 0.10 / 0.28 mm² and the overflow
 
 In the plan, channels A and D were short by 0.22 and 0.18 mm², so the SAD
 engines and the resampler were to spill into the north band above them and
 into the slot. Taken together, the slot, channels A and D and the north band
 held 1.41 mm² for logic that needed 1.59 mm² at 52%, about 59%, within the
-60% bar but with little room. The widths now in use come from the first
-synthesis, and the utilization that each region reached in the first
-placement is in the run record *First placement*. They are set again at RTL
-freeze.
+60% bar but with little room. The widths now in use come from the
+placements at four engines. Every region stayed under 60% in both placement
+records that give utilization by region: the highest was 52.4% (channel A) in
+run 2 (run record *First placement*) and 51.7% (channel B and the slot) in
+run 6 (run record *Four engines and a smaller outline*). The widths are set
+again at RTL freeze.
 
 Pins
 ----
@@ -772,7 +890,7 @@ Pins follow the edges that the port table of *Ouarzazate-SGC interface*
 gives. Signal pins on the west and east edges are on Metal3, and those on the
 north edge on Metal2.
 
-.. list-table:: Pins by edge, pitch on the 4,100 × 2,733 µm outline
+.. list-table:: Pins by edge, pitch on the 3,965 × 2,643 µm outline
    :header-rows: 1
    :widths: 14 54 12 20
 
@@ -784,15 +902,15 @@ north edge on Metal2.
      - ``vid_in_*``, ``fs_in_*``, ``core_clk``, ``core_rst_n``, ``fs_clk``,
        ``fs_rst_n``
      - 212
-     - 12.9 µm
+     - 12.5 µm
    * - East
      - ``vid_out_*``, ``fs_out_*``
      - 188
-     - 14.5 µm
+     - 14.1 µm
    * - North
      - ``ahb_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 126
-     - 32.5 µm
+     - 31.5 µm
 
 Routing layers
 --------------
@@ -812,7 +930,7 @@ Metal1 and Metal5 both run east to west, so the grid joins the Metal1 rails to
 TopMetal1 straps, which run north to south, by via stacks. TopMetal1 straps of
 both nets, 2.2 µm wide, cover the whole core, channels and macro columns
 alike. They come in pairs at a pitch near 75 µm, set so that a whole number
-of tens of pairs fills the core width (50 pairs, about 82 µm apart, on the
+of tens of pairs fills the core width (50 pairs, about 79 µm apart, on the
 current outline). Once a macro is turned, its Metal4 supply bars run east to west
 and the TopMetal1 straps cross them with via stacks. Metal5 straps tie the
 TopMetal1 straps together between the macros' signal crossings.
@@ -843,9 +961,9 @@ Scan
 
 Every flip-flop is a scan flip-flop. There are 18 chains: 16 on ``core_clk``,
 one on ``ahb_clk`` and one on ``fs_clk``. No chain crosses a clock and none
-ends on the first stage of a synchronizer. The first synthesis gives 10,680
-flip-flops at four engines, so a core chain will hold about 640, an estimate
-until the chains are stitched. Scan is inserted after the floorplan by the project's
+ends on the first stage of a synchronizer. At four engines the stitched core
+chains hold 653 and 654 flip-flops, the ``ahb_clk`` chain 224 and the
+``fs_clk`` chain 292 (run record *Scan chains*, run 8). Scan is inserted after the floorplan by the project's
 own script and stitched by location after global placement. The scan ports
 stand in the RTL with the outputs tied low until stitching. A scan shift
 simulation of the final netlist flushes every chain.
@@ -895,7 +1013,8 @@ this specification and the interface document.
    * - workload
      - Sustained load through a zoom ramp, checked for overshoot. It prints
        ``FIGURE pair_rate_pct``, the searches completed, the fit deadlines
-       met and the features per frame, and gives the full-load activity.
+       met and the features per frame (32 at four engines), and gives the
+       full-load activity.
    * - hold
      - parameters locked, matcher and estimator stopped, for the hold
        activity
@@ -919,7 +1038,13 @@ this specification and the interface document.
    * - degenerate
      - fade to black and texture in one band only
 
-Builds with 4 and 12 engines are synthesized and simulated once each, outside
-sign-off. Idle and hold power, the share of gated flip-flops, scan flushing,
-the four-state check after reset and the floorplan rules are checked by the
-project's own scripts.
+All twelve runs pass at commit eb07a00 in the sign-off bench at four engines.
+Builds with 8 and 12 engines are synthesized (run record *Cell counts by
+engine count*), and no simulation of them is recorded yet. They need their own
+blanking on the test raster (section *Raster minimums*).
+
+Idle and hold power, the share of gated flip-flops, scan flushing, the
+four-state check after reset and the floorplan rules are checked by the
+project's own scripts. Of these, the floorplan and scan checks and the scan
+shift simulation have run (run record *Scan chains*), and the power script is
+not written yet.
