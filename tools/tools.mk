@@ -10,6 +10,7 @@ SYNTH_SUMMARY = grep -E '^(cells|registers|area|worst slack|total negative slack
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 PNR_LOG = -log
 PNR_CHECK_LOG = tools/check_log.sh
+PNR_OVERFLOW = grep -E 'GRT-9010|GRT-9011'
 
 # Equivalence: each unit against its RTL, the top's wiring, then the placed netlist against synthesis,
 # $(call equiv_chain,REAL_WORK_FOLDER,PLACED_NETLIST,SOURCES)
