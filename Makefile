@@ -13,16 +13,49 @@ NETLIST := $(BUILD)/synth/sgc_top.v
 LAYOUT_ENV := NETLIST=$(NETLIST) SDC=constraints/flow.sdc OUT_DIR=$(BUILD)
 SIGNOFF := signoff run -j $(THREADS) signoff/sgc.toml
 
-.PHONY: all synth engines floorplan place cts route eco equivalence early check-floorplan bench ci signoff views clean
+.PHONY: all synth engines floorplan place cts global-route scan-shift route eco equivalence early check-floorplan bench ci signoff views clean
 .DELETE_ON_ERROR:
 
-all: place
+all: global-route scan-shift
+
+# Content stamps
+# Each stage depends on a stamp that holds the checksums of its inputs and of the stamp before it. The
+# stamp is rewritten only when that list changes, so a stage reruns when an input's content changes and
+# never for a new date alone, as after a checkout.
+STAMPS := $(BUILD)/stamps
+define write_stamp
+	@mkdir -p $(STAMPS)
+	@{ echo "$(1)"; sha256sum $(filter-out FORCE,$^); } > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+LAYOUT_COMMON := constraints/func.sdc constraints/flow.sdc flow/settings.tcl flow/setup.tcl tools/tools.mk
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth.sha256: $(RTL) tools/synth.tcl tools/tools.mk $(SDC) FORCE
+	@test -n "$(RTL)" || { echo "synth: rtl/ holds no Verilog"; exit 1; }
+	$(call write_stamp,N_ENGINES=$(N_ENGINES))
+
+$(STAMPS)/floorplan.sha256: $(STAMPS)/synth.sha256 $(LAYOUT_COMMON) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/pins.tcl FORCE
+	$(call write_stamp,floorplan)
+
+$(STAMPS)/place.sha256: $(STAMPS)/floorplan.sha256 $(LAYOUT_COMMON) flow/place.tcl flow/scan_chains.tcl FORCE
+	$(call write_stamp,place)
+
+$(STAMPS)/cts.sha256: $(STAMPS)/place.sha256 $(LAYOUT_COMMON) flow/cts.tcl FORCE
+	$(call write_stamp,cts)
+
+$(STAMPS)/global_route.sha256: $(STAMPS)/cts.sha256 $(LAYOUT_COMMON) flow/global_route.tcl FORCE
+	$(call write_stamp,global_route)
+
+$(STAMPS)/scan_shift.sha256: $(STAMPS)/place.sha256 tests/scan/scan_shift_tb.v tests/scan/run_scan_shift.sh FORCE
+	$(call write_stamp,scan_shift)
 
 # Synthesis
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL) tools/synth.tcl $(SDC)
-	@test -n "$(RTL)" || { echo "synth: rtl/ holds no Verilog"; exit 1; }
+$(NETLIST): $(STAMPS)/synth.sha256
 	mkdir -p $(BUILD)/synth
 	$(SYNTH) $(BUILD)/synth $(N_ENGINES) $(SDC) $(RTL) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	$(SYNTH_SUMMARY) $(BUILD)/synth/synth.log
@@ -38,17 +71,40 @@ engines:
 # Floorplan, scan swap, power grid and pins
 floorplan: $(BUILD)/floorplan.odb
 
-$(BUILD)/floorplan.odb: $(NETLIST) $(SDC) constraints/flow.sdc flow/settings.tcl flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/pins.tcl
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha256 $(NETLIST)
 	$(LAYOUT_ENV) $(PNR) $(PNR_LOG) $(BUILD)/floorplan.log flow/floorplan.tcl > /dev/null
 	$(PNR_CHECK_LOG) $(BUILD)/floorplan.log
 
-# Global placement
+# Global placement and scan stitching
 place: $(BUILD)/place.def
 
-$(BUILD)/place.def: $(BUILD)/floorplan.odb flow/place.tcl
+$(BUILD)/place.def: $(STAMPS)/place.sha256 $(BUILD)/floorplan.odb
 	$(LAYOUT_ENV) $(PNR) $(PNR_LOG) $(BUILD)/place.log flow/place.tcl > /dev/null
 	$(PNR_CHECK_LOG) $(BUILD)/place.log
-	grep -E '^place: ' $(BUILD)/place.log
+	grep -E '^(place|scan): ' $(BUILD)/place.log
+
+# Clock trees and timing repair at both corners
+cts: $(BUILD)/cts.def
+
+$(BUILD)/cts.def: $(STAMPS)/cts.sha256 $(BUILD)/place.def
+	$(LAYOUT_ENV) $(PNR) $(PNR_LOG) $(BUILD)/cts.log flow/cts.tcl > /dev/null
+	$(PNR_CHECK_LOG) $(BUILD)/cts.log
+	grep -E '^cts: ' $(BUILD)/cts.log
+
+# Global routing
+global-route: $(BUILD)/global_route.def
+
+$(BUILD)/global_route.def: $(STAMPS)/global_route.sha256 $(BUILD)/cts.def
+	$(LAYOUT_ENV) $(PNR) $(PNR_LOG) $(BUILD)/global_route.log flow/global_route.tcl > /dev/null
+	$(PNR_CHECK_LOG) $(BUILD)/global_route.log
+	grep -E '^global_route: ' $(BUILD)/global_route.log
+	$(PNR_OVERFLOW) $(BUILD)/global_route.log
+
+# Scan shift through every chain of the placed netlist
+scan-shift: $(BUILD)/scan_shift/result.txt
+
+$(BUILD)/scan_shift/result.txt: $(STAMPS)/scan_shift.sha256 $(BUILD)/place.def
+	tests/scan/run_scan_shift.sh $(BUILD)/place.v $(BUILD)/scan_chains.txt $(BUILD)/scan_shift
 
 # Equivalence of the placed netlist with the RTL
 # The prover refuses paths through a link, so it runs in the real build folder.
@@ -69,14 +125,11 @@ check-floorplan: $(BUILD)/place.def
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-ci: bench place equivalence early check-floorplan
+ci: bench place equivalence early check-floorplan scan-shift
 
 # Stages still to come
-cts route eco: $(BUILD)/place.def
-	$(LAYOUT_ENV) $(PNR) $(PNR_LOG) $(BUILD)/$@.log flow/$@.tcl > /dev/null
-
-signoff views:
-	@echo "$@: the clock tree, routing and hand-off stages are not written yet"; exit 1
+route eco signoff views:
+	@echo "$@: the detailed routing, ECO and hand-off stages are not written yet"; exit 1
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)

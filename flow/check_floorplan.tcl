@@ -348,7 +348,6 @@ set plain 0
 set scan 0
 set loose_enable 0
 set loose_data 0
-set chain_links 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_df* $master] || [string match sg13g2_dl* $master]} {
@@ -360,11 +359,8 @@ foreach inst [$block getInsts] {
         if {$enable eq "NULL" || [driver_root $enable] ne "port:scan_en"} {
             incr loose_enable
         }
-        set data [[$inst findITerm SCD] getNet]
-        if {$data eq "NULL"} {
+        if {[[$inst findITerm SCD] getNet] eq "NULL"} {
             incr loose_data
-        } elseif {$data ne [[$inst findITerm D] getNet]} {
-            incr chain_links
         }
     }
     if {$master eq "sg13g2_slgcp_1"} {
@@ -377,18 +373,152 @@ foreach inst [$block getInsts] {
 verdict scan_flops [expr {$plain == 0 && $scan > 0}] "$scan scan flops, $plain plain flops or latches"
 verdict scan_enable [expr {$loose_enable == 0}] "$loose_enable scan flops or clock gates off scan_en"
 verdict scan_data [expr {$loose_data == 0}] "$loose_data scan inputs open"
-set chains 0
-foreach bterm [$block getBTerms] {
-    if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-        foreach iterm [[$bterm getNet] getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
-                incr chains
-                break
+# Scan chains
+# Each chain is followed from its scan_in port, through buffers and inverter pairs, from flop to flop
+# until it reaches a port.
+proc clock_source {net} {
+    for {set depth 0} {$depth < 100} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} { return none }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[string match sg13g2_*lgcp* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            return "cell:$master"
+        }
+        if {$net eq "NULL"} { return none }
+    }
+    return deep
+}
+proc scan_loads {net} {
+    # Scan inputs and ports that a net reaches through buffers and inverter pairs, uninverted.
+    set found {}
+    set pending [list $net 0]
+    while {[llength $pending]} {
+        lassign $pending net inverted
+        set pending [lrange $pending 2 end]
+        foreach bterm [$net getBTerms] {
+            if {!$inverted && [string match scan_out* [$bterm getName]]} {
+                lappend found $bterm
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                lappend pending [[$inst findITerm X] getNet] $inverted
+            } elseif {[string match sg13g2_inv_* $master]} {
+                lappend pending [[$inst findITerm Y] getNet] [expr {!$inverted}]
+            } elseif {!$inverted && [[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found $iterm
             }
         }
     }
+    return $found
 }
-verdict scan_chains [expr {$chains == $scan_chains_expected}] "$chains chains stitched, $chain_links scan links, $scan_chains_expected expected at this stage"
+
+# Find the synchronizers' first stages by their RTL instance names
+set sync_names {}
+foreach file [glob rtl/*.v] {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    foreach {match name} [regexp -all -inline {\m(?:sgc_sync2|sgc_reset_sync)\s*(?:#\s*\([^;]*?\)\s*)?(\w+)\s*\(} $text] {
+        lappend sync_names $name
+    }
+}
+set first_stages {}
+foreach inst [$block getInsts] {
+    foreach sync $sync_names {
+        if {[string match "*.$sync.stage1\$*" [$inst getName]]} {
+            lappend first_stages [$inst getName]
+        }
+    }
+}
+verdict sync_first_stages [expr {[llength $first_stages] == [llength $sync_names] && [llength $sync_names] > 0}] "[llength $first_stages] first stages for [llength $sync_names] synchronizers in the RTL"
+
+# Follow every chain
+set chain_count 0
+set chain_clocks [dict create]
+set crossings {}
+set bad_ends {}
+set broken {}
+set on_chain [dict create]
+set lengths [dict create]
+set index 0
+while {[set in_port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
+    set net [$in_port getNet]
+    set loads [expr {$net eq "NULL" ? {} : [scan_loads $net]}]
+    set members {}
+    set clocks {}
+    set end ""
+    while {[llength $loads] == 1 && [llength $members] <= $scan + 1} {
+        set load [lindex $loads 0]
+        if {[string match *dbBTerm* $load]} {
+            set end [$load getName]
+            break
+        }
+        set inst [$load getInst]
+        lappend members [$inst getName]
+        dict incr on_chain [$inst getName]
+        lappend clocks [clock_source [[$inst findITerm CLK] getNet]]
+        set q [[$inst findITerm Q] getNet]
+        set loads [expr {$q eq "NULL" ? {} : [scan_loads $q]}]
+    }
+    set clock_set [lsort -unique $clocks]
+    if {[llength $clock_set] > 1} {
+        lappend crossings "chain $index on $clock_set"
+    }
+    if {$end ne "scan_out\[$index\]" || [llength $members] == 0} {
+        lappend broken "chain $index ends [expr {$end eq "" ? "after [llength $members] flops with [llength $loads] scan loads" : "at $end"}]"
+    } else {
+        incr chain_count
+        dict lappend chain_clocks [lindex $clock_set 0] $index
+        dict lappend lengths [lindex $clock_set 0] [llength $members]
+        if {[lindex $members end] in $first_stages} {
+            lappend bad_ends "chain $index ends on [lindex $members end]"
+        }
+    }
+    incr index
+}
+set expected_total [tcl::mathop::+ {*}[dict values $scan_chains]]
+verdict scan_chains [expr {$chain_count == $expected_total && [llength $broken] == 0}] [expr {[llength $broken] ? [join [lrange $broken 0 3] {; }] : "$chain_count chains from scan_in to scan_out, $expected_total expected"}]
+set per_clock {}
+set counts_right 1
+dict for {clock count} $scan_chains {
+    set found [expr {[dict exists $chain_clocks $clock] ? [llength [dict get $chain_clocks $clock]] : 0}]
+    lappend per_clock "$clock $found of $count"
+    if {$found != $count} {
+        set counts_right 0
+    }
+}
+verdict chain_clocks [expr {$counts_right && [dict size $chain_clocks] == [dict size $scan_chains]}] [join $per_clock {, }]
+verdict chain_crossings [expr {[llength $crossings] == 0}] [expr {[llength $crossings] ? [join $crossings {; }] : "every chain on one clock"}]
+verdict chain_ends [expr {[llength $bad_ends] == 0}] [expr {[llength $bad_ends] ? [join $bad_ends {; }] : "no chain ends on a synchronizer's first stage"}]
+set spreads {}
+set balanced 1
+dict for {clock values} $lengths {
+    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    lappend spreads "$clock [tcl::mathfunc::min {*}$values] to [tcl::mathfunc::max {*}$values]"
+    if {$spread > $scan_length_spread_max} {
+        set balanced 0
+    }
+}
+verdict chain_balance [expr {$balanced && [dict size $lengths] > 0}] [join $spreads {, }]
+set twice [llength [lmap {name count} $on_chain {expr {$count > 1 ? $name : [continue]}}]]
+verdict chain_cover [expr {[dict size $on_chain] == $scan && $twice == 0}] "[dict size $on_chain] of $scan scan flops on a chain, $twice on more than one"
 
 if {$failures} {
     puts "check_floorplan: $failures checks failed"

@@ -13,6 +13,9 @@ repair_design -pre_placement
 # Spread the cells
 global_placement -timing_driven -density $place_density
 
+# Stitch the scan chains by location and rebuild the scan enable tree
+source [file dirname [info script]]/scan_chains.tcl
+
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
 repair_design

@@ -60,6 +60,39 @@ set supply_pin_length 10.0
 # Placement
 set place_density 0.58
 
+# Scan chains
+# Chains 0 to 15 shift on core_clk, 16 on ahb_clk and 17 on fs_clk, in this order.
+set scan_chains [dict create core_clk 16 ahb_clk 1 fs_clk 1]
+set scan_band_height 40.0
+set scan_enable_fanout 8
+set scan_enable_leaf_cell sg13g2_buf_2
+set scan_enable_tree_cell sg13g2_buf_4
+
+# Clock trees
+# Liberty's fanout limit of 8 binds clock nets too, so no leaf cluster holds more than 8 sinks. The skew
+# bound keeps the tree builder from spending skew on data paths.
+set cts_cluster_size 8
+set cts_buffer_distance 160.0
+set cts_max_skew 0.25
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set line_macro_clock_pin A_CLK
+set line_macro_output_pins A_DOUT*
+
+# Line macro clock branches
+# A macro's branch starts from a tree net clocked at least this long before the macro's earliest capture
+# flop, which leaves room for the branch buffer and its wire.
+set macro_branch_lead 0.6
+set macro_branch_buffer sg13g2_buf_8
+
+# Timing repair after the tree
+set setup_margin 0.0
+set hold_margin 0.05
+
+# Global routing
+# Metal2 and Metal3 keep room for pin access, which shortens detailed routing.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
 # Floorplan checks
 set region_utilization_max 0.60
-set scan_chains_expected 0
+set scan_length_spread_max 1

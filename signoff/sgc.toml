@@ -22,6 +22,20 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# Scan ports outside shift
+# Once the chains are stitched, scan_in reaches the flops' scan inputs and scan_out leaves the last flop
+# in every mode. Scan enable is low in these modes, so the ports carry no data, and the constraints give
+# them a short budget on their chain's clock only to keep them timed.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "capture"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture"]
+output_ns = [0.0, 2.0]
+
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
@@ -65,4 +79,4 @@ reason = "the read word is held from the acknowledge until the next request, and
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, and the 18 chains are stitched by location after global placement, which rewires scan_in to the first flop of each chain and scan_out from its last"
