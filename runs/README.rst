@@ -1,11 +1,15 @@
 Runs
 ====
 
-Each row is one run of the flow on the integrated RTL, up to the last stage that it reached. Timing is
-at the slow corner (``slow_1p08V_125C``) in functional mode, with ideal clocks, because the clock tree
-is not built yet, so hold is reported but not yet repaired. Synthesis slacks are the synthesis tool's
-own estimate of the layout. Overflow is the global placer's final density overflow, since nothing is
-routed yet. Cell area is the standard-cell area without the fifteen macros (6.933 mm²).
+Each row is one run of the flow on the integrated RTL, up to the last stage that it reached. Setup is
+at the slow corner (``slow_1p08V_125C``) in functional mode. Up to run 8 the clocks are ideal and hold,
+at the slow corner, is reported but not repaired. From run 9 on the clocks are propagated through the
+built trees, and hold is the worse of the two corners after repair, except in run 11. Synthesis slacks
+are the synthesis tool's own estimate of the layout. Overflow is the global placer's final density
+overflow up to run 8, and from run 11 the tracks over the reduced capacity of global routing and the
+gcell edges that they fall on. Cell area is the standard-cell area without the fifteen macros
+(6.933 mm²). Runs 9 and 11 were made on intermediate versions of the matcher's RTL, and runs 8, 10 and
+12 on the version with its sub-row disparity fit.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +86,53 @@ routed yet. Cell area is the standard-cell area without the fifteen macros (6.93
      - not routed
      - 1.333
      - `engines_four.rst <engines_four.rst>`_
+   * - 8
+     - global placement, scan chains stitched
+     - 0.302
+     - 0.00
+     - -0.642
+     - 0.099
+     - not routed
+     - 1.352
+     - `scan_chains.rst <scan_chains.rst>`_
+   * - 9
+     - clock tree, line macros on the register tree
+     - 0.301
+     - 0.00
+     - 0.051
+     - none
+     - not routed
+     - not kept
+     - `clock_tree_first.rst <clock_tree_first.rst>`_
+   * - 10
+     - clock tree, line macros on early branches
+     - 1.082
+     - 0.00
+     - 0.052
+     - none
+     - not routed
+     - 1.388
+     - `clock_tree_first.rst <clock_tree_first.rst>`_
+   * - 11
+     - global route, ports timed against ideal clocks
+     - 0.043
+     - 0.00
+     - -3.625
+     - 205 on 184
+     - not routed
+     - not kept
+     - `global_route_first.rst <global_route_first.rst>`_
+   * - 12
+     - global route, after repair
+     - 1.227
+     - 0.00
+     - 0.084
+     - 600 on 478
+     - not routed
+     - 1.395
+     - `global_route_first.rst <global_route_first.rst>`_
 
 The cell counts of the engine counts that were tried stand in `cells.rst <cells.rst>`_. The RTL now
 sets four engines. The floorplan
-check's failure on a damaged layout is recorded in `floorplan_check.rst <floorplan_check.rst>`_.
+check's failure on a damaged layout is recorded in `floorplan_check.rst <floorplan_check.rst>`_, and
+that of its chain checks and of the scan shift simulation in `scan_chains.rst <scan_chains.rst>`_.
