@@ -13,7 +13,7 @@ NETLIST := $(BUILD)/synth/sgc_top.v
 LAYOUT_ENV := NETLIST=$(NETLIST) SDC=constraints/flow.sdc OUT_DIR=$(BUILD)
 SIGNOFF := signoff run -j $(THREADS) signoff/sgc.toml
 
-.PHONY: all synth engines floorplan place cts global-route scan-shift route eco equivalence early check-floorplan bench ci signoff views clean
+.PHONY: picture cases all synth engines floorplan place cts global-route scan-shift route eco equivalence early check-floorplan bench ci signoff views clean
 .DELETE_ON_ERROR:
 
 all: global-route scan-shift
@@ -122,6 +122,17 @@ check-floorplan: $(BUILD)/place.def
 	    status=$$?; grep -E '^(ok|FAIL|     |region|check_floorplan)' $(BUILD)/check_floorplan.log; exit $$status
 
 # Design description and testbench on the RTL
+# Layout picture of the placed design, drawn by OpenROAD
+picture: $(BUILD)/place.def flow/picture.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=doc/images/placed.png PICTURE_WIDTH=1200 \
+	    openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
+	test -s doc/images/placed.png
+
+# Regenerate the testbench cases from the reference model
+cases:
+	python3 model/make_cases.py
+
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
