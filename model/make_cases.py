@@ -514,6 +514,62 @@ def case_search_overrun():
     return case
 
 
+def case_tall_bands():
+    case = Case("tall_bands", "Bands far taller than the strip: 64 x 1080 raster, true offset 4 lines, so every band "
+                "scores its one candidate row while that row's search window is still in the strip.",
+                model.Scene(91), width=64, height=1080, line_period=160, shifts=(0, 1))
+    real = (4.0, 0.0, 0.0, 0.0)
+    closed_loop(case)
+    for frame in range(2):
+        options = loop_expect(frame, 2, extra=True)
+        options["check_video"] = False
+        case.frame(real, parallax=2.0, **options)
+    first = case.records[0]["search"]
+    valid = sum(1 for _, word in first["writes"] if word >> 63)
+    if first["overrun"] or valid < 24 or not first["fit"]["accepted"]:
+        raise ValueError(f"tall_bands: frame 0 has overruns {sorted(first['overrun'])}, {valid} valid matches and "
+                         f"fit accepted {first['fit']['accepted']}")
+    case.note(f"candidate rows {model.candidate_rows(case.height)}; the strip holds 17 half-resolution rows")
+    note_loop(case, lambda frame: true_parameters(real))
+    return case
+
+
+def case_write_meets_fit():
+    case = Case("write_meets_fit", "A software parameter set written in frame 1, after its generator frame start, "
+                "meets the fit of frame 1: the written set alone becomes current and that fit is skipped.",
+                model.Scene(53), shifts=(0, 1))
+    real = (2.5, 0.003, 0.004, 0.0)
+    written = model.parameters_from_real(1.0, -0.002, 0.006, 1.0e-5)
+    closed_loop(case)
+    case.note("The write before frame 2 lands in frame 1 after its generator frame start. Frame 1's fit is accepted "
+              "but measured against the earlier parameters, so at frame 2's generator frame start the written set "
+              "alone becomes current, STATUS reports FIT_SKIPPED and frame 2 is made with the written set.")
+    for frame in range(3):
+        if frame == 2:
+            case.write_parameters(written)
+        case.frame(real, parallax=2.0, **loop_expect(frame, 3))
+
+    # Make sure the case shows the rule: an accepted fit dropped, and a set that differs from the smoothed one
+    dropped = case.records[1]["search"]
+    params = case.records[1]["params"]
+    shift = case.block.alpha_shift()
+    smoothed = model.saturate_parameters(p + (r >> shift) for p, r in zip(params, dropped["fit"]["residual"]))
+    if not dropped["fit"]["accepted"] or not dropped["status"] & model.STATUS_FIT_SKIPPED:
+        raise ValueError("write_meets_fit: the fit of frame 1 is not an accepted fit reported as skipped")
+    if case.records[2]["params"] != written or any(a == b for a, b in zip(smoothed, written)):
+        raise ValueError("write_meets_fit: frame 2 does not tell the written set from the smoothed one")
+    record = case.records[2]
+    chroma = model.unpack_pairs(case.stimulus_pairs[2])[1]
+    stale = model.resample(smoothed, record["right"], chroma, case.width, case.height)
+    differing = int(np.count_nonzero(stale != record["output"]))
+    if differing == 0:
+        raise ValueError("write_meets_fit: the video of frame 2 does not tell the written set from the smoothed one")
+    case.note(f"frame 2 without the write would have used {describe(smoothed)}, and {differing} of "
+              f"{stale.size} output pairs of frame 2 would differ")
+    note_loop(case, lambda frame: true_parameters(real))
+    return case
+
+
 VIDEO_CASES = [case_idle, case_hold, case_keystone, case_limits, case_limits_wide, case_line_zero, case_bank_conflict]
 LOOP_CASES = [
     case_workload,
@@ -526,6 +582,8 @@ LOOP_CASES = [
     case_fade_to_black,
     case_one_band_texture,
     case_search_overrun,
+    case_tall_bands,
+    case_write_meets_fit,
 ]
 
 

@@ -66,6 +66,10 @@ module sgc_tb;
   always @(posedge core_clk)
     core_cycle <= core_cycle + 1;
 
+  longint ahb_cycle = 0;
+  always @(posedge ahb_clk)
+    ahb_cycle <= ahb_cycle + 1;
+
   // Ports
   // Resets start high so that their first assertion is an edge for every flip-flop
   logic         core_rst_n = 1;
@@ -233,6 +237,8 @@ module sgc_tb;
     logic [2:0]  size;
     logic [31:0] rdata;
     bit          error;
+    bit          error_lead;
+    longint      error_cycle;
     bit          aborted;
     int          waits;
   } transfer_t;
@@ -251,6 +257,8 @@ module sgc_tb;
     t.size = size;
     t.rdata = '0;
     t.error = 0;
+    t.error_lead = 0;
+    t.error_cycle = 0;
     t.aborted = 0;
     t.waits = 0;
     return t;
@@ -270,6 +278,8 @@ module sgc_tb;
     int waits = 0;
     bit ready;
     bit response;
+    bit error_first = 0;
+    longint sampled_cycle;
     logic [31:0] rdata;
 
     while (ahb_busy)
@@ -294,6 +304,7 @@ module sgc_tb;
       ready = ahb_hreadyout;
       response = ahb_hresp;
       rdata = ahb_hrdata;
+      sampled_cycle = ahb_cycle;
       @(negedge ahb_clk);
 
       // A reset of the AHB side resets the master too
@@ -308,6 +319,7 @@ module sgc_tb;
         if (data >= 0) begin
           transfers[data].rdata = rdata;
           transfers[data].error = response;
+          transfers[data].error_lead = response && error_first;
         end
         if (issue < transfers.size()) begin
           data = issue;
@@ -316,9 +328,15 @@ module sgc_tb;
           data = -1;
         end
         waits = 0;
+        error_first = 0;
       end else begin
         if (data >= 0)
           transfers[data].waits++;
+
+        // Note the first cycle of an ERROR response
+        error_first = response;
+        if (data >= 0 && response)
+          transfers[data].error_cycle = sampled_cycle;
         waits++;
         if (waits > 4 * AHB_WAIT_LIMIT) begin
           fail($sformatf("AHB transfer to %h hangs with ahb_hreadyout low",
@@ -1169,10 +1187,136 @@ module sgc_tb;
     check(lines_out >= 2 * raster_h + 30, $sformatf("only %0d output lines", lines_out));
   endtask
 
+  // Writes cut by an AHB reset. The crossing data are held through the reset, so the core takes the whole
+  // new set or keeps the whole old one, and once the AHB side has seen the acknowledge the new set is taken.
+  localparam logic [31:0] CTRL_RUN_ONLY = 32'h00000201;
+
+  int          write_waits = 1 << 30;
+  logic [15:0] trial_t [4] = '{16'h0030, 16'h0038, 16'h0040, 16'h0048};
+  logic [15:0] trial_r [4] = '{16'h0240, 16'h0241, 16'h0242, 16'h0243};
+  logic [15:0] trial_z [4] = '{16'hFD80, 16'hFD7F, 16'hFD7E, 16'hFD7D};
+  logic [15:0] trial_k_old [4] = '{16'h0123, 16'h0124, 16'h0125, 16'h0126};
+  logic [15:0] trial_k_new [4] = '{16'hFE5D, 16'hFE5C, 16'hFE5B, 16'hFE5A};
+  int          trial_offset [4];
+
+  // Start a write and assert ahb_rst_n once the write has waited offset cycles for the core
+  task automatic cut_write(logic [11:0] address, logic [31:0] data, int offset, string what);
+    transfers.delete();
+    transfers.push_back(make_transfer(1, address, data));
+    fork
+      ahb_run();
+      begin
+        @(posedge ahb_clk);
+        @(negedge ahb_clk);
+        while (transfers[0].waits < offset && ahb_busy) begin
+          @(negedge ahb_clk);
+          #1;
+        end
+        check(ahb_busy && transfers[0].waits == offset,
+              $sformatf("%s: the write had ended before the AHB reset (%0d waits)", what, transfers[0].waits));
+        ahb_rst_n = 0;
+      end
+    join
+    $display("%t AHB reset %0d cycles into the wait of %s", $realtime, offset, what);
+  endtask
+
+  // End the AHB reset and write the hold set again from the first cycle after it, before a frame event
+  task automatic end_ahb_reset();
+    @(negedge ahb_clk);
+    #1;
+    ahb_rst_n = 1;
+    @(posedge ahb_clk);
+    transfers.delete();
+    transfers.push_back(make_transfer(1, REG_CTRL, CTRL_HOLD));
+    transfers.push_back(make_transfer(1, REG_FRAME_SIZE, frame_size_word()));
+    transfers.push_back(make_transfer(0, REG_CTRL, 0));
+    ahb_run();
+    foreach (transfers[i])
+      check(!transfers[i].error && !transfers[i].aborted, $sformatf("transfer %0d after the AHB reset: ERROR", i));
+    check(transfers[2].rdata == CTRL_HOLD, $sformatf("CTRL rewritten after the AHB reset: %h", transfers[2].rdata));
+  endtask
+
+  // Write a parameter set whole, then cut the write of a new keystone
+  task automatic parameter_cut(int trial, int offset);
+    logic [31:0] data;
+    logic [11:0] addresses [4] = '{REG_KEYSTONE, REG_OFFSET, REG_ROLL, REG_ZOOM};
+    logic [15:0] values [4] = '{trial_k_old[trial], trial_t[trial], trial_r[trial], trial_z[trial]};
+    foreach (addresses[i]) begin
+      write_ok(addresses[i], {16'h0, values[i]});
+      if (transfers[0].waits < write_waits)
+        write_waits = transfers[0].waits;
+    end
+
+    // A read leaves other data in the crossing before the cut write
+    read_value(REG_STATUS, data);
+    trial_offset[trial] = offset;
+    cut_write(REG_KEYSTONE, {16'h0, trial_k_new[trial]}, offset, $sformatf("PARAM_KEYSTONE write %0d", trial));
+    repeat (4) @(posedge ahb_clk);
+    end_ahb_reset();
+  endtask
+
+  // After the next generator frame start the core holds the old or the new set, never a mixture
+  task automatic parameter_check(int trial, int frame);
+    logic [31:0] t;
+    logic [31:0] r;
+    logic [31:0] z;
+    logic [31:0] k;
+    bit taken;
+    string outcome;
+    bit acknowledged = trial_offset[trial] >= write_waits - 2;
+    string what = $sformatf(" after keystone write %0d, cut %0d cycles into its wait", trial, trial_offset[trial]);
+    wait_video(frame, EXPECT_LINE);
+    read_value(REG_OFFSET, t);
+    read_value(REG_ROLL, r);
+    read_value(REG_ZOOM, z);
+    read_value(REG_KEYSTONE, k);
+    taken = k == {{16{trial_k_new[trial][15]}}, trial_k_new[trial]};
+    outcome = taken ? "took" : "did not take";
+    $display("%t frame %0d: the core %s the cut keystone write %0d (offset %0d of %0d waits): T %h R %h Z %h K %h",
+             $realtime, frame, outcome, trial, trial_offset[trial], write_waits, t, r, z, k);
+    check(t == {{16{trial_t[trial][15]}}, trial_t[trial]} && r == {{16{trial_r[trial][15]}}, trial_r[trial]}
+          && z == {{16{trial_z[trial][15]}}, trial_z[trial]}
+          && (taken || k == {{16{trial_k_old[trial][15]}}, trial_k_old[trial]}),
+          $sformatf("parameters%s: T %h R %h Z %h K %h, neither the old set (%h %h %h %h) nor the new one (K %h)", what,
+                    t, r, z, k, trial_t[trial], trial_r[trial], trial_z[trial], trial_k_old[trial],
+                    trial_k_new[trial]));
+    check(taken || !acknowledged, $sformatf("parameters%s: the acknowledged set was not taken", what));
+  endtask
+
+  // Cut a CTRL write that sets RUN late in a frame and hold the AHB reset past the next frame's events
+  task automatic control_cut(int offset, int frame);
+    wait_video(frame, raster_h + vblank_lines - 2);
+    cut_write(REG_CTRL, CTRL_RUN_ONLY, offset, "a CTRL write");
+    wait_video(frame + 1, 20);
+    end_ahb_reset();
+  endtask
+
+  // The frame whose vid_in_sof came during the AHB reset was started and counted, and it ran with the new CTRL
+  // (MATCH[0] holds band 0, stripe 0) or stayed in hold with the old one (MATCH[0] reads 0)
+  task automatic control_check(int offset, int frame);
+    logic [31:0] high;
+    bit run;
+    string mode;
+    wait_video(frame, 44);
+    read_expect(REG_FRAME_COUNT, frame + 1, '1, $sformatf(" in frame %0d, whose vid_in_sof came during an AHB reset",
+                                                          frame));
+    read_value(REG_MATCH + 12'h004, high);
+    run = high != 0;
+    mode = run ? "run" : "hold";
+    $display("%t frame %0d: %s after the CTRL write cut %0d cycles into its wait, MATCH[0] high word %h", $realtime,
+             frame, mode, offset, high);
+    check(!run || (high[30:24] == 0 && high[11:0] == 12'(2 * 4 + 4 - raster_h / 2)),
+          $sformatf("frame %0d: MATCH[0] high word %h is neither 0 (hold) nor band 0, stripe 0 at y %0d (run)", frame,
+                    high, 2 * 4 + 4 - raster_h / 2));
+    check(run || offset < write_waits - 2,
+          $sformatf("frame %0d: the CTRL write acknowledged before the AHB reset (offset %0d) did not set RUN",
+                    frame, offset));
+  endtask
+
   // AHB reset alone
   task automatic test_reset_ahb();
     bit stop = 0;
-    start_pattern(4);
+    start_pattern(8);
     reset_all();
     clear_video_state();
     setup_hold(16'h0100);
@@ -1180,7 +1324,7 @@ module sgc_tb;
       pattern_shift[frame] = frame < 3 ? 1 : 0;
 
     fork
-      drive_frames(0, 4);
+      drive_frames(0, 8);
       begin
         wait_video(1, 20);
         fork
@@ -1235,9 +1379,23 @@ module sgc_tb;
         write_ok(REG_ROLL, 0);
         wait_video(3, EXPECT_LINE);
         read_parameters(0, 0, 0, 0, " in frame 3");
+
+        // Parameter and CTRL writes cut by an AHB reset at several points of their wait
+        parameter_cut(0, 1);
+        control_cut(2, 3);
+        parameter_check(0, 4);
+        parameter_cut(1, 3);
+        control_check(2, 4);
+        control_cut(write_waits - 2, 4);
+        parameter_check(1, 5);
+        parameter_cut(2, write_waits / 2);
+        control_check(write_waits - 2, 5);
+        parameter_check(2, 6);
+        parameter_cut(3, write_waits - 2);
+        parameter_check(3, 7);
       end
     join
-    check(lines_out == 4 * raster_h, $sformatf("%0d output lines, expected %0d", lines_out, 4 * raster_h));
+    check(lines_out == 8 * raster_h, $sformatf("%0d output lines, expected %0d", lines_out, 8 * raster_h));
   endtask
 
   // Frame-store reset alone
@@ -1276,9 +1434,78 @@ module sgc_tb;
     check(lines_out == 2 * raster_h, $sformatf("%0d output lines, expected %0d", lines_out, 2 * raster_h));
   endtask
 
+  // Core reset while a FRAME_COUNT read waits offset cycles for the core (-1: with its address phase).
+  // The read ends with the two-cycle ERROR once the AHB side has seen the reset for four cycles, and after
+  // the reset the control set goes to the core again before a read that needs the core is served.
+  task automatic core_reset_during_access(int offset, int plain_waits);
+    longint reset_cycle;
+    logic [31:0] ctrl;
+    logic [31:0] frame_size;
+    string what = offset < 0 ? "with its address phase" : $sformatf("%0d cycles into its wait", offset);
+
+    read_value(REG_CTRL, ctrl);
+    read_value(REG_FRAME_SIZE, frame_size);
+    transfers.delete();
+    transfers.push_back(make_transfer(0, REG_FRAME_COUNT, 0));
+    fork
+      ahb_run();
+      begin
+        @(posedge ahb_clk);
+        @(negedge ahb_clk);
+        while (offset >= 0 && transfers[0].waits < offset && ahb_busy) begin
+          @(negedge ahb_clk);
+          #1;
+        end
+        #1;
+        check(ahb_busy && transfers[0].waits == (offset < 0 ? 0 : offset),
+              $sformatf("core reset %s: the read was no longer waiting (%0d waits)", what, transfers[0].waits));
+        core_rst_n = 0;
+        reset_cycle = ahb_cycle;
+      end
+    join
+    $display("%t core reset %s: %s after %0d waits, first ERROR cycle %0d cycles after the reset", $realtime,
+             what, transfers[0].error ? "ERROR" : "OKAY", transfers[0].waits, transfers[0].error_cycle - reset_cycle);
+    check(transfers[0].error, $sformatf("a read waiting for the core at a core reset %s ended with OKAY", what));
+    check(!transfers[0].error || transfers[0].error_lead,
+          $sformatf("core reset %s: the ERROR response did not take two cycles", what));
+    check(!transfers[0].error || transfers[0].error_cycle - reset_cycle >= 4,
+          $sformatf("core reset %s: ERROR %0d cycles after the reset, before the AHB side saw it for four cycles",
+                    what, transfers[0].error_cycle - reset_cycle));
+
+    // During the reset, accesses that need the core fail and the others are served at once
+    read_error(REG_STATUS);
+    read_expect(REG_CTRL, ctrl, '1, " during the core reset");
+    check(transfers[0].waits == 0, $sformatf("CTRL read during the core reset waited %0d cycles", transfers[0].waits));
+
+    // End the reset, then read from the first AHB cycle after its synchronized release
+    @(negedge core_clk);
+    #1;
+    core_rst_n = 1;
+    repeat (SYNC_STAGES) @(posedge core_clk);
+    transfers.delete();
+    transfers.push_back(make_transfer(0, REG_FRAME_COUNT, 0));
+    transfers.push_back(make_transfer(0, REG_CTRL, 0));
+    transfers.push_back(make_transfer(0, REG_FRAME_SIZE, 0));
+    transfers.push_back(make_transfer(0, REG_STATUS, 0));
+    ahb_run();
+    $display("%t first read after the core reset waited %0d cycles", $realtime, transfers[0].waits);
+    foreach (transfers[i])
+      check(!transfers[i].error, $sformatf("read %0d after the core reset (%s): ERROR", i, what));
+    check(transfers[0].waits >= plain_waits + 2 * SYNC_STAGES,
+          $sformatf("first read after the core reset (%s) waited %0d cycles, %s (%0d for a read alone)", what,
+                    transfers[0].waits, "too few for the control resend and its own handshake", plain_waits));
+    check(transfers[0].rdata == 0, $sformatf("FRAME_COUNT after the core reset: %h", transfers[0].rdata));
+    check(transfers[1].rdata == ctrl, $sformatf("CTRL after the core reset: %h, expected %h", transfers[1].rdata,
+                                                 ctrl));
+    check(transfers[2].rdata == frame_size, $sformatf("FRAME_SIZE after the core reset: %h, expected %h",
+                                                       transfers[2].rdata, frame_size));
+    check(transfers[3].rdata == 0, $sformatf("STATUS after the core reset: %h", transfers[3].rdata));
+  endtask
+
   // AHB access order, error responses and the frame-store relay
   task automatic test_access();
     bit error;
+    int plain_waits;
     logic [31:0] data;
     logic [11:0] unused [5] = '{12'h00C, 12'h038, 12'h1FC, 12'h400, 12'hFFC};
     logic [11:0] read_only [4] = '{REG_ID, REG_STATUS, REG_FRAME_COUNT, REG_FIT_ZOOM};
@@ -1395,25 +1622,14 @@ module sgc_tb;
     read_expect(REG_MATCH, 0, '1, " (MATCH[0] low word)");
     read_expect(REG_MATCH + 12'h1FC, 0, '1, " (MATCH[63] high word)");
 
-    // A core reset while an access waits for the core
-    transfers.delete();
-    transfers.push_back(make_transfer(0, REG_FRAME_COUNT, 0));
-    fork
-      ahb_run();
-      begin
-        @(posedge ahb_clk);
-        @(negedge ahb_clk);
-        #1;
-        core_rst_n = 0;
-      end
-    join
-    check(transfers[0].error, "an access waiting at a core reset did not end with ERROR");
-    read_error(REG_STATUS);
-    @(negedge core_clk);
-    #1;
-    core_rst_n = 1;
-    repeat (2 * SYNC_STAGES + 4) @(posedge ahb_clk);
-    read_expect(REG_STATUS, 0, '1, " after the core reset");
+    // A core reset while an access waits for the core, from its address phase to late in its handshake
+    read_expect(REG_FRAME_COUNT, 0, '1, " before the core resets");
+    plain_waits = transfers[0].waits;
+    $display("%t a FRAME_COUNT read waits %0d cycles", $realtime, plain_waits);
+    core_reset_during_access(-1, plain_waits);
+    core_reset_during_access(2, plain_waits);
+    core_reset_during_access(plain_waits / 2, plain_waits);
+    core_reset_during_access(plain_waits - 3, plain_waits);
 
     // Parameter writes saturate, and the last set before the generator frame start wins
     transfers.delete();
@@ -1473,8 +1689,12 @@ module sgc_tb;
         run_case("acquire_written_start");
         run_case("offset_beyond_reach");
         run_case("search_overrun");
+        run_case("tall_bands");
       end
-      "hold_to_run": run_case("hold_to_run");
+      "hold_to_run": begin
+        run_case("hold_to_run");
+        run_case("write_meets_fit");
+      end
       "degenerate": begin
         run_case("fade_to_black");
         run_case("one_band_texture");
