@@ -35,7 +35,9 @@ module sgc_vin (
     reg activity_delayed;
 
     // Lock on the first frame start once the control set is known
-    wire lock_now = vid_in_sof & control_valid;
+    // Once locked, every frame start is taken, because an AHB reset alone clears
+    // control_valid until its restore while the core keeps its control set.
+    wire lock_now = vid_in_sof & (vin_locked | control_valid);
     wire accept   = vin_locked | lock_now;
 
     // Count line periods from the frame start, saturating
