@@ -570,6 +570,59 @@ def case_write_meets_fit():
     return case
 
 
+def case_offset_limit():
+    case = Case("offset_limit", "True offset -21 lines, loop started from a written offset at the low limit of "
+                "-20 lines, so the smoothed offset passes the limit and saturates there.", model.Scene(44),
+                width=96, height=96, shifts=(-10,))
+    real = (-21.0, 0.0, 0.0, 0.0)
+    closed_loop(case, alpha_shift=1, start=model.parameters_from_real(-20.0, 0.0, 0.0, 0.0))
+    for frame in range(2):
+        case.frame(real, parallax=3.0, **loop_expect(frame, 2))
+
+    # Make sure the update of frame 0 would pass the limit without the saturation
+    first = case.records[0]
+    fit = first["search"]["fit"]
+    low = model.PARAMETER_LIMITS[0][0]
+    unsaturated = first["params"].t + (fit["residual"][0] >> case.block.alpha_shift()) if fit["accepted"] else None
+    if unsaturated is None or unsaturated >= low or case.records[1]["params"].t != low:
+        raise ValueError(f"offset_limit: the update of frame 0 gives offset {unsaturated}, not one beyond {low}")
+    case.note(f"frame 0: the smoothed offset would be {unsaturated} without the saturation at {low}")
+
+    # Give the true offset beyond the limit, which a register value cannot hold
+    truth = model.Parameters(*(round(value / scale) for value, scale in zip(real, model.PARAMETER_SCALE)))
+    note_loop(case, lambda frame: truth)
+    return case
+
+
+def case_negative_products():
+    case = Case("negative_products", "Negative roll and zoom written as start values with an offset of one line, "
+                "which puts the predicted shift of many patches near a half-row rounding boundary.", model.Scene(45),
+                shifts=(0, 1))
+    real = (1.0, -0.001, -0.004, 0.0)
+    closed_loop(case, alpha_shift=1, start=model.parameters_from_real(*real))
+    for frame in range(2):
+        case.frame(real, parallax=3.0, **loop_expect(frame, 2, extra=True))
+
+    # Count the patches on each side of the centre whose predicted shift lies within 1/8 line of a rounding step
+    t, r, z, k = case.records[0]["params"]
+    near = {}
+    for entry in case.records[0]["search"]["bands"]:
+        for patch in entry["patches"]:
+            if not patch.selected:
+                continue
+            kx = (k * patch.x) >> 11
+            dyp = t + ((r * patch.x) >> 12) + ((z * patch.y) >> 12) + ((kx * patch.y) >> 11)
+            if abs((dyp + 256 + 256) % 512 - 256) <= 32:
+                side = ("x < 0" if patch.x < 0 else "x > 0", "y < 0" if patch.y < 0 else "y > 0")
+                near[side] = near.get(side, 0) + 1
+    if len(near) < 3:
+        raise ValueError(f"negative_products: patches near a rounding step only at {sorted(near)}")
+    case.note("frame 0: patches within 1/8 line of a rounding step of the predicted shift: "
+              + ", ".join(f"{count} at {x}, {y}" for (x, y), count in sorted(near.items())))
+    note_loop(case, lambda frame: true_parameters(real))
+    return case
+
+
 VIDEO_CASES = [case_idle, case_hold, case_keystone, case_limits, case_limits_wide, case_line_zero, case_bank_conflict]
 LOOP_CASES = [
     case_workload,
@@ -578,6 +631,8 @@ LOOP_CASES = [
     case_acquire_written_start,
     case_acquire_identity,
     case_offset_beyond_reach,
+    case_offset_limit,
+    case_negative_products,
     case_hold_to_run,
     case_fade_to_black,
     case_one_band_texture,

@@ -75,6 +75,7 @@ module sgc_tb;
   logic         core_rst_n = 1;
   logic         ahb_rst_n = 1;
   logic         fs_rst_n = 1;
+  logic         test_mode = 0;
   logic         vid_in_valid = 0;
   logic         vid_in_sof = 0;
   logic         vid_in_sol = 0;
@@ -134,7 +135,7 @@ module sgc_tb;
     .fs_out_valid  (fs_out_valid),
     .fs_out_data   (fs_out_data),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (18'd0),
     .scan_out      (scan_out)
   );
@@ -1094,6 +1095,49 @@ module sgc_tb;
       read_expect(REG_ROLL, 0, '1, " (no generator frame start without video)");
       repeat (40) @(posedge ahb_clk);
     end
+    idle_test_mode();
+  endtask
+
+  // Registers in test mode, where each reset comes straight from its port
+  task automatic idle_test_mode();
+    @(negedge ahb_clk);
+    #1;
+    test_mode = 1;
+    $display("%t test mode on", $realtime);
+
+    // Write and read back both kinds of register
+    read_expect(REG_ID, ID_VALUE, '1, " in test mode");
+    write_ok(REG_CTRL, 32'h00000311);
+    read_expect(REG_CTRL, 32'h00000311, '1, " in test mode");
+    write_ok(REG_FRAME_SIZE, 32'h00180060);
+    read_expect(REG_FRAME_SIZE, 32'h00180060, '1, " in test mode");
+    read_expect(REG_STATUS, 0, '1, " in test mode");
+    read_expect(REG_FRAME_COUNT, 0, '1, " in test mode");
+
+    // Reset the AHB side from its port
+    @(negedge ahb_clk);
+    #1;
+    ahb_rst_n = 0;
+    repeat (3) @(posedge ahb_clk);
+    @(negedge ahb_clk);
+    #1;
+    ahb_rst_n = 1;
+    $display("%t AHB reset in test mode ended", $realtime);
+
+    // Read the reset values and the core again
+    read_expect(REG_CTRL, CTRL_RESET, '1, " after an AHB reset in test mode");
+    read_expect(REG_FRAME_SIZE, FRAME_SIZE_RESET, '1, " after an AHB reset in test mode");
+    read_expect(REG_ID, ID_VALUE, '1, " after an AHB reset in test mode");
+    read_expect(REG_FRAME_COUNT, 0, '1, " after an AHB reset in test mode");
+    write_ok(REG_CTRL, CTRL_HOLD);
+    read_expect(REG_CTRL, CTRL_HOLD, '1, " after an AHB reset in test mode");
+
+    @(negedge ahb_clk);
+    #1;
+    test_mode = 0;
+    $display("%t test mode off", $realtime);
+    read_expect(REG_CTRL, CTRL_HOLD, '1, " after test mode");
+    read_expect(REG_ID, ID_VALUE, '1, " after test mode");
   endtask
 
   // Pattern video with a known vertical shift per frame
@@ -1688,6 +1732,8 @@ module sgc_tb;
         run_case("acquire_identity");
         run_case("acquire_written_start");
         run_case("offset_beyond_reach");
+        run_case("offset_limit");
+        run_case("negative_products");
         run_case("search_overrun");
         run_case("tall_bands");
       end
