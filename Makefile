@@ -13,7 +13,7 @@ NETLIST := $(BUILD)/synth/sgc_top.v
 LAYOUT_ENV := NETLIST=$(NETLIST) SDC=constraints/flow.sdc OUT_DIR=$(BUILD)
 SIGNOFF := signoff run -j $(THREADS) signoff/sgc.toml
 
-.PHONY: picture cases all synth engines floorplan place cts global-route scan-shift route eco equivalence early check-floorplan bench ci signoff views clean
+.PHONY: picture cases mutants all synth engines floorplan place cts global-route scan-shift route gds eco equivalence early check-floorplan bench ci signoff views clean
 .DELETE_ON_ERROR:
 
 all: global-route scan-shift
@@ -48,6 +48,9 @@ $(STAMPS)/cts.sha256: $(STAMPS)/place.sha256 $(LAYOUT_COMMON) flow/cts.tcl FORCE
 
 $(STAMPS)/global_route.sha256: $(STAMPS)/cts.sha256 $(LAYOUT_COMMON) flow/global_route.tcl FORCE
 	$(call write_stamp,global_route)
+
+$(STAMPS)/route.sha256: $(STAMPS)/global_route.sha256 $(LAYOUT_COMMON) flow/detail_route.tcl FORCE
+	$(call write_stamp,route)
 
 $(STAMPS)/scan_shift.sha256: $(STAMPS)/place.sha256 tests/scan/scan_shift_tb.v tests/scan/run_scan_shift.sh FORCE
 	$(call write_stamp,scan_shift)
@@ -100,6 +103,30 @@ $(BUILD)/global_route.def: $(STAMPS)/global_route.sha256 $(BUILD)/cts.def
 	grep -E '^global_route: ' $(BUILD)/global_route.log
 	$(PNR_OVERFLOW) $(BUILD)/global_route.log
 
+# Detailed routing, antenna repair and fill
+# The router runs on 8 threads, the other layout stages on the tool layer's default.
+route: $(BUILD)/final.def
+
+$(BUILD)/final.def: THREADS = 8
+$(BUILD)/final.def: $(STAMPS)/route.sha256 $(BUILD)/global_route.def
+	$(LAYOUT_ENV) $(PNR) $(PNR_LOG) $(BUILD)/route.log flow/detail_route.tcl > /dev/null
+	$(PNR_CHECK_LOG) $(BUILD)/route.log
+	grep -E '^route: ' $(BUILD)/route.log
+
+# GDS with the kit's cells and macros
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_2048x64_c2_bm_bist.gds \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
+GDS_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+PYTHON_EXE ?= python3
+
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $@ sgc_top $(PLATFORM_DIR)/sg13g2.map $(GDS_LEF) -- $(KIT_GDS)
+
 # Scan shift through every chain of the placed netlist
 scan-shift: $(BUILD)/scan_shift/result.txt
 
@@ -121,26 +148,33 @@ check-floorplan: $(BUILD)/place.def
 	CHECK_DB=$(BUILD)/place.odb SDC=constraints/flow.sdc $(PNR) $(PNR_LOG) $(BUILD)/check_floorplan.log flow/check_floorplan.tcl > /dev/null; \
 	    status=$$?; grep -E '^(ok|FAIL|     |region|check_floorplan)' $(BUILD)/check_floorplan.log; exit $$status
 
-# Design description and testbench on the RTL
-# Layout picture of the placed design, drawn by OpenROAD
-picture: $(BUILD)/place.def flow/picture.tcl
-	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=doc/images/placed.png PICTURE_WIDTH=1200 \
+# Layout picture drawn by OpenROAD, of the placed design unless PICTURE_DEF names another
+PICTURE_DEF ?= $(BUILD)/place.def
+PICTURE_PNG ?= doc/images/placed.png
+
+picture: $(PICTURE_DEF) flow/picture.tcl
+	mkdir -p $(dir $(PICTURE_PNG))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=1200 \
 	    openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
-	test -s doc/images/placed.png
+	test -s $(PICTURE_PNG)
 
 # Regenerate the testbench cases from the reference model
 cases:
 	python3 model/make_cases.py
 
+# Design description and testbench on the RTL
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-ci: bench place equivalence early check-floorplan scan-shift
+# Mutants of the RTL against the testbench
+mutants:
+	$(SIGNOFF) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+ci: bench mutants place equivalence early check-floorplan scan-shift
 
 # Stages still to come
-route eco signoff views:
-	@echo "$@: the detailed routing, ECO and hand-off stages are not written yet"; exit 1
+eco signoff views:
+	@echo "$@: the ECO and hand-off stages are not written yet"; exit 1
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)

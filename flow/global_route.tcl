@@ -28,8 +28,12 @@ estimate_parasitics -global_routing
 report_slacks "before repair"
 
 # Repair setup and hold on the routed wires, then update their routes
+# Setup is repaired only where it fails. A repair of a layout that meets still resizes and buffers
+# thousands of cells, which then take about as many hold buffers and overflow the channels again.
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+if {[worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

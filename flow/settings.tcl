@@ -90,8 +90,18 @@ set setup_margin 0.0
 set hold_margin 0.05
 
 # Global routing
-# Metal2 and Metal3 keep room for pin access, which shortens detailed routing.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Metal2 and Metal3 keep about a third of their tracks for pin access. The layers above are counted
+# whole, because channel C carries the read data of six line-store banks upright and needs every
+# Metal4 and TopMetal1 track there.
+set layer_adjustments {Metal2 0.35 Metal3 0.35 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+
+# Detailed routing
+# The router cures most antenna violations itself. Diodes then go in with a fifth of the ratio kept
+# back, in at most three rounds, each of which reroutes around the new cells.
+set antenna_rounds 3
+set antenna_ratio_margin 20
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $platform_dir/rcx_patterns.rules
 
 # Floorplan checks
 set region_utilization_max 0.60

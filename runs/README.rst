@@ -1,15 +1,17 @@
 Runs
 ====
 
-Each row is one run of the flow on the integrated RTL, up to the last stage that it reached. Setup is
-at the slow corner (``slow_1p08V_125C``) in functional mode. Up to run 8 the clocks are ideal and hold,
-at the slow corner, is reported but not repaired. From run 9 on the clocks are propagated through the
-built trees, and hold is the worse of the two corners after repair, except in run 11. Synthesis slacks
-are the synthesis tool's own estimate of the layout. Overflow is the global placer's final density
-overflow up to run 8, and from run 11 the tracks over the reduced capacity of global routing and the
-gcell edges that they fall on. Cell area is the standard-cell area without the fifteen macros
-(6.933 mm²). Runs 9 and 11 were made on intermediate versions of the matcher's RTL, and runs 8, 10 and
-12 on the version with its sub-row disparity fit.
+Each row is one run of the flow on the integrated RTL, up to the last stage that it reached. Setup is at
+the slow corner (``slow_1p08V_125C``) in functional mode. Up to run 8 the clocks are ideal and hold, at
+the slow corner, is reported but not repaired. From run 9 on the clocks are propagated through the built
+trees, and hold is the worse of the two corners after repair, except in run 11. Synthesis slacks are the
+synthesis tool's own estimate of the layout. Overflow is the global placer's final density overflow up
+to run 8, and from run 11 the tracks over the reduced capacity of global routing and the gcell edges
+that they fall on. Cell area is the standard-cell area without the fifteen macros (6.933 mm²) and
+without fill. Runs 9 and 11 were made on intermediate versions of the matcher's RTL, and runs 8, 10 and
+12 on the version with its sub-row disparity fit. Runs 13 to 15 add the video input's lock on every
+frame start. From run 15 the slacks come from the router's wires, extracted, and DRC is the router's own
+count of markers.
 
 .. list-table::
    :header-rows: 1
@@ -131,6 +133,33 @@ gcell edges that they fall on. Cell area is the standard-cell area without the f
      - not routed
      - 1.395
      - `global_route_first.rst <global_route_first.rst>`_
+   * - 13
+     - global route, upper layers counted whole, setup repaired everywhere
+     - 0.964
+     - 0.00
+     - 0.092
+     - 22 on 20
+     - not routed
+     - 1.425
+     - `global_route_overflow.rst <global_route_overflow.rst>`_
+   * - 14
+     - global route, setup repaired only where it fails
+     - 0.728
+     - 0.00
+     - 0.092
+     - none
+     - not routed
+     - 1.407
+     - `global_route_overflow.rst <global_route_overflow.rst>`_
+   * - 15
+     - detailed route, slew and hold repaired on the extracted routes
+     - 0.568
+     - 0.00
+     - 0.121
+     - none
+     - 0
+     - 1.415
+     - `detail_route_first.rst <detail_route_first.rst>`_
 
 The cell counts of the engine counts that were tried stand in `cells.rst <cells.rst>`_. The RTL now
 sets four engines. The floorplan

@@ -8,7 +8,7 @@ layout = "final"
 [files]
 synth = "build/flow/synth/sgc_top.v"
 def = "build/flow/$layout.def"
-gds = "build/flow/final.gds"
+gds = "build/flow/$layout.gds"
 
 [[mode]]
 name = "func"
@@ -80,3 +80,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, and the 18 chains are stitched by location after global placement, which rewires scan_in to the first flop of each chain and scan_out from its last"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "registers are word-aligned 32-bit words, the slave treats SEQ and NONSEQ transfers alike, and no register has bits 31 to 27"
+
+[decks]
+extra_rules = false

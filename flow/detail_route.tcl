@@ -1,0 +1,111 @@
+# Detailed routing of sgc_top
+
+source [file dirname [info script]]/settings.tcl
+set out_dir $::env(OUT_DIR)
+set start_db $out_dir/global_route.odb
+
+# Time the ports against the built tree
+set ::clock_tree_built 1
+source [file dirname [info script]]/setup.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+# Route along the global guides
+file delete -force $out_dir/detail_route_drc.rpt
+set route_args [list -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+    -output_drc $out_dir/detail_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+write_db $out_dir/detail_route.odb
+
+# Extract the routes for both corners
+proc extract_routes {spef} {
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+define_process_corner -ext_model_index 0 typical
+
+# Repair slew and hold on the extracted routes
+# Sign-off times the slow corner with the largest wire RC, about a tenth above this extraction, so a
+# quarter of the slew limit is kept back. The line macros' data inputs need up to 0.9 ns of hold at the
+# slow corner, and the routed clock branches take some of it back. Every net of a new, moved or resized
+# cell loses its wires and is routed again.
+extract_routes $out_dir/detail_route.spef
+set block [ord::get_db_block]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+repair_design -slew_margin 25
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+set touched_nets [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] &&
+        [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched_nets [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "route: slew and hold repair touched [dict size $touched_nets] nets"
+global_route -end_incremental
+detailed_route {*}$route_args
+
+# Repair antennas and route again
+# Each round adds diodes beside the gates and reroutes around them, so a few rounds cost little next to
+# the first route.
+set antenna_round 0
+while {[check_antennas] > 0 && $antenna_round < $antenna_rounds} {
+    incr antenna_round
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_ratio_margin
+    global_connect
+    detailed_route {*}$route_args
+}
+set antenna_nets [check_antennas]
+puts "route: $antenna_nets nets break the antenna rules after $antenna_round rounds of repair"
+
+# Fill the empty sites
+# The kit's decap cells break M1.b beside routed wires, so only plain fill cells go in.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+foreach net_name {VDD VSS} {
+    check_power_grid -net $net_name
+}
+
+# Count the router's markers
+set drc_file [open $out_dir/detail_route_drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $drc_file]]
+close $drc_file
+puts "route: $markers router violations"
+
+# Write the routed design before extraction, which drops the router's patches
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+
+# Extract and time at both corners
+extract_routes $out_dir/final.spef
+foreach corner {slow fast} {
+    puts [format "route: %s corner setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+report_checks -path_delay max -corner slow -group_path_count 10 > $out_dir/route_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 > $out_dir/route_hold.rpt
+report_design_area
