@@ -167,8 +167,9 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 # Mutants of the RTL against the testbench
+# They run one bench build per core, since each mutant's runs are short.
 mutants:
-	$(SIGNOFF) --only mutants --out $(SIGNOFF_OUT)/mutants
+	signoff run -j $(shell nproc) signoff/sgc.toml --only mutants --out $(SIGNOFF_OUT)/mutants
 
 ci: bench mutants place equivalence early check-floorplan scan-shift
 
