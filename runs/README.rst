@@ -161,6 +161,9 @@ count of markers.
      - 1.415
      - `detail_route_first.rst <detail_route_first.rst>`_
 
+The first whole sign-off run, on the layout of run 15, is recorded in
+`signoff_first.rst <signoff_first.rst>`_.
+
 The cell counts of the engine counts that were tried stand in `cells.rst <cells.rst>`_. The RTL now
 sets four engines. The floorplan
 check's failure on a damaged layout is recorded in `floorplan_check.rst <floorplan_check.rst>`_, and
