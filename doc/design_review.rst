@@ -148,10 +148,10 @@ Findings of the plan review
      - TopMetal1 straps of both nets at about 75 µm over the whole core,
        joined to Metal1 by via stacks and crossing the SRAM bars, tied
        together by Metal5 straps, with five wider pinned straps per rail.
-     - The grid is built, with five pinned TopMetal1 straps per rail on the
-       north and south edges, in every placement run from the first on. The
-       sign-off grid and IR checks have not run yet, and no picture of the
-       grid is recorded.
+     - The grid check passes in the first whole sign-off run (*First whole
+       sign-off run*, in the run records). The IR check fails there at 2.48%
+       on VDD and 2.09% on VSS against 1.6%, and stands in the pending list.
+       No picture of the grid is recorded.
    * - R12
      - The frame-store relay could take the idle budget (an estimate). With
        bus traffic in every run, 290 ungated relay flip-flops and 144 wires
@@ -189,8 +189,9 @@ test in the run named, and its result is entered here once that test passes.
      - high
      - Only one candidate row is scored in each band, so its patch and its
        search window are still stored when the choice is made.
-     - fix specified
-     - directed test in run search (case ``tall_bands``, 1,080 lines)
+     - fixed in the design
+     - directed test in run search (case ``tall_bands``, 1,080 lines),
+       passes at commit 225d6a1
    * - C2
      - A software parameter write meets the estimator's result in the
        next-frame bank. The fit was measured against the earlier parameters,
@@ -198,8 +199,9 @@ test in the run named, and its result is entered here once that test passes.
      - medium
      - The written set alone becomes current, and fits measured against
        earlier parameters are dropped with ``STATUS.FIT_SKIPPED``.
-     - fix specified
-     - directed test in run hold_to_run (case ``write_meets_fit``)
+     - fixed in the design
+     - directed test in run hold_to_run (case ``write_meets_fit``),
+       passes at commit 225d6a1
    * - C3
      - A core reset arrives while an AHB access waits for the core. The core
        never acknowledges, so ``ahb_hreadyout`` stays low and the fabric
@@ -207,8 +209,8 @@ test in the run named, and its result is entered here once that test passes.
      - high
      - The waiting access ends with ERROR, and the control transfer restarts
        after the reset.
-     - fix specified
-     - directed test in run access
+     - fixed in the design
+     - directed test in run access, passes at commit 225d6a1
    * - C4
      - An AHB reset alone clears the held crossing data while the core
        samples it, so the core can take a control word that was never
@@ -216,8 +218,10 @@ test in the run named, and its result is entered here once that test passes.
      - medium
      - The crossing data registers have no asynchronous reset and are
        reloaded only when request and acknowledge are both idle.
-     - fix specified
-     - directed test in run reset_ahb
+     - fixed in the design
+     - directed test in run reset_ahb; it found that a frame start during
+       an AHB reset was dropped, fixed in the video input at commit ac38d89,
+       and passes at commit 225d6a1
 
 Findings from running the model and the design
 ===============================================
