@@ -161,6 +161,13 @@ count of markers.
      - 1.415
      - `detail_route_first.rst <detail_route_first.rst>`_
 
+The global placement under runs 13 to 15, on the netlist of commit ac38d89 with the scan chains
+stitched and ideal clocks, reads slow-corner setup WNS -0.748 ns and TNS -3.741 ns (hold -0.622 ns
+before repair), from ``build/flow/place.log``. Every failing end is a recovery check of the core reset,
+which reaches the line store's capture flops through a string of about 40 buffers; the clock-tree
+stage rebuilds that string, and run 13 meets setup after it. Run 8's placement, on the netlist before
+that commit, met setup with +0.302 ns.
+
 The first whole sign-off run, on the layout of run 15, is recorded in
 `signoff_first.rst <signoff_first.rst>`_.
 
