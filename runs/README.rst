@@ -163,9 +163,11 @@ count of markers.
 
 The global placement under runs 13 to 15, on the netlist of commit ac38d89 with the scan chains
 stitched and ideal clocks, reads slow-corner setup WNS -0.748 ns and TNS -3.741 ns (hold -0.622 ns
-before repair), from ``build/flow/place.log``. Every failing end is a recovery check of the core reset,
-which reaches the line store's capture flops through a string of about 40 buffers; the clock-tree
-stage rebuilds that string, and run 13 meets setup after it. Run 8's placement, on the netlist before
+before repair), from ``build/flow/place.log``. Nine ends fail. Eight are the resampler's read select,
+from ``u_rsmp.d3_info[6]``, whose fan-out spreads across channel D, to ``u_rsmp.s1_top`` and
+``s1_bottom`` (worst -0.75 ns), and one is the read of line-store bank 10 into its capture flop
+(-0.59 ns). No timing repair runs before the clock tree; after the tree and its repair, run 13 meets
+setup. Run 8's placement, on the netlist before
 that commit, met setup with +0.302 ns.
 
 The first whole sign-off run, on the layout of run 15, is recorded in
