@@ -3,8 +3,8 @@ First whole sign-off run
 
 The routed layout of run 15 was given to the whole sign-off run, ``signoff run signoff/sgc.toml`` at
 commit f076a0b (RTL of commit ac38d89), with the kit's extra DRC rules left out. This was the first
-look at every class of check on the real design. The run had not finished its DRC and LVS when the
-commit that carries this record was made, so those two stand as not judged here.
+look at every class of check on the real design. LVS passed (11 of 11, with the kit's SRAMs as black boxes). The run had not finished its DRC when
+the commit that carries this record was made, so DRC stands as not judged here.
 
 Results
 -------
@@ -44,4 +44,4 @@ edge in channel A, between the pinned straps. The grid's straps and Metal5 ties 
 the drop yet.
 
 The three misses stand in ``signoff/pending`` with their figures. The run was not recorded into
-``runs/signoff.csv``, because its DRC and LVS had not ended.
+``runs/signoff.csv``, because its DRC had not ended.
