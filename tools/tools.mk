@@ -15,3 +15,7 @@ PNR_OVERFLOW = grep -E 'GRT-9010|GRT-9011'
 # Equivalence: each unit against its RTL, the top's wiring, then the placed netlist against synthesis,
 # $(call equiv_chain,REAL_WORK_FOLDER,PLACED_NETLIST,SOURCES)
 equiv_chain = tools/eqcheck_chain.sh $(1) $(N_ENGINES) $(BUILD)/synth/sgc_top_units.v $(2) $(3)
+
+# Simulation commands stand in their own include, so that a change there does not redo the layout,
+# whose stages depend on this file.
+include $(dir $(lastword $(MAKEFILE_LIST)))sim.mk
