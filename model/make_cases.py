@@ -303,6 +303,18 @@ def case_limits_wide():
     return case
 
 
+def case_narrow():
+    case = Case("narrow", "Raster 8 pixels wide at the shortest line period of W/2 + 16 clocks, four pairs a line, "
+                "open loop.", model.Scene(8), width=8, height=24, line_period=8 // 2 + 16, vertical_blanking=17)
+    open_loop(case, model.IDENTITY)
+    sets = [model.parameters_from_real(3.25, 0.01, 0.0, 0.0), model.parameters_from_real(-6.5, -0.02, 0.03, 3.0e-5)]
+    for index, params in enumerate(sets):
+        case.write_parameters(params)
+        note_corners(case, params)
+        case.frame(model.parameters_to_real(params), expect=parameter_reads() if index < len(sets) - 1 else ())
+    return case
+
+
 # loop cases
 def loop_reads():
     return list(model.PARAM_ADDRESSES) + list(model.FIT_ADDRESSES) + [A["STATUS"], A["FRAME_COUNT"]]
@@ -403,6 +415,73 @@ def case_parallax_one_pass():
 
 def case_parallax_3_passes():
     return case_parallax(3)
+
+
+def case_column_offsets():
+    case = Case("column_offsets", "Parallax of +6 and -10 pixels, which puts the true match at column offsets +3 "
+                "and -5 of a one-pass search, UPDATE clear.", model.Scene(32))
+    closed_loop(case, update=0)
+    real = (2.0, 0.0, 0.0, 0.0)
+    for frame, (parallax, offset) in enumerate(((6.0, 3), (-10.0, -5), (0.0, None))):
+        record = case.frame(real, parallax=parallax, **loop_expect(frame, 3, extra=True))
+        if offset is None:
+            continue
+
+        # Make sure most patches find their minimum at the intended column offset
+        patches = [patch for entry in record["search"]["bands"] for patch in entry["patches"] if patch.selected]
+        hits = sum(1 for patch in patches if patch.column_offset == offset)
+        if 2 * hits < len(patches):
+            raise ValueError(f"column_offsets: frame {frame} has {hits} of {len(patches)} minima at column "
+                             f"offset {offset}")
+        case.note(f"frame {frame}: parallax {parallax:+.0f} pixels, {hits} of {len(patches)} minima at column "
+                  f"offset {offset:+d}")
+    note_loop(case, lambda frame: true_parameters(real))
+    return case
+
+
+def case_window_edges():
+    passes = 2
+    case = Case("window_edges", "Search windows beyond the frame edges: a 64 x 48 raster searched with two passes, "
+                "so that every stripe is one word wide and part of every search lies outside the frame.",
+                model.Scene(33), width=64, passes=passes, shifts=(0, 1))
+    closed_loop(case, passes=passes)
+    real = (1.5, 0.0, 0.0, 0.0)
+    for frame in range(2):
+        case.frame(real, parallax=3.0, **loop_expect(frame, 2, extra=True))
+
+    # Make sure every stripe has patches whose search reaches past an edge of the frame
+    words = (case.width // 2) // 8
+    span = 8 * passes
+    outside = [0] * model.N_ENGINES
+    for entry in case.records[0]["search"]["bands"]:
+        for patch in entry["patches"]:
+            if patch.selected and (patch.centre_column - span < 0 or patch.centre_column + span + 7 > 8 * words - 1):
+                outside[patch.stripe] += 1
+    if min(outside) == 0:
+        raise ValueError(f"window_edges: searches beyond an edge by stripe {outside}")
+    case.note(f"frame 0: searches that reach beyond an edge of the frame, by stripe: {outside}")
+    note_loop(case, lambda frame: true_parameters(real))
+    return case
+
+
+def case_keystone_fitted():
+    case = Case("keystone_fitted", "True keystone of 2e-5 per pixel on a 384 x 256 raster, where the fourth pivot "
+                "passes its floor, so the keystone is fitted and not held.", model.Scene(35), width=384, height=256,
+                shifts=(0, 1))
+    closed_loop(case)
+    real = (2.0, 0.0, 0.0, 2.0e-5)
+    for frame in range(2):
+        options = loop_expect(frame, 2, extra=True)
+        options["check_video"] = False
+        case.frame(real, parallax=4.0, **options)
+
+    # Make sure the fit of frame 0 is accepted with a fitted keystone
+    fit = case.records[0]["search"]["fit"]
+    if not fit["accepted"] or fit["keystone_held"] or fit["residual"].k == 0:
+        raise ValueError(f"keystone_fitted: frame 0 fit accepted {fit['accepted']}, keystone held "
+                         f"{fit['keystone_held']}, residual {describe(fit['residual'])}")
+    note_loop(case, lambda frame: true_parameters(real))
+    return case
 
 
 def case_acquire_written_start():
@@ -623,11 +702,15 @@ def case_negative_products():
     return case
 
 
-VIDEO_CASES = [case_idle, case_hold, case_keystone, case_limits, case_limits_wide, case_line_zero, case_bank_conflict]
+VIDEO_CASES = [case_idle, case_hold, case_keystone, case_limits, case_limits_wide, case_line_zero, case_bank_conflict,
+               case_narrow]
 LOOP_CASES = [
     case_workload,
     case_parallax_one_pass,
     case_parallax_3_passes,
+    case_column_offsets,
+    case_window_edges,
+    case_keystone_fitted,
     case_acquire_written_start,
     case_acquire_identity,
     case_offset_beyond_reach,

@@ -1704,49 +1704,61 @@ module sgc_tb;
 
   // Run selection
 
+  string single_case;
+
   initial begin
     $timeformat(-9, 1, " ns", 14);
-    if (!$value$plusargs("test=%s", test_name))
+    if ($value$plusargs("case=%s", single_case))
+      test_name = single_case;
+    else if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     void'($value$plusargs("cases=%s", case_root));
     $display("%t run %s, core clock %0.3f ns", $realtime, test_name, core_period_ns);
 
-    case (test_name)
-      "workload": test_workload();
-      "hold": test_hold();
-      "idle": test_idle();
-      "reset_core": test_reset_core();
-      "reset_ahb": test_reset_ahb();
-      "reset_fs": test_reset_fs();
-      "access": test_access();
-      "bank_conflict": run_case("bank_conflict");
-      "geometry": begin
-        run_case("keystone");
-        run_case("limits");
-        run_case("limits_wide");
-        run_case("line_zero");
-      end
-      "search": begin
-        run_case("parallax_one_pass");
-        run_case("parallax_3_passes");
-        run_case("acquire_identity");
-        run_case("acquire_written_start");
-        run_case("offset_beyond_reach");
-        run_case("offset_limit");
-        run_case("negative_products");
-        run_case("search_overrun");
-        run_case("tall_bands");
-      end
-      "hold_to_run": begin
-        run_case("hold_to_run");
-        run_case("write_meets_fit");
-      end
-      "degenerate": begin
-        run_case("fade_to_black");
-        run_case("one_band_texture");
-      end
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
+    // Replay one case alone, or run the named test
+    if (single_case != "")
+      run_case(single_case);
+    else
+      case (test_name)
+        "workload": test_workload();
+        "hold": test_hold();
+        "idle": test_idle();
+        "reset_core": test_reset_core();
+        "reset_ahb": test_reset_ahb();
+        "reset_fs": test_reset_fs();
+        "access": test_access();
+        "bank_conflict": run_case("bank_conflict");
+        "geometry": begin
+          run_case("keystone");
+          run_case("limits");
+          run_case("limits_wide");
+          run_case("line_zero");
+          run_case("narrow");
+        end
+        "search": begin
+          run_case("parallax_one_pass");
+          run_case("parallax_3_passes");
+          run_case("column_offsets");
+          run_case("window_edges");
+          run_case("keystone_fitted");
+          run_case("acquire_identity");
+          run_case("acquire_written_start");
+          run_case("offset_beyond_reach");
+          run_case("offset_limit");
+          run_case("negative_products");
+          run_case("search_overrun");
+          run_case("tall_bands");
+        end
+        "hold_to_run": begin
+          run_case("hold_to_run");
+          run_case("write_meets_fit");
+        end
+        "degenerate": begin
+          run_case("fade_to_black");
+          run_case("one_band_texture");
+        end
+        default: fail($sformatf("unknown run %s", test_name));
+      endcase
     repeat (10) @(posedge ahb_clk);
     finish_run();
   end
