@@ -134,31 +134,8 @@ foreach x $column_x {
 verdict column_contents [expr {$contents eq {{u_est u_match} u_lstore u_lstore u_lstore u_lstore}}] "$contents"
 
 # Regions, west to east, then the north band
-set stack_top [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] yMax}]]
-set edges [list [$core xMin]]
-foreach x $column_x {
-    set first [lindex [dict get $columns $x] 0]
-    lappend edges [[$first getBBox] xMin]
-    set widest 0
-    foreach inst [dict get $columns $x] {
-        set widest [expr {max($widest, [[$inst getBBox] xMax])}]
-    }
-    lappend edges $widest
-}
-lappend edges [$core xMax]
-set region_boxes [dict create]
-set names {west_strip column_1 channel_a column_2 channel_b column_3 channel_d column_4 channel_c column_5 east_strip}
-for {set i 0} {$i < [llength $names]} {incr i} {
-    if {[string match column_* [lindex $names $i]]} continue
-    dict set region_boxes [lindex $names $i] [list [lindex $edges $i] [$core yMin] [lindex $edges [expr {$i + 1}]] $stack_top]
-}
-dict set region_boxes north_band [list [$core xMin] $stack_top [$core xMax] [$core yMax]]
-foreach inst $macros {
-    if {[[$inst getMaster] getName] eq $list_macro} {
-        set list_box [$inst getBBox]
-        dict set region_boxes match_list_slot [list [$list_box xMax] [$list_box yMin] [lindex $edges 2] [$list_box yMax]]
-    }
-}
+source [file dirname [info script]]/regions.tcl
+set region_boxes [floorplan_regions $core $macros $columns $list_macro]
 
 # Check the channel widths against the settings
 set planned [dict create west_strip $west_strip channel_a $channel_a channel_b $channel_b channel_d $channel_d channel_c $channel_c]

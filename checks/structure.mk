@@ -1,0 +1,40 @@
+# Gating, four-state and region checks
+
+STRUCTURE_OUT ?= build/checks/structure
+STRUCTURE_NETLIST ?= build/flow/final.v
+STRUCTURE_DB ?= build/flow/final.odb
+STRUCTURE_SDC ?= constraints/flow.sdc
+GATED_SHARE_MIN ?= 92
+REGION_UTILIZATION_MAX ?=
+FOUR_STATE_MODE ?= normal
+
+.PHONY: gating four-state regions
+
+# Share of flip-flops behind a clock gate in the netlist
+gating:
+	mkdir -p $(STRUCTURE_OUT)
+	rm -f $(STRUCTURE_OUT)/gating.rpt
+	python3 checks/gating.py $(STRUCTURE_NETLIST) --min $(GATED_SHARE_MIN) --report $(STRUCTURE_OUT)/gating.rpt
+
+# Control outputs after reset, on the netlist and on the RTL
+# Both runs go ahead, so that one failure does not hide the other. FOUR_STATE_MODE=break takes the reset
+# off ahb_hreadyout in copies of both, which must fail.
+four-state:
+	mkdir -p $(STRUCTURE_OUT)
+	@status=0; \
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tests/four_state/run_four_state.sh $(STRUCTURE_NETLIST) $(STRUCTURE_OUT)/four_state_netlist $(FOUR_STATE_MODE) || status=1; \
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tests/four_state/run_four_state.sh rtl $(STRUCTURE_OUT)/four_state_rtl $(FOUR_STATE_MODE) || status=1; \
+	exit $$status
+
+# Utilization of each floorplan region on the routed database, fill left out
+regions:
+	mkdir -p $(STRUCTURE_OUT)
+	rm -f $(STRUCTURE_OUT)/regions.log
+	@test -s $(STRUCTURE_DB) || { echo "regions: $(STRUCTURE_DB) is missing"; echo "REGIONS FAIL missing input"; exit 1; }
+	@CHECK_DB=$(STRUCTURE_DB) SDC=$(STRUCTURE_SDC) REGION_UTILIZATION_MAX=$(REGION_UTILIZATION_MAX) \
+	    $(PNR) $(PNR_LOG) $(STRUCTURE_OUT)/regions.log checks/regions.tcl > /dev/null 2>&1; \
+	    status=$$?; grep -E '^(regions|REGIONS|     )' $(STRUCTURE_OUT)/regions.log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^REGIONS PASS' $(STRUCTURE_OUT)/regions.log; then \
+	        grep -q '^REGIONS' $(STRUCTURE_OUT)/regions.log || { tail -5 $(STRUCTURE_OUT)/regions.log; echo "REGIONS FAIL the router stopped with exit $$status"; }; \
+	        exit 1; \
+	    fi
