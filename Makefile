@@ -13,7 +13,7 @@ NETLIST := $(BUILD)/synth/sgc_top.v
 LAYOUT_ENV := NETLIST=$(NETLIST) SDC=constraints/flow.sdc OUT_DIR=$(BUILD)
 SIGNOFF := signoff run -j $(THREADS) signoff/sgc.toml
 
-.PHONY: picture cases mutants all synth engines floorplan place cts global-route scan-shift route gds eco equivalence early check-floorplan bench ci signoff views clean
+.PHONY: picture cases mutants coverage all synth engines floorplan place cts global-route scan-shift scan-shift-final route gds eco equivalence early check-floorplan bench ci signoff views clean
 .DELETE_ON_ERROR:
 
 all: global-route scan-shift
@@ -24,7 +24,7 @@ all: global-route scan-shift
 # never for a new date alone, as after a checkout.
 STAMPS := $(BUILD)/stamps
 define write_stamp
-	@mkdir -p $(STAMPS)
+	@mkdir -p $(@D)
 	@{ echo "$(1)"; sha256sum $(filter-out FORCE,$^); } > $@.new || { rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
@@ -52,7 +52,9 @@ $(STAMPS)/global_route.sha256: $(STAMPS)/cts.sha256 $(LAYOUT_COMMON) flow/global
 $(STAMPS)/route.sha256: $(STAMPS)/global_route.sha256 $(LAYOUT_COMMON) flow/detail_route.tcl FORCE
 	$(call write_stamp,route)
 
-$(STAMPS)/scan_shift.sha256: $(STAMPS)/place.sha256 tests/scan/scan_shift_tb.v tests/scan/run_scan_shift.sh FORCE
+SCAN_SHIFT_FILES := tests/scan/scan_shift_tb.v tests/scan/sg13g2_slgcp_1.v tests/scan/run_scan_shift.sh
+
+$(STAMPS)/scan_shift.sha256: $(STAMPS)/place.sha256 $(SCAN_SHIFT_FILES) FORCE
 	$(call write_stamp,scan_shift)
 
 # Synthesis
@@ -107,11 +109,15 @@ $(BUILD)/global_route.def: $(STAMPS)/global_route.sha256 $(BUILD)/cts.def
 # The router runs on 8 threads, the other layout stages on the tool layer's default.
 route: $(BUILD)/final.def
 
-$(BUILD)/final.def: THREADS = 8
+$(BUILD)/final.def: private THREADS = 8
 $(BUILD)/final.def: $(STAMPS)/route.sha256 $(BUILD)/global_route.def
 	$(LAYOUT_ENV) $(PNR) $(PNR_LOG) $(BUILD)/route.log flow/detail_route.tcl > /dev/null
 	$(PNR_CHECK_LOG) $(BUILD)/route.log
 	grep -E '^route: ' $(BUILD)/route.log
+
+# Files written beside the stage targets
+$(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.def ;
+$(BUILD)/scan_chains_cts.txt: $(BUILD)/cts.def ;
 
 # GDS with the kit's cells and macros
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -132,6 +138,20 @@ scan-shift: $(BUILD)/scan_shift/result.txt
 
 $(BUILD)/scan_shift/result.txt: $(STAMPS)/scan_shift.sha256 $(BUILD)/place.def
 	tests/scan/run_scan_shift.sh $(BUILD)/place.v $(BUILD)/scan_chains.txt $(BUILD)/scan_shift
+
+# Routed layout that the final checks and the views read
+# Set ROUTED to a folder with copies of final.odb, final.v, final.spef, final.gds and scan_chains_cts.txt
+# to take them from an earlier run.
+ROUTED ?= $(BUILD)
+
+# Scan shift through every chain of the routed netlist, in the order that the clock tree stage left
+scan-shift-final: $(ROUTED)/scan_shift_final/result.txt
+
+$(ROUTED)/stamps/scan_shift_final.sha256: $(SCAN_SHIFT_FILES) FORCE
+	$(call write_stamp,scan_shift_final)
+
+$(ROUTED)/scan_shift_final/result.txt: $(ROUTED)/stamps/scan_shift_final.sha256 $(ROUTED)/final.v $(ROUTED)/scan_chains_cts.txt
+	tests/scan/run_scan_shift.sh $(ROUTED)/final.v $(ROUTED)/scan_chains_cts.txt $(ROUTED)/scan_shift_final
 
 # Equivalence of the placed netlist with the RTL
 # The prover refuses paths through a link, so it runs in the real build folder.
@@ -166,16 +186,129 @@ cases:
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
+# Line, branch and toggle coverage of the testbench on the RTL
+coverage:
+	$(SIGNOFF) --only coverage --out $(SIGNOFF_OUT)/coverage
+
 # Mutants of the RTL against the testbench
 # They run one bench build per core, since each mutant's runs are short.
 mutants:
 	signoff run -j $(shell nproc) signoff/sgc.toml --only mutants --out $(SIGNOFF_OUT)/mutants
 
-ci: bench mutants place equivalence early check-floorplan scan-shift
+ci: bench mutants coverage place equivalence early check-floorplan scan-shift
 
-# Stages still to come
-eco signoff views:
-	@echo "$@: the ECO and hand-off stages are not written yet"; exit 1
+# Project checks on the final layout
+-include checks/power.mk checks/structure.mk
+SIGNOFF_CHECKS := scan-shift-final power sram-enables gating four-state regions
+
+# Whole sign-off
+# Every stage is brought up to date, the sign-off command judges the final layout, and the project's own
+# checks follow. Each check runs even after another has failed. A failing check that signoff/pending lists
+# under its target name counts as a listed miss, and a check without a target fails.
+signoff: private SHELL := /bin/bash
+signoff: private .SHELLFLAGS := -o pipefail -c
+signoff: gds
+	@mkdir -p $(SIGNOFF_OUT)/checks; \
+	failed=""; listed=""; \
+	echo "signoff: == sign-off of the final layout"; \
+	start=$$SECONDS; \
+	if $(SIGNOFF) --out $(SIGNOFF_OUT)/full 2>&1 | tee $(SIGNOFF_OUT)/full.log; then \
+	    echo "signoff: sign-off ended in $$((SECONDS - start)) s with $$(tail -1 $(SIGNOFF_OUT)/full.log)"; \
+	else \
+	    echo "signoff: sign-off FAILED in $$((SECONDS - start)) s"; failed=" sign-off"; \
+	fi; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    echo "signoff: == $$check"; \
+	    log=$(SIGNOFF_OUT)/checks/$$check.log; \
+	    start=$$SECONDS; \
+	    if $(MAKE) --no-print-directory $$check 2>&1 | tee $$log; then \
+	        echo "signoff: $$check passed in $$((SECONDS - start)) s"; \
+	    elif grep -q "No rule to make target '$$check'" $$log; then \
+	        echo "signoff: $$check FAILED, since no make target of that name exists"; failed="$$failed $$check"; \
+	    elif grep -Eq "^$$check[[:space:]]" signoff/pending; then \
+	        echo "signoff: $$check failed in $$((SECONDS - start)) s, a miss listed in signoff/pending"; listed="$$listed $$check"; \
+	    else \
+	        echo "signoff: $$check FAILED in $$((SECONDS - start)) s"; failed="$$failed $$check"; \
+	    fi; \
+	done; \
+	[ -z "$$listed" ] || echo "signoff: listed misses:$$listed"; \
+	[ -z "$$failed" ] || { echo "signoff: FAILED:$$failed"; exit 1; }; \
+	echo "signoff: every check passed or is a listed miss"
+
+# Hand-off views
+# Each view is checked once it is written: OpenROAD reads it back beside the routed netlist, and its
+# pins must match the netlist's ports.
+VIEWS ?= build/views
+VIEW_CORNERS := slow typ fast
+VIEW_FILES := $(VIEWS)/sgc_top.gds $(VIEWS)/sgc_top.lef $(VIEWS)/sgc_top.v $(VIEWS)/sgc_top.sdc \
+	$(VIEW_CORNERS:%=$(VIEWS)/sgc_top_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/sgc_top_%.spef)
+VIEWS_STAMP := $(VIEWS)/stamps/views.sha256
+
+views: $(VIEW_FILES)
+	@echo "views: $(VIEWS) holds $(notdir $(VIEW_FILES))"
+
+$(VIEWS_STAMP): flow/views.tcl flow/check_views.tcl flow/settings.tcl $(SDC) tools/tools.mk FORCE
+	$(call write_stamp,views of $(ROUTED))
+	@mkdir -p $(VIEWS)/logs
+
+# $(call check_view,KIND,FILE)
+check_view = CHECK_VIEW=$(1) CHECK_FILE=$(2) CHECK_NETLIST=$(VIEWS)/sgc_top.v \
+	openroad -exit -no_init -threads $(THREADS) flow/check_views.tcl > $(VIEWS)/logs/check_$(notdir $(2)).log 2>&1 \
+	|| { grep -E '^views: |Error' $(VIEWS)/logs/check_$(notdir $(2)).log; exit 1; }; \
+	grep '^views: ' $(VIEWS)/logs/check_$(notdir $(2)).log
+
+# Layout
+GDS_TOP_CELLS = $(PYTHON_EXE) -c 'import sys, klayout.db; layout = klayout.db.Layout(); layout.read(sys.argv[1]); \
+	print(" ".join(cell.name for cell in layout.top_cells()))'
+
+$(VIEWS)/sgc_top.gds: $(VIEWS_STAMP) $(ROUTED)/final.gds
+	cp $(ROUTED)/final.gds $@
+	tops=$$($(GDS_TOP_CELLS) $@) && echo "views: $@ has the top cells $$tops"; \
+	    test "$$tops" = sgc_top || { echo "views: $@ must have sgc_top as its only top cell"; exit 1; }
+
+# Routed netlist
+$(VIEWS)/sgc_top.v: $(VIEWS_STAMP) $(ROUTED)/final.v
+	cp $(ROUTED)/final.v $@
+	$(call check_view,netlist,$@)
+
+# Constraints without the board's driver
+# The timing models would otherwise count the driving cell into every input arc.
+$(VIEWS)/sgc_top.sdc: $(VIEWS_STAMP) $(VIEWS)/sgc_top.v
+	{ echo "# Generated by make views from $(SDC), without its set_driving_cell lines"; \
+	    sed '/^[[:space:]]*set_driving_cell\b/d' $(SDC); } > $@
+	$(call check_view,sdc,$@)
+
+# Parasitics at each corner
+# The kit's extraction rules are nominal only. Sign-off takes the slow corner at 1.12 times their
+# capacitance and the fast corner at 0.88 times, the spread of the kit's other rule sets, so each
+# corner's file is the routed extraction with its capacitance unit scaled to match.
+VIEW_CAPACITANCE_slow := 1.12
+VIEW_CAPACITANCE_typ := 1
+VIEW_CAPACITANCE_fast := 0.88
+
+$(VIEWS)/sgc_top_%.spef: $(VIEWS_STAMP) $(ROUTED)/final.spef $(VIEWS)/sgc_top.v
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(VIEW_CAPACITANCE_$*) PF/' $(ROUTED)/final.spef > $@
+	head -20 $@ | grep -qx '\*C_UNIT $(VIEW_CAPACITANCE_$*) PF' || { echo "views: $@ lacks a capacitance unit of $(VIEW_CAPACITANCE_$*) pF"; exit 1; }
+	$(call check_view,spef,$@)
+
+# Abstract
+$(VIEWS)/sgc_top.lef: $(VIEWS_STAMP) $(ROUTED)/final.odb $(VIEWS)/sgc_top.v
+	VIEW=lef VIEW_DB=$(ROUTED)/final.odb VIEW_OUT=$@ $(PNR) $(PNR_LOG) $(VIEWS)/logs/lef.log flow/views.tcl > /dev/null \
+	    || { tail -5 $(VIEWS)/logs/lef.log; exit 1; }
+	$(call check_view,lef,$@)
+
+# Timing model at each corner, one session a corner
+$(VIEWS)/sgc_top_%.lib: $(VIEWS_STAMP) $(ROUTED)/final.odb $(VIEWS)/sgc_top_%.spef $(VIEWS)/sgc_top.sdc $(VIEWS)/sgc_top.v
+	VIEW=$* VIEW_DB=$(ROUTED)/final.odb VIEW_SPEF=$(VIEWS)/sgc_top_$*.spef VIEW_SDC=$(VIEWS)/sgc_top.sdc VIEW_OUT=$@ \
+	    $(PNR) $(PNR_LOG) $(VIEWS)/logs/$*.log flow/views.tcl > /dev/null || { tail -5 $(VIEWS)/logs/$*.log; exit 1; }
+	$(PNR_CHECK_LOG) $(VIEWS)/logs/$*.log
+	grep '^views: ' $(VIEWS)/logs/$*.log
+	$(call check_view,lib,$@)
+
+# ECO
+# No change to the frozen design has been asked for as an ECO, so there is no ECO script to run.
+eco:
+	@echo "eco: no ECO is written yet"; exit 1
 
 clean:
-	rm -rf $(BUILD) $(SIGNOFF_OUT)
+	rm -rf $(BUILD) $(SIGNOFF_OUT) $(VIEWS)
