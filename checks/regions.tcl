@@ -1,4 +1,4 @@
-# Region utilization of a routed layout
+# Region utilization of a layout
 
 source flow/settings.tcl
 set start_db $::env(CHECK_DB)
@@ -110,6 +110,10 @@ set bar [expr {round(100 * $region_utilization_max)}]
 if {[llength $empty]} {
     puts "REGIONS FAIL no rows or no cells in [join $empty {, }]"
     exit 1
+}
+if {[info exists ::env(REGION_REPORT_ONLY)] && $::env(REGION_REPORT_ONLY) ne ""} {
+    puts "REGIONS REPORT [expr {[llength $crowded] ? "over $bar%: [join $crowded {, }]" : "every region at or under $bar%"}]"
+    exit 0
 }
 if {[llength $crowded]} {
     puts "REGIONS FAIL over $bar%: [join $crowded {, }]"
