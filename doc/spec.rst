@@ -33,6 +33,10 @@ the block through a 32-bit AHB-Lite slave on the 50 MHz fabric clock, and a
 the registers and all behaviour seen at them are specified in the document
 *Ouarzazate-SGC interface*. This document says how the block is built.
 
+The RTL is frozen at four SAD engines, and the outline with it (section
+*Outline*). After the freeze an RTL change needs a reason from a report, a
+review or a failing test, and the commit that makes it names that reason.
+
 Data flow and units
 ===================
 
@@ -755,17 +759,38 @@ and repair included.
      - 8.996 mm², 3,673 × 2,449 µm
 
 Every 1,000 cells more adds 0.057 mm² to the outline at that cell size. The
-first synthesis at eight engines gave 1.40 mm² of logic before scan. The scan
-flip-flops add 14.5 µm² a flip-flop and the clock tree and repair were taken
-at 15% more, so about 1.9 mm² of cells must fit, and the outline was widened
-to 4,100 × 2,733 µm (run record *First synthesis of the integrated RTL*). At
-four engines synthesis gives 1.099 mm² of logic (run record *Cell counts by
-engine count*), and the outline was cut to 3,965 × 2,643 µm (10.48 mm²),
-where placement holds 1.32 mm² of cells and channels A and D about 47% and
-37% (run record *Four engines and a smaller outline*, run 6). The outline
-is fixed at RTL freeze from the measured cell area, rounded up to whole rows
-(3.78 µm) and sites (0.48 µm), and the floorplan script derives the die from
-the region widths below.
+first synthesis at eight engines gave 1.40 mm² of logic before scan, and the
+outline was widened to 4,100 × 2,733 µm (run record *First synthesis of the
+integrated RTL*). At four engines it was cut to 3,965 × 2,643 µm (run record
+*Four engines and a smaller outline*, run 6), which the first routed layout
+used (run 15).
+
+The outline was fixed at RTL freeze from the standard-cell area that the
+first routed layout measured (run 15, 1.415 mm² with scan, clock trees, timing
+and hold repair and antenna diodes, without fill):
+
+.. list-table:: Frozen outline, from the cell area of run 15
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - 14 macros 2048x64 and 1 macro 64x64
+     - 6.933 mm²
+   * - Halos, 20 µm on each 784.48 µm pin edge, 15 macros
+     - 0.235 mm²
+   * - Standard cells, 1.415 mm² / 0.52
+     - 2.721 mm²
+   * - Outline at 3:2
+     - 9.890 mm², 3,851.5 × 2,567.7 µm
+   * - Die as laid out
+     - 3,852.23 × 2,568.15 µm, 9,893,152 µm²
+
+The floorplan script derives the die from the region widths below: their sum
+with the five columns and the core margins, rounded up to 0.02 µm, sets the
+width, and the height is two thirds of it. The widths were chosen so that the
+die is the smallest such rectangle at or above the derived area. The north
+band takes the height that the columns leave, 203 µm.
 
 Macro placement
 ---------------
@@ -802,12 +827,12 @@ channel C and the edge strips when a region runs above 60%.
    * - Region
      - Contents
      - Plan width
-     - Width now
+     - Frozen width
      - Plan: needed / available at 52%
    * - West strip
      - video and frame-store input registers, frame-store first stage
      - 30 µm
-     - 30 µm
+     - 20 µm
      - 0.06 / 0.07 mm²
    * - Column 1
      - strip banks 0 and 1 and the match list, pins east
@@ -822,7 +847,7 @@ channel C and the edge strips when a region runs above 60%.
    * - Channel A
      - SAD engines, 20 µm halo
      - 200 µm
-     - 330 µm
+     - 287 µm
      - 0.64 / 0.42 mm²
    * - Column 2
      - line-store banks 0 to 2, pins east
@@ -843,7 +868,7 @@ channel C and the edge strips when a region runs above 60%.
    * - Channel D
      - coordinate generator, resampler
      - 120 µm
-     - 210 µm
+     - 160 µm
      - 0.46 / 0.28 mm²
    * - Column 4
      - line-store banks 6 to 8, pins east
@@ -863,25 +888,61 @@ channel C and the edge strips when a region runs above 60%.
    * - East strip
      - output registers, frame-store second stage
      - 30 µm
-     - 30 µm
+     - 20 µm
      - 0.03 / 0.07 mm²
    * - North band
      - AHB slave, registers, reset synchronizers, test control, overflow of
        channels A and D
      - 75 µm high
-     - 279 µm high
+     - 203 µm high
      - 0.10 / 0.28 mm² and the overflow
 
 In the plan, channels A and D were short by 0.22 and 0.18 mm², so the SAD
 engines and the resampler were to spill into the north band above them and
 into the slot. Taken together, the slot, channels A and D and the north band
 held 1.41 mm² for logic that needed 1.59 mm² at 52%, about 59%, within the
-60% bar but with little room. The widths now in use come from the
-placements at four engines. Every region stayed under 60% in both placement
-records that give utilization by region: the highest was 52.4% (channel A) in
-run 2 (run record *First placement*) and 51.7% (channel B and the slot) in
-run 6 (run record *Four engines and a smaller outline*). The widths are set
-again at RTL freeze.
+60% bar but with little room. The frozen widths come from the placements at
+four engines: the outline lost 0.59 mm² against the first routed layout, and
+the cut fell on channels A and D, which had the most room (48% and 41% in
+run 15), and on the edge strips, which hold a few registers each.
+
+The bar holds at placement. Placement of run 18 puts every region under it:
+
+.. list-table:: Region utilization of run 18 (``make regions``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Region
+     - Placed
+     - Routed
+   * - West strip
+     - 22.5%
+     - 30.8%
+   * - Channel A
+     - 55.7%
+     - 59.0%
+   * - Channel B
+     - 56.8%
+     - 60.7%
+   * - Channel D
+     - 45.6%
+     - 46.7%
+   * - Channel C
+     - 57.2%
+     - 59.6%
+   * - East strip
+     - 17.2%
+     - 14.2%
+   * - North band
+     - 52.1%
+     - 54.5%
+   * - Slot beside the match list
+     - 55.3%
+     - 61.9%
+
+The clock trees, timing and hold repair and the antenna diodes add 1 to 7
+points, so channel B and the slot end above 60% in the routed layout. Fill is
+not counted in either column.
 
 Pins
 ----
@@ -930,16 +991,28 @@ Metal1 and Metal5 both run east to west, so the grid joins the Metal1 rails to
 TopMetal1 straps, which run north to south, by via stacks. TopMetal1 straps of
 both nets, 2.2 µm wide, cover the whole core, channels and macro columns
 alike. They come in pairs at a pitch near 75 µm, set so that a whole number
-of tens of pairs fills the core width (50 pairs, about 79 µm apart, on the
-current outline). Once a macro is turned, its Metal4 supply bars run east to west
-and the TopMetal1 straps cross them with via stacks. Metal5 straps tie the
-TopMetal1 straps together between the macros' signal crossings.
+of tens of pairs fills the core width (50 pairs, about 77 µm apart, on the
+frozen outline). Once a macro is turned, its Metal4 supply bars run east to
+west and the TopMetal1 straps cross them with via stacks. Metal5 straps over
+the macros tie the TopMetal1 straps together between the macros' signal
+crossings. The match list keeps its periphery and array supply bars in two
+zones of its 64 µm width, so four more narrow straps of alternate nets run
+over it, 18 µm apart. An edge strip is narrower than a pair, so a strip that
+lies under a strap of one net only gets a narrow strap of the other net.
 
 Five wider TopMetal1 straps per rail, 10 µm wide, run from the north edge to
-the south edge, one every ten narrow pitches and midway between narrow pairs.
-Their end segments, 10 µm long, are the block's only supply pins, five per rail on each of the north and
-south edges, and they lie under the chip's TopMetal2 straps, which drop the
-supply there. Nothing of the grid is drawn on TopMetal2.
+the south edge: one pair over each of channels A, B, D and C and one over the
+middle of column 1. Each strap lies midway between two narrow straps, and a
+pair spans two neighbouring gaps, so it is centred on its channel to within a
+quarter of the narrow pitch. The macros cut the Metal1 rails of a channel off
+from every strap outside it, so the channel's logic draws its current along
+the straps above it. With pins at one end only, the drop grows along the
+channel, and feeding each channel from both ends is what holds it under the
+limit. The end segments of the wide straps, 10 µm long, are the block's only
+supply pins, five per rail on each of the north and south edges, and they lie
+under the chip's TopMetal2 straps, which drop the supply there. Nothing of the
+grid is drawn on TopMetal2. *Ouarzazate-SGC interface* gives the pin
+positions.
 
 IR budget
 ---------

@@ -85,13 +85,15 @@ proc earliest_capture {inst} {
 
 # Hang each line macro on an early branch of its own tree
 # The branch starts from the tree net nearest to the macro's clock pin whose driver is clocked early enough
-# and has room under the fanout limit, and ends in a buffer beside the pin.
+# and has room under the fanout limit, allowing for the branch's own wire. Each branch is timed with the ones
+# before it in place, and a macro that still comes out late is hung again from an earlier net.
 set capture_search_depth 4
-set index 0
-foreach {inst original} $line_macros {
+proc hang_macro {inst original index lead} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set name [$inst getName]
-    set target [expr {[earliest_capture $inst] - $macro_branch_lead}]
-    set pin_box [[$inst findITerm $line_macro_clock_pin] getBBox]
+    set target [expr {[earliest_capture $inst] - $lead}]
+    set pin_box [[$inst findITerm $::line_macro_clock_pin] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set best ""
@@ -108,34 +110,92 @@ foreach {inst original} $line_macros {
             } else {
                 incr loads
                 set cell [$iterm getInst]
-                if {[string match sg13g2_buf_* [[$cell getMaster] getName]] && ![string match line_macro_clock_buffer_* [$cell getName]]} {
+                if {[string match sg13g2_buf_* [[$cell getMaster] getName]] && ![string match line_macro_clock_* [$cell getName]]} {
                     lappend pending [[$cell findITerm X] getNet]
                 }
             }
         }
-        if {$driver eq "" || $loads >= $cts_cluster_size} continue
-        set arrival [lindex [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" slow] 1]
-        if {$arrival > $target} continue
+        if {$driver eq "" || $loads >= $::cts_cluster_size} continue
         set box [[$driver getInst] getBBox]
         set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
+        set arrival [lindex [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" slow] 1]
+        if {$arrival + $distance * $::macro_branch_delay / $dbu > $target} continue
         if {$best eq "" || $distance < $best_distance} {
             set best $net
             set best_distance $distance
+            set driver_box $box
         }
     }
     if {$best eq ""} {
-        error "cts: no tree net is early enough for $name"
+        return ""
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_branch_buffer] "line_macro_clock_buffer_$index"]
+
+    # Drive the branch from a buffer beside the tree net's driver, so that the tree net itself stays short,
+    # and end it in a second buffer beside the macro's pin.
+    set master [[ord::get_db] findMaster $::macro_branch_buffer]
+    set head [odb::dbInst_create $block $master "line_macro_clock_head_$index"]
+    set buffer [odb::dbInst_create $block $master "line_macro_clock_buffer_$index"]
+    set trunk [odb::dbNet_create $block "line_macro_clock_trunk_$index"]
     set branch [odb::dbNet_create $block "line_macro_clock_$index"]
+    $trunk setSigType CLOCK
     $branch setSigType CLOCK
-    [$buffer findITerm A] connect $best
+    [$head findITerm A] connect $best
+    [$head findITerm X] connect $trunk
+    [$buffer findITerm A] connect $trunk
     [$buffer findITerm X] connect $branch
-    [$inst findITerm $line_macro_clock_pin] connect $branch
+    [$inst findITerm $::line_macro_clock_pin] connect $branch
+    $head setLocation [$driver_box xMin] [$driver_box yMin]
+    $head setPlacementStatus PLACED
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    puts [format "cts: %s hangs on %s, %.0f um away" $name [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    puts [format "cts: %s hangs on %s, %.0f um away, lead %.2f ns" $name [$best getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}] $lead]
+    estimate_parasitics -placement
+    return $buffer
+}
+proc macro_lead {inst} {
+    set macro_late [lindex [pin_arrival "[$inst getName]/$::line_macro_clock_pin" slow] 1]
+    expr {[earliest_capture $inst] - $macro_late}
+}
+
+set branches {}
+set index 0
+foreach {inst original} $line_macros {
+    set buffer [hang_macro $inst $original $index $macro_branch_lead]
+    if {$buffer eq ""} {
+        error "cts: no tree net is early enough for [$inst getName]"
+    }
+    dict set branches $index [list $inst $original $buffer $macro_branch_lead]
     incr index
+}
+proc unhang_macro {inst buffer index} {
+    set block [ord::get_db_block]
+    set head [$block findInst "line_macro_clock_head_$index"]
+    set branch [[$buffer findITerm X] getNet]
+    set trunk [[$buffer findITerm A] getNet]
+    [$inst findITerm $::line_macro_clock_pin] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbInst_destroy $head
+    odb::dbNet_destroy $branch
+    odb::dbNet_destroy $trunk
+}
+for {set round 1} {$round <= $macro_branch_rounds} {incr round} {
+    set late 0
+    dict for {index entry} $branches {
+        lassign $entry inst original buffer lead
+        if {[macro_lead $inst] >= 0} continue
+        incr late
+        unhang_macro $inst $buffer $index
+        set earlier [expr {$lead + $macro_branch_step}]
+        set buffer [hang_macro $inst $original $index $earlier]
+        if {$buffer eq ""} {
+            set buffer [hang_macro $inst $original $index $lead]
+        } else {
+            set lead $earlier
+        }
+        dict set branches $index [list $inst $original $buffer $lead]
+    }
+    if {!$late} break
 }
 detailed_placement
 estimate_parasitics -placement
@@ -144,11 +204,9 @@ estimate_parasitics -placement
 # The lead compares the macro's late arrival with the flops' early one, derates included.
 set late_macros 0
 foreach {inst original} $line_macros {
-    set macro_late [lindex [pin_arrival "[$inst getName]/$line_macro_clock_pin" slow] 1]
-    set capture_early [earliest_capture $inst]
-    set lead [expr {$capture_early - $macro_late}]
-    puts [format "cts: %s clock %.3f ns, earliest of %d capture flops %.3f ns, lead %.3f ns" \
-        [$inst getName] $macro_late [llength [capture_flops $inst]] $capture_early $lead]
+    set lead [macro_lead $inst]
+    puts [format "cts: %s clock lead %.3f ns over the earliest of %d capture flops" \
+        [$inst getName] $lead [llength [capture_flops $inst]]]
     if {$lead < 0} {
         incr late_macros
     }
@@ -156,6 +214,150 @@ foreach {inst original} $line_macros {
 if {$late_macros} {
     error "cts: $late_macros line macros are clocked after their capture flops"
 }
+
+# Move late or early flops off the chain ends
+# The first and last flop of each chain are port registers, since scan_in and scan_out are timed in every
+# mode, and their clock must arrive near the mean of their tree. Where an end flop is off by more than
+# the bound, the nearest flop of the same chain that is within it takes its place at the end, and the
+# off flop moves next to it inside the chain.
+proc mean_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[get_property $cell is_macro]} continue
+        if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} continue
+        lassign [pin_arrival [get_full_name $pin] slow] early late
+        set total [expr {$total + ($early + $late) / 2}]
+        incr count
+    }
+    expr {$total / $count}
+}
+proc flop_offset {inst mean} {
+    lassign [pin_arrival "[$inst getName]/CLK" slow] early late
+    expr {($early + $late) / 2 - $mean}
+}
+proc scan_load {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} { return $iterm }
+    }
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* $master] && ![string match scan_out_buffer_* [[$iterm getInst] getName]]} {
+            set found [scan_load [[[$iterm getInst] findITerm X] getNet]]
+            if {$found ne ""} { return $found }
+        }
+    }
+    return ""
+}
+proc walk_chain {index} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set chain {}
+    while {[set pin [scan_load $net]] ne ""} {
+        set inst [$pin getInst]
+        lappend chain $inst
+        set net [[$inst findITerm Q] getNet]
+    }
+    return $chain
+}
+proc out_buffer {index} {
+    set net [[[ord::get_db_block] findBTerm "scan_out\[$index\]"] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    error "cts: scan_out\[$index\] has no driver"
+}
+proc remove_idle_buffers {} {
+    set removed 1
+    set count 0
+    while {$removed} {
+        set removed 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            set net [[$inst findITerm X] getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+            set input [[$inst findITerm A] getNet]
+            if {$input eq "NULL" || [$input getSigType] eq "CLOCK"} continue
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            set removed 1
+            incr count
+        }
+    }
+    return $count
+}
+
+set index 0
+set moved 0
+dict for {clock count} $scan_chains {
+    set mean [mean_arrival $clock]
+    for {set chain_number 0} {$chain_number < $count} {incr chain_number} {
+        set chain [walk_chain $index]
+        set length [llength $chain]
+        foreach end {first last} {
+            set position [expr {$end eq "first" ? 0 : $length - 1}]
+            set offset [flop_offset [lindex $chain $position] $mean]
+            if {abs($offset) <= $scan_end_skew} continue
+            set step [expr {$end eq "first" ? 1 : -1}]
+            set found -1
+            for {set k [expr {$position + $step}]} {$k > 0 && $k < $length - 1} {incr k $step} {
+                if {abs([flop_offset [lindex $chain $k] $mean]) <= $scan_end_skew / 2} {
+                    set found $k
+                    break
+                }
+            }
+            if {$found < 0} {
+                error "cts: no flop of chain $index is near enough to the mean to end it"
+            }
+            set off [lindex $chain $position]
+            set near [lindex $chain $found]
+            set after [lindex $chain [expr {$found + 1}]]
+            set before [lindex $chain [expr {$found - 1}]]
+            if {$end eq "first"} {
+                # scan_in, near, off ... before, after
+                set into_off [[$off findITerm SCD] getNet]
+                set into_near [[$near findITerm SCD] getNet]
+                foreach {flop net} [list $near $into_off $off [[$near findITerm Q] getNet] $after $into_near] {
+                    set pin [$flop findITerm SCD]
+                    $pin disconnect
+                    $pin connect $net
+                }
+            } else {
+                # before, after ... off, near, scan_out
+                set into_near [[$near findITerm SCD] getNet]
+                set buffer_pin [[out_buffer $index] findITerm A]
+                foreach {pin net} [list [$after findITerm SCD] $into_near [$near findITerm SCD] [[$off findITerm Q] getNet] \
+                        $buffer_pin [[$near findITerm Q] getNet]] {
+                    $pin disconnect
+                    $pin connect $net
+                }
+            }
+            puts [format "cts: chain %d %s flop %s off the mean by %.3f ns, replaced by %s" \
+                $index $end [$off getName] $offset [$near getName]]
+            incr moved
+            set chain [walk_chain $index]
+            if {[llength $chain] != $length} {
+                error "cts: chain $index has [llength $chain] flops after the move, expected $length"
+            }
+        }
+        incr index
+    }
+}
+puts "cts: $moved chain ends moved, [remove_idle_buffers] idle buffers removed"
+
+# List the chains as they now stand
+set report [open $out_dir/scan_chains_cts.txt w]
+puts $report "# generated by flow/cts.tcl: chain, clock, length, first flop, last flop"
+set index 0
+dict for {clock count} $scan_chains {
+    for {set chain_number 0} {$chain_number < $count} {incr chain_number} {
+        set chain [walk_chain $index]
+        puts $report [format "%d %s %d %s %s" $index $clock [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+        incr index
+    }
+}
+close $report
 
 # Time the ports against the built tree
 set ::clock_tree_built 1

@@ -18,20 +18,36 @@ detailed_route {*}$route_args
 write_db $out_dir/detail_route.odb
 
 # Extract the routes for both corners
+# Each corner reads a copy of the nominal extraction whose capacitance unit carries the corner's scale.
 proc extract_routes {spef} {
     extract_parasitics -ext_model_file $::rcx_rules
     write_spef $spef
     foreach corner {slow fast} {
-        read_spef -corner $corner $spef
+        set scaled [file rootname $spef]_$corner.spef
+        set source [open $spef]
+        set target [open $scaled w]
+        while {[gets $source line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+1\s+PF} $line]} {
+                puts $target "*C_UNIT [dict get $::capacitance_scale $corner] PF"
+                break
+            }
+            puts $target $line
+        }
+        fcopy $source $target
+        close $source
+        close $target
+        read_spef -corner $corner $scaled
     }
 }
 define_process_corner -ext_model_index 0 typical
+dict for {layer ohms} $cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 
-# Repair slew and hold on the extracted routes
-# Sign-off times the slow corner with the largest wire RC, about a tenth above this extraction, so a
-# quarter of the slew limit is kept back. The line macros' data inputs need up to 0.9 ns of hold at the
-# slow corner, and the routed clock branches take some of it back. Every net of a new, moved or resized
-# cell loses its wires and is routed again.
+# Repair slew, setup and hold on the extracted routes
+# A quarter of the slew limit is kept back. The line macros' data inputs need up to 0.9 ns of hold at
+# the slow corner, and the routed clock branches take some of it back. Every net of a new, moved or
+# resized cell loses its wires and is routed again.
 extract_routes $out_dir/detail_route.spef
 set block [ord::get_db_block]
 set cells_before [dict create]
@@ -40,6 +56,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design -slew_margin 25
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 set touched_nets [dict create]

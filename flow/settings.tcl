@@ -22,12 +22,12 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 
 # the five macro columns together, and two thirds as tall.
 # The core margin is a whole number of both track pitches, 0.48 and 0.42 um.
 set core_space 3.36
-set west_strip 30.0
-set channel_a 330.0
+set west_strip 20.0
+set channel_a 287.0
 set channel_b 125.0
-set channel_d 210.0
+set channel_d 160.0
 set channel_c 100.0
-set east_strip 30.0
+set east_strip 20.0
 set stack_gap 1.26
 set pin_halo 20.0
 set back_halo 2.0
@@ -41,15 +41,15 @@ set pin_hor_layer Metal3
 set pin_ver_layer Metal2
 
 # Power grid
-# TopMetal1 straps of both nets repeat about every 75 um. The pitch is a tenth of the pitch of the wide
-# pinned straps, so that the wide ones fall midway between narrow pairs.
+# TopMetal1 straps of both nets repeat about every 75 um. Five wide pairs, one over each logic channel
+# and one over the first column, carry the supply pins.
 set rail_width 0.44
 set strap_width 2.2
 set strap_pitch_target 75.0
 set strap_offset 10.0
 set wide_strap_width 10.0
 set wide_strap_count 5
-set wide_strap_first 4
+set wide_strap_pitch 500.0
 set metal5_width 2.0
 set metal5_pitch 100.0
 set metal5_offset 50.0
@@ -81,12 +81,23 @@ set line_macro_output_pins A_DOUT*
 
 # Line macro clock branches
 # A macro's branch starts from a tree net clocked at least this long before the macro's earliest capture
-# flop, which leaves room for the branch buffer and its wire.
+# flop, which leaves room for the branch buffers, and its wire is reckoned at 0.3 ns a millimetre at the
+# slow corner. A macro that still comes out late is hung again with a larger lead.
 set macro_branch_lead 0.6
 set macro_branch_buffer sg13g2_buf_8
+set macro_branch_step 0.3
+set macro_branch_delay 0.0003
+set macro_branch_rounds 3
+
+# Chain ends
+# Sign-off holds port registers within 0.5 ns of their tree's mean arrival. The bound leaves room for the
+# repair and the routed wires, and a flop that replaces an end must lie within half of it.
+set scan_end_skew 0.3
 
 # Timing repair after the tree
-set setup_margin 0.0
+# The estimates before routing read wire-heavy paths, such as the resampler's bank select, about half
+# a nanosecond better than the extracted routes at the slow corner, so setup keeps that much back.
+set setup_margin 0.4
 set hold_margin 0.05
 
 # Global routing
@@ -102,6 +113,13 @@ set antenna_rounds 3
 set antenna_ratio_margin 20
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Extraction corners
+# The routes are timed as sign-off times them: cut resistances in ohms from the kit's process data, and
+# the nominal capacitance scaled up at the slow corner and down at the fast one.
+set cut_resistance [dict create Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2]
+set capacitance_scale [dict create slow 1.12 fast 0.88]
+set route_setup_margin 0.05
 
 # Floorplan checks
 set region_utilization_max 0.60
