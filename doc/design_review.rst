@@ -135,10 +135,12 @@ Findings of the plan review
        selector in the slot beside the match list and the overflow in the
        north band. The table is redone from the first synthesis, with no
        region above 60%.
-     - The placement run records give utilization by region, and every
-       region stays under 60%, with at most 52.4% in run 2 (*First
-       placement*) and 51.7% in run 6 (*Four engines and a smaller
-       outline*). No density map is recorded yet.
+     - ``make regions`` on run 18 (*Frozen outline, channel-fed grid and
+       matched extraction*), at the frozen outline: every region stays under
+       60% at placement, at most 57.2% (channel C). After the trees and
+       repair, channel B reads 60.7% and the slot 61.9%. Earlier placements
+       read at most 52.4% (run 2) and 51.7% (run 6). No density map is
+       recorded.
    * - R11
      - The grid could not reach the cell rails or the SRAM supply pins.
        Metal1 and Metal5 both run east to west, the five TopMetal1 straps
@@ -148,10 +150,13 @@ Findings of the plan review
      - TopMetal1 straps of both nets at about 75 µm over the whole core,
        joined to Metal1 by via stacks and crossing the SRAM bars, tied
        together by Metal5 straps, with five wider pinned straps per rail.
-     - The grid check passes in the first whole sign-off run (*First whole
-       sign-off run*, in the run records). The IR check fails there at 2.48%
-       on VDD and 2.09% on VSS against 1.6%, and stands in the pending list.
-       No picture of the grid is recorded.
+     - The grid check passed in the first whole sign-off run, but the IR
+       check failed there at 2.48% on VDD and 2.09% on VSS against 1.6%,
+       because the pinned straps lay over macro columns and each channel was
+       fed from the north edge alone. With the pinned pairs over the channels,
+       run 18 reads 0.74% on VDD and 0.73% on VSS (*Frozen outline,
+       channel-fed grid and matched extraction*). No picture of the grid is
+       recorded.
    * - R12
      - The frame-store relay could take the idle budget (an estimate). With
        bus traffic in every run, 290 ungated relay flip-flops and 144 wires

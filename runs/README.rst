@@ -160,6 +160,40 @@ count of markers.
      - 0
      - 1.415
      - `detail_route_first.rst <detail_route_first.rst>`_
+   * - 16
+     - detailed route at the frozen outline, channel-fed grid
+     - 0.530
+     - 0.00
+     - 0.110
+     - none
+     - 0
+     - 1.420
+     - `outline_frozen.rst <outline_frozen.rst>`_
+   * - 17
+     - detailed route, routes extracted as sign-off does, setup repaired on them
+     - 0.463
+     - 0.00
+     - 0.106
+     - none
+     - 0
+     - 1.422
+     - `outline_frozen.rst <outline_frozen.rst>`_
+   * - 18
+     - detailed route, edge strip straps clear of their neighbours
+     - 0.160
+     - 0.00
+     - 0.103
+     - none
+     - 0
+     - 1.444
+     - `outline_frozen.rst <outline_frozen.rst>`_
+
+From run 17 on, the flow extracts the routes with sign-off's cut resistances and its capacitance
+scales of 1.12 at the slow corner and 0.88 at the fast one, so its slacks read somewhat below
+sign-off's (run 17: +0.463 ns in the flow, +0.625 ns at sign-off; run 18: +0.160 ns and +0.243 ns).
+Overflow from run 16 on is "none" in the sense of runs 14 and 15: every gcell edge keeps free tracks,
+though some exceed the capacity that the layer adjustments leave (220 edges by 292 tracks in run 17,
+508 by 672 after the repair of run 18).
 
 The global placement under runs 13 to 15, on the netlist of commit ac38d89 with the scan chains
 stitched and ideal clocks, reads slow-corner setup WNS -0.748 ns and TNS -3.741 ns (hold -0.622 ns
@@ -172,6 +206,10 @@ that commit, met setup with +0.302 ns.
 
 The first whole sign-off run, on the layout of run 15, is recorded in
 `signoff_first.rst <signoff_first.rst>`_.
+
+The power ratios, the SRAM-enable check and their failures on bad inputs are recorded in
+`power_first.rst <power_first.rst>`_, and the gating, four-state and region checks in
+`checks_first.rst <checks_first.rst>`_.
 
 The cell counts of the engine counts that were tried stand in `cells.rst <cells.rst>`_. The RTL now
 sets four engines. The floorplan
