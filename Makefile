@@ -243,9 +243,11 @@ VIEW_CORNERS := slow typ fast
 VIEW_FILES := $(VIEWS)/sgc_top.gds $(VIEWS)/sgc_top.lef $(VIEWS)/sgc_top.v $(VIEWS)/sgc_top.sdc \
 	$(VIEW_CORNERS:%=$(VIEWS)/sgc_top_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/sgc_top_%.spef)
 VIEWS_STAMP := $(VIEWS)/stamps/views.sha256
+VIEW_POWER_RUNS := workload idle hold
+VIEW_POWER := $(VIEWS)/sgc_top_power.txt $(VIEW_POWER_RUNS:%=$(VIEWS)/sgc_top_%.saif)
 
-views: $(VIEW_FILES)
-	@echo "views: $(VIEWS) holds $(notdir $(VIEW_FILES))"
+views: $(VIEW_FILES) $(VIEW_POWER)
+	@echo "views: $(VIEWS) holds $(notdir $(VIEW_FILES) $(VIEW_POWER))"
 
 $(VIEWS_STAMP): flow/views.tcl flow/check_views.tcl flow/settings.tcl $(SDC) tools/tools.mk FORCE
 	$(call write_stamp,views of $(ROUTED))
@@ -304,6 +306,14 @@ $(VIEWS)/sgc_top_%.lib: $(VIEWS_STAMP) $(ROUTED)/final.odb $(VIEWS)/sgc_top_%.sp
 	$(PNR_CHECK_LOG) $(VIEWS)/logs/$*.log
 	grep '^views: ' $(VIEWS)/logs/$*.log
 	$(call check_view,lib,$@)
+
+# Power ratios and the activity behind them
+# The chip team gets the idle and hold ratios with the net activity of each run's window.
+$(VIEWS)/sgc_top_%.saif: build/checks/power/%/nets.saif
+	cp $< $@
+
+$(VIEWS)/sgc_top_power.txt: power
+	cat build/checks/power/ratios.txt > $@
 
 # ECO
 # No change to the frozen design has been asked for as an ECO, so there is no ECO script to run.
