@@ -14,7 +14,9 @@ requirement, and medium where a requirement failed in some case. The coverage
 column names the run that must show the fix, with its result once the run has
 passed. Testbench results are those of the sign-off command's bench check
 (``signoff run signoff/sgc.toml --only lock,design,bench``), in which all
-twelve runs pass at commit eb07a00 with four engines. Later work that changes
+twelve runs passed at commit eb07a00 with four engines and pass again, with
+the cases added since, in the whole sign-off run of the frozen layout (run
+18). Later work that changes
 the architecture is reviewed the same way, and its findings are added here.
 
 Findings of the plan review
@@ -166,8 +168,11 @@ Findings of the plan review
      - Both relay stages are gated by their valid bit, ungated flip-flops are
        limited to synchronizers and gate-enable flip-flops, every power run
        carries the same bus traffic, and the relay's share is reported.
-     - Not run. The power script has not been written yet, so there is no
-       idle, hold or full-load figure.
+     - ``make power`` on the routed netlist of run 18 (*First power ratios
+       and SRAM enables* in the run records, with run 15): the relay draws 2.4 mW in every
+       run, 6.1% of the 39.3 mW full load, and idle is 11.5% of full load
+       with it (5.8% without). Hold is 40.7%. ``make gating``: 99.77% of the
+       flip-flops are behind a clock gate.
 
 Cases found by reading the plan
 ===============================

@@ -784,7 +784,7 @@ and hold repair and antenna diodes, without fill):
    * - Outline at 3:2
      - 9.890 mm², 3,851.5 × 2,567.7 µm
    * - Die as laid out
-     - 3,852.23 × 2,568.15 µm, 9,893,152 µm²
+     - 3,852.225 × 2,568.15 µm, 9,893,092 µm²
 
 The floorplan script derives the die from the region widths below: their sum
 with the five columns and the core margins, rounded up to 0.02 µm, sets the

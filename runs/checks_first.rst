@@ -268,3 +268,13 @@ about unknown conditions in ``if`` and ``case`` statements, so the netlist run i
 counts. The gating check is structural. Whether the enables actually stop the clocks in idle and hold
 is a matter for the power runs. The figures are those of run 15. The outline that follows it narrows
 channels A and D and the edge strips, so every check must run again on the new layout.
+
+Run 18
+------
+
+On the routed layout of run 18 (commit 6f90869) ``make gating`` gives 99.77% (10,942 of 10,967
+flip-flops), ``make four-state`` passes on the routed netlist and the RTL with no unknown sample of a
+control output, and ``make scan-shift-final`` flushes all 18 chains in the order that the clock tree
+stage left. ``make regions`` now judges the placed database, where the floorplan's bar applies, and
+reports the routed one beside it: at most 57.2% placed (channel C), and 60.7% (channel B) and 61.9%
+(the slot) routed.

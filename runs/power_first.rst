@@ -146,3 +146,23 @@ Not checked
   pin was unknown in any window.
 * The simulator ends a cut run at its last event before the stop, so the idle window ends 1 ns early.
 * The new outline's layout has not been checked yet.
+
+Run 18
+------
+
+The same checks on the routed netlist and parasitics of run 18, at the frozen outline
+(``make power sram-enables``, commit 6f90869):
+
+::
+
+    ratios: mode  run       window (us)            cells (mW) relay (mW)    relay  no relay (mW)
+    ratios: full  workload    209.097 to  1249.180     39.256      2.393     6.1%         36.862
+    ratios: idle  idle          0.105 to    78.424      4.509      2.373    52.6%          2.137
+    ratios: hold  hold        210.052 to   418.069     15.981      2.364    14.8%         13.617
+    ratios: PASS idle/full 11.5% (at most 15%), without the relay 5.8%
+    ratios: PASS hold/full 40.7% (at most 70%), without the relay 36.9%
+    enables: PASS idle (idle): 15 macros never enabled from 0.105 us to 80.914 us
+    enables: PASS hold (hold): 3 macros never enabled from 0.105 us to 424.654 us
+
+The relay holds 803 cells in this netlist against 1,429 in run 15, because fewer repair and hold
+buffers sit on its paths. The three runs took 11 minutes 39 seconds on three jobs.
