@@ -8,7 +8,7 @@ GATED_SHARE_MIN ?= 92
 REGION_UTILIZATION_MAX ?=
 FOUR_STATE_MODE ?= normal
 
-.PHONY: gating four-state regions
+.PHONY: gating four-state regions wells
 
 # Share of flip-flops behind a clock gate in the netlist
 gating:
@@ -46,3 +46,13 @@ regions:
 	rm -f $(STRUCTURE_OUT)/regions.log $(STRUCTURE_OUT)/regions_routed.log
 	@$(call region_run,$(REGION_PLACED_DB),$(STRUCTURE_OUT)/regions.log,)
 	@$(call region_run,$(STRUCTURE_DB),$(STRUCTURE_OUT)/regions_routed.log,1)
+
+# NWell rule of the routed layout with the kit's SRAM layouts
+# Sign-off reads the SRAMs as black boxes whose wells have lost their ties, so its NW.b1 markers are
+# placed against the SRAMs here, and the kit's own well rules run on the real layout.
+WELLS_GDS ?= build/flow/final.gds
+WELLS_DEF ?= build/flow/final.def
+WELLS_MARKERS ?= build/signoff/full/drc/wells.lyrdb
+
+wells:
+	python3 checks/wells.py $(WELLS_GDS) $(WELLS_DEF) $(WELLS_MARKERS) --out build/checks/wells
