@@ -168,9 +168,9 @@ check-floorplan: $(BUILD)/place.def
 	CHECK_DB=$(BUILD)/place.odb SDC=constraints/flow.sdc $(PNR) $(PNR_LOG) $(BUILD)/check_floorplan.log flow/check_floorplan.tcl > /dev/null; \
 	    status=$$?; grep -E '^(ok|FAIL|     |region|check_floorplan)' $(BUILD)/check_floorplan.log; exit $$status
 
-# Layout picture drawn by OpenROAD, of the placed design unless PICTURE_DEF names another
-PICTURE_DEF ?= $(BUILD)/place.def
-PICTURE_PNG ?= doc/images/placed.png
+# Layout picture drawn by OpenROAD, of the routed design unless PICTURE_DEF names another
+PICTURE_DEF ?= $(BUILD)/final.def
+PICTURE_PNG ?= doc/images/routed.png
 
 picture: $(PICTURE_DEF) flow/picture.tcl
 	mkdir -p $(dir $(PICTURE_PNG))

@@ -205,7 +205,8 @@ setup. Run 8's placement, on the netlist before
 that commit, met setup with +0.302 ns.
 
 The first whole sign-off run, on the layout of run 15, is recorded in
-`signoff_first.rst <signoff_first.rst>`_.
+`signoff_first.rst <signoff_first.rst>`_, and that of the frozen layout of run 18 in
+`signoff_frozen.rst <signoff_frozen.rst>`_.
 
 The power ratios, the SRAM-enable check and their failures on bad inputs are recorded in
 `power_first.rst <power_first.rst>`_, and the gating, four-state and region checks in

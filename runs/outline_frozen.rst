@@ -102,17 +102,23 @@ with +0.625 ns against the flow's +0.463 ns.
      - +0.513
      - −0.122
      - +0.625
-     - see below
+     - +0.243
+   * - Sign-off hold, fast (ns)
+     - +0.111
+     - +0.083
+     - +0.102
+     - +0.096
    * - Port skew, core_clk slow (ns)
      - 0.819
      - passes
      - 0.207
-     - see below
+     - 0.315
    * - IR drop VDD / VSS (%)
      - 2.48 / 2.09
      - 0.67 / 1.78
      - not run
-     - see below
+     - 0.74 / 0.73
 
 Run 16's sign-off figures come from a trial run while its layout was being rebuilt with the same inputs,
-so they stand for the layout of run 16 as the flow first wrote it.
+so they stand for the layout of run 16 as the flow first wrote it. Run 18's come from its whole sign-off
+run (*Sign-off of the frozen layout*).
