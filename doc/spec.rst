@@ -1111,13 +1111,16 @@ this specification and the interface document.
    * - degenerate
      - fade to black and texture in one band only
 
-All twelve runs pass at commit eb07a00 in the sign-off bench at four engines.
-Builds with 8 and 12 engines are synthesized (run record *Cell counts by
-engine count*), and no simulation of them is recorded yet. They need their own
-blanking on the test raster (section *Raster minimums*).
+All twelve runs pass in the sign-off bench at four engines, in the whole
+sign-off run of the frozen layout (run record *Sign-off of the frozen
+layout*). Builds with 8 and 12 engines are synthesized (run record *Cell
+counts by engine count*), and no simulation of them is recorded. They need
+their own blanking on the test raster (section *Raster minimums*).
 
-Idle and hold power, the share of gated flip-flops, scan flushing, the
-four-state check after reset and the floorplan rules are checked by the
-project's own scripts. Of these, the floorplan and scan checks and the scan
-shift simulation have run (run record *Scan chains*), and the power script is
-not written yet.
+Idle and hold power, the SRAM enables, the share of gated flip-flops, scan
+flushing, the four-state check after reset and the floorplan rules are checked
+by the project's own scripts (``make power sram-enables gating scan-shift-final
+four-state regions``). On the routed layout of run 18, idle is 11.5% and hold
+40.7% of the 39.3 mW full load, the relay takes 2.4 mW in each run, and 99.77%
+of the flip-flops are behind a clock gate (run records *First power ratios and
+SRAM enables* and *Gating, four-state and region checks on run 15*).
