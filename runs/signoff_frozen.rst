@@ -88,6 +88,11 @@ hence 5,593 in the file for the 1,794 that sign-off counts.) On a DEF in which l
 moved away, the check failed with 443 markers away from the SRAMs. The row stands in
 ``signoff/pending`` as a tool item.
 
+Run again at commit 44e768d with that row in place, the same layout gives the verdict
+``SIGNOFF OPEN sgc (not signed off): 29 passed; open: drc`` with the same figures, and its record check
+finds them within 2% of ``runs/signoff.csv`` (16 of 16). ``make wells`` passes on it (the whole check
+took 63 minutes).
+
 What was not run
 ----------------
 
