@@ -91,7 +91,7 @@ moved away, the check failed with 443 markers away from the SRAMs. The row stand
 Run again at commit 44e768d with that row in place, the same layout gives the verdict
 ``SIGNOFF OPEN sgc (not signed off): 29 passed; open: drc`` with the same figures, and its record check
 finds them within 2% of ``runs/signoff.csv`` (16 of 16). ``make wells`` passes on it (the whole check
-took 63 minutes).
+took 60 minutes).
 
 What was not run
 ----------------
