@@ -74,3 +74,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_pair_rate_pct"
 min = 100
+
+# Outline fixed at RTL freeze: a 3:2 rectangle at 52% utilization of the area left by macros and halos
+[[goal]]
+figure = "die_area_um2"
+min = 9893000
+max = 9893100
