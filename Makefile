@@ -203,34 +203,41 @@ SIGNOFF_CHECKS := scan-shift-final power sram-enables gating four-state regions 
 
 # Whole sign-off
 # Every stage is brought up to date, the sign-off command judges the final layout, and the project's own
-# checks follow. Each check runs even after another has failed. A failing check that signoff/pending lists
-# under its target name counts as a listed miss, and a check without a target fails.
+# checks follow. The checks that read only the layout run while the sign-off command works, and the well
+# check, which reads its DRC markers, runs after it. Each check runs even after another has failed. A
+# failing check that signoff/pending lists under its target name counts as a listed miss, and a check
+# without a target fails.
+SIGNOFF_AFTER := wells
+SIGNOFF_BESIDE := $(filter-out $(SIGNOFF_AFTER),$(SIGNOFF_CHECKS))
+
 signoff: private SHELL := /bin/bash
 signoff: private .SHELLFLAGS := -o pipefail -c
 signoff: gds
 	@mkdir -p $(SIGNOFF_OUT)/checks; \
 	failed=""; listed=""; \
-	echo "signoff: == sign-off of the final layout"; \
-	start=$$SECONDS; \
-	if $(SIGNOFF) --out $(SIGNOFF_OUT)/full 2>&1 | tee $(SIGNOFF_OUT)/full.log; then \
-	    echo "signoff: sign-off ended in $$((SECONDS - start)) s with $$(tail -1 $(SIGNOFF_OUT)/full.log)"; \
-	else \
-	    echo "signoff: sign-off FAILED in $$((SECONDS - start)) s"; failed=" sign-off"; \
-	fi; \
-	for check in $(SIGNOFF_CHECKS); do \
+	run_check() { \
+	    local check=$$1 log=$(SIGNOFF_OUT)/checks/$$1.log start=$$SECONDS; \
 	    echo "signoff: == $$check"; \
-	    log=$(SIGNOFF_OUT)/checks/$$check.log; \
-	    start=$$SECONDS; \
-	    if $(MAKE) --no-print-directory $$check 2>&1 | tee $$log; then \
+	    if $(MAKE) --no-print-directory $$check > $$log 2>&1; then \
 	        echo "signoff: $$check passed in $$((SECONDS - start)) s"; \
 	    elif grep -q "No rule to make target '$$check'" $$log; then \
 	        echo "signoff: $$check FAILED, since no make target of that name exists"; failed="$$failed $$check"; \
 	    elif grep -Eq "^$$check[[:space:]]" signoff/pending; then \
 	        echo "signoff: $$check failed in $$((SECONDS - start)) s, a miss listed in signoff/pending"; listed="$$listed $$check"; \
 	    else \
-	        echo "signoff: $$check FAILED in $$((SECONDS - start)) s"; failed="$$failed $$check"; \
+	        tail -5 $$log; echo "signoff: $$check FAILED in $$((SECONDS - start)) s"; failed="$$failed $$check"; \
 	    fi; \
-	done; \
+	}; \
+	echo "signoff: == sign-off of the final layout, log in $(SIGNOFF_OUT)/full.log"; \
+	start=$$SECONDS; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 & signoff_job=$$!; \
+	for check in $(SIGNOFF_BESIDE); do run_check $$check; done; \
+	if wait $$signoff_job; then \
+	    echo "signoff: sign-off ended in $$((SECONDS - start)) s with $$(tail -1 $(SIGNOFF_OUT)/full.log)"; \
+	else \
+	    tail -5 $(SIGNOFF_OUT)/full.log; echo "signoff: sign-off FAILED in $$((SECONDS - start)) s"; failed="$$failed sign-off"; \
+	fi; \
+	for check in $(SIGNOFF_AFTER); do run_check $$check; done; \
 	[ -z "$$listed" ] || echo "signoff: listed misses:$$listed"; \
 	[ -z "$$failed" ] || { echo "signoff: FAILED:$$failed"; exit 1; }; \
 	echo "signoff: every check passed or is a listed miss"
