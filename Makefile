@@ -11,7 +11,10 @@ N_ENGINES ?= $(shell sed -n 's/^ *parameter *N_ENGINES *= *\([0-9]*\).*/\1/p' rt
 SDC := constraints/func.sdc
 NETLIST := $(BUILD)/synth/sgc_top.v
 LAYOUT_ENV := NETLIST=$(NETLIST) SDC=constraints/flow.sdc OUT_DIR=$(BUILD)
-SIGNOFF := signoff run -j $(THREADS) signoff/sgc.toml
+# The sign-off command's own thread count, apart from the layout stages', whose results follow theirs
+SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF := signoff run -j $(SIGNOFF_THREADS) signoff/sgc.toml
+
 
 .PHONY: picture cases mutants coverage all synth engines floorplan place cts global-route scan-shift scan-shift-final route gds eco equivalence early check-floorplan bench ci signoff views clean
 .DELETE_ON_ERROR:
@@ -49,8 +52,11 @@ $(STAMPS)/cts.sha256: $(STAMPS)/place.sha256 $(LAYOUT_COMMON) flow/cts.tcl FORCE
 $(STAMPS)/global_route.sha256: $(STAMPS)/cts.sha256 $(LAYOUT_COMMON) flow/global_route.tcl FORCE
 	$(call write_stamp,global_route)
 
-$(STAMPS)/route.sha256: $(STAMPS)/global_route.sha256 $(LAYOUT_COMMON) flow/detail_route.tcl FORCE
+$(STAMPS)/route.sha256: $(STAMPS)/global_route.sha256 $(LAYOUT_COMMON) flow/detail_route.tcl flow/extract.tcl flow/reroute.tcl FORCE
 	$(call write_stamp,route)
+
+$(STAMPS)/eco.sha256: $(STAMPS)/route.sha256 $(LAYOUT_COMMON) flow/eco.tcl flow/extract.tcl flow/reroute.tcl FORCE
+	$(call write_stamp,eco)
 
 SCAN_SHIFT_FILES := tests/scan/scan_shift_tb.v tests/scan/sg13g2_slgcp_1.v tests/scan/run_scan_shift.sh
 
@@ -106,16 +112,29 @@ $(BUILD)/global_route.def: $(STAMPS)/global_route.sha256 $(BUILD)/cts.def
 	$(PNR_OVERFLOW) $(BUILD)/global_route.log
 
 # Detailed routing, antenna repair and fill
-# The router runs on 8 threads, the other layout stages on the tool layer's default.
-route: $(BUILD)/final.def
+# The route stage runs on 8 threads and the ECO stage on 4, the other layout stages on the tool layer's
+# default.
+route: $(BUILD)/routed.def
 
-$(BUILD)/final.def: private THREADS = 8
-$(BUILD)/final.def: $(STAMPS)/route.sha256 $(BUILD)/global_route.def
+$(BUILD)/routed.def: private THREADS = 8
+$(BUILD)/routed.def: $(STAMPS)/route.sha256 $(BUILD)/global_route.def
 	$(LAYOUT_ENV) $(PNR) $(PNR_LOG) $(BUILD)/route.log flow/detail_route.tcl > /dev/null
 	$(PNR_CHECK_LOG) $(BUILD)/route.log
 	grep -E '^route: ' $(BUILD)/route.log
 
+# ECO round on the routed layout
+# The stage times the routed layout on its extracted wires at both corners and repairs what misses,
+# then legalizes and routes only what changed. With nothing to repair, final.* are copies of routed.*.
+eco: $(BUILD)/final.def
+
+$(BUILD)/final.def: private THREADS = 4
+$(BUILD)/final.def: $(STAMPS)/eco.sha256 $(BUILD)/routed.def
+	$(LAYOUT_ENV) $(PNR) $(PNR_LOG) $(BUILD)/eco.log flow/eco.tcl > /dev/null
+	$(PNR_CHECK_LOG) $(BUILD)/eco.log
+	grep -E '^eco: ' $(BUILD)/eco.log
+
 # Files written beside the stage targets
+$(BUILD)/routed.odb $(BUILD)/routed.v $(BUILD)/routed.spef: $(BUILD)/routed.def ;
 $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.def ;
 $(BUILD)/scan_chains_cts.txt: $(BUILD)/cts.def ;
 
@@ -139,7 +158,7 @@ scan-shift: $(BUILD)/scan_shift/result.txt
 $(BUILD)/scan_shift/result.txt: $(STAMPS)/scan_shift.sha256 $(BUILD)/place.def
 	tests/scan/run_scan_shift.sh $(BUILD)/place.v $(BUILD)/scan_chains.txt $(BUILD)/scan_shift
 
-# Routed layout that the final checks and the views read
+# Final layout, after the ECO stage, that the final checks and the views read
 # Set ROUTED to a folder with copies of final.odb, final.v, final.spef, final.gds and scan_chains_cts.txt
 # to take them from an earlier run.
 ROUTED ?= $(BUILD)
@@ -321,11 +340,6 @@ $(VIEWS)/sgc_top_%.saif: build/checks/power/%/nets.saif
 
 $(VIEWS)/sgc_top_power.txt: power
 	cat build/checks/power/ratios.txt > $@
-
-# ECO
-# No change to the frozen design has been asked for as an ECO, so there is no ECO script to run.
-eco:
-	@echo "eco: no ECO is written yet"; exit 1
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT) $(VIEWS)

@@ -17,32 +17,9 @@ set route_args [list -bottom_routing_layer $min_signal_layer -top_routing_layer 
 detailed_route {*}$route_args
 write_db $out_dir/detail_route.odb
 
-# Extract the routes for both corners
-# Each corner reads a copy of the nominal extraction whose capacitance unit carries the corner's scale.
-proc extract_routes {spef} {
-    extract_parasitics -ext_model_file $::rcx_rules
-    write_spef $spef
-    foreach corner {slow fast} {
-        set scaled [file rootname $spef]_$corner.spef
-        set source [open $spef]
-        set target [open $scaled w]
-        while {[gets $source line] >= 0} {
-            if {[regexp {^\*C_UNIT\s+1\s+PF} $line]} {
-                puts $target "*C_UNIT [dict get $::capacitance_scale $corner] PF"
-                break
-            }
-            puts $target $line
-        }
-        fcopy $source $target
-        close $source
-        close $target
-        read_spef -corner $corner $scaled
-    }
-}
-define_process_corner -ext_model_index 0 typical
-dict for {layer ohms} $cut_resistance {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
+# Set up extraction at both corners
+source [file dirname [info script]]/extract.tcl
+source [file dirname [info script]]/reroute.tcl
 
 # Repair slew, setup and hold on the extracted routes
 # A quarter of the slew limit is kept back. The line macros' data inputs need up to 0.9 ns of hold at
@@ -59,26 +36,16 @@ repair_design -slew_margin 25
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-set touched_nets [dict create]
+set changed_cells {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] &&
-        [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[dict exists $cells_before [$inst getName]] &&
+        [dict get $cells_before [$inst getName]] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         continue
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched_nets [$net getName] $net
-        }
-    }
+    lappend changed_cells $inst
 }
-foreach net [dict values $touched_nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+set touched_nets [add_cell_nets [dict create] $changed_cells]
+strip_wires $touched_nets
 puts "route: slew and hold repair touched [dict size $touched_nets] nets"
 global_route -end_incremental
 detailed_route {*}$route_args
@@ -112,12 +79,12 @@ close $drc_file
 puts "route: $markers router violations"
 
 # Write the routed design before extraction, which drops the router's patches
-write_db $out_dir/final.odb
-write_def $out_dir/final.def
-write_verilog $out_dir/final.v
+write_db $out_dir/routed.odb
+write_def $out_dir/routed.def
+write_verilog $out_dir/routed.v
 
 # Extract and time at both corners
-extract_routes $out_dir/final.spef
+extract_routes $out_dir/routed.spef
 foreach corner {slow fast} {
     puts [format "route: %s corner setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $corner \
         [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \

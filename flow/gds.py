@@ -57,7 +57,10 @@ def main(arguments):
         raise SystemExit(f"gds: {len(empty)} placed cells without layout, {len(vias)} via cells, "
                          f"{len(empty_vias)} of them empty")
 
-    merged.write(gds_file)
+    # Write without time stamps, so that the same layout always gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(gds_file, options)
     print(f"gds: wrote {gds_file}, {len(placed)} placed cells and {len(vias)} via cells")
 
 if __name__ == "__main__":

@@ -216,3 +216,6 @@ The cell counts of the engine counts that were tried stand in `cells.rst <cells.
 sets four engines. The floorplan
 check's failure on a damaged layout is recorded in `floorplan_check.rst <floorplan_check.rst>`_, and
 that of its chain checks and of the scan shift simulation in `scan_chains.rst <scan_chains.rst>`_.
+
+The ECO stage on the frozen layout, and its repair of a hold miss put into a copy, are recorded in
+`eco_first.rst <eco_first.rst>`_.
