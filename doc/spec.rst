@@ -357,7 +357,7 @@ Clocks, resets and modes
      - Domain
    * - ``core_clk``
      - 11.111 ns (90 MHz)
-     - 0.333 / 0.05 ns
+     - 0.334 / 0.05 ns
      - all video, matcher and estimator logic
    * - ``ahb_clk``
      - 20 ns (50 MHz)
@@ -953,7 +953,7 @@ Pins follow the edges that the port table of *Ouarzazate-SGC interface*
 gives. Signal pins on the west and east edges are on Metal3, and those on the
 north edge on Metal2.
 
-.. list-table:: Pins by edge, pitch on the 3,965 × 2,643 µm outline
+.. list-table:: Pins by edge, pitch on the 3,852.225 × 2,568.15 µm outline
    :header-rows: 1
    :widths: 14 54 12 20
 
@@ -965,15 +965,15 @@ north edge on Metal2.
      - ``vid_in_*``, ``fs_in_*``, ``core_clk``, ``core_rst_n``, ``fs_clk``,
        ``fs_rst_n``
      - 212
-     - 12.5 µm
+     - 12.1 µm
    * - East
      - ``vid_out_*``, ``fs_out_*``
      - 188
-     - 14.1 µm
+     - 13.7 µm
    * - North
      - ``ahb_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 126
-     - 31.5 µm
+     - 30.6 µm
 
 Routing layers
 --------------
