@@ -121,14 +121,14 @@ if {$view eq "spef"} {
         set name [string trim $line]
         if {$name eq "" || [string match "Found *" $name]} continue
         set pin [get_pins -quiet $name]
-        if {$pin eq ""} {
-            set pin [get_ports -quiet $name]
-        }
-        if {$pin eq ""} {
+        if {$pin ne ""} {
+            set net [get_nets -quiet -of_objects $pin]
+        } elseif {[get_ports -quiet $name] ne ""} {
+            set net [get_nets -quiet $name]
+        } else {
             fail "$view_file: the timer reports $name, which the netlist lacks"
             continue
         }
-        set net [get_nets -quiet -of_objects $pin]
         set loads {}
         if {$net ne ""} {
             set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
@@ -151,13 +151,25 @@ if {$view eq "spef"} {
 }
 
 # Constraints
-if {$view eq "sdc"} {
+# They must stand alone, without sign-off's helpers or a register as a reference. The model's
+# constraints must also leave out the board's driving cell.
+if {$view in {sdc model_sdc}} {
     set sdc_channel [open $view_file]
     set sdc_text [read $sdc_channel]
     close $sdc_channel
-    if {[regexp -line {^\s*set_driving_cell} $sdc_text]} {
+    foreach pattern {/opt/signoff at_mean_arrival mean_clock_arrival -reference_pin} {
+        if {[string first $pattern $sdc_text] >= 0} {
+            fail "$view_file names $pattern"
+        }
+    }
+    set has_driver [regexp -line {^\s*set_driving_cell} $sdc_text]
+    if {$view eq "model_sdc" && $has_driver} {
         fail "$view_file sets a driving cell"
     }
+    if {$view eq "sdc" && !$has_driver} {
+        fail "$view_file sets no driving cell"
+    }
+    set ::sgc_corner slow
     read_sdc $view_file
     set clock_names [lsort [lmap clock [all_clocks] {get_full_name $clock}]]
     if {![llength $clock_names]} {

@@ -219,3 +219,6 @@ that of its chain checks and of the scan shift simulation in `scan_chains.rst <s
 
 The ECO stage on the frozen layout, and its repair of a hold miss put into a copy, are recorded in
 `eco_first.rst <eco_first.rst>`_.
+
+The hand-off views of run 18, with the read-back of their constraints against sign-off, the abstract
+check and the timing models against flat timing, are recorded in `views_first.rst <views_first.rst>`_.

@@ -4,6 +4,7 @@ patience = 3
 
 [vars]
 layout = "final"
+views = "build/views"
 
 [files]
 synth = "build/flow/synth/sgc_top.v"
@@ -88,3 +89,13 @@ reason = "registers are word-aligned 32-bit words, the slave treats SEQ and NONS
 
 [decks]
 extra_rules = false
+
+# Hand-off views
+# The committed abstract and timing models must equal those that make views writes from the final layout.
+[[rebuilt]]
+committed = "views/sgc_top.lef"
+built = "$views/sgc_top.lef"
+
+[[rebuilt]]
+committed = "views/sgc_top_*.lib"
+built = "$views/sgc_top_*.lib"
