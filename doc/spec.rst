@@ -942,9 +942,22 @@ The bar holds at placement. Placement of run 18 puts every region under it:
      - 55.3%
      - 61.9%
 
-The clock trees, timing and hold repair and the antenna diodes add 1 to 7
-points, so channel B and the slot end above 60% in the routed layout. Fill is
-not counted in either column.
+The 60% rule holds at placement, where the region table is judged. The
+clock trees, timing and hold repair and the antenna diodes add 1 to 7 points,
+so channel B (56.8% placed, 60.7% routed) and the slot beside the match list
+(55.3% placed, 61.9% routed) end above 60% in the routed layout. Fill is not
+counted in either column. In channel B the clock buffers add 3.0 points and
+the hold buffers 1.9, which go mainly to the video input, frame-store bus and
+line-store capture registers. In the slot the clock buffers add 3.1 points
+for its 2,213 flip-flops, and the hold buffers another 3.1, most of them on
+the match-list SRAM inputs, whose hold time of up to 1.02 ns at the slow
+corner meets a clock that arrives after the launching flip-flop. Neither
+figure costs routing or timing. Global routing of run 18 leaves free tracks
+on every edge of both regions, the detailed router ends with no violation,
+and the worst setup slack at a flip-flop in either region is above 1.2 ns at
+the slow corner (hold above 0.12 ns at the fast corner), against 0.16 ns for
+the whole block. The routed figures are therefore reported beside the
+table and not judged.
 
 Pins
 ----

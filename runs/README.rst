@@ -222,3 +222,7 @@ The ECO stage on the frozen layout, and its repair of a hold miss put into a cop
 
 The hand-off views of run 18, with the read-back of their constraints against sign-off, the abstract
 check and the timing models against flat timing, are recorded in `views_first.rst <views_first.rst>`_.
+
+The kit's extra DRC rules on the frozen layout are recorded in `drc_extra.rst <drc_extra.rst>`_, and
+the attempt to bring the kit's SRAM layouts into the sign-off decks in `macro_layout.rst
+<macro_layout.rst>`_.
