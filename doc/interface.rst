@@ -306,7 +306,10 @@ Raster limits
 
 The block needs a minimum line period and a minimum vertical blanking. The
 line period must be at least W/2 + 16 clocks, and long enough for the
-matcher's search queue. The output latency sets 17 blanking lines, and the
+matcher's search queue. In hold, where the matcher is stopped, the video path
+alone sets the bound, and the line period may be as short as W/2 + 13 clocks
+(specification, section *Video path*, subsection *Minimum horizontal
+blanking*). The output latency sets 17 blanking lines, and the
 searches and the estimator's fit can set more. The table gives the limits for
 the rasters in use. They are derived in the specification, section *Raster
 minimums*, from the section *Matcher*, subsection *Raster minimums of the

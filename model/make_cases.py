@@ -315,6 +315,19 @@ def case_narrow():
     return case
 
 
+def case_short_line():
+    case = Case("short_line", "Hold at the video path's own shortest line period of W/2 + 13 clocks, where pair 0 "
+                "of output line 0 reaches the generator's head in the clock that takes it.", model.Scene(9),
+                height=24, line_period=WIDTH // 2 + 13, vertical_blanking=17)
+    open_loop(case, model.IDENTITY)
+    sets = [model.parameters_from_real(-4.75, 0.012, -0.02, 0.0), model.parameters_from_real(6.5, -0.008, 0.015, 2.0e-5)]
+    for index, params in enumerate(sets):
+        case.write_parameters(params)
+        note_corners(case, params)
+        case.frame(model.parameters_to_real(params), expect=parameter_reads() if index < len(sets) - 1 else ())
+    return case
+
+
 # loop cases
 def loop_reads():
     return list(model.PARAM_ADDRESSES) + list(model.FIT_ADDRESSES) + [A["STATUS"], A["FRAME_COUNT"]]
@@ -703,7 +716,7 @@ def case_negative_products():
 
 
 VIDEO_CASES = [case_idle, case_hold, case_keystone, case_limits, case_limits_wide, case_line_zero, case_bank_conflict,
-               case_narrow]
+               case_narrow, case_short_line]
 LOOP_CASES = [
     case_workload,
     case_parallax_one_pass,

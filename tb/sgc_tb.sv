@@ -1734,6 +1734,7 @@ module sgc_tb;
           run_case("limits_wide");
           run_case("line_zero");
           run_case("narrow");
+          run_case("short_line");
         end
         "search": begin
           run_case("parallax_one_pass");
