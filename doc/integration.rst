@@ -11,8 +11,10 @@ What is seen at its ports is specified in *Ouarzazate-SGC interface*, and
 this guide does not repeat it.
 
 Every figure in this guide comes from the frozen layout of run 18, built from
-commit 6f90869, unless a table names another source. The DEF, the extracted
-parasitics and the chain list of that run are the ones measured here.
+commit 6f90869, unless a table names another source. Run 19, the release
+build of commit 53d762b, rebuilt that layout exactly from a clean checkout
+(the same DEF and parasitics, and the same GDS but for its time stamps), and
+its sign-off gave the same figures.
 
 Outline and pins
 ================
@@ -467,7 +469,8 @@ Views
 routed layout in ``build/flow/``. To build them from a copy of an earlier run,
 give its folder as ``ROUTED``, and its netlist and parasitics as
 ``POWER_NETLIST`` and ``POWER_SPEF`` for the power ratios. ``make gds``
-rebuilds the layout of run 18 exactly from commit 6f90869. Each view is read
+rebuilds the layout of run 18 exactly, through the ECO stage, which finds
+nothing to repair on it. Each view is read
 back by OpenROAD beside the routed netlist once it is written, and its pins
 must match the netlist's 526 ports.
 
@@ -489,18 +492,23 @@ must match the netlist's 526 ports.
      - routed netlist, 223,737 instances with fill and 40 antenna diodes
      - supply connections
    * - SDC
-     - the constraints of each mode (``func``, ``capture``, ``shift``) and
-       a standalone set, without the board's driving cell
-     - the board's driver, which your constraints give
+     - one standalone file for each mode (``sgc_top_func.sdc``,
+       ``sgc_top_capture.sdc``, ``sgc_top_shift.sdc``) with plain numbers
+       for each corner, chosen by the Tcl variable ``sgc_corner``, and
+       ``sgc_top_model.sdc``, the functional file without the board's
+       driving cell, from which the models are written
+     - nothing that sign-off reads: each file read back on the hand-off
+       netlist and parasitics gives sign-off's slack within 2%
    * - SPEF
-     - routed extraction at the slow, typical and fast corners, with the
-       capacitance scaled by 1.12, 1 and 0.88
+     - routed extraction at the slow, typical and fast corners, made as
+       sign-off makes it, with the capacitance scaled by 1.12, 1 and 0.88
      - coupling to your wires on TopMetal2 over the block, and the supply
        nets
    * - Liberty
      - timing model at the slow, typical and fast corners, one session a
-       corner, from the ``func`` constraints, with the insertion delay of
-       each clock
+       corner, from ``sgc_top_model.sdc``, with the insertion delay of each
+       clock; within 1.3% of flat timing on the ports checked, except the
+       hold of ``ahb_hsel``, 13 to 33 ps pessimistic
      - the crossing bounds, the asynchronous reset inputs and the scan modes
    * - Power
      - idle and hold power as ratios of full load, with the net activity
@@ -515,36 +523,50 @@ and ``scan_en``, ``test_mode`` and the eight unread AHB inputs have no arc.
 Constraints the chip must carry
 -------------------------------
 
-.. note::
+Each model holds one timing view of the functional mode. Your timing must
+carry the following for what it leaves out (run record *Hand-off views of
+run 18*, section *What the models leave out*).
 
-   This list is provisional. It is derived from ``constraints/*.sdc`` and
-   the crossing entries of ``signoff/sgc.toml``, and the exact list will
-   replace it.
+.. list-table:: What the timing models leave out
+   :header-rows: 1
+   :widths: 45 55
 
-   * ``core_clk``, ``ahb_clk`` and ``fs_clk`` are asynchronous to each
-     other. Inside the block, paths between ``ahb_clk`` and ``core_clk`` are
-     bounded to 10 ns without clock latency and have no hold check, and
-     ``fs_clk`` has no crossing.
-   * In ``func`` each reset port reaches only its two-stage synchronizers,
-     and the wire to them is bounded to 5 ns with no hold check.
-   * In ``capture`` each reset reaches every flip-flop of its domain,
-     bounded to 10 ns with no hold check, and the tester moves resets only
-     while the clocks stand. In ``shift`` the resets are held high.
-   * In ``func`` and ``capture`` the scan ports have input and output
-     delays of 2 ns against their chain's clock. In ``shift`` every clock is
-     100 ns with 3 ns setup uncertainty, the scan ports and ``scan_en`` have
-     delays of 40 ns, and paths from and to the functional ports are bounded
-     to 40 ns.
+   * - Left out
+     - Constraint that you carry
+   * - the crossings between ``ahb_clk`` and ``core_clk`` inside the block,
+       bounded to 10 ns without clock latency and without hold
+     - none on the ports, since every crossing lies inside the block and is
+       checked at its sign-off; keep the three clocks asynchronous to each
+       other
+   * - the asynchronous reset inputs, which the models write as setup arcs
+       against their synchronizer's clock, with no hold arc
+     - ``set_false_path -hold`` to the three reset pins, and a
+       ``set_max_delay -ignore_clock_latency`` on your reset wires within
+       what the block leaves of its 5 ns bound; at the slow corner
+       ``core_rst_n`` uses 1.34 ns inside the block, ``fs_rst_n`` 1.26 ns
+       and ``ahb_rst_n`` 0.55 ns
+   * - scan shift and capture; ``scan_en`` and ``test_mode`` have no arc,
+       and the scan ports carry only the 2 ns functional budgets
+     - ``scan_en`` and ``test_mode`` held low in the functional mode; time
+       shift and capture flat, with the hand-off netlist, parasitics and
+       ``sgc_top_shift.sdc`` or ``sgc_top_capture.sdc``
+   * - the board's driving cell
+     - your own drivers on the block's inputs, clock ports included
+   * - the derate on the block's output delays
+     - your 5% early and late cell derate on the block's instance
 
 Sign-off status
 ===============
 
-The block is not signed off. The whole sign-off run of run 18, at commit
-6f90869, passed every check but DRC, whose only failing rule is NW.b1.
+The block is not signed off. Run 19, the whole ``make signoff`` of commit
+53d762b from a clean checkout, rebuilt the layout of run 18 exactly and ended
+``SIGNOFF OPEN``: 30 checks pass and DRC is open on its only failing rule,
+NW.b1. The ``--release`` run of the same build ends ``SIGNOFF FAIL`` on that
+rule alone, because a release allows no pending row.
 
-.. list-table:: Whole sign-off of run 18 (``signoff run signoff/sgc.toml``)
+.. list-table:: Whole sign-off of run 19 (``make signoff``, commit 53d762b)
    :header-rows: 1
-   :widths: 16 12 12 60
+   :widths: 16 14 12 58
 
    * - Check
      - Result
@@ -553,7 +575,7 @@ The block is not signed off. The whole sign-off run of run 18, at commit
    * - lock
      - pass
      - 2 of 2
-     - locked limits unchanged
+     -
    * - design
      - pass
      - 14 of 14
@@ -561,7 +583,7 @@ The block is not signed off. The whole sign-off run of run 18, at commit
    * - bench
      - pass
      - 17 of 17
-     - twelve testbench runs pass, 100% pair rate
+     - twelve runs, pair rate 100%
    * - coverage
      - pass
      - 3 of 3
@@ -569,23 +591,23 @@ The block is not signed off. The whole sign-off run of run 18, at commit
    * - mutants
      - pass
      - 2 of 2
-     - 26 of 30 caught, control 20 of 20
+     - 27 of 30 (90%), control 20 of 20
    * - gatesim
      - pass
      - 24 of 24
-     - twelve runs on the synthesized and on the routed netlist
+     -
    * - size
      - pass
      - 2 of 2
-     - 67,603 cells, buffers and ties aside
+     -
    * - equiv
      - pass
      - 6 of 6
-     - routed netlist equal to the synthesized one
+     -
    * - rtl
      - pass
      - 7 of 7
-     - 338 of 37,433 compare points rest on random cycles
+     -
    * - structure
      - pass
      - 7 of 7
@@ -593,6 +615,10 @@ The block is not signed off. The whole sign-off run of run 18, at commit
    * - crossings
      - pass
      - 10 of 10
+     -
+   * - frozen
+     - not applicable
+     -
      -
    * - placement
      - pass
@@ -609,7 +635,7 @@ The block is not signed off. The whole sign-off run of run 18, at commit
    * - routing
      - pass
      - 6 of 6
-     - no violation, open or short, nothing above TopMetal1
+     - 0 violations, opens and shorts
    * - antenna
      - pass
      - 1 of 1
@@ -621,15 +647,15 @@ The block is not signed off. The whole sign-off run of run 18, at commit
    * - ir
      - pass
      - 2 of 2
-     - 0.736% VDD, 0.731% VSS (at most 1.6%)
+     - 0.736% on VDD, 0.731% on VSS (at most 1.6%)
    * - drc
-     - fail
+     - open (pending)
      - 3 of 4
-     - 1,794 NW.b1 markers
+     - 1,794 markers, all NW.b1 (pending, tool item)
    * - lvs
      - pass
      - 11 of 11
-     - the SRAMs as black boxes
+     - 223,737 instances, no fault; the kit's SRAMs as black boxes
    * - corners
      - pass
      - 15 of 15
@@ -641,8 +667,7 @@ The block is not signed off. The whole sign-off run of run 18, at commit
    * - slack
      - pass
      - 54 of 54
-     - setup +0.243 ns (slow), hold +0.288, +0.173 and +0.096 ns (slow,
-       typical, fast)
+     - setup +0.243 ns (func, slow), hold +0.096 ns (fast); TNS 0 everywhere
    * - clocks
      - pass
      - 33 of 33
@@ -662,23 +687,36 @@ The block is not signed off. The whole sign-off run of run 18, at commit
    * - exceptions
      - pass
      - 3 of 3
-     - 25 exceptions, each with its reason
-   * - goals
+     -
+   * - rebuilt
      - pass
-     - 1 of 1
-     - pair rate 100%
-   * - frozen, rebuilt, levels, faults, record
+     - 4 of 4
+     - committed abstract and models equal the rebuilt ones
+   * - levels
      - not applicable
      -
      -
+   * - goals
+     - pass
+     - 3 of 3
+     - die area 9,893,092 µm², pair rate 100%
+   * - faults
+     - not applicable
+     -
+     -
+   * - record
+     - pass
+     - 16 of 16
+     - every figure within 2% of ``runs/signoff.csv``
 
 The NW.b1 markers all lie within 1.8 µm of an SRAM. The sign-off deck reads
-each SRAM as a black box that keeps its NWell but not the taps that tie it,
-so each well reads as a net of its own. The row stands in ``signoff/pending``
-as a tool item. ``make wells`` stands in for the rule: on the routed GDS of
-run 18 with the SRAMs' own layouts the kit's NWell rules give 0 markers, each
-SRAM alone gives 0, and every sign-off marker lies within 1.8 µm of an SRAM
-footprint. Run again at commit 44e768d with the pending row in place, the
-same layout gives ``SIGNOFF OPEN sgc (not signed off): 29 passed; open:
-drc``. The kit's extra
-DRC rules were not run, and density was not checked.
+each of the kit's SRAMs as a black box that keeps its NWell but not the taps
+that tie it, so each well reads as a net of its own. Naming the kit's SRAM
+layouts as the macros' layouts does not change this, since the deck still
+takes the kit's cells as black boxes. The row stands in ``signoff/pending``
+as a tool item, and ``make wells`` stands in for the rule: on the routed GDS
+with the SRAMs' own layouts the kit's NWell rules give 0 markers, each SRAM
+alone gives 0, and every sign-off marker lies within 1.8 µm of an SRAM
+footprint. The kit's extra DRC rules, which a release of this size leaves
+out, were run once on the same layout and gave no marker beyond NW.b1.
+Density was not checked.

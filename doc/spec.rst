@@ -1128,7 +1128,8 @@ this specification and the interface document.
 
 All twelve runs pass in the sign-off bench at four engines, in the whole
 sign-off run of the frozen layout (run record *Sign-off of the frozen
-layout*). Builds with 8 and 12 engines are synthesized (run record *Cell
+layout*) and again in run 19, the whole ``make signoff`` from a clean
+checkout (run record *Whole sign-off from a clean checkout*). Builds with 8 and 12 engines are synthesized (run record *Cell
 counts by engine count*), and no simulation of them is recorded. They need
 their own blanking on the test raster (section *Raster minimums*).
 
