@@ -187,6 +187,15 @@ count of markers.
      - 0
      - 1.444
      - `outline_frozen.rst <outline_frozen.rst>`_
+   * - 19
+     - whole ``make signoff`` from a clean checkout of 53d762b, ECO stage, run 18's layout rebuilt
+     - 0.160
+     - 0.00
+     - 0.103
+     - none
+     - 0
+     - 1.444
+     - `signoff_clean.rst <signoff_clean.rst>`_, `release_1_0.rst <release_1_0.rst>`_
 
 From run 17 on, the flow extracts the routes with sign-off's cut resistances and its capacitance
 scales of 1.12 at the slow corner and 0.88 at the fast one, so its slacks read somewhat below
@@ -206,7 +215,9 @@ that commit, met setup with +0.302 ns.
 
 The first whole sign-off run, on the layout of run 15, is recorded in
 `signoff_first.rst <signoff_first.rst>`_, and that of the frozen layout of run 18 in
-`signoff_frozen.rst <signoff_frozen.rst>`_.
+`signoff_frozen.rst <signoff_frozen.rst>`_. The whole ``make signoff`` of run 19 from a clean checkout is
+recorded in `signoff_clean.rst <signoff_clean.rst>`_, and release 1.0, built from the same checkout, in
+`release_1_0.rst <release_1_0.rst>`_.
 
 The power ratios, the SRAM-enable check and their failures on bad inputs are recorded in
 `power_first.rst <power_first.rst>`_, and the gating, four-state and region checks in
