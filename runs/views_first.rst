@@ -52,15 +52,15 @@ Constraints
 
 Each mode's constraints are written by ``flow/handoff_sdc.tcl`` from ``constraints/MODE.sdc`` into
 ``sgc_top_func.sdc``, ``sgc_top_capture.sdc`` and ``sgc_top_shift.sdc``. The port budgets become plain
-delays against the block's clock ports, and the helpers of the sign-off command are no longer sourced.
+delays against the block's clock ports, and the sign-off command's SDC procedures are no longer sourced.
 Comments, clocks, uncertainty, derates, case analysis, the board's driving cell and load, and the
 crossing and reset bounds are copied as they stand. Sign-off sets the analysis type and propagates the
 clocks in its own session, so these two lines are added.
 
 A budget counts from a clock's arrival at its registers, which moves with the corner (``core_clk``
 arrives at 4.033 ns on average at the slow corner and at 1.707 ns at the fast corner). One session for
-each mode and corner (``flow/clock_arrivals.tcl``) reads the mode's own constraints with sign-off's
-helpers and records the register nearest the mean with its early and late arrival. Each file then holds
+each mode and corner (``flow/clock_arrivals.tcl``) reads the mode's own constraints with sign-off's SDC
+procedures and records the register nearest the mean with its early and late arrival. Each file then holds
 a branch for each corner, which you select with the Tcl variable ``sgc_corner`` before reading it.
 
 The first version counted the budgets from the mean arrival itself. Its read-back missed sign-off's
