@@ -7,7 +7,7 @@ the abstract and timing models that sign-off holds against the committed ones, t
 ``signoff run signoff/sgc.toml`` on 8 jobs and every project check. The layout stages ran on their
 pinned thread counts (4, and 8 for the route stage)::
 
-    git clone /work/main clean && cd clean && ln -s /var/cache/sgc-clean-build build
+    git clone REPOSITORY clean && cd clean && ln -s EMPTY_FOLDER build
     SIGNOFF_THREADS=8 make signoff
 
 The sign-off run ended ``SIGNOFF OPEN``, with 30 checks passed and DRC open on its pending row.
