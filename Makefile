@@ -276,7 +276,7 @@ VIEW_FILES := $(VIEWS)/sgc_top.gds $(VIEWS)/sgc_top.lef $(VIEWS)/sgc_top.v $(VIE
 VIEW_CHECKS := $(VIEWS)/checks/readback.txt $(VIEWS)/checks/lef.txt $(VIEWS)/checks/models.txt
 CLOCK_CORNERS := slow fast
 VIEW_CLOCKS := $(CLOCK_CORNERS:%=$(VIEWS)/sgc_top_clocks_%.txt)
-VIEW_SCRIPTS := flow/views.tcl flow/view_setup.tcl flow/check_views.tcl flow/extract_views.tcl \
+VIEW_SCRIPTS := flow/views.tcl flow/view_setup.tcl flow/check_views.tcl flow/extract_views.tcl flow/extract.tcl \
 	flow/clock_arrivals.tcl flow/handoff_sdc.tcl flow/readback_sdc.tcl flow/compare_signoff.tcl \
 	flow/check_lef.tcl flow/compare_models.tcl
 VIEWS_STAMP := $(VIEWS)/stamps/views.sha256
@@ -423,7 +423,7 @@ signoff: $(VIEWS)/sgc_top.lef $(VIEW_CORNERS:%=$(VIEWS)/sgc_top_%.lib)
 $(VIEWS)/sgc_top_%.saif: build/checks/power/%/nets.saif
 	cp $< $@
 
-$(VIEWS)/sgc_top_power.txt: power checks/power/table.tcl
+$(VIEWS)/sgc_top_power.txt: power checks/power/table.tcl checks/power/results.tcl
 	tclsh checks/power/table.tcl $(POWER_RESULTS) $(POWER_IDLE_LIMIT_PCT) $(POWER_HOLD_LIMIT_PCT) "typ 1.20 V 25 C" $@
 	cat $@
 

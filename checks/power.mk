@@ -95,7 +95,7 @@ $(POWER_RUN_NAMES:%=$(POWER_OUT)/%/power.txt): $(POWER_OUT)/%/power.txt: $(POWER
 POWER_RESULTS := $(POWER_OUT)/$(POWER_FULL_RUN)/power.txt $(POWER_OUT)/$(POWER_IDLE_RUN)/power.txt \
 	$(POWER_OUT)/$(POWER_HOLD_RUN)/power.txt
 
-power: $(POWER_RESULTS) checks/power/ratios.tcl
+power: $(POWER_RESULTS) checks/power/ratios.tcl checks/power/results.tcl
 	tclsh checks/power/ratios.tcl $(POWER_RESULTS) $(POWER_IDLE_LIMIT_PCT) $(POWER_HOLD_LIMIT_PCT) $(POWER_OUT)/ratios.txt
 
 # Macro enables in idle and hold

@@ -1,6 +1,6 @@
 # Clock tree figures of the routed layout
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] view_setup.tcl]
 set corner $::env(CLOCK_CORNER)
 if {![dict exists $corner_libs $corner]} {
     puts "clocks: FAIL no corner $corner in the settings, only [dict keys $corner_libs]"
@@ -16,14 +16,7 @@ foreach input [list $::env(CLOCK_DEF) $::env(CLOCK_SPEF) $::env(CLOCK_SDC)] {
 # Read one corner
 # Each corner is timed in a session of its own, because with several corners loaded the arrivals of
 # one corner take the other's cell delays.
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-    read_lef $lef
-}
-foreach lib [dict get $corner_libs $corner] {
-    read_liberty $lib
-}
+read_view_libraries $corner
 puts "clocks: reading $::env(CLOCK_DEF)"
 read_def $::env(CLOCK_DEF)
 puts "clocks: reading $::env(CLOCK_SPEF)"

@@ -6,29 +6,7 @@ if {[llength $argv] != 6} {
 }
 lassign $argv full_file idle_file hold_file idle_limit hold_limit output
 
-proc read_result {path} {
-    set handle [open $path]
-    set result [dict create]
-    while {[gets $handle line] >= 0} {
-        if {![regexp {^(\S+) (.*)$} $line -> key value]} {
-            close $handle
-            error "$path: unparsed line '$line'"
-        }
-        dict set result $key $value
-    }
-    close $handle
-    foreach key {run netlist spef window_ps standard_mw relay_mw} {
-        if {![dict exists $result $key]} {
-            error "$path holds no $key"
-        }
-    }
-    foreach key {standard_mw relay_mw} {
-        if {![string is double -strict [dict get $result $key]] || [dict get $result $key] < 0} {
-            error "$path: $key is '[dict get $result $key]'"
-        }
-    }
-    return $result
-}
+source [file join [file dirname [info script]] results.tcl]
 
 # Read the three runs
 if {[catch {

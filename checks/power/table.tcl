@@ -7,29 +7,19 @@ if {[llength $argv] != 7} {
 lassign $argv full_file idle_file hold_file idle_limit hold_limit corner output
 
 # Read the three runs
+source [file join [file dirname [info script]] results.tcl]
 set results [dict create]
-foreach {mode path} [list full $full_file idle $idle_file hold $hold_file] {
-    if {![file readable $path]} {
-        puts "power table: FAIL $path is missing"
-        exit 1
-    }
-    set handle [open $path]
-    set result [dict create]
-    while {[gets $handle line] >= 0} {
-        if {![regexp {^(\S+) (.*)$} $line -> key value]} {
-            puts "power table: FAIL $path: unparsed line '$line'"
-            exit 1
+if {[catch {
+    foreach {mode path} [list full $full_file idle $idle_file hold $hold_file] {
+        set result [read_result $path]
+        if {![dict exists $result unknown_pct]} {
+            error "$path holds no unknown_pct"
         }
-        dict set result $key $value
+        dict set results $mode $result
     }
-    close $handle
-    foreach key {run netlist spef window_ps unknown_pct standard_mw relay_mw} {
-        if {![dict exists $result $key]} {
-            puts "power table: FAIL $path holds no $key"
-            exit 1
-        }
-    }
-    dict set results $mode $result
+} message]} {
+    puts "power table: FAIL $message"
+    exit 1
 }
 
 # Write one line a run
