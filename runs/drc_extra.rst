@@ -3,7 +3,7 @@ Extra DRC rules on the frozen layout
 
 The sign-off DRC runs the kit's main rules. Its extra rules, which a release of a design over 10,000
 cells leaves out, had never been run on this block. This run gives them to the routed layout of run 18
-once, to find whether the design breaks any of them.
+(commit 6f90869) once, to find whether the design breaks any of them.
 
 Run
 ---

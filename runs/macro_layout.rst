@@ -1,7 +1,7 @@
 SRAM layouts in the sign-off decks
 ==================================
 
-The sign-off DRC of the frozen layout (run 18) fails one rule, NW.b1, with 1,794 markers at the SRAMs,
+The sign-off DRC of the frozen layout (run 18, commit 6f90869) fails one rule, NW.b1, with 1,794 markers at the SRAMs,
 because the deck's copy of the kit's SRAMs keeps their NWell but not the taps that tie it
 (`signoff_frozen.rst <signoff_frozen.rst>`_). The sign-off command takes a macro of your own with its
 layout when its entry names a ``gds`` and a ``netlist``. This run tried that route for the kit's two
