@@ -7,7 +7,8 @@ SYNTH = gatesyn tools/synth.tcl
 SYNTH_SUMMARY = grep -E '^(cells|registers|area|worst slack|total negative slack) '
 
 # Layout: one script a stage, then a scan of its log
-PNR = laypnr -threads $(THREADS) -no_splash -exit
+PNR_HOOKS := tools/layout_hooks.tcl
+PNR = LAYOUT_HOOKS=$(PNR_HOOKS) laypnr -threads $(THREADS) -no_splash -exit
 PNR_LOG = -log
 PNR_CHECK_LOG = tools/check_log.sh
 PNR_OVERFLOW = grep -E 'GRT-9010|GRT-9011'
