@@ -30,7 +30,7 @@ define write_stamp
 	@{ echo "$(1)"; sha256sum $(filter-out FORCE,$^); } > $@.new || { rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
-LAYOUT_COMMON := constraints/func.sdc constraints/flow.sdc flow/settings.tcl flow/setup.tcl tools/tools.mk
+LAYOUT_COMMON := constraints/func.sdc constraints/flow.sdc flow/settings.tcl flow/setup.tcl tools/tools.mk $(PNR_HOOKS)
 
 .PHONY: FORCE
 FORCE:

@@ -20,8 +20,7 @@ foreach inst [$block getInsts] {
 
 # Build the trees of all three clocks
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-    -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
-    -max_skew $cts_max_skew
+    -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -85,10 +84,11 @@ proc earliest_capture {inst} {
 
 # Hang each line macro on an early branch of its own tree
 # The branch starts from the tree net nearest to the macro's clock pin whose driver is clocked early enough
-# and has room under the fanout limit, allowing for the branch's own wire. Each branch is timed with the ones
-# before it in place, and a macro that still comes out late is hung again from an earlier net.
+# and has room under the fanout limit, allowing for the branch's own wire. Where no net is that early, as on
+# a short tree whose gate stands far from the macro, the earliest net serves. Each branch is timed with the
+# ones before it in place, and a macro that still comes out late is hung again from an earlier net.
 set capture_search_depth 4
-proc hang_macro {inst original index lead} {
+proc hang_macro {inst original index lead {fallback 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set name [$inst getName]
@@ -98,6 +98,7 @@ proc hang_macro {inst original index lead} {
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set best ""
     set best_distance 0
+    set earliest ""
     set pending [list $original]
     while {[llength $pending]} {
         set net [lindex $pending 0]
@@ -119,15 +120,25 @@ proc hang_macro {inst original index lead} {
         set box [[$driver getInst] getBBox]
         set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
         set arrival [lindex [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" slow] 1]
-        if {$arrival + $distance * $::macro_branch_delay / $dbu > $target} continue
+        set estimate [expr {$arrival + $distance * $::macro_branch_delay / $dbu}]
+        if {$earliest eq "" || $estimate < $earliest_estimate} {
+            set earliest [list $net $distance $box]
+            set earliest_estimate $estimate
+        }
+        if {$estimate > $target} continue
         if {$best eq "" || $distance < $best_distance} {
             set best $net
             set best_distance $distance
             set driver_box $box
         }
     }
-    if {$best eq ""} {
+    if {$best eq "" && !$fallback} {
         return ""
+    }
+    if {$best eq ""} {
+        lassign $earliest best best_distance driver_box
+        puts [format "cts: no tree net is early enough for %s, the earliest one is %.3f ns late" $name \
+            [expr {$earliest_estimate - $target}]]
     }
 
     # Drive the branch from a buffer beside the tree net's driver, so that the tree net itself stays short,
@@ -161,10 +172,7 @@ proc macro_lead {inst} {
 set branches {}
 set index 0
 foreach {inst original} $line_macros {
-    set buffer [hang_macro $inst $original $index $macro_branch_lead]
-    if {$buffer eq ""} {
-        error "cts: no tree net is early enough for [$inst getName]"
-    }
+    set buffer [hang_macro $inst $original $index $macro_branch_lead 1]
     dict set branches $index [list $inst $original $buffer $macro_branch_lead]
     incr index
 }
@@ -189,7 +197,7 @@ for {set round 1} {$round <= $macro_branch_rounds} {incr round} {
         set earlier [expr {$lead + $macro_branch_step}]
         set buffer [hang_macro $inst $original $index $earlier]
         if {$buffer eq ""} {
-            set buffer [hang_macro $inst $original $index $lead]
+            set buffer [hang_macro $inst $original $index $lead 1]
         } else {
             set lead $earlier
         }
@@ -372,7 +380,7 @@ foreach corner {slow fast} {
 # Repair electrical limits, then setup and hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 global_connect

@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin 25
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 set changed_cells {}
 foreach inst [$block getInsts] {
@@ -50,33 +50,8 @@ puts "route: slew and hold repair touched [dict size $touched_nets] nets"
 global_route -end_incremental
 detailed_route {*}$route_args
 
-# Repair antennas and route again
-# Each round adds diodes beside the gates and reroutes around them, so a few rounds cost little next to
-# the first route.
-set antenna_round 0
-while {[check_antennas] > 0 && $antenna_round < $antenna_rounds} {
-    incr antenna_round
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_ratio_margin
-    global_connect
-    detailed_route {*}$route_args
-}
-set antenna_nets [check_antennas]
-puts "route: $antenna_nets nets break the antenna rules after $antenna_round rounds of repair"
-
-# Fill the empty sites
-# The kit's decap cells break M1.b beside routed wires, so only plain fill cells go in.
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-foreach net_name {VDD VSS} {
-    check_power_grid -net $net_name
-}
-
-# Count the router's markers
-set drc_file [open $out_dir/detail_route_drc.rpt]
-set markers [regexp -all -line {^violation type:} [read $drc_file]]
-close $drc_file
-puts "route: $markers router violations"
+# Repair antennas, fill and count the markers
+finish_route route $route_args $out_dir/detail_route_drc.rpt
 
 # Write the routed design before extraction, which drops the router's patches
 write_db $out_dir/routed.odb

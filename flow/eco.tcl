@@ -4,28 +4,6 @@ source [file dirname [info script]]/settings.tcl
 set out_dir $::env(OUT_DIR)
 set start_db $out_dir/routed.odb
 
-# Give the SRAMs' output load limit in pF
-# The kit's SRAM Liberty sets max_capacitance on A_DOUT to 6.4e-14, a figure in farads, which counts
-# every SRAM read net as a violation. The stage reads run-time copies with 0.064 pF, as sign-off does.
-set liberty_dir $out_dir/eco_liberty
-file mkdir $liberty_dir
-foreach corner {slow fast} {
-    set libs {}
-    foreach lib [dict get $corner_libs $corner] {
-        set source [open $lib]
-        set text [read $source]
-        close $source
-        if {[regsub -all {(max_capacitance\s*:\s*)"6\.4e-14"} $text {\10.064} text] > 0} {
-            set lib $liberty_dir/[file tail $lib]
-            set target [open $lib w]
-            puts -nonewline $target $text
-            close $target
-        }
-        lappend libs $lib
-    }
-    dict set corner_libs $corner $libs
-}
-
 # Time the ports against the built tree
 set ::clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
@@ -112,7 +90,7 @@ if {[dict get $found setup] > 0} {
     repair_timing -setup -setup_margin $route_setup_margin
 }
 if {[dict get $found hold] > 0} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 }
 
 # Legalize new, resized and moved cells around the locked rest
@@ -173,30 +151,8 @@ set route_args [list -bottom_routing_layer $min_signal_layer -top_routing_layer 
     -output_drc $out_dir/eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
-# Repair antennas and route again
-set antenna_round 0
-while {[check_antennas] > 0 && $antenna_round < $antenna_rounds} {
-    incr antenna_round
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_ratio_margin
-    global_connect
-    detailed_route {*}$route_args
-}
-set antenna_nets [check_antennas]
-puts "eco: $antenna_nets nets break the antenna rules after $antenna_round rounds of repair"
-
-# Fill the empty sites again
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-foreach net_name {VDD VSS} {
-    check_power_grid -net $net_name
-}
-
-# Count the router's markers
-set drc_file [open $out_dir/eco_drc.rpt]
-set markers [regexp -all -line {^violation type:} [read $drc_file]]
-close $drc_file
-puts "eco: $markers router violations"
+# Repair antennas, fill and count the markers
+finish_route eco $route_args $out_dir/eco_drc.rpt
 
 # Write the changed design before extraction, which drops the router's patches
 write_db $out_dir/final.odb

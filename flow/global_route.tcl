@@ -34,7 +34,7 @@ global_route -start_incremental
 if {[worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 global_connect

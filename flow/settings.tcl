@@ -70,9 +70,9 @@ set scan_enable_tree_cell sg13g2_buf_4
 
 # Clock trees
 # Liberty's fanout limit of 8 binds clock nets too, so no leaf cluster holds more than 8 sinks. The skew
-# bound keeps the tree builder from spending skew on data paths.
+# bound keeps the tree builder from spending skew on data paths. The tree builder spaces its buffers
+# itself, since a fixed distance strings a buffer every few rows across the die.
 set cts_cluster_size 8
-set cts_buffer_distance 160.0
 set cts_max_skew 0.25
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
@@ -96,9 +96,12 @@ set scan_end_skew 0.3
 
 # Timing repair after the tree
 # The estimates before routing read wire-heavy paths, such as the resampler's bank select, about half
-# a nanosecond better than the extracted routes at the slow corner, so setup keeps that much back.
+# a nanosecond better than the extracted routes at the slow corner, so setup keeps that much back. Hold
+# repair buffers only the ends below its margin, where the layout tool's hook allows, and sign-off reads
+# fast-corner hold about 7 ps below the route stage's extraction, so the margin keeps 0.1 ns at sign-off.
 set setup_margin 0.4
-set hold_margin 0.05
+set hold_margin 0.11
+set hold_repair_options {}
 
 # Global routing
 # Metal2 and Metal3 keep about a third of their tracks for pin access. The layers above are counted
@@ -124,3 +127,9 @@ set route_setup_margin 0.05
 # Floorplan checks
 set region_utilization_max 0.60
 set scan_length_spread_max 1
+
+# Layout tool hooks
+# A hook file can add the layout tool's own options to the commands above.
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
