@@ -8,7 +8,7 @@ GATED_SHARE_MIN ?= 92
 REGION_UTILIZATION_MAX ?=
 FOUR_STATE_MODE ?= normal
 
-.PHONY: gating four-state regions wells
+.PHONY: gating four-state regions wells classes
 
 # Share of flip-flops behind a clock gate in the netlist
 gating:
@@ -56,3 +56,21 @@ WELLS_MARKERS ?= build/signoff/full/drc/wells.lyrdb
 
 wells:
 	python3 checks/wells.py $(WELLS_GDS) $(WELLS_DEF) $(WELLS_MARKERS) --out build/checks/wells
+
+# Standard cells of a routed layout by class, with leakage and wire length
+# The placed layout beside the DEF tells the buffer trees planned before placement from setup repair.
+CLASSES_DEF ?= build/flow/final.def
+CLASSES_PLACED_DEF ?= $(dir $(CLASSES_DEF))place.def
+CLASSES_OUT ?= build/checks/classes
+
+classes:
+	mkdir -p $(CLASSES_OUT)
+	rm -f $(CLASSES_OUT)/classes.log $(CLASSES_OUT)/classes.txt
+	@CLASSES_DEF=$(CLASSES_DEF) CLASSES_PLACED_DEF=$(CLASSES_PLACED_DEF) CLASSES_REPORT=$(CLASSES_OUT)/classes.txt \
+	    openroad -exit -no_init -no_splash -threads $(THREADS) checks/classes.tcl > $(CLASSES_OUT)/classes.log 2>&1; \
+	status=$$?; grep -E '^(classes|CLASSES)' $(CLASSES_OUT)/classes.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^CLASSES REPORT' $(CLASSES_OUT)/classes.log; then \
+	    grep -q '^CLASSES FAIL' $(CLASSES_OUT)/classes.log || { tail -5 $(CLASSES_OUT)/classes.log; echo "CLASSES FAIL OpenROAD stopped with exit $$status"; }; \
+	    exit 1; \
+	fi
+	@cat $(CLASSES_OUT)/classes.txt
