@@ -13,7 +13,9 @@ NETLIST := $(BUILD)/synth/sgc_top.v
 LAYOUT_ENV := NETLIST=$(NETLIST) SDC=constraints/flow.sdc OUT_DIR=$(BUILD)
 # The sign-off command's own thread count, apart from the layout stages', whose results follow theirs
 SIGNOFF_THREADS ?= $(THREADS)
-SIGNOFF := signoff run -j $(SIGNOFF_THREADS) signoff/sgc.toml
+# Extra options of the sign-off command, such as --record, which renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
+SIGNOFF := signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) signoff/sgc.toml
 
 .PHONY: picture cases mutants coverage all synth engines floorplan place cts global-route scan-shift scan-shift-final route gds eco equivalence early check-floorplan bench ci signoff views clean
 .DELETE_ON_ERROR:
