@@ -377,6 +377,10 @@ foreach corner {slow fast} {
         [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 
+# Keep the port buffers
+# Setup repair can replace a port's buffer with an inverter, and every port must meet a buffer first.
+set_dont_touch [get_cells -quiet {input* output*}]
+
 # Repair electrical limits, then setup and hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
