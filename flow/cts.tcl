@@ -85,8 +85,10 @@ proc earliest_capture {inst} {
 # Hang each line macro on an early branch of its own tree
 # The branch starts from the tree net nearest to the macro's clock pin whose driver is clocked early enough
 # and has room under the fanout limit, allowing for the branch's own wire. Where no net is that early, as on
-# a short tree whose gate stands far from the macro, the earliest net serves. Each branch is timed with the
-# ones before it in place, and a macro that still comes out late is hung again from an earlier net.
+# a short tree whose gate stands far from the macro, the earliest net serves. Only buffers drive a branch,
+# since a clock gate is a small cell and heads on its output delay the whole gated tree. Each branch is
+# timed with the ones before it in place, and a macro that still comes out late is hung again from an
+# earlier net.
 set capture_search_depth 4
 proc hang_macro {inst original index lead {fallback 0}} {
     set block [ord::get_db_block]
@@ -117,6 +119,7 @@ proc hang_macro {inst original index lead {fallback 0}} {
             }
         }
         if {$driver eq "" || $loads >= $::cts_cluster_size} continue
+        if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
         set box [[$driver getInst] getBBox]
         set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
         set arrival [lindex [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" slow] 1]
