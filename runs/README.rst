@@ -196,6 +196,16 @@ count of markers.
      - 0
      - 1.444
      - `signoff_clean.rst <signoff_clean.rst>`_, `release_1_0.rst <release_1_0.rst>`_
+   * - 20
+     - ECO stage, commit 948c022 from a fresh clone: SRAM load limit in pF, tree without a fixed
+       buffer distance, hold repair of missed ends only
+     - 0.758
+     - 0.00
+     - 0.111
+     - none
+     - 0
+     - 1.374
+     - `recovery.rst <recovery.rst>`_
 
 From run 17 on, the flow extracts the routes with sign-off's cut resistances and its capacitance
 scales of 1.12 at the slow corner and 0.88 at the fast one, so its slacks read somewhat below
