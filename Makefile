@@ -193,7 +193,7 @@ PICTURE_DEF ?= $(BUILD)/final.def
 PICTURE_PNG ?= doc/images/routed.png
 
 picture: $(PICTURE_DEF) flow/picture.tcl
-	mkdir -p $(dir $(PICTURE_PNG))
+	mkdir -p $(dir $(PICTURE_PNG)) $(BUILD)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=1200 \
 	    openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
 	test -s $(PICTURE_PNG)
