@@ -140,8 +140,9 @@ come nearest the first plan. Nothing was added or taken out to move the count,
 and the size check's locked ceiling is unchanged. The unit counts at four
 engines in the table are from the netlist of that run, in which synthesis
 keeps the units, and include the SRAM macros of each unit. The top level adds
-40 cells. The frozen layout, run 18 of the table of runs, holds 72,784 cells
-after synthesis and 1.444 mm² of standard cells when routed.
+40 cells. The frozen RTL gives 72,784 cells after synthesis. Routed, it held
+1.444 mm² of standard cells in release 1.0 (run 18 of the table of runs) and
+1.374 mm² in release 1.1 (run 21).
 
 The matcher finds 8 × ``N_ENGINES`` features per frame, capped at 64 by the
 match list, so the shipped block finds 32. Above eight engines each band keeps
@@ -908,9 +909,9 @@ four engines: the outline lost 0.59 mm² against the first routed layout, and
 the cut fell on channels A and D, which had the most room (48% and 41% in
 run 15), and on the edge strips, which hold a few registers each.
 
-The bar holds at placement. Placement of run 18 puts every region under it:
+The bar holds at placement. Placement of run 21 puts every region under it:
 
-.. list-table:: Region utilization of run 18 (``make regions``)
+.. list-table:: Region utilization of run 21 (``make regions``)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -918,46 +919,40 @@ The bar holds at placement. Placement of run 18 puts every region under it:
      - Placed
      - Routed
    * - West strip
-     - 22.5%
-     - 30.8%
+     - 22.7%
+     - 27.3%
    * - Channel A
-     - 55.7%
-     - 59.0%
-   * - Channel B
+     - 55.4%
      - 56.8%
-     - 60.7%
+   * - Channel B
+     - 55.7%
+     - 55.9%
    * - Channel D
-     - 45.6%
-     - 46.7%
+     - 45.2%
+     - 44.7%
    * - Channel C
-     - 57.2%
-     - 59.6%
+     - 54.2%
+     - 53.5%
    * - East strip
-     - 17.2%
+     - 16.2%
      - 14.2%
    * - North band
-     - 52.1%
-     - 54.5%
+     - 52.5%
+     - 53.2%
    * - Slot beside the match list
-     - 55.3%
-     - 61.9%
+     - 55.0%
+     - 57.4%
 
-The 60% rule holds at placement, where the region table is judged. The
-clock trees, timing and hold repair and the antenna diodes add 1 to 7 points,
-so channel B (56.8% placed, 60.7% routed) and the slot beside the match list
-(55.3% placed, 61.9% routed) end above 60% in the routed layout. Fill is not
-counted in either column. In channel B the clock buffers add 3.0 points and
-the hold buffers 1.9, which go mainly to the video input, frame-store bus and
-line-store capture registers. In the slot the clock buffers add 3.1 points
-for its 2,213 flip-flops, and the hold buffers another 3.1, most of them on
-the match-list SRAM inputs, whose hold time of up to 1.02 ns at the slow
-corner meets a clock that arrives after the launching flip-flop. Neither
-figure costs routing or timing. Global routing of run 18 leaves free tracks
-on every edge of both regions, the detailed router ends with no violation,
-and the worst setup slack at a flip-flop in either region is above 1.2 ns at
-the slow corner (hold above 0.12 ns at the fast corner), against 0.16 ns for
-the whole block. The routed figures are therefore reported beside the
-table and not judged.
+The 60% rule holds at placement, where the region table is judged, and in
+run 21, the layout of release 1.1, it holds after routing too. Fill is not
+counted in either column. In release 1.0 (runs 18 and 19) the clock trees and
+hold repair lifted channel B from 56.8% placed to 60.7% routed, and the slot
+beside the match list from 55.3% to 61.9%: the clock buffers added about 3
+points in each, and the hold buffers 1.9 points in channel B and 3.1 in the
+slot, most of them on the match-list SRAM inputs. The shorter ``core_clk``
+tree and the hold repair of missed ends alone removed most of those buffers
+(run record *Power and area recovery (run 20)*). The routed figures are
+reported beside the table and not judged.
 
 Pins
 ----
@@ -1128,15 +1123,17 @@ this specification and the interface document.
 
 All twelve runs pass in the sign-off bench at four engines, in the whole
 sign-off run of the frozen layout (run record *Sign-off of the frozen
-layout*) and again in run 19, the whole ``make signoff`` from a clean
-checkout (run record *Whole sign-off from a clean checkout*). Builds with 8 and 12 engines are synthesized (run record *Cell
+layout*), in run 19, the whole ``make signoff`` from a clean checkout (run
+record *Whole sign-off from a clean checkout*), and in run 21, that of
+release 1.1 (run record *Release 1.1*). Builds with 8 and 12 engines are synthesized (run record *Cell
 counts by engine count*), and no simulation of them is recorded. They need
 their own blanking on the test raster (section *Raster minimums*).
 
 Idle and hold power, the SRAM enables, the share of gated flip-flops, scan
 flushing, the four-state check after reset and the floorplan rules are checked
 by the project's own scripts (``make power sram-enables gating scan-shift-final
-four-state regions``). On the routed layout of run 18, idle is 11.5% and hold
-40.7% of the 39.3 mW full load, the relay takes 2.4 mW in each run, and 99.77%
-of the flip-flops are behind a clock gate (run records *First power ratios and
-SRAM enables* and *Gating, four-state and region checks on run 15*).
+four-state regions``). On the routed layout of run 21, idle is 10.3% and hold
+40.4% of the 35.4 mW full load, the relay takes 2.3 mW in each run, and 99.77%
+of the flip-flops are behind a clock gate (run record *Release 1.1*; the
+checks themselves are described in *First power ratios and SRAM enables* and
+*Gating, four-state and region checks on run 15*).

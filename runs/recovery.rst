@@ -59,8 +59,8 @@ Cells and area come from ``make classes`` (fill and the fifteen SRAMs left out),
 power`` at the typical corner with the same three testbench runs, the clock tree's part from the same
 runs' activity on the tree buffers, branch buffers and clock gates with their nets, clock figures from
 a one-corner OpenROAD session on each routed DEF, and slack from sign-off's timing checks. Run 20's
-slack and electrical figures come from ``signoff run --only slack,electrical,clocks`` on its build;
-the rest of sign-off has not run on it.
+slack and electrical figures come from sign-off's slack and electrical checks, run alone with
+``signoff run --only`` on its build; no other sign-off check ended on that build.
 
 ==============================================  ===================  ===================
 Figure                                          Run 19               Run 20
@@ -128,4 +128,6 @@ Not run
 -------
 
 The whole ``make signoff``, the views' read-back and model checks, the release run, DRC, LVS, IR drop,
-the scan shift of the routed netlist and the other project checks have not run on run 20.
+the scan shift of the routed netlist and the other project checks did not run on run 20's build. Run 21
+rebuilt the same layout from a clean checkout of commit fafe599 and ran all of them
+(`release_1_1.rst <release_1_1.rst>`_).
