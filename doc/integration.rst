@@ -10,16 +10,17 @@ shapes on its north and south edges, and route over it on TopMetal2 only.
 What is seen at its ports is specified in *Ouarzazate-SGC interface*, and
 this guide does not repeat it.
 
-Every figure in this guide comes from the frozen layout of run 18, built from
-commit 6f90869, unless a table names another source. Run 19, the release
-build of commit 53d762b, rebuilt that layout exactly from a clean checkout
-(the same DEF and parasitics, and the same GDS but for its time stamps), and
-its sign-off gave the same figures.
+Every figure in this guide comes from the layout of release 1.1, run 21,
+the whole ``make signoff`` of commit fafe599 from a clean checkout, unless a
+table names another source. Run 21 rebuilt the layout of run 20 (commit
+948c022): its abstract and timing models equal run 20's byte for byte. The
+outline, the pins and the supply straps have been frozen since run 18, and
+run 21's abstract has the same pin shapes as release 1.0's.
 
 Outline and pins
 ================
 
-.. list-table:: Outline of run 18
+.. list-table:: Outline
    :header-rows: 1
    :widths: 40 60
 
@@ -55,7 +56,7 @@ centres, counted from the south edge for the west and east edges and from the
 west edge for the north edge. Within a group the order of the bits was left
 to the pin placer, so take exact positions from the LEF (``sgc_top.lef``).
 
-.. list-table:: Signal pins of run 18 by edge
+.. list-table:: Signal pins by edge
    :header-rows: 1
    :widths: 10 46 10 34
 
@@ -135,9 +136,10 @@ its two end segments, 10 µm long, are the rail's pins. That makes five pin
 shapes per rail on each of the north and south edges, twenty in all. A VDD
 strap and its VSS partner are 38.45 µm apart, centre to centre, and each pair
 lies over one logic channel or over the middle of the first macro column.
-The positions below were read from the DEF of run 18 by script.
+The positions below were read from the DEF of run 18 by script, and those
+of run 21 are the same.
 
-.. list-table:: Supply pins of run 18, x in µm from the west edge
+.. list-table:: Supply pins, x in µm from the west edge
    :header-rows: 1
    :widths: 28 36 36
 
@@ -180,7 +182,7 @@ your supply to the deepest cell of the block. The block's own share is
 measured from its pins. The chip's drop from its supply to those pins adds to
 it, so the two together must stay within 2%.
 
-.. list-table:: Static IR drop, whole sign-off of run 18
+.. list-table:: Static IR drop, whole sign-off of run 21
    :header-rows: 1
    :widths: 46 27 27
 
@@ -188,18 +190,18 @@ it, so the two together must stay within 2%.
      - VDD
      - VSS
    * - Block drop from its pins at full load (sign-off)
-     - 0.736% (8.83 mV)
-     - 0.731% (8.77 mV)
+     - 0.638% (7.65 mV)
+     - 0.632% (7.58 mV)
    * - Block drop at 1.25 times full load
-     - 0.920% (11.0 mV)
-     - 0.914% (11.0 mV)
+     - 0.797% (9.57 mV)
+     - 0.790% (9.48 mV)
    * - Left for the chip's drop to the pins at 1.25 times full load
-     - 1.080% (13.0 mV)
-     - 1.086% (13.0 mV)
+     - 1.203% (14.4 mV)
+     - 1.210% (14.5 mV)
 
-Full load is the testbench workload, and its power at sign-off is 44.95 mW
-(typical corner, macros included), which is 37.5 mA per rail at 1.2 V and
-46.8 mA at 1.25 times. The drop scales with current, so the 1.25 times row is
+Full load is the testbench workload, and its power at sign-off is 41.14 mW
+(typical corner, macros included), which is 34.3 mA per rail at 1.2 V and
+42.9 mA at 1.25 times. The drop scales with current, so the 1.25 times row is
 the measured drop times 1.25.
 
 Clocks
@@ -234,14 +236,14 @@ constraints apply a 5% on-chip variation derate, early and late.
      - 0.24 / 0.05 ns
      - frame-store relay
 
-Each tree was measured on the routed design of run 18 with its extracted
+Each tree was measured on the routed design of run 21 with its extracted
 parasitics at one corner per timing session, because with several corners
 loaded the arrivals mix. The insertion delay of a flip-flop is its clock
 arrival from the port, taken midway between the early and the late arrival,
 which removes the symmetric 5% derate. Skew is the spread of these delays
 over the flip-flops of the tree. Clock gates are not counted as sinks.
 
-.. list-table:: Clock trees of run 18 at the flip-flops (``flow/clock_report.tcl``)
+.. list-table:: Clock trees of run 21 at the flip-flops (``flow/clock_report.tcl``)
    :header-rows: 1
    :widths: 14 10 12 16 16 16 16
 
@@ -255,61 +257,64 @@ over the flip-flops of the tree. Clock gates are not counted as sinks.
    * - ``core_clk``
      - slow
      - 10,451
-     - 3.955 ns
-     - 4.514 ns
-     - 4.079 ns
-     - 0.559 ns
+     - 2.744 ns
+     - 3.159 ns
+     - 2.869 ns
+     - 0.415 ns
    * - ``core_clk``
      - fast
      - 10,451
-     - 1.621 ns
-     - 1.846 ns
-     - 1.721 ns
-     - 0.225 ns
+     - 1.126 ns
+     - 1.313 ns
+     - 1.205 ns
+     - 0.187 ns
    * - ``ahb_clk``
      - slow
      - 224
-     - 0.929 ns
-     - 0.966 ns
-     - 0.935 ns
-     - 0.037 ns
+     - 0.816 ns
+     - 0.842 ns
+     - 0.837 ns
+     - 0.027 ns
    * - ``ahb_clk``
      - fast
      - 224
-     - 0.386 ns
-     - 0.407 ns
-     - 0.403 ns
-     - 0.020 ns
+     - 0.346 ns
+     - 0.362 ns
+     - 0.359 ns
+     - 0.016 ns
    * - ``fs_clk``
      - slow
      - 292
-     - 1.958 ns
-     - 1.997 ns
-     - 1.978 ns
-     - 0.040 ns
+     - 1.777 ns
+     - 1.832 ns
+     - 1.819 ns
+     - 0.055 ns
    * - ``fs_clk``
      - fast
      - 292
-     - 0.813 ns
-     - 0.865 ns
-     - 0.846 ns
-     - 0.052 ns
+     - 0.777 ns
+     - 0.810 ns
+     - 0.805 ns
+     - 0.033 ns
 
-With the derate applied, the earliest ``core_clk`` arrival is 3.757 ns and
-the latest 4.740 ns at the slow corner (1.540 and 1.938 ns at the fast
+With the derate applied, the earliest ``core_clk`` arrival is 2.607 ns and
+the latest 3.317 ns at the slow corner (1.070 and 1.378 ns at the fast
 corner). The SRAMs are left out of the table. The twelve line-store banks
 hang on early branches so that each clock arrives no later than its capture
 flip-flops (*Ouarzazate-SGC specification*, section *SRAM read path*), and
-the clock pins of the fifteen macros see 2.305 to 4.034 ns at the slow corner
-and 0.983 to 1.711 ns at the fast corner. The sign-off command's mean
-arrivals, from its own extraction, are up to 0.05 ns lower than the means
-above (4.033, 0.925 and 1.933 ns at the slow corner).
+the clock pins of the fifteen macros see 1.922 to 2.711 ns at the slow corner
+and 0.800 to 1.123 ns at the fast corner. The sign-off command's mean
+arrivals, from its own extraction, are up to 0.08 ns lower than the means
+above (2.788, 0.832 and 1.794 ns at the slow corner). Release 1.0 (run 19)
+had 3.955 to 4.514 ns and 0.559 ns of skew on ``core_clk`` at the slow
+corner: the tree builder now spaces its own buffers (run record *Power and
+area recovery (run 20)*).
 
 To measure again, run the script once a corner, with ``FLOW_HOME`` set as
 the Makefile sets it::
 
-    CLOCK_CORNER=slow CLOCK_DEF=build/run18/final.def \
-        CLOCK_SPEF=build/run18/final_slow.spef CLOCK_SDC=constraints/func.sdc \
+    CLOCK_CORNER=slow CLOCK_DEF=build/flow/final.def \
+        CLOCK_SPEF=build/flow/final_slow.spef CLOCK_SDC=constraints/func.sdc \
         CLOCK_OUT=clocks_slow.txt openroad -exit -no_init -threads 2 flow/clock_report.tcl
 
 Resets
@@ -369,7 +374,7 @@ crosses a clock. ``scan_en`` selects the scan inputs and makes every clock
 gate transparent. ``test_mode`` takes each reset straight from its port past
 the synchronizer.
 
-.. list-table:: Scan chains of run 18 (``scan_chains_cts.txt``)
+.. list-table:: Scan chains of run 21 (``scan_chains_cts.txt``)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -469,8 +474,8 @@ Views
 routed layout in ``build/flow/``. To build them from a copy of an earlier run,
 give its folder as ``ROUTED``, and its netlist and parasitics as
 ``POWER_NETLIST`` and ``POWER_SPEF`` for the power ratios. ``make gds``
-rebuilds the layout of run 18 exactly, through the ECO stage, which finds
-nothing to repair on it. Each view is read
+rebuilds the layout of release 1.1 exactly, through the ECO stage, which
+finds nothing to repair on it. Each view is read
 back by OpenROAD beside the routed netlist once it is written, and its pins
 must match the netlist's 526 ports.
 
@@ -489,7 +494,7 @@ must match the netlist's 526 ports.
        Metal1 to TopMetal1 over the die, antenna areas
      - TopMetal2, which stays free
    * - Netlist
-     - routed netlist, 223,737 instances with fill and 40 antenna diodes
+     - routed netlist, 221,084 instances with fill and 22 antenna diodes
      - supply connections
    * - SDC
      - one standalone file for each mode (``sgc_top_func.sdc``,
@@ -497,8 +502,13 @@ must match the netlist's 526 ports.
        for each corner, chosen by the Tcl variable ``sgc_corner``, and
        ``sgc_top_model.sdc``, the functional file without the board's
        driving cell, from which the models are written
-     - nothing that sign-off reads: each file read back on the hand-off
-       netlist and parasitics gives sign-off's slack within 2%
+     - nothing that sign-off reads, but the outputs' budgets are written
+       pessimistic: read back on the hand-off netlist and parasitics, each
+       file gives sign-off's setup slack within 0.3 ps, and a hold slack up
+       to 0.041 ns below sign-off's (0.062 against 0.103 ns in ``func`` at
+       the fast corner, run 21), because it counts an output's hold from
+       the late clock of its reference register and its setup from the
+       early one, where sign-off does the opposite
    * - SPEF
      - routed extraction at the slow, typical and fast corners, made as
        sign-off makes it, with the capacitance scaled by 1.12, 1 and 0.88
@@ -507,16 +517,16 @@ must match the netlist's 526 ports.
    * - Liberty
      - timing model at the slow, typical and fast corners, one session a
        corner, from ``sgc_top_model.sdc``, with the insertion delay of each
-       clock; within 1.3% of flat timing on the ports checked, except the
-       hold of ``ahb_hsel``, 13 to 33 ps pessimistic
+       clock; within 0.2% of flat timing on the ports checked, except the
+       hold of ``ahb_hsel``, 14 to 32 ps pessimistic (run 21)
      - the crossing bounds, the asynchronous reset inputs and the scan modes
    * - Power
      - idle and hold power as ratios of full load, with the net activity
        (SAIF) of the ``workload``, ``idle`` and ``hold`` runs
      - glitch power, and the macros' power in the ratios
 
-On run 18 the ratios are 11.5% in idle and 40.7% in hold, of a full-load
-standard-cell power of 39.3 mW at the typical corner (``make power``). The
+On run 21 the ratios are 10.3% in idle and 40.4% in hold, of a full-load
+standard-cell power of 35.4 mW at the typical corner (``make power``). The
 timing models write the reset ports as setup checks against their clocks,
 and ``scan_en``, ``test_mode`` and the eight unread AHB inputs have no arc.
 
@@ -542,9 +552,10 @@ run 18*, section *What the models leave out*).
        against their synchronizer's clock, with no hold arc
      - ``set_false_path -hold`` to the three reset pins, and a
        ``set_max_delay -ignore_clock_latency`` on your reset wires within
-       what the block leaves of its 5 ns bound; at the slow corner
-       ``core_rst_n`` uses 1.34 ns inside the block, ``fs_rst_n`` 1.26 ns
-       and ``ahb_rst_n`` 0.55 ns
+       what the block leaves of its 5 ns bound; at the slow corner of
+       run 21 the block leaves 3.35 ns of it for ``core_rst_n`` (1.43 ns
+       to the synchronizer, 0.22 ns recovery), 3.68 ns for ``fs_rst_n``
+       and 4.54 ns for ``ahb_rst_n``
    * - scan shift and capture; ``scan_en`` and ``test_mode`` have no arc,
        and the scan ports carry only the 2 ns functional budgets
      - ``scan_en`` and ``test_mode`` held low in the functional mode; time
@@ -558,13 +569,14 @@ run 18*, section *What the models leave out*).
 Sign-off status
 ===============
 
-The block is not signed off. Run 19, the whole ``make signoff`` of commit
-53d762b from a clean checkout, rebuilt the layout of run 18 exactly and ended
-``SIGNOFF OPEN``: 30 checks pass and DRC is open on its only failing rule,
-NW.b1. The ``--release`` run of the same build ends ``SIGNOFF FAIL`` on that
-rule alone, because a release allows no pending row.
+The block is not signed off. Run 21, the whole ``make signoff`` of commit
+fafe599 from a clean checkout with ``--record``, ended ``SIGNOFF OPEN``: 29
+checks pass and DRC is open on its only failing rule, NW.b1. The record
+check had nothing to compare, since that run wrote the record. The
+``--release`` run of the same build ends ``SIGNOFF FAIL`` on that rule alone,
+because a release allows no pending row.
 
-.. list-table:: Whole sign-off of run 19 (``make signoff``, commit 53d762b)
+.. list-table:: Whole sign-off of run 21 (``make signoff``, commit fafe599)
    :header-rows: 1
    :widths: 16 14 12 58
 
@@ -574,7 +586,7 @@ rule alone, because a release allows no pending row.
      - Main figure
    * - lock
      - pass
-     - 2 of 2
+     - 3 of 3
      -
    * - design
      - pass
@@ -643,19 +655,19 @@ rule alone, because a release allows no pending row.
    * - power
      - pass
      - 5 of 5
-     - 44.95 mW on the workload, typical corner
+     - 41.14 mW on the workload, typical corner
    * - ir
      - pass
      - 2 of 2
-     - 0.736% on VDD, 0.731% on VSS (at most 1.6%)
+     - 0.638% on VDD, 0.632% on VSS (at most 1.6%)
    * - drc
      - open (pending)
      - 3 of 4
-     - 1,794 markers, all NW.b1 (pending, tool item)
+     - 1,793 markers, all NW.b1 (pending, tool item)
    * - lvs
      - pass
      - 11 of 11
-     - 223,737 instances, no fault; the kit's SRAMs as black boxes
+     - 221,084 instances, no fault; the kit's SRAMs as black boxes
    * - corners
      - pass
      - 15 of 15
@@ -667,11 +679,11 @@ rule alone, because a release allows no pending row.
    * - slack
      - pass
      - 54 of 54
-     - setup +0.243 ns (func, slow), hold +0.096 ns (fast); TNS 0 everywhere
+     - setup +0.482 ns (capture, slow; +0.758 ns func), hold +0.103 ns (fast); TNS 0 everywhere
    * - clocks
      - pass
      - 33 of 33
-     - port skew 0.315 ns at ``core_clk`` (at most 0.5), clock slew 54.9 ps
+     - port skew 0.194 ns at ``core_clk`` (at most 0.5), clock slew 65.5 ps
    * - electrical
      - pass
      - 28 of 28
@@ -705,9 +717,9 @@ rule alone, because a release allows no pending row.
      -
      -
    * - record
-     - pass
-     - 16 of 16
-     - every figure within 2% of ``runs/signoff.csv``
+     - not applicable
+     -
+     - 14 figures written to ``runs/signoff.csv`` by ``--record``
 
 The NW.b1 markers all lie within 1.8 µm of an SRAM. The sign-off deck reads
 each of the kit's SRAMs as a black box that keeps its NWell but not the taps
@@ -717,6 +729,7 @@ takes the kit's cells as black boxes. The row stands in ``signoff/pending``
 as a tool item, and ``make wells`` stands in for the rule: on the routed GDS
 with the SRAMs' own layouts the kit's NWell rules give 0 markers, each SRAM
 alone gives 0, and every sign-off marker lies within 1.8 µm of an SRAM
-footprint. The kit's extra DRC rules, which a release of this size leaves
-out, were run once on the same layout and gave no marker beyond NW.b1.
-Density was not checked.
+footprint (``make wells`` of run 21). The kit's extra DRC rules, which a
+release of this size leaves out, were run once on run 18's layout and gave no
+marker beyond NW.b1; they have not run on the layout of release 1.1. Density
+was not checked.

@@ -206,6 +206,16 @@ count of markers.
      - 0
      - 1.374
      - `recovery.rst <recovery.rst>`_
+   * - 21
+     - whole ``make signoff`` from a clean checkout of fafe599 with ``--record``, ECO stage, run 20's
+       layout rebuilt; release 1.1
+     - 0.758
+     - 0.00
+     - 0.111
+     - none
+     - 0
+     - 1.374
+     - `release_1_1.rst <release_1_1.rst>`_
 
 From run 17 on, the flow extracts the routes with sign-off's cut resistances and its capacitance
 scales of 1.12 at the slow corner and 0.88 at the fast one, so its slacks read somewhat below
@@ -227,7 +237,9 @@ The first whole sign-off run, on the layout of run 15, is recorded in
 `signoff_first.rst <signoff_first.rst>`_, and that of the frozen layout of run 18 in
 `signoff_frozen.rst <signoff_frozen.rst>`_. The whole ``make signoff`` of run 19 from a clean checkout is
 recorded in `signoff_clean.rst <signoff_clean.rst>`_, and release 1.0, built from the same checkout, in
-`release_1_0.rst <release_1_0.rst>`_.
+`release_1_0.rst <release_1_0.rst>`_. The power and area recovery of run 20 is recorded in
+`recovery.rst <recovery.rst>`_, and run 21 with the views and the release run of release 1.1 in
+`release_1_1.rst <release_1_1.rst>`_.
 
 The power ratios, the SRAM-enable check and their failures on bad inputs are recorded in
 `power_first.rst <power_first.rst>`_, and the gating, four-state and region checks in

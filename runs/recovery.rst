@@ -62,37 +62,37 @@ a one-corner OpenROAD session on each routed DEF, and slack from sign-off's timi
 slack and electrical figures come from sign-off's slack and electrical checks, run alone with
 ``signoff run --only`` on its build; no other sign-off check ended on that build.
 
-==============================================  ===================  ===================
-Figure                                          Run 19               Run 20
-==============================================  ===================  ===================
-Standard cells                                  93,437               86,322
-Standard-cell area (µm²)                        1,444,415            1,374,337
-Synthesised logic cells                         54,318               54,144
-Clock-tree buffers, gates, branches             2,604, 27, 28        1,852, 27, 28
-Clock-tree area (µm², buffers and branches)     55,916               35,207
-Hold buffers (area µm²)                         4,525 (34,978)       1,081 (8,606)
-Setup repair buffers and logic                  2,567                2,318
-Design repair buffers and trees                 13,592               11,097
-Buffers on SRAM read nets                       904                  74
-Hold buffers in SRAM fan-in                     912                  532
-Tie cells                                       3,185                3,185
-Leakage, standard cells (µW, typical)           18.6                 17.2
-Full-load power (mW, typical)                   39.256               35.366
-Idle power (mW, share of full load)             4.509 (11.5%)        3.651 (10.3%)
-Hold power (mW, share of full load)             15.981 (40.7%)       14.277 (40.4%)
-Clock tree's part, full / idle / hold (mW)      13.50 / 2.32 / 5.60  9.84 / 1.45 / 4.05
-Signal wire (m)                                 6.81                 6.84
-Clock wire (m)                                  0.324                0.310
-Channel B routed (placed)                       60.7% (56.8%)        55.9% (55.7%)
-Match-list slot routed (placed)                 61.9% (55.3%)        57.4% (55.0%)
-core_clk latency, slow (min, mean, max, ns)     3.955, 4.079, 4.514  2.744, 2.869, 3.159
-core_clk skew, slow / fast (ns)                 0.559 / 0.225        0.415 / 0.187
-Setup WNS, func, slow / typ / fast (ns)         0.243 / 2.716 / 3.200  0.758 / 2.675 / 3.170
-Setup WNS, shift, slow / typ / fast (ns)        4.881 / 7.009 / 8.147  4.836 / 6.962 / 8.119
-Hold WNS, slow / typ / fast (ns)                0.288 / 0.173 / 0.096  0.256 / 0.161 / 0.103
-Setup WNS, capture, slow (ns)                   0.243                0.482
-TNS, every mode and corner                      0                    0
-==============================================  ===================  ===================
+==============================================  =======================  =======================
+Figure                                          Run 19                   Run 20
+==============================================  =======================  =======================
+Standard cells                                  93,437                   86,322
+Standard-cell area (µm²)                        1,444,415                1,374,337
+Synthesised logic cells                         54,318                   54,144
+Clock-tree buffers, gates, branches             2,604, 27, 28            1,852, 27, 28
+Clock-tree area (µm², buffers and branches)     55,916                   35,207
+Hold buffers (area µm²)                         4,525 (34,978)           1,081 (8,606)
+Setup repair buffers and logic                  2,567                    2,318
+Design repair buffers and trees                 13,592                   11,097
+Buffers on SRAM read nets                       904                      74
+Hold buffers in SRAM fan-in                     912                      532
+Tie cells                                       3,185                    3,185
+Leakage, standard cells (µW, typical)           18.6                     17.2
+Full-load power (mW, typical)                   39.256                   35.366
+Idle power (mW, share of full load)             4.509 (11.5%)            3.651 (10.3%)
+Hold power (mW, share of full load)             15.981 (40.7%)           14.277 (40.4%)
+Clock tree's part, full / idle / hold (mW)      13.50 / 2.32 / 5.60      9.84 / 1.45 / 4.05
+Signal wire (m)                                 6.81                     6.84
+Clock wire (m)                                  0.324                    0.310
+Channel B routed (placed)                       60.7% (56.8%)            55.9% (55.7%)
+Match-list slot routed (placed)                 61.9% (55.3%)            57.4% (55.0%)
+core_clk latency, slow (min, mean, max, ns)     3.955, 4.079, 4.514      2.744, 2.869, 3.159
+core_clk skew, slow / fast (ns)                 0.559 / 0.225            0.415 / 0.187
+Setup WNS, func, slow / typ / fast (ns)         0.243 / 2.716 / 3.200    0.758 / 2.675 / 3.170
+Setup WNS, shift, slow / typ / fast (ns)        4.881 / 7.009 / 8.147    4.836 / 6.962 / 8.119
+Hold WNS, slow / typ / fast (ns)                0.288 / 0.173 / 0.096    0.256 / 0.161 / 0.103
+Setup WNS, capture, slow (ns)                   0.243                    0.482
+TNS, every mode and corner                      0                        0
+==============================================  =======================  =======================
 
 Setup at the slow corner gains 0.52 ns in functional mode, since the shorter tree leaves less insertion
 for the 5% derate and less skew. The capture mode's worst path now runs from ``core_rst_n`` through the
