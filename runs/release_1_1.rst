@@ -322,38 +322,22 @@ read-back miss does not enter it.
 Before and after
 ----------------
 
-Release 1.0 is run 19 (commit 53d762b's build); release 1.1 is run 21, the layout of run 20. The cell
-classes, the clock tree's part of the power and the clock latencies come from
-`recovery.rst <recovery.rst>`_, measured on run 20's build, whose layout run 21 equals; power and slack
-come from run 21's own ``make signoff``.
+Release 1.0 is run 19 (the build of commit 53d762b); release 1.1 is run 21 (commit fafe599), the
+layout of run 20. The full table of cells by class, leakage, power with the clock tree's part, wire,
+regions and clock latencies is in `recovery.rst <recovery.rst>`_, section *Before and after*, measured
+on run 20's build, whose layout run 21 equals. The figures that run 21's own sign-off measured:
 
 ==============================================  ======================  ======================
-Figure                                          Release 1.0 (run 19)    Release 1.1 (run 21)
+Figure                                          Run 19, 53d762b         Run 21, fafe599
 ==============================================  ======================  ======================
-Standard cells                                  93,437                  86,322
-Standard-cell area (µm²)                        1,444,415               1,374,337
-Synthesised logic cells                         54,318                  54,144
-Clock-tree buffers, gates, branches             2,604, 27, 28           1,852, 27, 28
-Clock-tree area (µm², buffers and branches)     55,916                  35,207
-Hold buffers (area µm²)                         4,525 (34,978)          1,081 (8,606)
-Setup repair buffers and logic                  2,567                   2,318
-Design repair buffers and trees                 13,592                  11,097
-Buffers on SRAM read nets                       904                     74
-Hold buffers in SRAM fan-in                     912                     532
-Tie cells                                       3,185                   3,185
-Leakage, standard cells (µW, typical)           18.6                    17.2
-Full-load power (mW, typical)                   39.256                  35.366
-Idle power (mW, share of full load)             4.509 (11.5%)           3.651 (10.3%)
-Hold power (mW, share of full load)             15.981 (40.7%)          14.277 (40.4%)
-Clock tree's part, full / idle / hold (mW)      13.50 / 2.32 / 5.60     9.84 / 1.45 / 4.05
-Sign-off workload power, macros in (mW)         44.95                   41.14
-Signal wire (m)                                 6.81                    6.84
-Clock wire (m)                                  0.324                   0.310
-Channel B routed (placed)                       60.7% (56.8%)           55.9% (55.7%)
-Match-list slot routed (placed)                 61.9% (55.3%)           57.4% (55.0%)
-core_clk latency, slow (min, mean, max, ns)     3.955, 4.079, 4.514     2.744, 2.869, 3.159
-core_clk skew, slow / fast (ns)                 0.559 / 0.225           0.415 / 0.187
-core_clk port skew at sign-off, slow (ns)       0.315                   0.194
+Standard cells (see below)                      93,437                  86,322
+Standard-cell area (µm², sign-off)              1,444,415               1,374,337
+Workload power, macros in (mW, typical)         44.95                   41.14
+Full-load standard-cell power (mW, typical)     39.256                  35.366
+Idle / hold share of full load                  11.5% / 40.7%           10.3% / 40.4%
+Routed wire (m)                                 7.10                    7.12
+core_clk port skew, slow (ns)                   0.315                   0.194
+Clock slew at the registers, typical (ps)       54.9                    65.5
 Setup WNS, func, slow / typ / fast (ns)         0.243 / 2.716 / 3.200   0.758 / 2.675 / 3.170
 Setup WNS, capture, slow (ns)                   0.243                   0.482
 Setup WNS, shift, slow / typ / fast (ns)        4.881 / 7.009 / 8.147   4.836 / 6.962 / 8.119
@@ -362,12 +346,15 @@ TNS, every mode and corner                      0                       0
 Static IR drop, VDD / VSS                       0.736% / 0.731%         0.638% / 0.632%
 ==============================================  ======================  ======================
 
-Every slack lies within 10% of run 19's or above it, but the hold at the slow corner, 0.256 ns against
-0.288 ns (11% below). Its cause is in `recovery.rst <recovery.rst>`_: the worst end is ``A_DIN[4]`` of
+Run 21's cell count is sign-off's and equals run 20's ``make classes`` total; run 19's comes from
+``make classes``, since no record of run 19 keeps sign-off's count.
+
+Every slack keeps at least 90% of run 19's, or gains, but the hold at the slow corner: 0.256 ns against
+0.288 ns, 11% below. Its cause is in `recovery.rst <recovery.rst>`_: the worst end is ``A_DIN[4]`` of
 the second match strip SRAM, whose own hold requirement is about 1.0 ns at the slow corner, and the
 repair now stops at its 0.11 ns margin at the fast corner, which binds, instead of padding ends that
-already met it. The typical and fast corners, setup in every mode and the capture mode keep their margin
-or gain; the typical setup loses 1.5% and the shift mode 1% at most.
+already met it. Of the others, setup in the functional mode at the typical corner loses most (1.5%),
+hold at the typical corner loses 7%, and hold at the fast corner gains 7%.
 
 Tried and left out
 ------------------
