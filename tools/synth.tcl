@@ -38,6 +38,15 @@ read_rtl -top sgc_top -parameter N_ENGINES=$engines {*}$sources
 link_design sgc_top
 read_sdc -read_dir /opt/signoff $sdc
 
+# Keep the revision tie cells, one a bit of ID, so that a metal-only change can alter the revision.
+# Their nets are left free, because a dont_touch on a net changes the build of the whole design (3% more
+# cells with these eight nets).
+set revision_cells [get_cells u_regs/u_ahb.u_revision.*]
+if {[llength $revision_cells] != 8} {
+    error "revision tie cells: [llength $revision_cells] found, 8 expected"
+}
+set_dont_touch $revision_cells
+
 # Build and write
 synthesize
 write_netlist $out_dir/sgc_top_units.v
