@@ -411,7 +411,8 @@ Register map
      - ``ID``
      - RO
      - 0x53474301
-     - block identifier
+     - [31:8] block identifier, [7:0] revision (0x01 in this release), set by
+       tie cells so that a metal-only change can alter it
    * - 0x004
      - ``CTRL``
      - RW

@@ -40,7 +40,8 @@ module sgc_regs_ahb (
     localparam [1:0] TYPE_PARAM   = 2'd2;
     localparam [1:0] TYPE_READ    = 2'd3;
 
-    localparam [31:0] ID_VALUE        = 32'h53474301;
+    localparam [23:0] ID_UPPER        = 24'h534743;
+    localparam [7:0]  REVISION        = 8'h01;
     localparam [31:0] CTRL_MASK       = 32'h00000733;
     localparam [31:0] FRAME_SIZE_MASK = 32'h07FF07FF;
 
@@ -74,7 +75,15 @@ module sgc_regs_ahb (
     reg [15:0] shadow_z;
     reg [15:0] shadow_k;
 
+    // Revision byte from tie cells, which a metal-only change can swap
+    wire [7:0] revision;
+
+    sgc_revision #(.VALUE(REVISION)) u_revision (
+        .revision (revision)
+    );
+
     // Build the register images
+    wire [31:0] id_image = {ID_UPPER, revision};
     wire [31:0] ctrl_image = {21'd0, ctrl_alpha_shift, 2'd0, ctrl_passes, 2'd0, ctrl_update, ctrl_run};
     wire [31:0] frame_size_image = {5'd0, frame_height, 5'd0, frame_width};
 
@@ -100,7 +109,7 @@ module sgc_regs_ahb (
 
     always @(*) begin
         case (local_index)
-            INDEX_ID:         local_data = ID_VALUE;
+            INDEX_ID:         local_data = id_image;
             INDEX_CTRL:       local_data = ctrl_image;
             INDEX_FRAME_SIZE: local_data = frame_size_image;
             default:          local_data = 32'd0;
