@@ -44,7 +44,7 @@ $(STAMPS)/synth.sha256: $(RTL) tools/synth.tcl tools/tools.mk $(SDC) FORCE
 $(STAMPS)/floorplan.sha256: $(STAMPS)/synth.sha256 $(LAYOUT_COMMON) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/pins.tcl FORCE
 	$(call write_stamp,floorplan)
 
-$(STAMPS)/place.sha256: $(STAMPS)/floorplan.sha256 $(LAYOUT_COMMON) flow/place.tcl flow/scan_chains.tcl FORCE
+$(STAMPS)/place.sha256: $(STAMPS)/floorplan.sha256 $(LAYOUT_COMMON) flow/place.tcl flow/scan_chains.tcl flow/spares.tcl flow/spare_rules.tcl flow/regions.tcl FORCE
 	$(call write_stamp,place)
 
 $(STAMPS)/cts.sha256: $(STAMPS)/place.sha256 $(LAYOUT_COMMON) flow/cts.tcl FORCE
@@ -93,7 +93,7 @@ place: $(BUILD)/place.def
 $(BUILD)/place.def: $(STAMPS)/place.sha256 $(BUILD)/floorplan.odb
 	$(LAYOUT_ENV) $(PNR) $(PNR_LOG) $(BUILD)/place.log flow/place.tcl > /dev/null
 	$(PNR_CHECK_LOG) $(BUILD)/place.log
-	grep -E '^(place|scan): ' $(BUILD)/place.log
+	grep -E '^(place|scan|spares): ' $(BUILD)/place.log
 
 # Clock trees and timing repair at both corners
 cts: $(BUILD)/cts.def

@@ -79,11 +79,19 @@ set classes {
     scan_tree     "scan enable and scan out"   "scan_enable_tree_*, scan_out_buffer_*"
     antenna       "antenna diodes"             "sg13g2_antenna*"
     tie           "tie cells"                  "sg13g2_tie*"
+    spare         "spare cells"                "spare_*"
+    revision      "revision tie cells"         "u_regs.u_ahb.u_revision.*"
     unclassified  "unclassified"               "-"
 }
 
 proc classify {name master} {
     set leaf [lindex [split $name .] end]
+    if {[string match $::spare_prefix* $name]} {
+        return spare
+    }
+    if {[string match $::revision_pattern $name]} {
+        return revision
+    }
     switch -glob -- $master {
         sg13g2_antenna* {return antenna}
         sg13g2_tie* {return tie}

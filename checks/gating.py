@@ -12,6 +12,7 @@ FLOP = re.compile(r"^sg13g2_s?df")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_")
 CLOCK_PASS = re.compile(r"^sg13g2_(buf|inv)_\d+$")
 SYNC_STAGE = re.compile(r"\.stage[12]$")
+SPARE_PREFIX = "spare_"
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/|\(\*.*?\*\)", re.S)
 
@@ -256,6 +257,8 @@ def main():
         return name.split(".", 1)[0] if "." in name else "(top)"
 
     def kind_of(name):
+        if name.startswith(SPARE_PREFIX):
+            return "spare"
         if SYNC_STAGE.search(name.split("$", 1)[0]):
             return "synchronizer"
         if name in enable_flops:
@@ -308,8 +311,10 @@ def main():
                 target.append(f"    {flop:<60} {domain:<10} {kind_of(flop)}")
             if limit and len(by_unit[unit]) > limit:
                 target.append(f"    and {len(by_unit[unit]) - limit} more")
+        spares = sum(1 for record in ungated if kind_of(record[0]) == "spare")
         others = sum(1 for record in ungated if kind_of(record[0]) == "other")
-        target.append(f"ungated flip-flops that are neither synchronizer stages nor gate enables: {others}")
+        target.append(f"ungated spare flip-flops, held with their clock tied: {spares}")
+        target.append(f"ungated flip-flops that are neither synchronizer stages, gate enables nor spares: {others}")
 
     # Verdict
     for record in unresolved[:10]:

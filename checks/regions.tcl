@@ -12,16 +12,8 @@ if {[info exists ::env(REGION_UTILIZATION_MAX)] && $::env(REGION_UTILIZATION_MAX
 puts "regions: [file tail $start_db], bar [expr {round(100 * $region_utilization_max)}]%"
 
 # Find the macro columns, west to east
-set macros {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macros $inst
-    }
-}
-set columns [dict create]
-foreach inst $macros {
-    dict lappend columns [[$inst getBBox] xMin] $inst
-}
+source flow/regions.tcl
+lassign [macro_columns $block] macros columns
 set column_x [lsort -integer [dict keys $columns]]
 if {[llength $macros] != 15 || [llength $column_x] != 5} {
     puts "regions: [llength $macros] macros in [llength $column_x] columns, the region table needs 15 in 5"
@@ -30,7 +22,6 @@ if {[llength $macros] != 15 || [llength $column_x] != 5} {
 }
 
 # Build the regions as the floorplan check does
-source flow/regions.tcl
 set region_boxes [floorplan_regions [$block getCoreArea] $macros $columns $list_macro]
 if {![dict exists $region_boxes match_list_slot]} {
     puts "regions: no $list_macro macro for the slot beside the match list"

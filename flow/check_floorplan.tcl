@@ -321,8 +321,23 @@ proc driver_root {net} {
     }
     return deep
 }
+# A spare flop is counted apart when its clock and scan enable come from a tie cell of its own group,
+# which holds it still until an ECO stitches it into its band's chain.
+source [file dirname [info script]]/spare_rules.tcl
+proc held_spare {inst} {
+    if {![string match $::spare_prefix* [$inst getName]]} {
+        return 0
+    }
+    foreach pin {CLK SCE} {
+        if {![spare_tied_pin "[$inst getName]/$pin"]} {
+            return 0
+        }
+    }
+    return 1
+}
 set plain 0
 set scan 0
+set spare_flops 0
 set loose_enable 0
 set loose_data 0
 foreach inst [$block getInsts] {
@@ -330,7 +345,9 @@ foreach inst [$block getInsts] {
     if {[string match sg13g2_df* $master] || [string match sg13g2_dl* $master]} {
         incr plain
     }
-    if {[string match sg13g2_sdf* $master]} {
+    if {[string match sg13g2_sdf* $master] && [held_spare $inst]} {
+        incr spare_flops
+    } elseif {[string match sg13g2_sdf* $master]} {
         incr scan
         set enable [[$inst findITerm SCE] getNet]
         if {$enable eq "NULL" || [driver_root $enable] ne "port:scan_en"} {
@@ -347,7 +364,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-verdict scan_flops [expr {$plain == 0 && $scan > 0}] "$scan scan flops, $plain plain flops or latches"
+verdict scan_flops [expr {$plain == 0 && $scan > 0}] "$scan scan flops, $plain plain flops or latches, $spare_flops held spare flops apart"
 verdict scan_enable [expr {$loose_enable == 0}] "$loose_enable scan flops or clock gates off scan_en"
 verdict scan_data [expr {$loose_data == 0}] "$loose_data scan inputs open"
 # Scan chains
@@ -495,7 +512,68 @@ dict for {clock values} $lengths {
 }
 verdict chain_balance [expr {$balanced && [dict size $lengths] > 0}] [join $spreads {, }]
 set twice [llength [lmap {name count} $on_chain {expr {$count > 1 ? $name : [continue]}}]]
-verdict chain_cover [expr {[dict size $on_chain] == $scan && $twice == 0}] "[dict size $on_chain] of $scan scan flops on a chain, $twice on more than one"
+verdict chain_cover [expr {[dict size $on_chain] == $scan && $twice == 0}] "[dict size $on_chain] of $scan scan flops on a chain, $twice on more than one, $spare_flops held spare flops apart"
+
+# Spare groups
+# Every region must hold a group. The distance from each placed cell to the nearest group's centre is
+# reported against the 200 um aim.
+set group_members [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp "^${spare_prefix}(\\d+)_" [$inst getName] -> group] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    dict lappend group_members $group [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+set centres {}
+set region_groups [dict create]
+dict for {group points} $group_members {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    lappend centres [list $x $y]
+    dict for {name region} $region_boxes {
+        lassign $region x1 y1 x2 y2
+        if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+            dict incr region_groups $name
+            break
+        }
+    }
+}
+set reach [dict create]
+if {[llength $centres]} {
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || ![$inst isPlaced] || [string match $spare_prefix* [$inst getName]]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set nearest Inf
+        foreach centre $centres {
+            set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+            if {$distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        dict for {name region} $region_boxes {
+            lassign $region x1 y1 x2 y2
+            if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+                if {![dict exists $reach $name] || [dict get $reach $name] < $nearest} {
+                    dict set reach $name $nearest
+                }
+                break
+            }
+        }
+    }
+}
+puts [format "     %-23s %10s %16s" region groups "farthest cell um"]
+set bare {}
+dict for {name region} $region_boxes {
+    set groups [expr {[dict exists $region_groups $name] ? [dict get $region_groups $name] : 0}]
+    set farthest [expr {[dict exists $reach $name] ? [format %.1f [um [dict get $reach $name]]] : "-"}]
+    puts [format "     %-23s %10d %16s" $name $groups $farthest]
+    if {$groups == 0} {
+        lappend bare $name
+    }
+}
+verdict spare_groups [expr {[llength $bare] == 0}] [expr {[llength $bare] ? "no spare group in [join $bare {, }]" : "[dict size $group_members] groups, every region holds one"}]
 
 if {$failures} {
     puts "check_floorplan: $failures checks failed"

@@ -286,6 +286,7 @@ proc remove_idle_buffers {} {
         set removed 0
         foreach inst [[ord::get_db_block] getInsts] {
             if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            if {[string match $::spare_prefix* [$inst getName]]} continue
             set net [[$inst findITerm X] getNet]
             if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
             set input [[$inst findITerm A] getNet]

@@ -16,10 +16,24 @@ global_placement -timing_driven -density $place_density
 # Stitch the scan chains by location and rebuild the scan enable tree
 source [file dirname [info script]]/scan_chains.tcl
 
+# Add the spare cell groups and place the revision tie cells
+# They come after stitching, since no spare flop joins a chain until an ECO uses it.
+source [file dirname [info script]]/spares.tcl
+
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Fix the spares and the revision tie cells where the legalizer put them
+set fixed 0
+foreach inst [$block getInsts] {
+    if {[string match $spare_prefix* [$inst getName]] || [string match $revision_pattern [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        incr fixed
+    }
+}
+puts "place: $fixed spare and revision cells fixed"
 check_placement -verbose
 
 # Join the new cells to the supplies
@@ -29,7 +43,16 @@ foreach net_name {VDD VSS} {
 }
 
 # Fail on an unconstrained endpoint
-if {![check_setup -verbose -unconstrained_endpoints -no_output_delay -no_clock -generated_clocks -loops]} {
+# A spare flop's clock and inputs are tied, so findings on pins of the spare pattern that a spare tie cell
+# drives are left out. Every other finding, and every line that does not read as one, fails the stage.
+source [file dirname [info script]]/spare_rules.tcl
+with_output_to_variable findings {
+    check_setup -verbose -unconstrained_endpoints -no_output_delay -no_clock -generated_clocks -loops
+}
+lassign [untimed_findings $findings] kept spare
+puts "place: $spare findings on tied spare pins left out, [llength $kept] others"
+if {[llength $kept]} {
+    puts [join [lrange $kept 0 19] \n]
     error "place: the constraints leave endpoints, outputs or registers untimed"
 }
 

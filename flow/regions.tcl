@@ -1,5 +1,18 @@
 # Floorplan regions
 
+# Find the macros and group them into columns keyed by their west edge
+proc macro_columns {block} {
+    set macros {}
+    set columns [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+            dict lappend columns [[$inst getBBox] xMin] $inst
+        }
+    }
+    list $macros $columns
+}
+
 # Find the region boxes from the placed macros
 # The columns are keyed by their west edge. The slot beside the match list runs from its east edge to
 # the second column edge, over the match list's height.

@@ -42,11 +42,17 @@ proc clock_source {net} {
 }
 
 # Sort the scan flops by clock
+# Spare flops stay off the chains until an ECO uses one, and are counted apart.
 set clock_of_net [dict create]
 set domains [dict create]
 set falling {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {[string match $spare_prefix* [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
     set clock_net [[$inst findITerm CLK] getNet]
     if {$clock_net eq "NULL"} {
         error "scan: [$inst getName] has no clock"
@@ -64,7 +70,7 @@ foreach inst [$block getInsts] {
         lappend falling $inst
     }
 }
-puts "scan: [llength $falling] flops on a falling clock edge"
+puts "scan: [llength $falling] flops on a falling clock edge, $spare_flops spare flops left out"
 
 # Find the first stages of the synchronizers
 # They are the first registers of every sgc_sync2 and sgc_reset_sync instance, found from the RTL's instance

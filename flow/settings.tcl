@@ -68,6 +68,23 @@ set scan_enable_fanout 8
 set scan_enable_leaf_cell sg13g2_buf_2
 set scan_enable_tree_cell sg13g2_buf_4
 
+# Spare cells
+# A group holds the gates and the flip-flop of a late fix of a few gates, with its inputs on three tie
+# cells of at most seven loads each. Groups sit at the centres of tiles small enough that no point of a
+# region is farther than the coverage radius from one, which leaves 10 um of the 200 um aim for the
+# legalizer. The estimator, the register file with its crossings and the matcher's queue and selector get
+# one group more for every 150 of their flip-flops. The flip-flop is the narrow scan flop, which fits the
+# 20 um edge strips.
+set spare_prefix spare_
+set spare_cells {nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 inv_0 sg13g2_inv_1 inv_1 sg13g2_inv_1 mux2 sg13g2_mux2_1
+    a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1 buf sg13g2_buf_2 flop sg13g2_sdfrbpq_1}
+set spare_tie_cell sg13g2_tielo
+set spare_ties 3
+set spare_radius 190.0
+set spare_control_units {u_est.* u_regs.* u_match.u_queue* u_match.u_select*}
+set spare_control_flops 150
+set revision_pattern u_regs.u_ahb.u_revision.*
+
 # Clock trees
 # Liberty's fanout limit of 8 binds clock nets too, so no leaf cluster holds more than 8 sinks. The skew
 # bound keeps the tree builder from spending skew on data paths. The tree builder spaces its buffers
