@@ -167,9 +167,59 @@ proc hang_macro {inst original index lead {fallback 0}} {
     estimate_parasitics -placement
     return $buffer
 }
+
+# Clock nets from a net up to its port, through buffers and clock gates
+proc clock_ancestors {net} {
+    set nets {}
+    while {$net ne "NULL"} {
+        lappend nets $net
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} break
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            set net [[$cell findITerm A] getNet]
+        } elseif {[string match sg13g2_*lgcp* $master]} {
+            set net [[$cell findITerm CLK] getNet]
+        } else {
+            break
+        }
+    }
+    return $nets
+}
+
+# Lead of a macro's clock over its earliest capture flop
+# The macro's late arrival is compared with each flop's early one, and the spread of the two arrivals at
+# the point where the flop's clock leaves the macro's is given back, as sign-off's common path
+# pessimism removal gives it back. Without that, the derate on the shared trunk counts against the lead.
 proc macro_lead {inst} {
     set macro_late [lindex [pin_arrival "[$inst getName]/$::line_macro_clock_pin" slow] 1]
-    expr {[earliest_capture $inst] - $macro_late}
+    set macro_nets [clock_ancestors [[$inst findITerm $::line_macro_clock_pin] getNet]]
+    set lead ""
+    foreach flop [capture_flops $inst] {
+        set flop_early [lindex [pin_arrival "[$flop getName]/CLK" slow] 0]
+        set credit 0.0
+        foreach net [clock_ancestors [[$flop findITerm CLK] getNet]] {
+            if {$net ni $macro_nets} continue
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lassign [pin_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" slow] early late
+                    set credit [expr {$late - $early}]
+                }
+            }
+            break
+        }
+        set flop_lead [expr {$flop_early + $credit - $macro_late}]
+        if {$lead eq "" || $flop_lead < $lead} {
+            set lead $flop_lead
+        }
+    }
+    return $lead
 }
 
 set branches {}
@@ -212,7 +262,6 @@ detailed_placement
 estimate_parasitics -placement
 
 # Check that each line macro's clock arrives no later than its capture flops
-# The lead compares the macro's late arrival with the flops' early one, derates included.
 set late_macros 0
 foreach {inst original} $line_macros {
     set lead [macro_lead $inst]
