@@ -44,7 +44,7 @@ $(STAMPS)/synth.sha256: $(RTL) tools/synth.tcl tools/tools.mk $(SDC) FORCE
 $(STAMPS)/floorplan.sha256: $(STAMPS)/synth.sha256 $(LAYOUT_COMMON) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/pins.tcl FORCE
 	$(call write_stamp,floorplan)
 
-$(STAMPS)/place.sha256: $(STAMPS)/floorplan.sha256 $(LAYOUT_COMMON) flow/place.tcl flow/scan_chains.tcl flow/spares.tcl flow/spare_rules.tcl flow/regions.tcl FORCE
+$(STAMPS)/place.sha256: $(STAMPS)/floorplan.sha256 $(LAYOUT_COMMON) flow/place.tcl flow/scan_chains.tcl flow/buffer_tree.tcl flow/reset_trees.tcl flow/spares.tcl flow/spare_rules.tcl flow/regions.tcl FORCE
 	$(call write_stamp,place)
 
 $(STAMPS)/cts.sha256: $(STAMPS)/place.sha256 $(LAYOUT_COMMON) flow/cts.tcl FORCE
@@ -93,7 +93,7 @@ place: $(BUILD)/place.def
 $(BUILD)/place.def: $(STAMPS)/place.sha256 $(BUILD)/floorplan.odb
 	$(LAYOUT_ENV) $(PNR) $(PNR_LOG) $(BUILD)/place.log flow/place.tcl > /dev/null
 	$(PNR_CHECK_LOG) $(BUILD)/place.log
-	grep -E '^(place|scan|spares): ' $(BUILD)/place.log
+	grep -E '^(place|scan|resets|spares): ' $(BUILD)/place.log
 
 # Clock trees and timing repair at both corners
 cts: $(BUILD)/cts.def
@@ -278,16 +278,17 @@ VIEW_FILES := $(VIEWS)/sgc_top.gds $(VIEWS)/sgc_top.lef $(VIEWS)/sgc_top.v $(VIE
 VIEW_CHECKS := $(VIEWS)/checks/readback.txt $(VIEWS)/checks/lef.txt $(VIEWS)/checks/models.txt
 CLOCK_CORNERS := slow fast
 VIEW_CLOCKS := $(CLOCK_CORNERS:%=$(VIEWS)/sgc_top_clocks_%.txt)
+VIEW_RESETS := $(VIEWS)/sgc_top_resets.txt
 VIEW_SCRIPTS := flow/views.tcl flow/view_setup.tcl flow/check_views.tcl flow/extract_views.tcl flow/extract.tcl \
 	flow/clock_arrivals.tcl flow/handoff_sdc.tcl flow/readback_sdc.tcl flow/compare_signoff.tcl \
-	flow/check_lef.tcl flow/compare_models.tcl
+	flow/check_lef.tcl flow/compare_models.tcl flow/reset_budgets.tcl
 VIEWS_STAMP := $(VIEWS)/stamps/views.sha256
 VIEW_POWER_RUNS := workload idle hold
 VIEW_POWER := $(VIEWS)/sgc_top_power.txt $(VIEW_POWER_RUNS:%=$(VIEWS)/sgc_top_%.saif)
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/full/report.json
 
-views: $(VIEW_FILES) $(VIEW_CHECKS) $(VIEW_POWER) $(VIEW_CLOCKS)
-	@echo "views: $(VIEWS) holds $(notdir $(VIEW_FILES) $(VIEW_POWER) $(VIEW_CLOCKS))"
+views: $(VIEW_FILES) $(VIEW_CHECKS) $(VIEW_POWER) $(VIEW_CLOCKS) $(VIEW_RESETS)
+	@echo "views: $(VIEWS) holds $(notdir $(VIEW_FILES) $(VIEW_POWER) $(VIEW_CLOCKS) $(VIEW_RESETS))"
 
 $(VIEWS_STAMP): $(VIEW_SCRIPTS) flow/clock_report.tcl flow/settings.tcl $(VIEW_MODES:%=constraints/%.sdc) tools/tools.mk FORCE
 	$(call write_stamp,views of $(ROUTED))
@@ -382,6 +383,12 @@ $(VIEW_READBACKS): $(VIEWS)/sdc/%.readback: $(VIEW_SDCS) $(VIEW_SPEFS) $(VIEWS)/
 # Read-back slack within 2% of sign-off's
 $(VIEWS)/checks/readback.txt: $(VIEW_READBACKS) $(ROUTED)/final.def
 	tclsh flow/compare_signoff.tcl $(SIGNOFF_REPORT) $(ROUTED)/final.def 2 $@ $(VIEW_READBACKS)
+
+# What the block leaves of each reset port's bound, at the slow corner
+$(VIEW_RESETS): $(VIEWS)/sgc_top_func.sdc $(VIEWS)/sgc_top_slow.spef $(VIEWS)/sgc_top.v
+	VIEW_NETLIST=$(VIEWS)/sgc_top.v VIEW_SPEF=$(VIEWS)/sgc_top_slow.spef VIEW_SDC=$(VIEWS)/sgc_top_func.sdc VIEW_OUT=$@ \
+	    $(call view_session,flow/reset_budgets.tcl,$(VIEWS)/logs/resets.log)
+	cat $@
 
 # Abstract
 $(VIEWS)/sgc_top.lef: $(VIEWS_STAMP) $(ROUTED)/final.odb $(VIEWS)/sgc_top.v

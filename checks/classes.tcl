@@ -77,6 +77,7 @@ set classes {
     input_port    "input port buffers"         "inputN"
     output_port   "output port buffers"        "outputN"
     scan_tree     "scan enable and scan out"   "scan_enable_tree_*, scan_out_buffer_*"
+    reset_tree    "reset trees"                "*_reset_tree_*"
     antenna       "antenna diodes"             "sg13g2_antenna*"
     tie           "tie cells"                  "sg13g2_tie*"
     spare         "spare cells"                "spare_*"
@@ -110,6 +111,7 @@ proc classify {name master} {
         {^input\d+$} {return input_port}
         {^output\d+$} {return output_port}
         {^scan_enable_tree_\d+_\d+$} - {^scan_out_buffer_\d+$} {return scan_tree}
+        {^[a-z]+_reset_tree_\d+_\d+$} {return reset_tree}
         {^_\d+_$} {return logic}
     }
     if {[string first . $name] >= 0} {

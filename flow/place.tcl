@@ -16,6 +16,9 @@ global_placement -timing_driven -density $place_density
 # Stitch the scan chains by location and rebuild the scan enable tree
 source [file dirname [info script]]/scan_chains.tcl
 
+# Plant the reset trees
+source [file dirname [info script]]/reset_trees.tcl
+
 # Add the spare cell groups and place the revision tie cells
 # They come after stitching, since no spare flop joins a chain until an ECO uses it.
 source [file dirname [info script]]/spares.tcl

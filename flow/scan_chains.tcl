@@ -289,9 +289,8 @@ foreach inst [$block getInsts] {
 puts "scan: $removed tie cells removed"
 
 # Rebuild the scan enable tree
-# The sinks are split across their longer side, in proportion to the groups on each side, until each
-# group holds at most the fanout limit. A buffer goes to each group's centre, and the buffers are grouped
-# the same way up to the port.
+# Each group of sinks holds at most the fanout limit.
+source [file dirname [info script]]/buffer_tree.tcl
 set enable_port [$block findBTerm scan_en]
 set root [port_inner_net $enable_port]
 # The earlier tree holds buffers and inverter pairs, and every sink must see scan_en itself.
@@ -335,55 +334,5 @@ foreach iterm $sinks {
         $iterm disconnect
     }
 }
-proc split_groups {items limit} {
-    # Each item is {x y payload}.
-    if {[llength $items] <= $limit} {
-        return [list $items]
-    }
-    set xs [lmap item $items {lindex $item 0}]
-    set ys [lmap item $items {lindex $item 1}]
-    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 0 : 1}] $items]
-    set groups [expr {([llength $sorted] + $limit - 1) / $limit}]
-    set cut [expr {[llength $sorted] * ($groups / 2) / $groups}]
-    concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit] [split_groups [lrange $sorted $cut end] $limit]
-}
-set level 0
-set items [lmap iterm $sinks {
-    set box [$iterm getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm
-}]
-set tree_buffers 0
-while {[llength $items] > $scan_enable_fanout} {
-    set next {}
-    set group_index 0
-    foreach group [split_groups $items $scan_enable_fanout] {
-        set x 0.0
-        set y 0.0
-        foreach item $group {
-            set x [expr {$x + [lindex $item 0] / double([llength $group])}]
-            set y [expr {$y + [lindex $item 1] / double([llength $group])}]
-        }
-        set x [expr {round($x)}]
-        set y [expr {round($y)}]
-        set cell [expr {$level == 0 ? $scan_enable_leaf_cell : $scan_enable_tree_cell}]
-        set buffer [odb::dbInst_create $block [$db findMaster $cell] "scan_enable_tree_${level}_$group_index"]
-        set net [odb::dbNet_create $block "scan_enable_net_${level}_$group_index"]
-        [$buffer findITerm X] connect $net
-        foreach item $group {
-            [lindex $item 2] connect $net
-        }
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        lappend next [list $x $y [$buffer findITerm A]]
-        incr group_index
-        incr tree_buffers
-    }
-    set items $next
-    incr level
-}
-foreach item $items {
-    [lindex $item 2] connect $root
-}
+lassign [plant_tree $root $sinks scan_enable $scan_enable_leaf_cell $scan_enable_tree_cell $scan_enable_fanout] tree_buffers level
 puts "scan: scan_en reaches [llength $sinks] pins through $tree_buffers buffers on $level levels, [llength $old_buffers] earlier buffers removed"

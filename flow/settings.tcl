@@ -68,6 +68,13 @@ set scan_enable_fanout 8
 set scan_enable_leaf_cell sg13g2_buf_2
 set scan_enable_tree_cell sg13g2_buf_4
 
+# Reset trees
+# Each synchronized reset gets a tree like scan_en's, with the same fanout limit.
+set reset_synchronizers {u_clkrst.u_core_reset u_clkrst.u_ahb_reset u_clkrst.u_fs_reset u_clkrst.u_control_reset}
+set reset_tree_fanout 8
+set reset_tree_leaf_cell sg13g2_buf_2
+set reset_tree_cell sg13g2_buf_4
+
 # Spare cells
 # A group holds the gates and the flip-flop of a late fix of a few gates, with its inputs on three tie
 # cells of at most seven loads each. Groups sit at the centres of tiles small enough that no point of a

@@ -1,0 +1,48 @@
+# Reset trees
+
+# Plant a tree for each synchronized reset
+# Synthesis and design repair leave each reset as buffers strung after the placement, which reached 56
+# deep on the core reset, so each gets a planned tree as scan_en does. The tree starts at the output of the
+# synchronizer's test bypass and stops at the first pin that is not a buffer's. Timing repair after the
+# clock tree strung the planned buffers back into chains, so the trees are kept from repair.
+source [file dirname [info script]]/buffer_tree.tcl
+set block [ord::get_db_block]
+foreach sync $reset_synchronizers {
+    set bypass [$block findInst $sync.u_bypass]
+    if {$bypass eq "NULL"} {
+        error "resets: no test bypass $sync.u_bypass"
+    }
+    set root [[$bypass findITerm X] getNet]
+    set sinks {}
+    set old_buffers {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend old_buffers $inst
+                lappend pending [[$inst findITerm X] getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+
+    # Take out the earlier buffers and plant the tree
+    foreach iterm $sinks {
+        $iterm disconnect
+    }
+    foreach inst $old_buffers {
+        set net [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL" && $net ne $root} {
+            odb::dbNet_destroy $net
+        }
+    }
+    regsub {^u_} [lindex [split $sync .] end] {} prefix
+    lassign [plant_tree $root $sinks $prefix $reset_tree_leaf_cell $reset_tree_cell $reset_tree_fanout 1] buffers levels
+    puts "resets: $sync reaches [llength $sinks] pins through $buffers buffers on $levels levels, [llength $old_buffers] earlier buffers removed"
+}
