@@ -279,9 +279,11 @@ VIEW_CHECKS := $(VIEWS)/checks/readback.txt $(VIEWS)/checks/lef.txt $(VIEWS)/che
 CLOCK_CORNERS := slow fast
 VIEW_CLOCKS := $(CLOCK_CORNERS:%=$(VIEWS)/sgc_top_clocks_%.txt)
 VIEW_RESETS := $(VIEWS)/sgc_top_resets.txt
+# The layout tool's own options for the timing-model sessions
+MODEL_HOOKS := tools/model_hooks.tcl
 VIEW_SCRIPTS := flow/views.tcl flow/view_setup.tcl flow/check_views.tcl flow/extract_views.tcl flow/extract.tcl \
 	flow/clock_arrivals.tcl flow/handoff_sdc.tcl flow/readback_sdc.tcl flow/compare_signoff.tcl \
-	flow/check_lef.tcl flow/compare_models.tcl flow/reset_budgets.tcl
+	flow/check_lef.tcl flow/compare_models.tcl flow/reset_budgets.tcl $(MODEL_HOOKS)
 VIEWS_STAMP := $(VIEWS)/stamps/views.sha256
 VIEW_POWER_RUNS := workload idle hold
 VIEW_POWER := $(VIEWS)/sgc_top_power.txt $(VIEW_POWER_RUNS:%=$(VIEWS)/sgc_top_%.saif)
@@ -405,7 +407,7 @@ $(VIEWS)/checks/lef.txt: $(VIEWS)/sgc_top.lef $(ROUTED)/final.def
 # Timing model at each corner, one session a corner
 $(VIEWS)/sgc_top_%.lib: $(VIEWS_STAMP) $(VIEWS)/sgc_top_%.spef $(VIEWS)/sgc_top_model.sdc $(VIEWS)/sgc_top.v
 	VIEW=$* VIEW_NETLIST=$(VIEWS)/sgc_top.v VIEW_SPEF=$(VIEWS)/sgc_top_$*.spef VIEW_SDC=$(VIEWS)/sgc_top_model.sdc \
-	    VIEW_OUT=$@ $(PNR) $(PNR_LOG) $(VIEWS)/logs/$*.log flow/views.tcl > /dev/null || { tail -5 $(VIEWS)/logs/$*.log; exit 1; }
+	    MODEL_HOOKS=$(MODEL_HOOKS) VIEW_OUT=$@ $(PNR) $(PNR_LOG) $(VIEWS)/logs/$*.log flow/views.tcl > /dev/null || { tail -5 $(VIEWS)/logs/$*.log; exit 1; }
 	$(PNR_CHECK_LOG) $(VIEWS)/logs/$*.log
 	grep '^views: ' $(VIEWS)/logs/$*.log
 	$(call check_view,lib,$@)

@@ -502,13 +502,10 @@ must match the netlist's 526 ports.
        for each corner, chosen by the Tcl variable ``sgc_corner``, and
        ``sgc_top_model.sdc``, the functional file without the board's
        driving cell, from which the models are written
-     - nothing that sign-off reads, but the outputs' budgets are written
-       pessimistic: read back on the hand-off netlist and parasitics, each
-       file gives sign-off's setup slack within 0.3 ps, and a hold slack up
-       to 0.041 ns below sign-off's (0.062 against 0.103 ns in ``func`` at
-       the fast corner, run 21), because it counts an output's hold from
-       the late clock of its reference register and its setup from the
-       early one, where sign-off does the opposite
+     - nothing that sign-off reads: read back on the hand-off netlist and
+       parasitics of run 21, each file gives sign-off's setup slack within
+       0.3 ps and its hold slack within 0.1 ps, in every mode and at every
+       corner (``checks/readback.txt``)
    * - SPEF
      - routed extraction at the slow, typical and fast corners, made as
        sign-off makes it, with the capacitance scaled by 1.12, 1 and 0.88
@@ -518,7 +515,9 @@ must match the netlist's 526 ports.
      - timing model at the slow, typical and fast corners, one session a
        corner, from ``sgc_top_model.sdc``, with the insertion delay of each
        clock; within 0.2% of flat timing on the ports checked, except the
-       hold of ``ahb_hsel``, 14 to 32 ps pessimistic (run 21)
+       hold of ``ahb_hsel``, 14 to 32 ps pessimistic (run 21), because the
+       layout tool's timer, which writes the models, takes two inputs of one
+       gate that carry the same signal as switching together
      - the crossing bounds, the asynchronous reset inputs and the scan modes
    * - Power
      - idle and hold power as ratios of full load, with the net activity
@@ -552,10 +551,11 @@ run 18*, section *What the models leave out*).
        against their synchronizer's clock, with no hold arc
      - ``set_false_path -hold`` to the three reset pins, and a
        ``set_max_delay -ignore_clock_latency`` on your reset wires within
-       what the block leaves of its 5 ns bound; at the slow corner of
-       run 21 the block leaves 3.35 ns of it for ``core_rst_n`` (1.43 ns
-       to the synchronizer, 0.22 ns recovery), 3.68 ns for ``fs_rst_n``
-       and 4.54 ns for ``ahb_rst_n``
+       what the block leaves of the 5 ns bound in ``constraints/func.sdc``.
+       ``sgc_top_resets.txt`` gives it for each port at the slow corner. On
+       run 21 the block leaves 3.366 ns for ``core_rst_n`` (1.418 ns from
+       the board's driving cell to the synchronizer and 0.216 ns recovery),
+       3.688 ns for ``fs_rst_n`` and 4.549 ns for ``ahb_rst_n``
    * - scan shift and capture; ``scan_en`` and ``test_mode`` have no arc,
        and the scan ports carry only the 2 ns functional budgets
      - ``scan_en`` and ``test_mode`` held low in the functional mode; time

@@ -14,9 +14,8 @@ set lines [split [string trimright [read $channel] \n] \n]
 close $channel
 
 # Turn a budget into delays from the clock port
-# Sign-off counts a budget from the register nearest the clock's mean arrival: an input's latest
-# arrival from that register's late clock, its earliest from the early one, and an output's required
-# times from the opposite ones.
+# Sign-off counts a budget from the register nearest the clock's mean arrival: every -max delay from
+# that register's late clock and every -min delay from its early one, for inputs and outputs alike.
 proc port_delays {command clock flags value corner} {
     set times [dict get $::arrivals $corner $clock]
     set sides [lmap side {max min} {if {"-$side" in $flags} {set side} else continue}]
@@ -26,11 +25,10 @@ proc port_delays {command clock flags value corner} {
     set flags [lsearch -all -inline -not -regexp $flags {^-(max|min)$}]
     set lines {}
     foreach side $sides {
+        set arrival [dict get $times [expr {$side eq "max" ? "late" : "early"}]]
         if {$command eq "set_input_delay"} {
-            set arrival [dict get $times [expr {$side eq "max" ? "late" : "early"}]]
             set delay [expr {$value + $arrival}]
         } else {
-            set arrival [dict get $times [expr {$side eq "max" ? "early" : "late"}]]
             set delay [expr {$value - $arrival}]
         }
         lappend lines [string trim "$command -clock $clock -$side [format %.3f $delay] $flags"]

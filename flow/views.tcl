@@ -37,6 +37,12 @@ set ::sgc_corner $view
 read_sdc $::env(VIEW_SDC)
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
+
+# Time the cells as flat timing does, through the layout tool's own option where its hook file gives one
+if {[info exists ::env(MODEL_HOOKS)] && $::env(MODEL_HOOKS) ne ""} {
+    source $::env(MODEL_HOOKS)
+    model_timer_hook
+}
 puts [format "views: %s corner setup WNS %.3f ns, hold WNS %.3f ns" $view [worst_slack -max] [worst_slack -min]]
 
 # Write the timing model
