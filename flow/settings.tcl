@@ -64,27 +64,30 @@ set place_density 0.58
 # Chains 0 to 15 shift on core_clk, 16 on ahb_clk and 17 on fs_clk, in this order.
 set scan_chains [dict create core_clk 16 ahb_clk 1 fs_clk 1]
 set scan_band_height 40.0
-set scan_enable_fanout 8
+# Every scan enable and reset tree net keeps one pin of the fanout limit free, so that an ECO can join a
+# spare flop to the nearest leaf.
+set fanout_limit 8
+set scan_enable_fanout 7
 set scan_enable_leaf_cell sg13g2_buf_2
 set scan_enable_tree_cell sg13g2_buf_4
 
 # Reset trees
-# Each synchronized reset gets a tree like scan_en's, with the same fanout limit.
+# Each synchronized reset gets a tree like scan_en's.
 set reset_synchronizers {u_clkrst.u_core_reset u_clkrst.u_ahb_reset u_clkrst.u_fs_reset u_clkrst.u_control_reset}
-set reset_tree_fanout 8
+set reset_tree_fanout 7
 set reset_tree_leaf_cell sg13g2_buf_2
 set reset_tree_cell sg13g2_buf_4
 
 # Spare cells
 # A group holds the gates and the flip-flop of a late fix of a few gates, with its inputs on three tie
-# cells of at most seven loads each. Groups sit at the centres of tiles small enough that no point of a
-# region is farther than the coverage radius from one, which leaves 10 um of the 200 um aim for the
-# legalizer. The estimator, the register file with its crossings and the matcher's queue and selector get
-# one group more for every 150 of their flip-flops. The flip-flop is the narrow scan flop, which fits the
-# 20 um edge strips.
+# cells of at most seven loads each, and a free tie-high for a fix that needs a 1. Groups sit at the
+# centres of tiles small enough that no point of a region is farther than the coverage radius from one,
+# which leaves 10 um of the 200 um aim for the legalizer. The estimator, the register file with its
+# crossings and the matcher's queue and selector get one group more for every 150 of their flip-flops.
+# The flip-flop is the narrow scan flop, which fits the 20 um edge strips.
 set spare_prefix spare_
 set spare_cells {nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 inv_0 sg13g2_inv_1 inv_1 sg13g2_inv_1 mux2 sg13g2_mux2_1
-    a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1 buf sg13g2_buf_2 flop sg13g2_sdfrbpq_1}
+    a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1 buf sg13g2_buf_2 flop sg13g2_sdfrbpq_1 high sg13g2_tiehi}
 set spare_tie_cell sg13g2_tielo
 set spare_ties 3
 set spare_radius 190.0
@@ -146,7 +149,12 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 # the nominal capacitance scaled up at the slow corner and down at the fast one.
 set cut_resistance [dict create Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2]
 set capacitance_scale [dict create slow 1.12 fast 0.88]
-set route_setup_margin 0.05
+
+# Setup repair on the extracted routes
+# The margin keeps the slow-corner setup slack of release 1.1 on every path. At 0.05 ns it left the
+# resampler's bank select, whose long wires the estimates read short, at 0.64 ns, and sizing it up cost
+# 17 um2.
+set route_setup_margin 0.8
 
 # Floorplan checks
 set region_utilization_max 0.60

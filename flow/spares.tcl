@@ -105,7 +105,7 @@ foreach site $sites {
         }
     }
     set per_tie [expr {([llength $inputs] + $spare_ties - 1) / $spare_ties}]
-    if {$per_tie > $scan_enable_fanout} {
+    if {$per_tie > $fanout_limit} {
         error "spares: a group has [llength $inputs] inputs, more than $spare_ties tie cells can drive"
     }
     for {set k 0} {$k < [llength $inputs]} {incr k} {
