@@ -219,7 +219,7 @@ ci: bench mutants coverage place equivalence early check-floorplan scan-shift
 
 # Project checks on the final layout
 -include checks/power.mk checks/structure.mk
-SIGNOFF_CHECKS := scan-shift-final power sram-enables gating four-state regions wells
+SIGNOFF_CHECKS := scan-shift-final power sram-enables unit-clocks gating four-state regions wells
 
 # Whole sign-off
 # Every stage is brought up to date, the sign-off command judges the final layout, and the project's own

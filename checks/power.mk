@@ -29,7 +29,7 @@ POWER_BENCH := $(sort $(wildcard tb/*.sv))
 POWER_RUN_NAMES := $(sort $(POWER_FULL_RUN) $(POWER_IDLE_RUN) $(POWER_HOLD_RUN))
 POWER_SIM_DIR := $(POWER_OUT)/sim
 
-.PHONY: power sram-enables FORCE
+.PHONY: power sram-enables unit-clocks FORCE
 .DELETE_ON_ERROR:
 
 FORCE:
@@ -103,3 +103,9 @@ sram-enables: $(POWER_OUT)/$(POWER_IDLE_RUN)/markers.vcd $(POWER_OUT)/$(POWER_HO
 		checks/power/enables.tcl checks/power/vcd.tcl
 	tclsh checks/power/enables.tcl idle $(POWER_IDLE_RUN) $(POWER_OUT)/$(POWER_IDLE_RUN)/markers.vcd \
 	    hold $(POWER_HOLD_RUN) $(POWER_OUT)/$(POWER_HOLD_RUN)/markers.vcd
+
+# Matcher clock over the idle and hold windows
+unit-clocks: $(POWER_OUT)/$(POWER_IDLE_RUN)/window.txt $(POWER_OUT)/$(POWER_HOLD_RUN)/window.txt \
+		checks/power/unit_clocks.tcl checks/power/vcd.tcl
+	tclsh checks/power/unit_clocks.tcl idle $(POWER_OUT)/$(POWER_IDLE_RUN)/markers.vcd $(POWER_OUT)/$(POWER_IDLE_RUN)/window.txt \
+	    hold $(POWER_OUT)/$(POWER_HOLD_RUN)/markers.vcd $(POWER_OUT)/$(POWER_HOLD_RUN)/window.txt
