@@ -318,3 +318,136 @@ specification, section *Matcher*, subsection *Sub-row fit and validity*.
      - Runs workload (``STATUS`` exact in every frame) and search (case
        ``search_overrun``, band 3 overruns at 200 clocks a line) pass at
        commit eb07a00.
+
+Review of the release 1.2 plan
+==============================
+
+Release 1.2 adds spare cell groups and takes the revision byte of ``ID``
+from tie cells, so that a metal-only ECO can mend a fault and show the new
+revision to software. The plan (groups with tied inputs and open outputs,
+spare flip-flops held constant, ``ID[7:0]`` from kept tie cells) was worked
+through the flow and the sign-off checks in the same way, and four faults
+were found. The specification, section *Spare cells*, holds the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The stitcher stops on a scan flop clocked from a tie cell. A spare
+       scan flop created after stitching fails the floorplan check's
+       scan-enable and chain-cover rules, and a plain spare flop fails its
+       scan-flop rule, wherever it stands.
+     - high
+     - Spares are created after stitching. The stitcher and the three rules
+       count flops of the spare pattern apart and report them, and only
+       when their clock and scan enable come from a spare tie cell. The
+       specification states this one exception to full scan.
+     - ``make place`` and ``make check-floorplan`` pass at commit c2857d7,
+       and the check fails on a plain and on an unstitched flop put into
+       copies (run record *Release 1.2*)
+   * - E2
+     - The placement stage's unconstrained-endpoint gate reports a spare
+       flop's tied clock pin as unclocked, so the stage stops.
+     - high
+     - The gate leaves out only findings on pins of the spare pattern whose
+       driver is a spare tie cell, and fails on every other finding and on
+       any line of the report that it cannot read.
+     - The gate passes at commit c2857d7 and fails on a copy with one
+       register's clock cut (run record *Release 1.2*)
+   * - E3
+     - ``dont_touch`` on every spare stops the clock-tree stage. Its
+       idle-buffer removal destroys a spare buffer without a load, which a
+       ``dont_touch`` cell refuses, and a ``dont_touch`` flop stops the tree
+       builder.
+     - high
+     - ``dont_touch`` on spare gates and their tie cells only. Spare flops
+       are fixed in place without it, and the idle-buffer removal skips the
+       spare pattern. An ECO clears ``dont_touch`` on the spares that it
+       rewires.
+     - 1,196 spare cells made at placement and 1,196 in the final layout
+       of commit c2857d7 (``make classes``)
+   * - E4
+     - The edge strips leave 37 sites for a cell, and the design's scan flop
+       ``sg13g2_sdfrbp_1`` needs 38.
+     - low
+     - The spare flop is ``sg13g2_sdfrbpq_1`` (35 sites) in every group.
+     - ``check_placement`` passes at placement and after the clock trees
+       of commit c2857d7
+
+The built design departs from that plan in four ways that these cases do not
+cover: one kind of group everywhere, with its flop held in reset; more
+groups where the control logic sits; planned reset trees that repair leaves
+alone; and a clock-lead check on the line macros with the common path's
+derate given back. Those parts were reviewed the same way on the routed
+layout of commit 7912849, and six faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E5
+     - An ECO flop cannot join the core reset tree. Of its 540 leaf nets,
+       536 already carry 8 loads, the fanout limit, and the tree carries
+       ``dont_touch``, so a ninth load fails the electrical check and the
+       database refuses the connection.
+     - medium
+     - The reset and ``scan_en`` trees are built with at most 7 loads a
+       net, so every net keeps a free pin. The ECO clears ``dont_touch`` on
+       the tree net that it joins and sets it again.
+     - The trees of commit c2857d7 are planted with at most 7 loads a net
+       (``make place``)
+   * - E6
+     - An ECO flop in the east strip is 581 to 762 µm from the nearest
+       clock leaf with a free pin, and 586 to 718 µm from a ``scan_en``
+       leaf with one, since the strip holds almost no logic.
+     - medium
+     - The ``scan_en`` leaves now keep a free pin (E5). The clock leaves
+       keep none, since a smaller cluster would rebuild the trees, so the
+       ECO splits the nearest full leaf with its group's buffer, as the
+       specification says.
+     - The trees of commit c2857d7 are planted with at most 7 loads a net
+       (``make place``)
+   * - E7
+     - Stitching a spare flop into its band's chain breaks the chain
+       balance rule for 19 of the 92 flops, whose bands lie on the three
+       654-flop chains, where the spread may be at most one.
+     - low
+     - The ECO stitches a spare flop into the nearest of the 653-flop
+       chains of its clock, one flop a chain.
+     - the specification, section *Spare cells*
+   * - E8
+     - The specification's revision procedure had no tie-high for a bit
+       that turns from 0 to 1, and every spare tie cell was a tie-low.
+     - medium
+     - Each group holds a free ``sg13g2_tiehi``. The procedure swaps loads
+       between the eight revision cells, which hold one tie-high at 0x01,
+       and takes a spare tie-high where none is left.
+     - Every group of commit c2857d7 holds a tie-high (``make classes``,
+       13 cells a group)
+   * - E9
+     - Repair strings 10 buffers between the core reset's bypass and one of
+       its top tree buffers, 1.47 ns at the slow corner, since the root net
+       carries no ``dont_touch``. Recovery slack is still 5.02 ns.
+     - low
+     - None: the root net keeps its repair, whose slack is ample, and the
+       specification gives the depth with those buffers.
+     - sign-off, slack (recovery)
+   * - E10
+     - The 190 µm radius is a straight-line distance to a group's centre,
+       while ECO wires run along the axes, up to 255 µm in channel D, and
+       legalized members lie up to 23 µm from their centre.
+     - low
+     - The specification states the aim as a straight-line distance to the
+       group's centre and gives the spread of the members.
+     - the floorplan check's spare table

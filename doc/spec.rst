@@ -140,9 +140,10 @@ come nearest the first plan. Nothing was added or taken out to move the count,
 and the size check's locked ceiling is unchanged. The unit counts at four
 engines in the table are from the netlist of that run, in which synthesis
 keeps the units, and include the SRAM macros of each unit. The top level adds
-40 cells. The frozen RTL gives 72,784 cells after synthesis. Routed, it held
-1.444 mm² of standard cells in release 1.0 (run 18 of the table of runs) and
-1.374 mm² in release 1.1 (run 21).
+40 cells. The frozen RTL gives 72,784 cells after synthesis, and 73,089 with
+the revision wrapper of release 1.2. Routed, it held 1.444 mm² of standard
+cells in release 1.0 (run 18 of the table of runs), 1.374 mm² in release 1.1
+(run 21) and 1.390 mm² in release 1.2 (run 22), spares included.
 
 The matcher finds 8 × ``N_ENGINES`` features per frame, capped at 64 by the
 match list, so the shipped block finds 32. Above eight engines each band keeps
@@ -413,8 +414,8 @@ mode and the unit's activity. An engine or sub-unit gate is driven by its busy
 flag. Register-bank gates are inferred by synthesis from load enables. Every
 gate is an ``sg13g2_slgcp_1`` behind the wrapper ``sgc_clock_gate``, with its
 test enable on ``scan_en``. At least 92% of the flip-flops sit behind a gate,
-and the only ungated ones are synchronizers and the flip-flops that drive gate
-enables.
+and the only ungated ones are synchronizers, the flip-flops that drive gate
+enables and the spare flops, whose clock stays tied until an ECO uses them.
 
 A gate's clock arrives up to 1 ns ahead of the leaves that launch its enable,
 so the enable path loses that time. Every enable comes straight from a
@@ -909,9 +910,9 @@ four engines: the outline lost 0.59 mm² against the first routed layout, and
 the cut fell on channels A and D, which had the most room (48% and 41% in
 run 15), and on the edge strips, which hold a few registers each.
 
-The bar holds at placement. Placement of run 21 puts every region under it:
+The bar holds at placement. Placement of run 22 puts every region under it:
 
-.. list-table:: Region utilization of run 21 (``make regions``)
+.. list-table:: Region utilization of run 22, release 1.2 (``make regions``)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -919,32 +920,34 @@ The bar holds at placement. Placement of run 21 puts every region under it:
      - Placed
      - Routed
    * - West strip
-     - 22.7%
-     - 27.3%
+     - 22.1%
+     - 24.6%
    * - Channel A
-     - 55.4%
-     - 56.8%
-   * - Channel B
-     - 55.7%
-     - 55.9%
-   * - Channel D
-     - 45.2%
-     - 44.7%
-   * - Channel C
-     - 54.2%
-     - 53.5%
-   * - East strip
-     - 16.2%
-     - 14.2%
-   * - North band
-     - 52.5%
-     - 53.2%
-   * - Slot beside the match list
-     - 55.0%
+     - 56.2%
      - 57.4%
+   * - Channel B
+     - 51.8%
+     - 53.6%
+   * - Channel D
+     - 47.3%
+     - 48.5%
+   * - Channel C
+     - 54.7%
+     - 56.5%
+   * - East strip
+     - 3.5%
+     - 3.5%
+   * - North band
+     - 52.3%
+     - 53.1%
+   * - Slot beside the match list
+     - 55.4%
+     - 58.3%
 
 The 60% rule holds at placement, where the region table is judged, and in
-run 21, the layout of release 1.1, it holds after routing too. Fill is not
+runs 21 and 22, the layouts of releases 1.1 and 1.2, it holds after routing
+too. The spare groups take 2.7 points in each edge strip, where the east
+strip holds almost nothing else in run 22, and 0.3 to 0.9 points elsewhere. Fill is not
 counted in either column. In release 1.0 (runs 18 and 19) the clock trees and
 hold repair lifted channel B from 56.8% placed to 60.7% routed, and the slot
 beside the match list from 55.3% to 61.9%: the clock buffers added about 3
@@ -953,6 +956,181 @@ slot, most of them on the match-list SRAM inputs. The shorter ``core_clk``
 tree and the hold repair of missed ends alone removed most of those buffers
 (run record *Power and area recovery (run 20)*). The routed figures are
 reported beside the table and not judged.
+
+Spare cells
+-----------
+
+A metal-only ECO mends a fault found after tape-out with cells that are
+already placed. Spare groups therefore stand in every region, and each group
+holds what a fix of a few gates needs.
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - a missing or wrong condition
+   * - ``sg13g2_inv_1``
+     - 2
+     - a polarity, or the complement of the flop
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select or a hold path
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a term added to a condition
+   * - ``sg13g2_buf_2``
+     - 1
+     - a long or heavily loaded net
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a state bit, a delay stage or a pipeline register
+   * - ``sg13g2_tielo``
+     - 3
+     - the inputs of the group, seven a tie cell
+   * - ``sg13g2_tiehi``
+     - 1
+     - a 1 for a fix, such as the reset of a flop used without one, left
+       open
+
+A group covers 163.3 µm² (43.20 µm of row). The flop is the scan flop
+with reset and a single output, 35 sites wide. It fits the edge strips,
+whose rows leave 37 sites beside the macro halo, where ``sg13g2_sdfrbp_1``
+needs 38. One of the inverters gives its complement. Every input of a group
+is tied low, so its gates stand still and its flop is held in reset with
+its output at 0. The 21 inputs of a group share three tie cells, which keeps
+each under the fanout limit of 8. The outputs stay open.
+
+The groups are placed by a script (``flow/spares.tcl``) that finds the
+regions from the placed macros. Each region is cut into tiles, as few as
+leave every point of the region within 190 µm of a tile's centre, and a
+group goes to the centre of each tile. The aim is 200 µm in a straight line
+from every placed cell to the centre of a group, which leaves 10 µm for the
+legalizer. The legalizer puts a group's members up to 23 µm from its
+centre, and a wire that runs along the axes is up to 255 µm long (channel D
+of commit 7912849, before the trees' free pins). Control logic takes most
+late fixes, so the estimator, the register file with its crossings and the
+matcher's queue and selector get one group more for every 150 of their flip-flops, at the middle flop of
+each run of 150 taken in 40 µm bands as the scan chains take them.
+
+.. list-table:: Spare groups by region, placed layout of commit c2857d7 (``make check-floorplan``)
+   :header-rows: 1
+   :widths: 26 14 16 16 28
+
+   * - Region
+     - Tiles
+     - Control
+     - Groups
+     - Farthest cell from a group
+   * - West strip
+     - 1 × 7
+     - 0
+     - 7
+     - 157.0 µm
+   * - Slot beside the match list
+     - 3 × 3
+     - 2
+     - 11
+     - 159.5 µm
+   * - Channel A
+     - 2 × 7
+     - 5
+     - 19
+     - 184.1 µm
+   * - Channel B
+     - 1 × 7
+     - 0
+     - 7
+     - 174.4 µm
+   * - Channel D
+     - 1 × 7
+     - 0
+     - 7
+     - 188.8 µm
+   * - Channel C
+     - 1 × 7
+     - 0
+     - 7
+     - 171.5 µm
+   * - East strip
+     - 1 × 7
+     - 0
+     - 7
+     - 162.7 µm
+   * - North band
+     - 15 × 1
+     - 12
+     - 27
+     - 164.9 µm
+
+The control groups come from 1,377 estimator flops (10 groups), 409 of the
+register file (3), 80 of the matcher's queue (1) and 662 of its selector
+(5). In all, 92 groups hold 1,196 cells and 15,023 µm², 1.08% of the
+standard-cell area, with 0.163 µW of leakage at the typical corner (``make classes``).
+The floorplan check fails when a region has no group and reports the
+farthest cell.
+
+Spares are added after scan stitching and before the legalizer, then fixed
+in place. Their instances are named ``spare_NNN_KIND`` and their tie nets
+``spare_NNN_low_K``, so an ECO's frozen-placement table can list them under
+the one pattern ``spare_*``. ``dont_touch`` is set on the spare gates and
+their tie cells but not on the flops, because a ``dont_touch`` flop stops
+the clock-tree builder, and the clock-tree stage's removal of idle buffers
+passes over the spare pattern. An ECO that uses a spare clears its
+``dont_touch``. For a flop it joins the clock, the reset and ``scan_en``
+and stitches the flop into the nearest of the 653-flop chains of its clock,
+one flop a chain, so that the chains stay within one flop of each other.
+The reset and ``scan_en`` trees keep a free pin on every net for this, and
+the ECO clears the tree net's ``dont_touch`` while it joins it. The clock
+leaves keep none, so the ECO splits the nearest full leaf with the group's
+buffer. In the east strip, which holds almost no logic, that leaf lies 581
+to 762 µm away.
+
+A spare flop is the one exception to full scan. It stays off the chains and
+off the clock trees until an ECO uses it. The stitcher and the floorplan
+check's scan rules count a flop of the spare pattern apart, and only when its
+clock and scan enable come from a spare tie cell, so a plain or unstitched
+functional flop still fails them. The placement stage's check for untimed
+endpoints leaves out only findings on spare pins that a spare tie cell
+drives. How each sign-off check treats the spares is given in the run record
+*Release 1.2*.
+
+The eight bits of the revision in ``ID[7:0]`` come from the wrapper
+``sgc_revision``, one tie cell a bit (``u_regs.u_ahb.u_revision.g_bit[N]``,
+tie-high for a 1). Synthesis keeps the cells, and the placement stage puts
+each at the read multiplexer cell that it feeds, fixes it and sets
+``dont_touch``. At 0x01 the eight cells hold one tie-high, bit 0, and seven
+tie-lows, within about 60 µm of each other. A metal-only ECO changes a bit
+by moving its load onto a cell of the other value among the eight. For
+0x02, bits 0 and 1 swap their loads, and 0x00 moves bit 0's load onto a
+tie-low. 0xFF puts all eight loads on bit 0's tie-high, the fanout limit.
+Where no cell of the needed value is left among the eight, the free
+tie-high or a tie-low of the nearest spare group serves.
+
+Reset and scan enable trees
+---------------------------
+
+``scan_en`` and each synchronized reset reach thousands of pins. Each gets a
+planned tree after stitching (``flow/buffer_tree.tcl``). The sinks are split
+across their longer side until each group holds at most 7, a buffer goes to
+the centre of each group, and the buffers are grouped the same way up to the
+root. The reset trees start at the output of the synchronizer's test bypass
+and carry ``dont_touch``, because timing repair after the clock tree strings
+the planned buffers back into chains. Without them, synthesis and design
+repair left the core reset as buffers strung after the placement, 56 deep on
+its worst path, and its recovery check came within 0.62 ns of the clock at
+the slow corner (run record *Release 1.2*). The core reset's tree drives
+4,316 pins through 721 buffers on four levels, and the AHB reset's 156
+pins through 27 on two, at most 7 on a net, so that an ECO can join a
+spare flop to any net. Repair still buffers the net from the bypass to the
+top of the tree, which carries no ``dont_touch``: on commit 7912849 it
+strung 10 buffers there, 1.47 ns at the slow corner, and the recovery
+slack stayed at 5.02 ns. The frame-store reset clears only the relay's two
+valid bits and the control reset one flop, so neither needs a tree.
 
 Pins
 ----
@@ -1042,7 +1220,8 @@ Test and power
 Scan
 ----
 
-Every flip-flop is a scan flip-flop. There are 18 chains: 16 on ``core_clk``,
+Every flip-flop is a scan flip-flop, except the spare flops that wait for an
+ECO (section *Spare cells*). There are 18 chains: 16 on ``core_clk``,
 one on ``ahb_clk`` and one on ``fs_clk``. No chain crosses a clock and none
 ends on the first stage of a synchronizer. At four engines the stitched core
 chains hold 653 and 654 flip-flops, the ``ahb_clk`` chain 224 and the
@@ -1124,16 +1303,21 @@ this specification and the interface document.
 All twelve runs pass in the sign-off bench at four engines, in the whole
 sign-off run of the frozen layout (run record *Sign-off of the frozen
 layout*), in run 19, the whole ``make signoff`` from a clean checkout (run
-record *Whole sign-off from a clean checkout*), and in run 21, that of
-release 1.1 (run record *Release 1.1*). Builds with 8 and 12 engines are synthesized (run record *Cell
+record *Whole sign-off from a clean checkout*), in run 21, that of
+release 1.1 (run record *Release 1.1*), and in run 22, that of release 1.2
+(run record *Release 1.2*). Builds with 8 and 12 engines are synthesized (run record *Cell
 counts by engine count*), and no simulation of them is recorded. They need
 their own blanking on the test raster (section *Raster minimums*).
 
-Idle and hold power, the SRAM enables, the share of gated flip-flops, scan
-flushing, the four-state check after reset and the floorplan rules are checked
-by the project's own scripts (``make power sram-enables gating scan-shift-final
-four-state regions``). On the routed layout of run 21, idle is 10.3% and hold
-40.4% of the 35.4 mW full load, the relay takes 2.3 mW in each run, and 99.77%
-of the flip-flops are behind a clock gate (run record *Release 1.1*; the
+Idle and hold power, the SRAM enables, the matcher's clock in idle and hold,
+the share of gated flip-flops, scan flushing, the four-state check after reset
+and the floorplan rules are checked by the project's own scripts (``make power
+sram-enables unit-clocks gating scan-shift-final four-state regions``). The
+matcher's clock must give no edge over the idle and hold windows, since the
+matcher has no band to search in either, and the check fails on a netlist
+whose matcher gate has its test enable tied high. On the routed layout of
+run 22, idle is 10.3% and hold 39.7% of the 35.9 mW full load, the relay
+takes 2.4 mW in each run, and 98.94% of the flip-flops are behind a clock
+gate, the 92 spare flops counted as ungated (run record *Release 1.2*; the
 checks themselves are described in *First power ratios and SRAM enables* and
 *Gating, four-state and region checks on run 15*).
