@@ -10,12 +10,14 @@ shapes on its north and south edges, and route over it on TopMetal2 only.
 What is seen at its ports is specified in *Ouarzazate-SGC interface*, and
 this guide does not repeat it.
 
-Every figure in this guide comes from the layout of release 1.1, run 21,
-the whole ``make signoff`` of commit fafe599 from a clean checkout, unless a
-table names another source. Run 21 rebuilt the layout of run 20 (commit
-948c022): its abstract and timing models equal run 20's byte for byte. The
+Every figure in this guide comes from the layout of release 1.2, run 22,
+the whole ``make signoff`` of commit c2857d7 from a clean checkout, and from
+``make views`` of that build, unless a table names another source. The
 outline, the pins and the supply straps have been frozen since run 18, and
-run 21's abstract has the same pin shapes as release 1.0's.
+run 22's abstract has the same pin shapes as release 1.0's. Release 1.2
+adds spare cell groups inside the block and takes the low byte of ``ID``,
+the revision, from tie cells, so that a metal-only ECO can mend a fault and
+show it to software; neither changes what you see at the ports.
 
 Outline and pins
 ================
@@ -137,7 +139,7 @@ shapes per rail on each of the north and south edges, twenty in all. A VDD
 strap and its VSS partner are 38.45 µm apart, centre to centre, and each pair
 lies over one logic channel or over the middle of the first macro column.
 The positions below were read from the DEF of run 18 by script, and those
-of run 21 are the same.
+of run 22 are the same.
 
 .. list-table:: Supply pins, x in µm from the west edge
    :header-rows: 1
@@ -182,7 +184,7 @@ your supply to the deepest cell of the block. The block's own share is
 measured from its pins. The chip's drop from its supply to those pins adds to
 it, so the two together must stay within 2%.
 
-.. list-table:: Static IR drop, whole sign-off of run 21
+.. list-table:: Static IR drop, whole sign-off of run 22
    :header-rows: 1
    :widths: 46 27 27
 
@@ -190,18 +192,18 @@ it, so the two together must stay within 2%.
      - VDD
      - VSS
    * - Block drop from its pins at full load (sign-off)
-     - 0.638% (7.65 mV)
-     - 0.632% (7.58 mV)
+     - 0.538% (6.45 mV)
+     - 0.537% (6.44 mV)
    * - Block drop at 1.25 times full load
-     - 0.797% (9.57 mV)
-     - 0.790% (9.48 mV)
+     - 0.672% (8.06 mV)
+     - 0.671% (8.05 mV)
    * - Left for the chip's drop to the pins at 1.25 times full load
-     - 1.203% (14.4 mV)
-     - 1.210% (14.5 mV)
+     - 1.328% (15.9 mV)
+     - 1.329% (15.9 mV)
 
-Full load is the testbench workload, and its power at sign-off is 41.14 mW
-(typical corner, macros included), which is 34.3 mA per rail at 1.2 V and
-42.9 mA at 1.25 times. The drop scales with current, so the 1.25 times row is
+Full load is the testbench workload, and its power at sign-off is 41.64 mW
+(typical corner, macros included), which is 34.7 mA per rail at 1.2 V and
+43.4 mA at 1.25 times. The drop scales with current, so the 1.25 times row is
 the measured drop times 1.25.
 
 Clocks
@@ -236,14 +238,14 @@ constraints apply a 5% on-chip variation derate, early and late.
      - 0.24 / 0.05 ns
      - frame-store relay
 
-Each tree was measured on the routed design of run 21 with its extracted
+Each tree was measured on the routed design of run 22 with its extracted
 parasitics at one corner per timing session, because with several corners
 loaded the arrivals mix. The insertion delay of a flip-flop is its clock
 arrival from the port, taken midway between the early and the late arrival,
 which removes the symmetric 5% derate. Skew is the spread of these delays
 over the flip-flops of the tree. Clock gates are not counted as sinks.
 
-.. list-table:: Clock trees of run 21 at the flip-flops (``flow/clock_report.tcl``)
+.. list-table:: Clock trees of run 22 at the flip-flops (``flow/clock_report.tcl``, ``make views``)
    :header-rows: 1
    :widths: 14 10 12 16 16 16 16
 
@@ -257,58 +259,58 @@ over the flip-flops of the tree. Clock gates are not counted as sinks.
    * - ``core_clk``
      - slow
      - 10,451
-     - 2.744 ns
-     - 3.159 ns
-     - 2.869 ns
-     - 0.415 ns
+     - 2.539 ns
+     - 2.765 ns
+     - 2.657 ns
+     - 0.225 ns
    * - ``core_clk``
      - fast
      - 10,451
-     - 1.126 ns
-     - 1.313 ns
-     - 1.205 ns
-     - 0.187 ns
+     - 1.046 ns
+     - 1.182 ns
+     - 1.110 ns
+     - 0.136 ns
    * - ``ahb_clk``
      - slow
      - 224
-     - 0.816 ns
-     - 0.842 ns
-     - 0.837 ns
-     - 0.027 ns
+     - 0.817 ns
+     - 0.835 ns
+     - 0.832 ns
+     - 0.018 ns
    * - ``ahb_clk``
      - fast
      - 224
-     - 0.346 ns
-     - 0.362 ns
-     - 0.359 ns
-     - 0.016 ns
+     - 0.345 ns
+     - 0.361 ns
+     - 0.358 ns
+     - 0.017 ns
    * - ``fs_clk``
      - slow
      - 292
-     - 1.777 ns
-     - 1.832 ns
-     - 1.819 ns
-     - 0.055 ns
+     - 1.794 ns
+     - 1.881 ns
+     - 1.876 ns
+     - 0.087 ns
    * - ``fs_clk``
      - fast
      - 292
-     - 0.777 ns
-     - 0.810 ns
-     - 0.805 ns
-     - 0.033 ns
+     - 0.809 ns
+     - 0.838 ns
+     - 0.833 ns
+     - 0.029 ns
 
-With the derate applied, the earliest ``core_clk`` arrival is 2.607 ns and
-the latest 3.317 ns at the slow corner (1.070 and 1.378 ns at the fast
+With the derate applied, the earliest ``core_clk`` arrival is 2.412 ns and
+the latest 2.903 ns at the slow corner (0.994 and 1.241 ns at the fast
 corner). The SRAMs are left out of the table. The twelve line-store banks
 hang on early branches so that each clock arrives no later than its capture
 flip-flops (*Ouarzazate-SGC specification*, section *SRAM read path*), and
-the clock pins of the fifteen macros see 1.922 to 2.711 ns at the slow corner
-and 0.800 to 1.123 ns at the fast corner. The sign-off command's mean
-arrivals, from its own extraction, are up to 0.08 ns lower than the means
-above (2.788, 0.832 and 1.794 ns at the slow corner). Release 1.0 (run 19)
+the clock pins of the fifteen macros see 1.718 to 2.503 ns at the slow corner
+and 0.701 to 1.070 ns at the fast corner. The sign-off command's mean
+arrivals, from its own extraction, differ from the means above by up to
+0.17 ns (2.486, 0.831 and 1.845 ns at the slow corner). Release 1.0 (run 19)
 had 3.955 to 4.514 ns and 0.559 ns of skew on ``core_clk`` at the slow
-corner: the tree builder now spaces its own buffers (run record *Power and
-area recovery (run 20)*).
+corner, and release 1.1 (run 21) 2.744 to 3.159 ns and 0.415 ns (run record
+*Power and area recovery (run 20)*).
 
 To measure again, run the script once a corner, with ``FLOW_HOME`` set as
 the Makefile sets it::
@@ -374,7 +376,7 @@ crosses a clock. ``scan_en`` selects the scan inputs and makes every clock
 gate transparent. ``test_mode`` takes each reset straight from its port past
 the synchronizer.
 
-.. list-table:: Scan chains of run 21 (``scan_chains_cts.txt``)
+.. list-table:: Scan chains of run 22 (``scan_chains_cts.txt``)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -391,8 +393,9 @@ the synchronizer.
      - ``fs_clk``
      - 292
 
-The 18 chains hold all 10,967 flip-flops. A full load takes 654 shift cycles,
-65.4 µs at 10 MHz.
+The 18 chains hold all 10,967 functional flip-flops. The block's 92 spare
+flip-flops stay off the chains, held in reset with their clock tied, until an
+ECO uses one. A full load takes 654 shift cycles, 65.4 µs at 10 MHz.
 
 .. list-table:: Held values in each mode
    :header-rows: 1
@@ -488,13 +491,16 @@ must match the netlist's 526 ports.
      - Left out
    * - GDS
      - routed layout with the kit's cell and SRAM layouts merged
-     - metal fill for density, which sign-off did not check
+     - metal fill: alone, the block fails the kit's eleven minimum-density
+       rules of Activ and Metal1 to TopMetal2 (run 22, the kit's density
+       script), so your fill step must cover it
    * - LEF
      - abstract, 526 signal pins, the twenty supply shapes, obstructions on
        Metal1 to TopMetal1 over the die, antenna areas
      - TopMetal2, which stays free
    * - Netlist
-     - routed netlist, 221,084 instances with fill and 22 antenna diodes
+     - routed netlist, 220,501 instances with fill, 45 antenna diodes and
+       the spare cells
      - supply connections
    * - SDC
      - one standalone file for each mode (``sgc_top_func.sdc``,
@@ -503,8 +509,8 @@ must match the netlist's 526 ports.
        ``sgc_top_model.sdc``, the functional file without the board's
        driving cell, from which the models are written
      - nothing that sign-off reads: read back on the hand-off netlist and
-       parasitics of run 21, each file gives sign-off's setup slack within
-       0.3 ps and its hold slack within 0.1 ps, in every mode and at every
+       parasitics of run 22, each file gives sign-off's setup slack within
+       0.5 ps and its hold slack within 0.1 ps, in every mode and at every
        corner (``checks/readback.txt``)
    * - SPEF
      - routed extraction at the slow, typical and fast corners, made as
@@ -514,18 +520,19 @@ must match the netlist's 526 ports.
    * - Liberty
      - timing model at the slow, typical and fast corners, one session a
        corner, from ``sgc_top_model.sdc``, with the insertion delay of each
-       clock; within 0.2% of flat timing on the ports checked, except the
-       hold of ``ahb_hsel``, 14 to 32 ps pessimistic (run 21), because the
-       layout tool's timer, which writes the models, takes two inputs of one
-       gate that carry the same signal as switching together
+       clock; within 0.2% of flat timing on the 84 figures checked but
+       one, the fast corner's hold at ``ahb_hsel`` (5.8 against 5.7 ps,
+       1.3%), in run 22. The models' sessions take each input of a cell on
+       its own, as flat timing does; release 1.1's models read the hold of
+       ``ahb_hsel`` 14 to 32 ps pessimistic for lack of that
      - the crossing bounds, the asynchronous reset inputs and the scan modes
    * - Power
      - idle and hold power as ratios of full load, with the net activity
        (SAIF) of the ``workload``, ``idle`` and ``hold`` runs
      - glitch power, and the macros' power in the ratios
 
-On run 21 the ratios are 10.3% in idle and 40.4% in hold, of a full-load
-standard-cell power of 35.4 mW at the typical corner (``make power``). The
+On run 22 the ratios are 10.3% in idle and 39.7% in hold, of a full-load
+standard-cell power of 35.9 mW at the typical corner (``make power``). The
 timing models write the reset ports as setup checks against their clocks,
 and ``scan_en``, ``test_mode`` and the eight unread AHB inputs have no arc.
 
@@ -553,9 +560,9 @@ run 18*, section *What the models leave out*).
        ``set_max_delay -ignore_clock_latency`` on your reset wires within
        what the block leaves of the 5 ns bound in ``constraints/func.sdc``.
        ``sgc_top_resets.txt`` gives it for each port at the slow corner. On
-       run 21 the block leaves 3.366 ns for ``core_rst_n`` (1.418 ns from
-       the board's driving cell to the synchronizer and 0.216 ns recovery),
-       3.688 ns for ``fs_rst_n`` and 4.549 ns for ``ahb_rst_n``
+       run 22 the block leaves 3.079 ns for ``core_rst_n`` (1.707 ns from
+       the board's driving cell to the synchronizer and 0.214 ns recovery),
+       2.709 ns for ``fs_rst_n`` and 4.359 ns for ``ahb_rst_n``
    * - scan shift and capture; ``scan_en`` and ``test_mode`` have no arc,
        and the scan ports carry only the 2 ns functional budgets
      - ``scan_en`` and ``test_mode`` held low in the functional mode; time
@@ -569,14 +576,14 @@ run 18*, section *What the models leave out*).
 Sign-off status
 ===============
 
-The block is not signed off. Run 21, the whole ``make signoff`` of commit
-fafe599 from a clean checkout with ``--record``, ended ``SIGNOFF OPEN``: 29
+The block is not signed off. Run 22, the whole ``make signoff`` of commit
+c2857d7 from a clean checkout with ``--record``, ended ``SIGNOFF OPEN``: 29
 checks pass and DRC is open on its only failing rule, NW.b1. The record
 check had nothing to compare, since that run wrote the record. The
 ``--release`` run of the same build ends ``SIGNOFF FAIL`` on that rule alone,
 because a release allows no pending row.
 
-.. list-table:: Whole sign-off of run 21 (``make signoff``, commit fafe599)
+.. list-table:: Whole sign-off of run 22 (``make signoff``, commit c2857d7)
    :header-rows: 1
    :widths: 16 14 12 58
 
@@ -655,19 +662,19 @@ because a release allows no pending row.
    * - power
      - pass
      - 5 of 5
-     - 41.14 mW on the workload, typical corner
+     - 41.64 mW on the workload, typical corner
    * - ir
      - pass
      - 2 of 2
-     - 0.638% on VDD, 0.632% on VSS (at most 1.6%)
+     - 0.538% on VDD, 0.537% on VSS (at most 1.6%)
    * - drc
      - open (pending)
      - 3 of 4
-     - 1,793 markers, all NW.b1 (pending, tool item)
+     - 1,792 markers, all NW.b1 (pending, tool item)
    * - lvs
      - pass
      - 11 of 11
-     - 221,084 instances, no fault; the kit's SRAMs as black boxes
+     - 220,501 instances, no fault; the kit's SRAMs as black boxes
    * - corners
      - pass
      - 15 of 15
@@ -679,11 +686,11 @@ because a release allows no pending row.
    * - slack
      - pass
      - 54 of 54
-     - setup +0.482 ns (capture, slow; +0.758 ns func), hold +0.103 ns (fast); TNS 0 everywhere
+     - setup +0.914 ns (func and capture, slow), hold +0.097 ns (fast); TNS 0 everywhere
    * - clocks
      - pass
      - 33 of 33
-     - port skew 0.194 ns at ``core_clk`` (at most 0.5), clock slew 65.5 ps
+     - port skew 0.114 ns at ``core_clk`` (at most 0.5), clock slew 56.6 ps
    * - electrical
      - pass
      - 28 of 28
@@ -729,7 +736,7 @@ takes the kit's cells as black boxes. The row stands in ``signoff/pending``
 as a tool item, and ``make wells`` stands in for the rule: on the routed GDS
 with the SRAMs' own layouts the kit's NWell rules give 0 markers, each SRAM
 alone gives 0, and every sign-off marker lies within 1.8 µm of an SRAM
-footprint (``make wells`` of run 21). The kit's extra DRC rules, which a
-release of this size leaves out, were run once on run 18's layout and gave no
-marker beyond NW.b1; they have not run on the layout of release 1.1. Density
-was not checked.
+footprint (``make wells`` of run 22). The kit's extra DRC rules, which a
+release of this size leaves out, ran on run 22's GDS and gave no marker
+beyond NW.b1. The kit's density rules, which sign-off does not check, fail on
+the block alone, since it carries no fill (see *Views*).

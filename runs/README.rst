@@ -216,6 +216,16 @@ count of markers.
      - 0
      - 1.374
      - `release_1_1.rst <release_1_1.rst>`_
+   * - 22
+     - whole ``make signoff`` from a clean checkout of c2857d7 with ``--record``, ECO stage; spare
+       groups, revision tie cells, reset trees; release 1.2
+     - 0.918
+     - 0.00
+     - 0.105
+     - none
+     - 0
+     - 1.390
+     - `release_1_2.rst <release_1_2.rst>`_
 
 From run 17 on, the flow extracts the routes with sign-off's cut resistances and its capacitance
 scales of 1.12 at the slow corner and 0.88 at the fast one, so its slacks read somewhat below
@@ -259,3 +269,6 @@ check and the timing models against flat timing, are recorded in `views_first.rs
 The kit's extra DRC rules on the frozen layout are recorded in `drc_extra.rst <drc_extra.rst>`_, and
 the attempt to bring the kit's SRAM layouts into the sign-off decks in `macro_layout.rst
 <macro_layout.rst>`_.
+
+Release 1.2, with its spare groups, revision tie cells and reset trees, the review findings' evidence
+and run 22, is recorded in `release_1_2.rst <release_1_2.rst>`_.
