@@ -78,8 +78,9 @@ layout c2857d7 keeps, in a folder outside the repository; none of them is kept.
 Reset trees and the route stage's setup margin
 ----------------------------------------------
 
-With the revision wrapper's netlist, design repair left the core reset as buffers strung after the
-placement, and the route stage's report put its recovery check first at the slow corner::
+With the revision wrapper's netlist (the working build of commit 80c697b's flow, not kept), design
+repair left the core reset as buffers strung after the placement, and the route stage's report put its
+recovery check first at the slow corner::
 
     Startpoint: u_clkrst.u_core_reset.stage2$_DFF_PN0_
     Endpoint: u_rsmp.s1_top[1][3]$_DFFE_PN0P_ (recovery check against rising-edge clock core_clk)
@@ -88,17 +89,20 @@ placement, and the route stage's report put its recovery check first at the slow
 
 A tree planted after stitching, as ``scan_en`` has, was strung back into chains by timing repair after
 the clock trees (the level-0 buffer ``core_reset_tree_0_287`` came to hang on ``core_reset_net_0_93``),
-and the routed recovery slack was 0.45 ns. With ``dont_touch`` on the planted buffers and nets it was
-2.63 ns, and the worst functional path, the resampler's bank select, was the slow corner's first at
-0.873 ns. Once the trees kept a free pin on every net, the bank select routed at 0.636 ns: its extracted
-wires are longer than the estimates read, and the route stage's setup margin of 0.05 ns left it alone.
-A margin of 0.8 ns sized it up to 0.918 ns for 17 µm² of cells.
+and the routed recovery slack was 0.45 ns (a working build between commits 80c697b and 7912849, not
+kept). With ``dont_touch`` on the planted buffers and nets, at commit 7912849, it was 2.63 ns, and the
+worst functional path, the resampler's bank select, was the slow corner's first at 0.873 ns. Once the
+trees kept a free pin on every net (a working build of 80fa747's flow with the old margin, not kept),
+the bank select routed at 0.636 ns: its extracted wires are longer than the estimates read, and the
+route stage's setup margin of 0.05 ns left it alone. A margin of 0.8 ns, at commit 80fa747, sized it
+up to 0.918 ns for 17 µm² of cells, and run 22 rebuilt that layout.
 
 Line macro clock lead
 ---------------------
 
 The new netlist also moved the line-store trees, and four line macros came out 0.04 ns late by the
-clock-tree stage's lead check (``cts: 4 line macros are clocked after their capture flops``). The check
+clock-tree stage's lead check (the netlist of commit 09a3682 with the flow of 7d89756; the trials below
+ran on scratch copies of that build, not kept) (``cts: 4 line macros are clocked after their capture flops``). The check
 compared the macro's late arrival with its capture flops' early arrival over the whole tree, so the 5%
 derate on the shared trunk counted against the lead, which sign-off's pessimism removal gives back. A
 stronger branch buffer left two of them late, and starting the branch from the tree's first net left
