@@ -410,9 +410,10 @@ Register map
    * - 0x000
      - ``ID``
      - RO
-     - 0x53474301
-     - [31:8] block identifier, [7:0] revision (0x01 in this release), set by
-       tie cells so that a metal-only change can alter it
+     - 0x53474302
+     - [31:8] block identifier, [7:0] revision (0x01 in release 1.2, 0x02
+       in release 1.3), set by tie cells so that a metal-only change can
+       alter it
    * - 0x004
      - ``CTRL``
      - RW
@@ -505,6 +506,15 @@ and ``MATCH[i]`` are read from the core.
      - 1
      - 1: the smoothed fit updates the parameters. 0: the fit is only
        reported in ``FIT_*``
+   * - [2]
+     - ``KEYSTONE_LOCK``
+     - 0
+     - 1: every fit holds the keystone, as it does where the raster cannot
+       measure it. The fit solves for T, R and Z alone, ``FIT_KEYSTONE`` is
+       0, K keeps its value and an accepted fit sets
+       ``STATUS.KEYSTONE_HELD``.
+       Revision 0x02 and later. In revision 0x01 the bit reads 0 and has no
+       effect.
    * - [5:4]
      - ``PASSES``
      - 0
@@ -595,8 +605,9 @@ section *Loop response*, gives the figures and their cause.
    * - [5]
      - ``KEYSTONE_HELD``
      - 1: the fit was accepted with the keystone held, because the raster
-       or the spread of the matches cannot measure it, so ``FIT_KEYSTONE``
-       is 0 and K keeps its value
+       or the spread of the matches cannot measure it or
+       ``CTRL.KEYSTONE_LOCK`` was set at its start, so ``FIT_KEYSTONE`` is 0
+       and K keeps its value
    * - [15:8]
      - ``VALID_MATCHES``
      - valid matches used by the fit, 0 if the fit ended before its spread
@@ -682,6 +693,8 @@ A value sent to the core takes effect at a frame event:
      - the next generator frame start
    * - ``CTRL.UPDATE``, ``CTRL.ALPHA_SHIFT``
      - the next generator frame start at which a fit is applied
+   * - ``CTRL.KEYSTONE_LOCK``
+     - the start of the next fit, which keeps it for all three iterations
 
 Requests that meet
 ------------------
@@ -719,6 +732,14 @@ Requests that meet
        against the earlier parameters, is dropped, whether it has finished or
        is still running, and ``STATUS.FIT_SKIPPED`` reports it. The loop then
        tracks from the written values.
+   * - A ``CTRL`` write that changes ``KEYSTONE_LOCK`` while a fit runs
+     - The running fit keeps the value that it took at its start for all
+       three of its iterations, so its result is wholly locked or wholly
+       unlocked. The new value acts from the first fit that starts after the
+       core has taken the write, which is the fit of the next run frame. A
+       fit starts when the searches of its frame end, so a write that has
+       ended on the bus before then acts on that frame's fit, and one still
+       in progress then acts on that fit or the next, and which one is free.
    * - A match-list read meets the estimator
      - The match-list SRAM serves the matcher's writes first, then the
        clear, then the fit's reads, and register reads last. A ``MATCH[i]``

@@ -318,6 +318,17 @@ list over eight bands and eight stripes is about 17 times F3, and even a list
 over three bands or three stripes stays far above it, so the keystone is
 fitted.
 
+From revision 0x02 on, software can also hold the keystone, which suits a
+camera rig with a fixed, calibrated toe-in. With ``CTRL.KEYSTONE_LOCK`` = 1
+every solve holds it (held = M(3,3) < F3 or the lock). The fit then solves
+for offset, roll and zoom alone, ``FIT_KEYSTONE`` is 0 and an accepted fit
+sets ``STATUS.KEYSTONE_HELD``. The fit engine copies the core's
+bit into ``keystone_locked`` in the clock of its ``start`` and uses that copy
+at the fourth pivot of all three iterations. A bit read afresh at each pivot
+could mix a fitted and a held keystone in one result, because the weights of
+an iteration follow the solution of the one before. A write therefore acts
+from the first fit that starts after the core has taken it.
+
 Validity
 --------
 
