@@ -221,18 +221,25 @@ ci: bench mutants coverage place equivalence early check-floorplan scan-shift
 -include checks/power.mk checks/structure.mk
 SIGNOFF_CHECKS := scan-shift-final power sram-enables unit-clocks gating four-state regions wells
 
+# Revision 0x02, its patches and its checks
+include eco/eco.mk
+
 # Whole sign-off
-# Every stage is brought up to date, the sign-off command judges the final layout, and the project's own
-# checks follow. The checks that read only the layout run while the sign-off command works, and the well
-# check, which reads its DRC markers, runs after it. Each check runs even after another has failed. A
-# failing check that signoff/pending lists under its target name counts as a listed miss, and a check
-# without a target fails.
+# Every stage is brought up to date, release 1.2's layout and its revision 0x02 among them. The sign-off
+# command judges both final layouts, side by side unless SIGNOFF_SIDE_BY_SIDE is 0, and the project's own
+# checks follow on each. The checks that read only a layout run while the sign-off command works, and
+# the well checks, which read its DRC markers, run after it. Each check runs even after another has
+# failed. A failing check that signoff/pending lists under its target name counts as a listed miss, and a
+# check without a target fails.
 SIGNOFF_AFTER := wells
 SIGNOFF_BESIDE := $(filter-out $(SIGNOFF_AFTER),$(SIGNOFF_CHECKS))
+ECO_SIGNOFF_AFTER := $(SIGNOFF_AFTER:%=eco-%)
+ECO_SIGNOFF_BESIDE := $(filter-out $(ECO_SIGNOFF_AFTER),$(ECO_SIGNOFF_CHECKS))
+SIGNOFF_SIDE_BY_SIDE ?= 1
 
 signoff: private SHELL := /bin/bash
 signoff: private .SHELLFLAGS := -o pipefail -c
-signoff: gds
+signoff: gds eco-gds eco-synth
 	@mkdir -p $(SIGNOFF_OUT)/checks; \
 	failed=""; listed=""; \
 	run_check() { \
@@ -248,16 +255,28 @@ signoff: gds
 	        tail -5 $$log; echo "signoff: $$check FAILED in $$((SECONDS - start)) s"; failed="$$failed $$check"; \
 	    fi; \
 	}; \
-	echo "signoff: == sign-off of the final layout, log in $(SIGNOFF_OUT)/full.log"; \
+	run_signoff() { \
+	    local name=$$1 out=$$2; shift 2; \
+	    echo "signoff: == sign-off of $$name, log in $(SIGNOFF_OUT)/$$out.log"; \
+	    "$$@" --out $(SIGNOFF_OUT)/$$out > $(SIGNOFF_OUT)/$$out.log 2>&1; \
+	}; \
+	judge_signoff() { \
+	    local name=$$1 out=$$2 job=$$3; \
+	    if wait $$job; then \
+	        echo "signoff: sign-off of $$name ended in $$((SECONDS - start)) s with $$(tail -1 $(SIGNOFF_OUT)/$$out.log)"; \
+	    else \
+	        tail -5 $(SIGNOFF_OUT)/$$out.log; echo "signoff: sign-off of $$name FAILED in $$((SECONDS - start)) s"; \
+	        failed="$$failed sign-off:$$name"; \
+	    fi; \
+	}; \
 	start=$$SECONDS; \
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 & signoff_job=$$!; \
-	for check in $(SIGNOFF_BESIDE); do run_check $$check; done; \
-	if wait $$signoff_job; then \
-	    echo "signoff: sign-off ended in $$((SECONDS - start)) s with $$(tail -1 $(SIGNOFF_OUT)/full.log)"; \
-	else \
-	    tail -5 $(SIGNOFF_OUT)/full.log; echo "signoff: sign-off FAILED in $$((SECONDS - start)) s"; failed="$$failed sign-off"; \
-	fi; \
-	for check in $(SIGNOFF_AFTER); do run_check $$check; done; \
+	run_signoff sgc full $(SIGNOFF) & signoff_job=$$!; \
+	if [ "$(SIGNOFF_SIDE_BY_SIDE)" != 0 ]; then run_signoff sgc-eco eco-full $(ECO_SIGNOFF) & eco_job=$$!; fi; \
+	for check in $(SIGNOFF_BESIDE) $(ECO_SIGNOFF_BESIDE); do run_check $$check; done; \
+	judge_signoff sgc full $$signoff_job; \
+	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 0 ]; then run_signoff sgc-eco eco-full $(ECO_SIGNOFF) & eco_job=$$!; fi; \
+	judge_signoff sgc-eco eco-full $$eco_job; \
+	for check in $(SIGNOFF_AFTER) $(ECO_SIGNOFF_AFTER); do run_check $$check; done; \
 	[ -z "$$listed" ] || echo "signoff: listed misses:$$listed"; \
 	[ -z "$$failed" ] || { echo "signoff: FAILED:$$failed"; exit 1; }; \
 	echo "signoff: every check passed or is a listed miss"
@@ -431,7 +450,7 @@ signoff: $(VIEWS)/sgc_top.lef $(VIEW_CORNERS:%=$(VIEWS)/sgc_top_%.lib)
 
 # Power ratios and the activity behind them
 # The chip team gets the idle and hold ratios with the net activity of each run's window.
-$(VIEWS)/sgc_top_%.saif: build/checks/power/%/nets.saif
+$(VIEWS)/sgc_top_%.saif: $(POWER_OUT)/%/nets.saif
 	cp $< $@
 
 $(VIEWS)/sgc_top_power.txt: power checks/power/table.tcl checks/power/results.tcl

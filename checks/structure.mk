@@ -53,9 +53,10 @@ regions:
 WELLS_GDS ?= build/flow/final.gds
 WELLS_DEF ?= build/flow/final.def
 WELLS_MARKERS ?= build/signoff/full/drc/wells.lyrdb
+WELLS_OUT ?= build/checks/wells
 
 wells:
-	python3 checks/wells.py $(WELLS_GDS) $(WELLS_DEF) $(WELLS_MARKERS) --out build/checks/wells
+	python3 checks/wells.py $(WELLS_GDS) $(WELLS_DEF) $(WELLS_MARKERS) --out $(WELLS_OUT)
 
 # Standard cells of a routed layout by class, with leakage and wire length
 # The placed layout beside the DEF tells the buffer trees planned before placement from setup repair.

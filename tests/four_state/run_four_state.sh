@@ -20,7 +20,7 @@ if [ -z "${FOUR_STATE_SIM:-}" ]; then
     exit 1
 fi
 if [ "$design" = rtl ]; then
-    sources=$(ls rtl/*.v 2>/dev/null)
+    sources=$(ls ${FOUR_STATE_RTL:-rtl}/*.v 2>/dev/null)
 else
     sources=$design
 fi
