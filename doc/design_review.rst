@@ -451,3 +451,77 @@ layout of commit 7912849, and six faults were found.
      - The specification states the aim as a straight-line distance to the
        group's centre and gives the spread of the members.
      - the floorplan check's spare table
+
+Review of the release 1.3 plan
+==============================
+
+Release 1.3 is the first metal-only revision of the block, revision 0x02.
+It adds ``CTRL.KEYSTONE_LOCK`` with spare cells and wires only, on release
+1.2's routed database. The plan (the field, the spares that build it, a
+sign-off configuration of its own with a ``[frozen]`` table) was worked
+through the release 1.2 RTL, the spare plan and the sign-off help, and five
+faults were found. The specification, sections *Keystone floor* and
+*Revision 0x02*, holds the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Each of the fit's three iterations decides the keystone hold again
+       at its fourth pivot, and the next iteration's weights follow that
+       choice. A ``CTRL`` write taken by the core after the first iteration
+       gives K fitted in one iteration and held in the others, with T, R
+       and Z that match neither a locked nor an unlocked fit.
+     - high
+     - A spare flop in the fit engine copies the bit at the start of each
+       fit, and every pivot reads the copy. The lock acts from the first
+       fit that starts after the core has taken the write.
+     - the ``keystone_lock`` run, whose second lock write lands in the
+       fit's second iteration, on the patched RTL and on the revision's
+       netlist (gate simulation)
+   * - F2
+     - On the 192 × 48 raster the keystone is always held, so a run there
+       shows the lock only through ``ID`` and the ``CTRL`` read-back, and a
+       lock input left tied low would pass.
+     - medium
+     - The ``keystone_lock`` run replays the 384 × 256 raster of
+       ``keystone_fitted`` with the lock set, cleared and set again, and
+       checks the fit, ``STATUS`` and the four parameters bit for bit. A
+       fault entry of the revision's configuration ties the lock input of
+       the hold decision low.
+     - the fault entry fails ``bench``; the run fails on release 1.2's RTL
+       through the fit (run record *Release 1.3*)
+   * - F3
+     - The control set loaded on ``receive_control`` has no reset. A
+       core-side flop joined to the core reset tree would differ from the
+       resynthesized RTL, whose new bit has its reset pin tied high, so
+       ``equiv`` and ``rtl`` would fail.
+     - medium
+     - The core-side flop's reset pin goes to its group's free tie-high.
+       Only the AHB-side flop joins a reset tree, the AHB one.
+     - ``equiv`` and ``rtl`` of the revision's sign-off
+   * - F4
+     - A shared configuration part that holds only the modes, crossings,
+       macros and scan leaves out the unread-input list, the scan ports'
+       budgets outside shift, ``patience`` and the decks setting, so the
+       revision's configuration fails ``structure`` and times its logic
+       checks out at a third of their limits.
+     - medium
+     - Everything of the release's configuration but ``design``, ``[vars]``,
+       ``[files]`` and ``[[rebuilt]]`` moves into one file that both
+       configurations include.
+     - ``signoff validate`` of both files, and the revision's sign-off
+   * - F5
+     - The final scan flush reads the chain list of the clock-tree stage,
+       so after the ECO it expects one flop less in three chains and fails
+       them on a one-clock difference.
+     - low
+     - The ECO script walks the chains that it stitches into and writes its
+       own list, which the revision's flush reads.
+     - the revision's scan flush through all 18 chains

@@ -1085,10 +1085,11 @@ passes over the spare pattern. An ECO that uses a spare clears its
 and stitches the flop into the nearest of the 653-flop chains of its clock,
 one flop a chain, so that the chains stay within one flop of each other.
 The reset and ``scan_en`` trees keep a free pin on every net for this, and
-the ECO clears the tree net's ``dont_touch`` while it joins it. The clock
-leaves keep none, so the ECO splits the nearest full leaf with the group's
-buffer. In the east strip, which holds almost no logic, that leaf lies 581
-to 762 µm away.
+the ECO clears the tree net's ``dont_touch`` while it joins it. Where no
+leaf of the flop's gated clock within 100 µm has a free pin, the group's
+buffer becomes a new leaf on the nearest net of that tree that drives leaf
+buffers and has one, so that no sink of the tree moves. In the east strip,
+which holds almost no logic, the nearest leaf lies 581 to 762 µm away.
 
 A spare flop is the one exception to full scan. It stays off the chains and
 off the clock trees until an ECO uses it. The stitcher and the floorplan
@@ -1110,6 +1111,79 @@ by moving its load onto a cell of the other value among the eight. For
 tie-low. 0xFF puts all eight loads on bit 0's tie-high, the fanout limit.
 Where no cell of the needed value is left among the eight, the free
 tie-high or a tie-low of the nearest spare group serves.
+
+Revision 0x02
+-------------
+
+Revision 0x02 adds ``CTRL.KEYSTONE_LOCK`` (the interface, section
+*Register map*, and the estimator, section *Keystone floor*) to release
+1.2's routed layout with spare cells and wires alone. No cell is added,
+removed, moved or resized, and only the layers from Via1 to Metal5 change.
+The change stands as patches to copies of the RTL, the model and the
+testbench (``eco/*.patch``), and ``make eco-layout`` runs the ECO script
+(``eco/keystone_lock.tcl``) on a copy of release 1.2's final database.
+
+The script takes each part from the free spare group nearest to the logic
+that it joins, found by query, and logs every pin that it connects and
+disconnects with its reason (``eco_connections.txt`` beside the layout). It
+finds the nets of release 1.2 by name and stops when a net is not driven by
+the cell that the change expects. Synthesis left most of that logic in
+inverted form, so the script joins it where the netlist needs the fewest
+gates.
+
+.. list-table:: Spare cells used by revision 0x02
+   :header-rows: 1
+   :widths: 20 14 30 36
+
+   * - Part
+     - Group, region
+     - Cells
+     - Function
+   * - AHB-side bit
+     - 056, north band
+     - flop, mux2, buf_2, inv, a21oi
+     - ``ctrl_keystone_lock`` with the AHB reset, loaded from
+       ``request_data[2]`` with the other ``CTRL`` bits on the core's
+       acknowledge; the inverter and a21oi add ``CTRL`` select and the bit
+       to the local read of ``ahb_hrdata[2]``
+   * - Request word
+     - 085 and 057, north band
+     - 2 mux2, 2 inv, a21oi
+     - bit 2 of the request word: ``ahb_hwdata[2]`` on a ``CTRL`` write,
+       the bit on a ``FRAME_SIZE`` write and on the restore, on the
+       low-true data input of the bit's hold gate, which counts only while
+       the word loads
+   * - Core-side bit
+     - 027, channel B
+     - flop, mux2, buf_2, tiehi
+     - the core's copy, loaded on ``receive_control`` and, like its
+       siblings, without a reset (its reset pin on the group's tie-high)
+   * - Fit copy
+     - 080, north band
+     - flop, mux2, inv, nor2, tiehi
+     - ``keystone_locked``, loaded at the fit's start; the inverter and
+       nor2 put the OR of the keystone-low compare and the copy on the
+       hold decision at the fourth pivot
+
+The three flops join their siblings' gated clocks. Every leaf of the
+register file's AHB gate holds 8 sinks, and the nearest free leaf of its
+core gate lies 318 µm from the group, so the groups' buffers make new
+leaves on the trees' upper nets, each of which had one pin free. The fit
+copy joins a leaf of the estimator's gate 39 µm away. The AHB-side flop
+takes a free pin of the AHB reset tree, and every flop a free pin of the
+``scan_en`` tree. Each is stitched between a chain flop and its successor
+in the nearest of the shortest chains of its clock, so chains 11 and 14
+(``core_clk``) grow to 654 flops, as chains 5, 10 and 15 had already, and
+chain 16 (``ahb_clk``) to 225. The script writes the
+new chain list, which the revision's scan flush reads. Revision bits 0 and
+1 swap the loads of their tie cells.
+
+Only the rewired nets lose their wires: 56 nets, 19 of them new, the
+spares' tie nets among them. Global and detailed routing then run
+incrementally. The revision's sign-off configuration
+(``signoff/sgc_eco.toml``) holds the result to release 1.2's final layout
+with a ``[frozen]`` table, and ``make eco-cells`` and ``make eco-masks``
+compare the two layouts cell by cell and layer by layer.
 
 Reset and scan enable trees
 ---------------------------
