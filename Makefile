@@ -445,8 +445,9 @@ $(VIEW_CORNERS:%=$(VIEWS)/sdc/%.models): $(VIEWS)/sdc/%.models: $(VIEWS)/sdc/%.f
 $(VIEWS)/checks/models.txt: $(VIEW_CORNERS:%=$(VIEWS)/sdc/%.models)
 	cat $^ > $@
 
-# The sign-off run holds the committed abstract and timing models to these, so they are built first
-signoff: $(VIEWS)/sgc_top.lef $(VIEW_CORNERS:%=$(VIEWS)/sgc_top_%.lib)
+# The revision's sign-off run holds the committed abstract and timing models to its own, so they are built
+# first
+signoff: eco-models
 
 # Power ratios and the activity behind them
 # The chip team gets the idle and hold ratios with the net activity of each run's window.

@@ -77,7 +77,7 @@ ECO_CHECK_VARS := ROUTED=$(ECO_FLOW) \
 	WELLS_MARKERS=$(SIGNOFF_OUT)/eco-full/drc/wells.lyrdb WELLS_OUT=$(ECO_BUILD)/checks/wells
 ECO_SIGNOFF_CHECKS := eco-cells eco-masks $(SIGNOFF_CHECKS:%=eco-%)
 
-.PHONY: eco-cases eco-bench eco-views eco-cells eco-masks $(SIGNOFF_CHECKS:%=eco-%)
+.PHONY: eco-cases eco-bench eco-views eco-models eco-cells eco-masks $(SIGNOFF_CHECKS:%=eco-%)
 
 $(SIGNOFF_CHECKS:%=eco-%): eco-%: $(ECO_FLOW)/final.gds $(ECO_SOURCES)/applied.txt
 	$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)
@@ -100,3 +100,8 @@ eco-views: $(ECO_FLOW)/final.gds $(ECO_SOURCES)/applied.txt
 # The release's make cases does not know the case and would remove it, so it has a target of its own.
 eco-cases: $(ECO_SOURCES)/applied.txt
 	python3 $(ECO_SOURCES)/model/make_cases.py --cases tests/cases --only keystone_lock
+
+# Abstract and timing models of revision 0x02, which its sign-off compares with the committed views
+eco-models: $(ECO_FLOW)/final.gds $(ECO_SOURCES)/applied.txt
+	$(MAKE) --no-print-directory $(ECO_BUILD)/views/sgc_top.lef $(foreach corner,slow typ fast,$(ECO_BUILD)/views/sgc_top_$(corner).lib) \
+	    $(ECO_CHECK_VARS) VIEWS=$(ECO_BUILD)/views

@@ -11,15 +11,15 @@ def = "build/eco/flow/final.def"
 gds = "build/eco/flow/final.gds"
 
 # Metal-only revision of release 1.2
-# The revision changes wires and vias from Metal1 to Metal5, so only the top layers, which carry the power
-# grid, are held here. The spare cells that the revision uses join the clock tree as new sinks and leaf
-# buffers, so the tree is held for every other cell and net.
+# The revision changes wires and vias up to TopMetal1, so only TopMetal2 and its vias, which the block
+# leaves to the chip, are held here. The spare flops and buffers that the revision uses join the clock
+# tree as new sinks and leaf buffers, so the tree is held for every other cell and net.
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["TopVia2", "TopMetal2"]
 except = ["spare_*"]
-reason = "revision 0x02 changes only the metal and via layers of release 1.2 up to Metal5, and its spare flops and buffers join the clock tree"
+reason = "revision 0x02 changes only the metal and via layers of release 1.2 up to TopMetal1, and its spare flops and buffers join the clock tree"
 
 [[goal]]
 figure = "cells_added"
@@ -41,9 +41,11 @@ max = 0
 figure = "nets_rerouted"
 
 # The new run must see the lock through the fit itself
+# The case's stimulus files are over 1 MB, which a copy of a project this size leaves out unless named.
 [[fault]]
 patch = "eco/faults/lock_tied_low.patch"
 fails = "bench"
+needs = ["tests/cases/keystone_lock/stim_pair.hex", "tests/cases/keystone_lock/stim_luma.hex"]
 
 # Hand-off views of revision 0x02
 # The committed abstract and timing models must equal those that make views writes from the revision's
