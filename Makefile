@@ -228,8 +228,8 @@ include eco/eco.mk
 # Every stage is brought up to date, release 1.2's layout and its revision 0x02 among them. The sign-off
 # command judges both final layouts, side by side unless SIGNOFF_SIDE_BY_SIDE is 0, and the project's own
 # checks follow on each. The checks that read only a layout run while the sign-off command works, and
-# the well checks, which read its DRC markers, run after it. Each check runs even after another has
-# failed. A failing check that signoff/pending lists under its target name counts as a listed miss, and a
+# the well checks, which read its DRC markers, run after it, side by side. Each check runs even after
+# another has failed. A failing check that signoff/pending lists under its target name counts as a listed miss, and a
 # check without a target fails.
 SIGNOFF_AFTER := wells
 SIGNOFF_BESIDE := $(filter-out $(SIGNOFF_AFTER),$(SIGNOFF_CHECKS))
@@ -241,6 +241,7 @@ signoff: private SHELL := /bin/bash
 signoff: private .SHELLFLAGS := -o pipefail -c
 signoff: gds eco-gds eco-synth
 	@mkdir -p $(SIGNOFF_OUT)/checks; \
+	rm -f $(SIGNOFF_OUT)/checks/*.failed $(SIGNOFF_OUT)/checks/*.listed; \
 	failed=""; listed=""; \
 	run_check() { \
 	    local check=$$1 log=$(SIGNOFF_OUT)/checks/$$1.log start=$$SECONDS; \
@@ -276,7 +277,15 @@ signoff: gds eco-gds eco-synth
 	judge_signoff sgc full $$signoff_job; \
 	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 0 ]; then run_signoff sgc-eco eco-full $(ECO_SIGNOFF) & eco_job=$$!; fi; \
 	judge_signoff sgc-eco eco-full $$eco_job; \
-	for check in $(SIGNOFF_AFTER) $(ECO_SIGNOFF_AFTER); do run_check $$check; done; \
+	for check in $(SIGNOFF_AFTER) $(ECO_SIGNOFF_AFTER); do \
+	    ( failed=""; listed=""; run_check $$check; \
+	      echo "$$failed" > $(SIGNOFF_OUT)/checks/$$check.failed; echo "$$listed" > $(SIGNOFF_OUT)/checks/$$check.listed ) & \
+	done; \
+	wait; \
+	for check in $(SIGNOFF_AFTER) $(ECO_SIGNOFF_AFTER); do \
+	    test -f $(SIGNOFF_OUT)/checks/$$check.failed || { failed="$$failed $$check"; continue; }; \
+	    failed="$$failed$$(cat $(SIGNOFF_OUT)/checks/$$check.failed)"; listed="$$listed$$(cat $(SIGNOFF_OUT)/checks/$$check.listed)"; \
+	done; \
 	[ -z "$$listed" ] || echo "signoff: listed misses:$$listed"; \
 	[ -z "$$failed" ] || { echo "signoff: FAILED:$$failed"; exit 1; }; \
 	echo "signoff: every check passed or is a listed miss"
