@@ -503,7 +503,7 @@ faults were found. The specification, sections *Keystone floor* and
        resynthesized RTL, whose new bit has its reset pin tied high, so
        ``equiv`` and ``rtl`` would fail.
      - medium
-     - The core-side flop's reset pin goes to its group's free tie-high.
+     - The core-side flop's reset pin is held high, as its siblings' are.
        Only the AHB-side flop joins a reset tree, the AHB one.
      - ``equiv`` and ``rtl`` of the revision's sign-off
    * - F4
@@ -525,3 +525,77 @@ faults were found. The specification, sections *Keystone floor* and
      - The ECO script walks the chains that it stitches into and writes its
        own list, which the revision's flush reads.
      - the revision's scan flush through all 18 chains
+
+The built revision goes beyond that plan in its choice of nets and spares,
+its clock leaves, its make targets and its sign-off files. A review of those
+parts on the working build of commit 1e77a88 found seven faults. A fault
+found while the revision was built, before that review, stands first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G0
+     - The ECO stitched each spare flop into the nearest chain of its
+       clock, whatever its length, so chains 10 and 15, at 654 flops
+       already, grew to 655 beside chains of 653.
+     - medium
+     - A spare flop joins only a chain of the shortest length of its clock,
+       so chains 11 and 14 grow to 654.
+     - the revision's scan flush through all 18 chains
+   * - G1
+     - A sign-off copy of a project over 3 GB leaves out files over 1 MB,
+       so the fault entry's copies lacked the new case's stimulus and its
+       run failed with and without the fault, and the fault check failed.
+     - high
+     - The fault entry names both stimulus files under ``needs``.
+     - the revision's faults check
+   * - G2
+     - ``make signoff`` built only release 1.2's models before sign-off,
+       so from a clean checkout the revision's ``rebuilt`` check found no
+       built abstract or models.
+     - medium
+     - ``make signoff`` builds the revision's abstract and models first
+       (``make eco-models``).
+     - the revision's ``rebuilt`` check from a clean checkout
+   * - G3
+     - Release 1.2's ``make cases`` empties ``tests/cases`` and so removes
+       ``keystone_lock``, and its ``--check`` reports the case as not made
+       by the model.
+     - medium
+     - None: release 1.2's model stays as it is. ``make eco-cases``
+       regenerates the case, and the model's guide states the clash.
+     - none
+   * - G4
+     - The two flops without a reset took their groups' tie-high cells,
+       which release 1.2's netlist holds with no pin connected, so the
+       sign-off's ``cells_added`` goal counted them as added. Constant-high
+       nets with free pins stand beside both flops.
+     - low
+     - A flop without a reset takes its siblings' constant-high net, or
+       the nearest one with a free pin.
+     - the revision's goals, ``cells_added`` 0
+   * - G5
+     - No run sets the lock and then resets either side, so a resend that
+       carried 0 for the lock would pass the bench.
+     - low
+     - None in this release. The testbench guide lists the gap.
+     - none
+   * - G6
+     - The ECO log named a far clock leaf as joined before rejecting it.
+     - low
+     - The log names a net only once it is joined.
+     - the ECO log
+   * - G7
+     - The patched ``geometry`` run also replays ``bank_conflict``, a change
+       beyond the plan's testbench changes.
+     - low
+     - None: sign-off allows twelve runs, so the revision's run takes the
+       place of ``bank_conflict``'s own, which release 1.2 keeps. The
+       testbench guide states it.
+     - the revision's bench

@@ -1118,7 +1118,7 @@ Revision 0x02
 Revision 0x02 adds ``CTRL.KEYSTONE_LOCK`` (the interface, section
 *Register map*, and the estimator, section *Keystone floor*) to release
 1.2's routed layout with spare cells and wires alone. No cell is added,
-removed, moved or resized, and only the layers from Via1 to Metal5 change.
+removed, moved or resized, and only metal and via layers change.
 The change stands as patches to copies of the RTL, the model and the
 testbench (``eco/*.patch``), and ``make eco-layout`` runs the ECO script
 (``eco/keystone_lock.tcl``) on a copy of release 1.2's final database.
@@ -1155,15 +1155,17 @@ gates.
        the word loads
    * - Core-side bit
      - 027, channel B
-     - flop, mux2, buf_2, tiehi
+     - flop, mux2, buf_2
      - the core's copy, loaded on ``receive_control`` and, like its
-       siblings, without a reset (its reset pin on the group's tie-high)
+       siblings, without a reset, so its reset pin joins the siblings'
+       constant-high net
    * - Fit copy
      - 080, north band
-     - flop, mux2, inv, nor2, tiehi
-     - ``keystone_locked``, loaded at the fit's start; the inverter and
-       nor2 put the OR of the keystone-low compare and the copy on the
-       hold decision at the fourth pivot
+     - flop, mux2, inv, nor2
+     - ``keystone_locked``, loaded at the fit's start and without a reset,
+       its reset pin on the constant-high net of a fit-engine flop 47 µm
+       away; the inverter and nor2 put the OR of the keystone-low compare
+       and the copy on the hold decision at the fourth pivot
 
 The three flops join their siblings' gated clocks. Every leaf of the
 register file's AHB gate holds 8 sinks, and the nearest free leaf of its
@@ -1171,15 +1173,18 @@ core gate lies 318 µm from the group, so the groups' buffers make new
 leaves on the trees' upper nets, each of which had one pin free. The fit
 copy joins a leaf of the estimator's gate 39 µm away. The AHB-side flop
 takes a free pin of the AHB reset tree, and every flop a free pin of the
-``scan_en`` tree. Each is stitched between a chain flop and its successor
+``scan_en`` tree. A flop without a reset takes its siblings' constant-high
+net, or the nearest one with a free pin, so the groups' tie-high cells stay
+free for a later fix. Each is stitched between a chain flop and its successor
 in the nearest of the shortest chains of its clock, so chains 11 and 14
 (``core_clk``) grow to 654 flops, as chains 5, 10 and 15 had already, and
 chain 16 (``ahb_clk``) to 225. The script writes the
 new chain list, which the revision's scan flush reads. Revision bits 0 and
 1 swap the loads of their tie cells.
 
-Only the rewired nets lose their wires: 56 nets, 19 of them new, the
-spares' tie nets among them. Global and detailed routing then run
+Only the rewired nets lose their wires: 56 nets, 17 of them new, the
+spares' tie nets among them. One of them, the core-side bit to the fit
+copy, is about 800 µm long and takes TopMetal1. Global and detailed routing then run
 incrementally. The revision's sign-off configuration
 (``signoff/sgc_eco.toml``) holds the result to release 1.2's final layout
 with a ``[frozen]`` table, and ``make eco-cells`` and ``make eco-masks``
