@@ -12,12 +12,60 @@ this guide does not repeat it.
 
 Every figure in this guide comes from the layout of release 1.2, run 22,
 the whole ``make signoff`` of commit c2857d7 from a clean checkout, and from
-``make views`` of that build, unless a table names another source. The
+``make views`` of that build, unless a table names another source. Release
+1.3, revision 0x02, changes only metal and vias of that layout, and the
+section *Metal-only revision 0x02* gives what it changes for you. The
 outline, the pins and the supply straps have been frozen since run 18, and
 run 22's abstract has the same pin shapes as release 1.0's. Release 1.2
 adds spare cell groups inside the block and takes the low byte of ``ID``,
 the revision, from tie cells, so that a metal-only ECO can mend a fault and
 show it to software; neither changes what you see at the ports.
+
+Metal-only revision 0x02
+========================
+
+Release 1.3 is revision 0x02 of the block, made from release 1.2's layout
+by a metal-only ECO (run 23, commit 3751244). It adds ``CTRL.KEYSTONE_LOCK``
+(the interface document, section *Register map*) and reads 0x53474302 from
+``ID``. No cell is added, removed, moved or resized, and every base layer is
+unchanged, so the revision needs new masks only for the layers below.
+
+.. list-table:: Masks of revision 0x02 against release 1.2 (``make eco-masks``, run 23)
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Changed
+     - Unchanged
+     - Note
+   * - Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5, TopVia1,
+       TopMetal1
+     - every base layer (Activ, GatPoly, Cont, the wells and implants and
+       the rest), Metal1, TopVia2, TopMetal2, and the pin and text
+       datatypes of every metal
+     - TopVia1 and TopMetal1 change for one rewired net of about 800 µm,
+       4 cuts and 470 µm² of TopMetal1; Metal1 is unchanged, since every
+       new via lands on a Metal1 shape of its cell
+
+For your integration:
+
+- The abstract (LEF) is the same file as release 1.2's, so the outline,
+  pins, obstructions and supply shapes do not change.
+- The timing models are written again from the revision's layout, with
+  the same pins and arcs, and checked against its flat timing as release
+  1.2's were (84 of 84 figures within 0.64%, ``make eco-views`` of run 23).
+- The netlist has the same 220,501 instances. Seventeen spare cells now
+  carry logic, 56 nets were routed again, and the parasitics of those nets
+  change.
+- Scan chains 11 and 14 (``core_clk``) hold 654 flops and chain 16
+  (``ahb_clk``) 225, one more each, so test patterns must be generated
+  again. The chain list is ``scan_chains_cts.txt`` beside the revision's
+  layout.
+- Software that writes 0 to ``CTRL[2]``, as every write to revision 0x01
+  had to, sees no change. Software can tell the revisions apart by
+  ``ID[7:0]``.
+- ``make eco-layout`` rebuilds the revision from release 1.2's final
+  database, and ``make eco-views`` writes its hand-off views into
+  ``build/eco/views/``.
 
 Outline and pins
 ================
@@ -578,7 +626,10 @@ Sign-off status
 
 The block is not signed off. Run 22, the whole ``make signoff`` of commit
 c2857d7 from a clean checkout with ``--record``, ended ``SIGNOFF OPEN``: 29
-checks pass and DRC is open on its only failing rule, NW.b1. The record
+checks pass and DRC is open on its only failing rule, NW.b1. Run 23 of
+commit 3751244 gave release 1.2 the same verdict, and revision 0x02's own
+configuration ``SIGNOFF OPEN`` with 31 checks passed and DRC open on the
+same rule alone (the run record *Release 1.3*). The table below is run 22's. The record
 check had nothing to compare, since that run wrote the record. The
 ``--release`` run of the same build ends ``SIGNOFF FAIL`` on that rule alone,
 because a release allows no pending row.

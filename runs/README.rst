@@ -226,6 +226,17 @@ count of markers.
      - 0
      - 1.390
      - `release_1_2.rst <release_1_2.rst>`_
+   * - 23
+     - whole ``make signoff`` from a clean checkout of 3751244 with ``--record``: release 1.2 rebuilt
+       byte for byte, and the metal-only ECO of revision 0x02 on it (17 spare cells, 56 nets routed
+       again); release 1.3
+     - 0.918
+     - 0.00
+     - 0.105
+     - none
+     - 0
+     - 1.390
+     - `release_1_3.rst <release_1_3.rst>`_
 
 From run 17 on, the flow extracts the routes with sign-off's cut resistances and its capacitance
 scales of 1.12 at the slow corner and 0.88 at the fast one, so its slacks read somewhat below
@@ -272,3 +283,6 @@ the attempt to bring the kit's SRAM layouts into the sign-off decks in `macro_la
 
 Release 1.2, with its spare groups, revision tie cells and reset trees, the review findings' evidence
 and run 22, is recorded in `release_1_2.rst <release_1_2.rst>`_.
+
+Release 1.3, revision 0x02, the first metal-only ECO on the routed database, with run 23, is recorded
+in `release_1_3.rst <release_1_3.rst>`_.
