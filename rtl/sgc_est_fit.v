@@ -4,6 +4,7 @@ module sgc_est_fit (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        start,
+    input  wire        keystone_lock,
     input  wire        abort,
     input  wire [15:0] param_t,
     input  wire [15:0] param_r,
@@ -121,6 +122,7 @@ module sgc_est_fit (
     reg         [6:0] used_count;
     reg        [16:0] pivot;
     reg signed [17:0] held_operand;
+    reg               keystone_locked;
 
     // Multiplier issue and destination pipeline
     reg               issue;
@@ -664,6 +666,7 @@ module sgc_est_fit (
             accepted      <= 1'b0;
             rejected      <= 1'b0;
             keystone_held <= 1'b0;
+            keystone_locked <= 1'b0;
             count_valid   <= 1'b0;
             read_request  <= 1'b0;
             read_address  <= 6'd0;
@@ -733,6 +736,8 @@ module sgc_est_fit (
                 accepted      <= 1'b0;
                 rejected      <= 1'b0;
                 keystone_held <= 1'b0;
+                // The lock is taken once a fit, since each iteration decides the hold again
+                keystone_locked <= keystone_lock;
                 count_valid   <= 1'b0;
                 shift_x       <= size_shift(width);
                 shift_y       <= size_shift(height);
@@ -829,7 +834,7 @@ module sgc_est_fit (
                             step <= 5'd0;
                             if (pivot_row == 2'd3) begin
                                 state         <= BACK;
-                                keystone_held <= keystone_low;
+                                keystone_held <= keystone_low | keystone_locked;
                             end else if (read_sum < 27'sd64) begin
                                 state    <= IDLE;
                                 busy     <= 1'b0;

@@ -41,8 +41,8 @@ module sgc_regs_ahb (
     localparam [1:0] TYPE_READ    = 2'd3;
 
     localparam [23:0] ID_UPPER        = 24'h534743;
-    localparam [7:0]  REVISION        = 8'h01;
-    localparam [31:0] CTRL_MASK       = 32'h00000733;
+    localparam [7:0]  REVISION        = 8'h11;
+    localparam [31:0] CTRL_MASK       = 32'h00000737;
     localparam [31:0] FRAME_SIZE_MASK = 32'h07FF07FF;
 
     localparam [9:0] INDEX_ID         = 10'd0;
@@ -66,6 +66,7 @@ module sgc_regs_ahb (
 
     reg        ctrl_run;
     reg        ctrl_update;
+    reg        ctrl_keystone_lock;
     reg [1:0]  ctrl_passes;
     reg [2:0]  ctrl_alpha_shift;
     reg [10:0] frame_width;
@@ -84,7 +85,7 @@ module sgc_regs_ahb (
 
     // Build the register images
     wire [31:0] id_image = {ID_UPPER, revision};
-    wire [31:0] ctrl_image = {21'd0, ctrl_alpha_shift, 2'd0, ctrl_passes, 2'd0, ctrl_update, ctrl_run};
+    wire [31:0] ctrl_image = {21'd0, ctrl_alpha_shift, 2'd0, ctrl_passes, 1'b0, ctrl_keystone_lock, ctrl_update, ctrl_run};
     wire [31:0] frame_size_image = {5'd0, frame_height, 5'd0, frame_width};
 
     // Byte lanes and burst type carry nothing for word registers
@@ -313,6 +314,7 @@ module sgc_regs_ahb (
         if (!rst_n) begin
             ctrl_run         <= 1'b1;
             ctrl_update      <= 1'b1;
+            ctrl_keystone_lock <= 1'b0;
             ctrl_passes      <= 2'd0;
             ctrl_alpha_shift <= 3'd2;
             frame_width      <= 11'd1920;
@@ -330,6 +332,7 @@ module sgc_regs_ahb (
             end else begin
                 ctrl_run         <= request_data[0];
                 ctrl_update      <= request_data[1];
+                ctrl_keystone_lock <= request_data[2];
                 ctrl_passes      <= request_data[5:4];
                 ctrl_alpha_shift <= request_data[10:8];
                 frame_width      <= request_data[42:32];

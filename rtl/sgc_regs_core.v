@@ -19,6 +19,7 @@ module sgc_regs_core (
 
     output reg         ctrl_run,
     output reg         ctrl_update,
+    output reg         ctrl_keystone_lock,
     output reg  [1:0]  ctrl_passes,
     output reg  [2:0]  ctrl_alpha_shift,
     output reg  [10:0] in_width,
@@ -166,6 +167,7 @@ module sgc_regs_core (
         if (receive_control) begin
             ctrl_run        <= request_data[0];
             ctrl_update     <= request_data[1];
+            ctrl_keystone_lock <= request_data[2];
             ctrl_passes     <= request_data[5:4];
             received_width  <= request_data[42:32];
             received_height <= request_data[58:48];

@@ -92,6 +92,7 @@ module sgc_top #(
     wire         control_valid;
     wire         ctrl_run;
     wire         ctrl_update;
+    wire         ctrl_keystone_lock;
     wire [1:0]   ctrl_passes;
     wire [2:0]   ctrl_alpha_shift;
     wire [10:0]  in_width;
@@ -271,6 +272,7 @@ module sgc_top #(
         .gen_frame_start  (gen_frame_start),
         .ctrl_run         (ctrl_run),
         .ctrl_update      (ctrl_update),
+        .ctrl_keystone_lock (ctrl_keystone_lock),
         .ctrl_alpha_shift (ctrl_alpha_shift),
         .in_width         (in_width),
         .in_height        (in_height),
@@ -323,6 +325,7 @@ module sgc_top #(
         .control_valid     (control_valid),
         .ctrl_run          (ctrl_run),
         .ctrl_update       (ctrl_update),
+        .ctrl_keystone_lock (ctrl_keystone_lock),
         .ctrl_passes       (ctrl_passes),
         .ctrl_alpha_shift  (ctrl_alpha_shift),
         .in_width          (in_width),
