@@ -26,7 +26,7 @@
       "+test=reset_ahb",
       "+test=reset_fs",
       "+test=access",
-      "+test=bank_conflict",
+      "+test=keystone_lock",
       "+test=geometry",
       "+test=search",
       "+test=hold_to_run",

@@ -23,6 +23,7 @@ HEIGHT = 48
 LINE_PERIOD = 288
 
 A = model.ADDRESS
+EXPECT_LINE = 24
 CLEARED_READ_MARGIN = 3000
 ALL_BITS = 0xFFFFFFFF
 
@@ -69,6 +70,15 @@ class Case:
     def write(self, address, data):
         self.items.append(f"write {self.frames} {address:03x} {data & ALL_BITS:08x}")
         self.block.write(address, data)
+
+    def write_line(self, line, address, data):
+        """Write issued at the vid_in_sol of input line `line` of the frame just run, ended within that line."""
+        frame = self.frames - 1
+        if frame < 0 or line * self.line_period < EXPECT_LINE * self.line_period + CLEARED_READ_MARGIN \
+                or line >= self.height + self.vertical_blanking:
+            raise ValueError(f"{self.name}: a write at line {line} of frame {frame} meets other traffic")
+        self.items.append(f"write_line {frame} {line} {address:03x} {data & ALL_BITS:08x}")
+        self.block.write(address, data, clock=(line * self.line_period, (line + 1) * self.line_period - 1))
 
     def write_parameters(self, params):
         for address, value in zip(model.PARAM_ADDRESSES, params):
@@ -357,8 +367,9 @@ def loop_expect(frame, frames, extra=False, video_every_frame=False):
     return options
 
 
-def closed_loop(case, run=1, update=1, passes=1, alpha_shift=2, start=None):
-    case.write(A["CTRL"], model.ctrl_value(run=run, update=update, passes=passes, alpha_shift=alpha_shift))
+def closed_loop(case, run=1, update=1, passes=1, alpha_shift=2, start=None, keystone_lock=0):
+    case.write(A["CTRL"], model.ctrl_value(run=run, update=update, passes=passes, alpha_shift=alpha_shift,
+                                           keystone_lock=keystone_lock))
     case.write(A["FRAME_SIZE"], model.frame_size_value(case.width, case.height))
     if start is not None:
         case.write_parameters(start)
@@ -493,6 +504,67 @@ def case_keystone_fitted():
     if not fit["accepted"] or fit["keystone_held"] or fit["residual"].k == 0:
         raise ValueError(f"keystone_fitted: frame 0 fit accepted {fit['accepted']}, keystone held "
                          f"{fit['keystone_held']}, residual {describe(fit['residual'])}")
+    note_loop(case, lambda frame: true_parameters(real))
+    return case
+
+
+# Fit iterations in clocks from the clock after search_done
+FIRST_ITERATION_CLOCKS = 3 + 1690 + 4 + 16 + 8 + 384 + 106
+ITERATION_CLOCKS = 3 + 1690 + 3 + 16 + 8 + 384 + 106
+
+
+def case_keystone_lock():
+    case = Case("keystone_lock", "The raster of keystone_fitted with CTRL.KEYSTONE_LOCK set, then cleared, then set "
+                "by a write that lands while a fit runs, so that this fit is unlocked and the next one locked.",
+                model.Scene(35), width=384, height=256, shifts=(0, 1))
+    closed_loop(case, keystone_lock=1)
+    real = (2.0, 0.0, 0.0, 2.0e-5)
+    frames = 4
+    clear_line = 40
+    for frame in range(frames):
+        options = loop_expect(frame, frames, extra=True)
+        options["check_video"] = False
+        record = case.frame(real, parallax=4.0, **options)
+
+        # Clear the lock before the fit of frame 1 and set it again in its second iteration
+        if frame == 1:
+            start = record["search"]["timing"][1]["done"] + 1
+            set_line = (start + FIRST_ITERATION_CLOCKS + ITERATION_CLOCKS // 2) // case.line_period
+            case.write_line(clear_line, A["CTRL"], model.ctrl_value(keystone_lock=0))
+            case.write_line(set_line, A["CTRL"], model.ctrl_value(keystone_lock=1))
+
+    # Make sure the set lands after the first iteration of that fit and before the end of its second
+    timing = case.records[1]["search"]["timing"]
+    first = set_line * case.line_period
+    last = first + case.line_period - 1
+    if first <= timing[1]["done"] + 1 + FIRST_ITERATION_CLOCKS \
+            or last >= timing[0]["done"] + 1 + FIRST_ITERATION_CLOCKS + ITERATION_CLOCKS:
+        raise ValueError(f"keystone_lock: the write at line {set_line} misses the second iteration of the fit of "
+                         f"frame 1")
+    case.note(f"The lock is set before frame 0, cleared at input line {clear_line} of frame 1, before its fit, and "
+              f"set at input line {set_line} of frame 1, in the second iteration of its fit (clocks {first} to "
+              f"{last} from the vid_in_sof, fit from clock {timing[0]['done'] + 1}).")
+
+    # Make sure every fit takes the lock of its start, and that the fit alone tells a locked one from an unlocked one
+    for frame, lock in enumerate((1, 0, 1)):
+        record = case.records[frame]
+        search = record["search"]
+        fit = search["fit"]
+        if search["keystone_lock"] != lock or not fit["accepted"] or fit["keystone_held"] != bool(lock) \
+                or (fit["residual"].k == 0) != bool(lock):
+            raise ValueError(f"keystone_lock: frame {frame} fit with lock {search['keystone_lock']}, accepted "
+                             f"{fit['accepted']}, keystone held {fit['keystone_held']}, {describe(fit['residual'])}")
+        other = model.fit_matches(search["used"], record["params"], case.width, case.height, not lock)
+        if not other["accepted"] or other["residual"][:3] == fit["residual"][:3]:
+            raise ValueError(f"keystone_lock: frame {frame} gives T, R and Z of {describe(fit['residual'])} with "
+                             f"the lock and without it")
+        case.note(f"frame {frame}: the fit takes KEYSTONE_LOCK = {lock}; with {1 - lock} it would give "
+                  f"{describe(other['residual'])}")
+
+    # Make sure the locked fit of frame 2 keeps a K that the unlocked fit of frame 1 moved
+    if case.records[2]["params"].k == 0 or case.records[3]["params"].k != case.records[2]["params"].k:
+        raise ValueError(f"keystone_lock: K is {case.records[2]['params'].k} in frame 2 and "
+                         f"{case.records[3]['params'].k} in frame 3")
     note_loop(case, lambda frame: true_parameters(real))
     return case
 
@@ -724,6 +796,7 @@ LOOP_CASES = [
     case_column_offsets,
     case_window_edges,
     case_keystone_fitted,
+    case_keystone_lock,
     case_acquire_written_start,
     case_acquire_identity,
     case_offset_beyond_reach,
@@ -777,6 +850,7 @@ def main():
     parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
     parser.add_argument("--report", action="store_true", help="print the map accuracy and loop overshoot figures")
     parser.add_argument("--only", nargs="*", help="case builder names to run")
+    parser.add_argument("--cases", default=CASES, help="folder of the cases (default: tests/cases beside the model)")
     arguments = parser.parse_args()
 
     if arguments.report:
@@ -789,7 +863,7 @@ def main():
     if arguments.check:
         with tempfile.TemporaryDirectory() as folder:
             names = generate(folder, builders)
-            differences = compare_trees(folder, CASES, names if arguments.only else None)
+            differences = compare_trees(folder, arguments.cases, names if arguments.only else None)
         for line in differences:
             print(line)
         if differences:
@@ -800,11 +874,11 @@ def main():
 
     with tempfile.TemporaryDirectory() as folder:
         names = generate(folder, builders)
-        if os.path.isdir(CASES) and not arguments.only:
-            for name in os.listdir(CASES):
-                shutil.rmtree(os.path.join(CASES, name))
+        if os.path.isdir(arguments.cases) and not arguments.only:
+            for name in os.listdir(arguments.cases):
+                shutil.rmtree(os.path.join(arguments.cases, name))
         for name in names:
-            target = os.path.join(CASES, name)
+            target = os.path.join(arguments.cases, name)
             if os.path.isdir(target):
                 shutil.rmtree(target)
             shutil.copytree(os.path.join(folder, name), target)

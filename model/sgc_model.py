@@ -277,7 +277,7 @@ class Scene:
 
 
 # register map
-ID_VALUE = 0x53474301
+ID_VALUE = 0x53474311
 CTRL_RESET = 0x00000203
 FRAME_SIZE_RESET = 0x04380780
 
@@ -300,7 +300,7 @@ PARAM_ADDRESSES = (0x010, 0x014, 0x018, 0x01C)
 FIT_ADDRESSES = (0x028, 0x02C, 0x030, 0x034)
 MATCH_BASE = 0x200
 
-CTRL_FIELDS = 0x00000733
+CTRL_FIELDS = 0x00000737
 FRAME_SIZE_FIELDS = 0x07FF07FF
 
 STATUS_FIT_APPLIED = 1 << 0
@@ -311,8 +311,9 @@ STATUS_SEARCH_OVERRUN = 1 << 4
 STATUS_KEYSTONE_HELD = 1 << 5
 
 
-def ctrl_value(run=1, update=1, passes=1, alpha_shift=2):
-    return (run & 1) | ((update & 1) << 1) | (((passes - 1) & 3) << 4) | ((alpha_shift & 7) << 8)
+def ctrl_value(run=1, update=1, passes=1, alpha_shift=2, keystone_lock=0):
+    return ((run & 1) | ((update & 1) << 1) | ((keystone_lock & 1) << 2) | (((passes - 1) & 3) << 4)
+            | ((alpha_shift & 7) << 8))
 
 
 def frame_size_value(width, height):
@@ -555,11 +556,12 @@ def keystone_floor(shift_x, shift_y):
     return max(PIVOT_FLOOR, 1 << (2 * (shift_x + shift_y) + 1))
 
 
-def solve_normal_equations(sums, rhs, floor3=PIVOT_FLOOR):
+def solve_normal_equations(sums, rhs, floor3=PIVOT_FLOOR, locked=False):
     """Fixed-order elimination on 18-bit entries.
 
     Returns (solution, pivots, shift, held): solution is None when a pivot of t, theta or z is below the
-    floor, and held is set when the keystone pivot is below floor3, which makes a3 zero.
+    floor, and held is set when the keystone pivot is below floor3 or the keystone is locked, which makes
+    a3 zero.
     """
     shift = 0
     while (sums[0][0] >> shift) > 65535:
@@ -580,7 +582,7 @@ def solve_normal_equations(sums, rhs, floor3=PIVOT_FLOOR):
                 update = divide18(matrix[k][i] * matrix[k][j], matrix[k][k])
                 matrix[i][j] = clamp(matrix[i][j] - update, -LIMIT18, LIMIT18)
     pivots.append(matrix[3][3])
-    held = matrix[3][3] < floor3
+    held = locked or matrix[3][3] < floor3
 
     solution = [0, 0, 0, 0]
     if not held:
@@ -591,8 +593,11 @@ def solve_normal_equations(sums, rhs, floor3=PIVOT_FLOOR):
     return solution, pivots, shift, held
 
 
-def fit_matches(entries, params, width, height):
-    """IRLS fit of the residual disparity; entries are the 64-bit words of the used matches."""
+def fit_matches(entries, params, width, height, keystone_lock=False):
+    """IRLS fit of the residual disparity; entries are the 64-bit words of the used matches.
+
+    With keystone_lock every solve holds the keystone, as below its floor.
+    """
     t, r, z, k = (int(value) for value in params)
     shift_x = scale_shift(width)
     shift_y = scale_shift(height)
@@ -636,7 +641,8 @@ def fit_matches(entries, params, width, height):
                 for kk in range(j, 4):
                     sums[j][kk] += (weighted[j] * basis[kk]) >> 8
                 rhs[j] += (weighted[j] * row["residual"]) >> 8
-        solution, pivots, shift, held = solve_normal_equations(sums, rhs, keystone_floor(shift_x, shift_y))
+        solution, pivots, shift, held = solve_normal_equations(sums, rhs, keystone_floor(shift_x, shift_y),
+                                                               keystone_lock)
         result["iterations"].append(dict(weights=weights, pivots=pivots, shift=shift, solution=solution,
                                          held=held))
         if solution is None:
@@ -838,9 +844,13 @@ class Block:
         self.status_unknown = 0
 
     # AHB side
-    def write(self, address, data):
+    def write(self, address, data, clock=None):
+        """Register write; clock gives the first and last clock, from the current vid_in_sof, in which the
+        core can take it, and is needed only where it decides the outcome."""
         data &= 0xFFFFFFFF
         if address == ADDRESS["CTRL"]:
+            if (data >> 2) & 1 != self.keystone_lock():
+                self.lock_meets_fit(clock, (data >> 2) & 1)
             self.ctrl = data & CTRL_FIELDS
         elif address == ADDRESS["FRAME_SIZE"]:
             self.frame_size = data & FRAME_SIZE_FIELDS
@@ -878,6 +888,9 @@ class Block:
 
     def update(self):
         return (self.ctrl >> 1) & 1
+
+    def keystone_lock(self):
+        return (self.ctrl >> 2) & 1
 
     def passes(self):
         return ((self.ctrl >> 4) & 3) + 1
@@ -994,16 +1007,42 @@ class Block:
             self.overrun_seen = True
 
         record = dict(bands=bands, overrun=overrun, abandoned=abandoned, timing=timing, writes=writes,
-                      params=self.params, fit=None, done=timing[0]["done"])
+                      params=self.params, fit=None, done=timing[0]["done"], frame_count=self.frame_count)
         if timing[0]["done"] is not None:
-            used = [word for word in self.match_list if word >> 63]
-            result = fit_matches(used, self.params, width, height)
-            clocks = [fit_clocks(result, slow) for slow in (False, True)]
-            record["fit"] = result
-            record["fit_end"] = (timing[0]["done"] + clocks[0][0], timing[1]["done"] + clocks[1][0])
-            record["count_end"] = (timing[0]["done"] + clocks[0][1], timing[1]["done"] + clocks[1][1])
+            record["used"] = [word for word in self.match_list if word >> 63]
+            self.fit_frame(record, self.keystone_lock())
         self.pending = record
         return record
+
+    def fit_frame(self, record, keystone_lock):
+        """Fit of a frame whose searches have ended, with the lock that the estimator took at its start."""
+        width, height = self.input_size
+        result = fit_matches(record["used"], record["params"], width, height, bool(keystone_lock))
+        timing = record["timing"]
+        clocks = [fit_clocks(result, slow) for slow in (False, True)]
+        record["fit"] = result
+        record["keystone_lock"] = keystone_lock
+        record["fit_end"] = (timing[0]["done"] + clocks[0][0], timing[1]["done"] + clocks[1][0])
+        record["count_end"] = (timing[0]["done"] + clocks[0][1], timing[1]["done"] + clocks[1][1])
+
+    def lock_meets_fit(self, clock, keystone_lock):
+        """Refit the current frame when a KEYSTONE_LOCK change reaches the core before its fit starts.
+
+        The fit starts in the clock after search_done and takes the lock then, once for all three iterations.
+        """
+        pending = self.pending
+        if pending is None or pending["fit"] is None or pending["frame_count"] != self.frame_count:
+            return
+        if clock is None:
+            raise TimingAmbiguity("a KEYSTONE_LOCK change after the searches of a frame needs the clocks in "
+                                  "which the core takes it")
+        first, last = clock
+        earliest, latest = (timing["done"] + 1 for timing in pending["timing"])
+        if last < earliest:
+            self.fit_frame(pending, keystone_lock)
+        elif first <= latest:
+            raise TimingAmbiguity(f"a KEYSTONE_LOCK change in clocks {first} to {last} meets the start of a fit "
+                                  f"in clocks {earliest} to {latest}")
 
 # raster minimums
 def _uniform_bands(height, shift, engines=N_ENGINES):
