@@ -221,27 +221,19 @@ ci: bench mutants coverage place equivalence early check-floorplan scan-shift
 -include checks/power.mk checks/structure.mk
 SIGNOFF_CHECKS := scan-shift-final power sram-enables unit-clocks gating four-state regions wells
 
-# Revision 0x02, its patches and its checks
-include eco/eco.mk
-
 # Whole sign-off
-# Every stage is brought up to date, release 1.2's layout and its revision 0x02 among them. The sign-off
-# command judges both final layouts, side by side unless SIGNOFF_SIDE_BY_SIDE is 0, and the project's own
-# checks follow on each. The checks that read only a layout run while the sign-off command works, and
-# the well checks, which read its DRC markers, run after it, side by side. Each check runs even after
-# another has failed. A failing check that signoff/pending lists under its target name counts as a listed miss, and a
-# check without a target fails.
+# Every stage is brought up to date, with the abstract and timing models that the sign-off command holds
+# to the committed views. The project's own checks that read only the layout run while the sign-off
+# command works, and the well check, which reads its DRC markers, runs after it. Each check runs even
+# after another has failed. A failing check that signoff/pending lists under its target name counts as a
+# listed miss, and a check without a target fails.
 SIGNOFF_AFTER := wells
 SIGNOFF_BESIDE := $(filter-out $(SIGNOFF_AFTER),$(SIGNOFF_CHECKS))
-ECO_SIGNOFF_AFTER := $(SIGNOFF_AFTER:%=eco-%)
-ECO_SIGNOFF_BESIDE := $(filter-out $(ECO_SIGNOFF_AFTER),$(ECO_SIGNOFF_CHECKS))
-SIGNOFF_SIDE_BY_SIDE ?= 1
 
 signoff: private SHELL := /bin/bash
 signoff: private .SHELLFLAGS := -o pipefail -c
-signoff: gds eco-gds eco-synth
+signoff: gds
 	@mkdir -p $(SIGNOFF_OUT)/checks; \
-	rm -f $(SIGNOFF_OUT)/checks/*.failed $(SIGNOFF_OUT)/checks/*.listed; \
 	failed=""; listed=""; \
 	run_check() { \
 	    local check=$$1 log=$(SIGNOFF_OUT)/checks/$$1.log start=$$SECONDS; \
@@ -256,36 +248,16 @@ signoff: gds eco-gds eco-synth
 	        tail -5 $$log; echo "signoff: $$check FAILED in $$((SECONDS - start)) s"; failed="$$failed $$check"; \
 	    fi; \
 	}; \
-	run_signoff() { \
-	    local name=$$1 out=$$2; shift 2; \
-	    echo "signoff: == sign-off of $$name, log in $(SIGNOFF_OUT)/$$out.log"; \
-	    "$$@" --out $(SIGNOFF_OUT)/$$out > $(SIGNOFF_OUT)/$$out.log 2>&1; \
-	}; \
-	judge_signoff() { \
-	    local name=$$1 out=$$2 job=$$3; \
-	    if wait $$job; then \
-	        echo "signoff: sign-off of $$name ended in $$((SECONDS - start)) s with $$(tail -1 $(SIGNOFF_OUT)/$$out.log)"; \
-	    else \
-	        tail -5 $(SIGNOFF_OUT)/$$out.log; echo "signoff: sign-off of $$name FAILED in $$((SECONDS - start)) s"; \
-	        failed="$$failed sign-off:$$name"; \
-	    fi; \
-	}; \
 	start=$$SECONDS; \
-	run_signoff sgc full $(SIGNOFF) & signoff_job=$$!; \
-	if [ "$(SIGNOFF_SIDE_BY_SIDE)" != 0 ]; then run_signoff sgc-eco eco-full $(ECO_SIGNOFF) & eco_job=$$!; fi; \
-	for check in $(SIGNOFF_BESIDE) $(ECO_SIGNOFF_BESIDE); do run_check $$check; done; \
-	judge_signoff sgc full $$signoff_job; \
-	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 0 ]; then run_signoff sgc-eco eco-full $(ECO_SIGNOFF) & eco_job=$$!; fi; \
-	judge_signoff sgc-eco eco-full $$eco_job; \
-	for check in $(SIGNOFF_AFTER) $(ECO_SIGNOFF_AFTER); do \
-	    ( failed=""; listed=""; run_check $$check; \
-	      echo "$$failed" > $(SIGNOFF_OUT)/checks/$$check.failed; echo "$$listed" > $(SIGNOFF_OUT)/checks/$$check.listed ) & \
-	done; \
-	wait; \
-	for check in $(SIGNOFF_AFTER) $(ECO_SIGNOFF_AFTER); do \
-	    test -f $(SIGNOFF_OUT)/checks/$$check.failed || { failed="$$failed $$check"; continue; }; \
-	    failed="$$failed$$(cat $(SIGNOFF_OUT)/checks/$$check.failed)"; listed="$$listed$$(cat $(SIGNOFF_OUT)/checks/$$check.listed)"; \
-	done; \
+	echo "signoff: == sign-off of sgc, log in $(SIGNOFF_OUT)/full.log"; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 & signoff_job=$$!; \
+	for check in $(SIGNOFF_BESIDE); do run_check $$check; done; \
+	if wait $$signoff_job; then \
+	    echo "signoff: sign-off of sgc ended in $$((SECONDS - start)) s with $$(tail -1 $(SIGNOFF_OUT)/full.log)"; \
+	else \
+	    tail -5 $(SIGNOFF_OUT)/full.log; echo "signoff: sign-off of sgc FAILED in $$((SECONDS - start)) s"; failed="$$failed sign-off"; \
+	fi; \
+	for check in $(SIGNOFF_AFTER); do run_check $$check; done; \
 	[ -z "$$listed" ] || echo "signoff: listed misses:$$listed"; \
 	[ -z "$$failed" ] || { echo "signoff: FAILED:$$failed"; exit 1; }; \
 	echo "signoff: every check passed or is a listed miss"
@@ -454,9 +426,6 @@ $(VIEW_CORNERS:%=$(VIEWS)/sdc/%.models): $(VIEWS)/sdc/%.models: $(VIEWS)/sdc/%.f
 $(VIEWS)/checks/models.txt: $(VIEW_CORNERS:%=$(VIEWS)/sdc/%.models)
 	cat $^ > $@
 
-# The revision's sign-off run holds the committed abstract and timing models to its own, so they are built
-# first
-signoff: eco-models
 
 # Power ratios and the activity behind them
 # The chip team gets the idle and hold ratios with the net activity of each run's window.

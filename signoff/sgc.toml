@@ -8,3 +8,16 @@ layout = "final"
 synth = "build/flow/synth/sgc_top.v"
 def = "build/flow/$layout.def"
 gds = "build/flow/$layout.gds"
+
+# Faults that the bench must see through the fit itself
+# The keystone_lock case's stimulus files are over 1 MB, which a copy of a project this size leaves out
+# unless named.
+[[fault]]
+patch = "tests/faults/lock_tied_low.patch"
+fails = "bench"
+needs = ["tests/cases/keystone_lock/stim_pair.hex", "tests/cases/keystone_lock/stim_luma.hex"]
+
+[[fault]]
+patch = "tests/faults/resend_lock_zero.patch"
+fails = "bench"
+needs = ["tests/cases/keystone_lock/stim_pair.hex", "tests/cases/keystone_lock/stim_luma.hex"]
