@@ -222,11 +222,10 @@ ci: bench mutants coverage place equivalence early check-floorplan scan-shift
 SIGNOFF_CHECKS := scan-shift-final power sram-enables unit-clocks gating four-state regions wells
 
 # Whole sign-off
-# Every stage is brought up to date, with the abstract and timing models that the sign-off command holds
-# to the committed views. The project's own checks that read only the layout run while the sign-off
-# command works, and the well check, which reads its DRC markers, runs after it. Each check runs even
-# after another has failed. A failing check that signoff/pending lists under its target name counts as a
-# listed miss, and a check without a target fails.
+# Every stage is brought up to date. The project's own checks that read only the layout run while the
+# sign-off command works, and the well check, which reads its DRC markers, runs after it. Each check runs
+# even after another has failed. A failing check that signoff/pending lists under its target name counts
+# as a listed miss, and a check without a target fails.
 SIGNOFF_AFTER := wells
 SIGNOFF_BESIDE := $(filter-out $(SIGNOFF_AFTER),$(SIGNOFF_CHECKS))
 
@@ -425,7 +424,6 @@ $(VIEW_CORNERS:%=$(VIEWS)/sdc/%.models): $(VIEWS)/sdc/%.models: $(VIEWS)/sdc/%.f
 
 $(VIEWS)/checks/models.txt: $(VIEW_CORNERS:%=$(VIEWS)/sdc/%.models)
 	cat $^ > $@
-
 
 # Power ratios and the activity behind them
 # The chip team gets the idle and hold ratios with the net activity of each run's window.

@@ -850,7 +850,6 @@ def main():
     parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
     parser.add_argument("--report", action="store_true", help="print the map accuracy and loop overshoot figures")
     parser.add_argument("--only", nargs="*", help="case builder names to run")
-    parser.add_argument("--cases", default=CASES, help="folder of the cases (default: tests/cases beside the model)")
     arguments = parser.parse_args()
 
     if arguments.report:
@@ -863,7 +862,7 @@ def main():
     if arguments.check:
         with tempfile.TemporaryDirectory() as folder:
             names = generate(folder, builders)
-            differences = compare_trees(folder, arguments.cases, names if arguments.only else None)
+            differences = compare_trees(folder, CASES, names if arguments.only else None)
         for line in differences:
             print(line)
         if differences:
@@ -874,11 +873,11 @@ def main():
 
     with tempfile.TemporaryDirectory() as folder:
         names = generate(folder, builders)
-        if os.path.isdir(arguments.cases) and not arguments.only:
-            for name in os.listdir(arguments.cases):
-                shutil.rmtree(os.path.join(arguments.cases, name))
+        if os.path.isdir(CASES) and not arguments.only:
+            for name in os.listdir(CASES):
+                shutil.rmtree(os.path.join(CASES, name))
         for name in names:
-            target = os.path.join(arguments.cases, name)
+            target = os.path.join(CASES, name)
             if os.path.isdir(target):
                 shutil.rmtree(target)
             shutil.copytree(os.path.join(folder, name), target)
