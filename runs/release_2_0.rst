@@ -10,7 +10,7 @@ Lock against revision 0x02
 --------------------------
 
 Before the revision's patches leave the main line, the new lock was compared with 0x02's patched RTL
-(commit 8801189's RTL with its RTL patch). The revision value was set alike by making 0x02's copy read
+(commit 8801189's RTL with its RTL patch), in run 24's session. The revision value was set alike by making 0x02's copy read
 0x11, after which only ``sgc_est_fit.v`` differs. The control is 0x02 with the lock input of the
 keystone-held decision tied low.
 
@@ -21,7 +21,7 @@ The equivalence tool, from reset, unit by unit, the new netlist against 0x02's R
   was inconclusive too (644 s). Neither counts as a pass, and the formal comparison of the estimator
   stays open.
 
-The same bench on every side, then: one copy of the testbench (the 0x11 bench, which expects ID
+The same bench on every side, then (run 24): one copy of the testbench (the 0x11 bench, which expects ID
 0x53474311 and runs ``keystone_lock``), each side with ``signoff run --only design,bench`` in its own
 copy of the repository::
 
@@ -45,15 +45,16 @@ Changes to existing checks, each with its reason:
   0x02's bench had checked its own ID in place of the case's, since its cases were release 1.2's. That
   override is gone, so the case's expected ID is checked again.
 - ``+test=keystone_lock`` takes the place of ``+test=bank_conflict`` among the twelve runs. The
-  geometry run replays ``bank_conflict``, so both cases still run. The bench took 53 s with this.
+  geometry run replays ``bank_conflict``, so both cases still run. The bench took 53 s with this (run
+  24, commit dd4f8e3).
 
-Faults in ``signoff/sgc.toml``: the lock input tied low fails the bench. The resend that carries 0 in
+Faults in ``signoff/sgc.toml`` (run 24, commit 200ec6c): the lock input tied low fails the bench. The resend that carries 0 in
 bit 2 does not (``no item of bench went from pass to fail``), and stands in ``signoff/pending``.
 
 First layout from the 0x11 RTL
 ------------------------------
 
-The whole flow ran in a working build from commit 01e3ba7's RTL, every layout script unchanged. Scan
+Run 24 is the whole flow in a working build from commit 01e3ba7's RTL, every layout script unchanged. Scan
 shift passes on 18 of 18 chains, and the placed netlist proves equal to the RTL. ``signoff run --only
 slack,electrical`` on its final layout::
 
