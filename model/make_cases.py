@@ -71,14 +71,31 @@ class Case:
         self.items.append(f"write {self.frames} {address:03x} {data & ALL_BITS:08x}")
         self.block.write(address, data)
 
-    def write_line(self, line, address, data):
-        """Write issued at the vid_in_sol of input line `line` of the frame just run, ended within that line."""
+    def _line_event(self, line, lines, what):
+        """Return the frame just run, once sure that an event of `lines` lines from input line `line` meets no
+        other traffic."""
         frame = self.frames - 1
         if frame < 0 or line * self.line_period < EXPECT_LINE * self.line_period + CLEARED_READ_MARGIN \
-                or line >= self.height + self.vertical_blanking:
-            raise ValueError(f"{self.name}: a write at line {line} of frame {frame} meets other traffic")
+                or line + lines > self.height + self.vertical_blanking:
+            raise ValueError(f"{self.name}: a {what} at line {line} of frame {frame} meets other traffic")
+        return frame
+
+    def write_line(self, line, address, data):
+        """Write issued at the vid_in_sol of input line `line` of the frame just run, ended within that line."""
+        frame = self._line_event(line, 1, "write")
         self.items.append(f"write_line {frame} {line} {address:03x} {data & ALL_BITS:08x}")
         self.block.write(address, data, clock=(line * self.line_period, (line + 1) * self.line_period - 1))
+
+    def reset_line(self, domain, line):
+        """Reset of the core or the AHB side alone, asserted at the vid_in_sol of input line `line` of the frame
+        just run and released at that of the next line. The resend that follows reaches the core within the line
+        after the reset."""
+        frame = self._line_event(line, 2, f"{domain} reset")
+        self.items.append(f"reset_{domain} {frame} {line}")
+        if domain == "core":
+            self.block.reset_core()
+        else:
+            self.block.reset_ahb(clock=(line * self.line_period, (line + 2) * self.line_period - 1))
 
     def write_parameters(self, params):
         for address, value in zip(model.PARAM_ADDRESSES, params):
@@ -384,6 +401,8 @@ def note_loop(case, truth=None):
         search = record["search"]
         if search is None:
             text += ", hold"
+        elif search.get("dropped"):
+            text += ", searches and fit cut by a core reset"
         else:
             valid = sum(1 for _, word in search["writes"] if word >> 63)
             text += f", {valid} of {len(search['writes'])} matches valid"
@@ -515,15 +534,19 @@ ITERATION_CLOCKS = 3 + 1690 + 3 + 16 + 8 + 384 + 106
 
 def case_keystone_lock():
     case = Case("keystone_lock", "The raster of keystone_fitted with CTRL.KEYSTONE_LOCK set, then cleared, then set "
-                "by a write that lands while a fit runs, so that this fit is unlocked and the next one locked.",
-                model.Scene(35), width=384, height=256, shifts=(0, 1))
+                "by a write that lands while a fit runs, so that this fit is unlocked and the next one locked; then a "
+                "core reset with the lock set, after which the next fit is still locked, and an AHB reset, after "
+                "which it is unlocked.", model.Scene(35), width=384, height=256, shifts=(0, 1))
     closed_loop(case, keystone_lock=1)
     real = (2.0, 0.0, 0.0, 2.0e-5)
-    frames = 4
+    frames = 7
     clear_line = 40
+    reset_line = 40
     for frame in range(frames):
         options = loop_expect(frame, frames, extra=True)
         options["check_video"] = False
+        if frame >= 3 and "expect" in options:
+            options["expect"] += [A["CTRL"], A["FRAME_SIZE"]]
         record = case.frame(real, parallax=4.0, **options)
 
         # Clear the lock before the fit of frame 1 and set it again in its second iteration
@@ -532,6 +555,16 @@ def case_keystone_lock():
             set_line = (start + FIRST_ITERATION_CLOCKS + ITERATION_CLOCKS // 2) // case.line_period
             case.write_line(clear_line, A["CTRL"], model.ctrl_value(keystone_lock=0))
             case.write_line(set_line, A["CTRL"], model.ctrl_value(keystone_lock=1))
+
+        # Reset the core with the lock set, once the results of frame 2 have been read
+        if frame == 3:
+            case.reset_line("core", reset_line)
+
+        # Reset the AHB side before the fit of frame 5, and write the frame size again once that fit has started
+        if frame == 5:
+            size_line = (record["search"]["timing"][1]["done"] + 1) // case.line_period + 1
+            case.reset_line("ahb", reset_line)
+            case.write_line(size_line, A["FRAME_SIZE"], model.frame_size_value(case.width, case.height))
 
     # Make sure the set lands after the first iteration of that fit and before the end of its second
     timing = case.records[1]["search"]["timing"]
@@ -544,9 +577,17 @@ def case_keystone_lock():
     case.note(f"The lock is set before frame 0, cleared at input line {clear_line} of frame 1, before its fit, and "
               f"set at input line {set_line} of frame 1, in the second iteration of its fit (clocks {first} to "
               f"{last} from the vid_in_sof, fit from clock {timing[0]['done'] + 1}).")
+    case.note(f"The core is reset at input line {reset_line} of frame 3, after the reads of frame 2, and released a "
+              f"line later, with the lock set on both sides. Frame 4 is the first frame after it, so its fit starts "
+              f"from identity with the lock that the core kept, as the fit of frame 0 did.")
+    case.note(f"The AHB side is reset at input line {reset_line} of frame 5 and released a line later, and its "
+              f"resend clears the lock before the fit of frame 5 starts. FRAME_SIZE, which the resend returns to "
+              f"1920 x 1080, is written again at input line {size_line}, after that fit has started, since the "
+              f"write carries CTRL too. CTRL is not written again, since its reset value differs from the case's "
+              f"only in the lock.")
 
     # Make sure every fit takes the lock of its start, and that the fit alone tells a locked one from an unlocked one
-    for frame, lock in enumerate((1, 0, 1)):
+    for frame, lock in ((0, 1), (1, 0), (2, 1), (4, 1), (5, 0)):
         record = case.records[frame]
         search = record["search"]
         fit = search["fit"]
@@ -565,6 +606,16 @@ def case_keystone_lock():
     if case.records[2]["params"].k == 0 or case.records[3]["params"].k != case.records[2]["params"].k:
         raise ValueError(f"keystone_lock: K is {case.records[2]['params'].k} in frame 2 and "
                          f"{case.records[3]['params'].k} in frame 3")
+
+    # Make sure the fits after the resets repeat the fits of frames 0 and 1 bit for bit, with their reports
+    for later, earlier in ((4, 0), (5, 1)):
+        again = case.records[later]
+        before = case.records[earlier]
+        if again["params"] != before["params"] or again["search"]["used"] != before["search"]["used"] \
+                or again["search"]["fit"]["residual"] != before["search"]["fit"]["residual"] \
+                or again["search"]["status"] != before["search"]["status"]:
+            raise ValueError(f"keystone_lock: the fit of frame {later} differs from the fit of frame {earlier}")
+        case.note(f"frame {later}: the fit and STATUS equal those of frame {earlier}")
     note_loop(case, lambda frame: true_parameters(real))
     return case
 

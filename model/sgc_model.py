@@ -827,6 +827,18 @@ class Block:
         self.ctrl = CTRL_RESET
         self.frame_size = FRAME_SIZE_RESET
         self.shadow = list(IDENTITY)
+        self.frame_passes = 1
+        self.input_size = None
+        self.output_size = None
+        self.pending = None
+        self.reset_core()
+
+    # resets
+    def reset_core(self):
+        """Core reset alone: the core keeps its control set and drops its parameters, results, written set and
+        the frame and fit in progress, and the resend that follows carries the AHB side's unchanged values."""
+        if self.pending is not None:
+            self.pending["dropped"] = True
         self.software_set = None
         self.params = IDENTITY
         self.fit = IDENTITY
@@ -838,10 +850,14 @@ class Block:
         self.overrun_seen = False
         self.pending = None
         self.frame_run = False
-        self.frame_passes = 1
-        self.input_size = None
-        self.output_size = None
         self.status_unknown = 0
+
+    def reset_ahb(self, clock=None):
+        """AHB reset alone: the register file returns to its reset values and resends CTRL and FRAME_SIZE to the
+        core, which takes them in the clocks given as for a write. The written set is zero but is not sent."""
+        self.write(ADDRESS["CTRL"], CTRL_RESET, clock)
+        self.write(ADDRESS["FRAME_SIZE"], FRAME_SIZE_RESET)
+        self.shadow = list(IDENTITY)
 
     # AHB side
     def write(self, address, data, clock=None):

@@ -32,7 +32,7 @@ module sgc_tb;
   localparam int EXPECT_LINE = 24;
   localparam int LIST_LINES = 16;
   localparam int AHB_WAIT_LIMIT = 64;
-  localparam int MAX_PAIRS = 1 << 18;
+  localparam int MAX_PAIRS = 1 << 19;
 
   // Sources of the video input
   localparam int SOURCE_CASE = 0;
@@ -429,12 +429,18 @@ module sgc_tb;
     logic [31:0] mask;
   } register_item_t;
 
+  // Events at the vid_in_sol of an input line
+  localparam int EVENT_WRITE = 0;
+  localparam int EVENT_CORE_RESET = 1;
+  localparam int EVENT_AHB_RESET = 2;
+
   typedef struct {
+    int          kind;
     int          frame;
     int          line;
     logic [11:0] address;
     logic [31:0] data;
-  } line_write_t;
+  } line_event_t;
 
   string           case_name;
   int              raster_w = 192;
@@ -443,7 +449,7 @@ module sgc_tb;
   int              vblank_lines = 17;
   int              case_frames = 0;
   register_item_t  case_writes[$];
-  line_write_t     line_writes[$];
+  line_event_t     line_events[$];
   register_item_t  case_expects[$];
   register_item_t  list_expects[$];
   int              true_zoom[int];
@@ -525,7 +531,7 @@ module sgc_tb;
     ok = 0;
     case_name = name;
     case_writes.delete();
-    line_writes.delete();
+    line_events.delete();
     case_expects.delete();
     list_expects.delete();
     true_zoom.delete();
@@ -557,7 +563,12 @@ module sgc_tb;
       end else if (keyword == "write_line") begin
         fields = $sscanf(line, "%s %d %d %h %h", keyword, frame, input_line, address, data);
         if (fields == 5)
-          line_writes.push_back('{frame, input_line, address[11:0], data});
+          line_events.push_back('{EVENT_WRITE, frame, input_line, address[11:0], data});
+      end else if (keyword == "reset_core" || keyword == "reset_ahb") begin
+        fields = $sscanf(line, "%s %d %d", keyword, frame, input_line);
+        if (fields == 3)
+          line_events.push_back('{keyword == "reset_core" ? EVENT_CORE_RESET : EVENT_AHB_RESET, frame, input_line,
+                                  '0, '0});
       end else if (keyword == "expect") begin
         fields = $sscanf(line, "%s %d %h %h %h", keyword, frame, address, data, mask);
         if (fields == 5)
@@ -574,7 +585,7 @@ module sgc_tb;
         fields = -1;
       end
       if (fields != (keyword == "raster" ? 6 : keyword == "write" ? 4 : keyword == "write_line" ? 5 :
-                     keyword.substr(0, 5) == "expect" ? 5 : 2)) begin
+                     keyword.substr(0, 5) == "reset_" ? 3 : keyword.substr(0, 5) == "expect" ? 5 : 2)) begin
         fail($sformatf("case %s: case.txt line %0d not understood: %s", name, line_number, line));
         $fclose(fd);
         return;
@@ -602,9 +613,9 @@ module sgc_tb;
     if (video_frames.size() > 0)
       $readmemh({case_root, "/", name, "/expect_video.hex"}, expect_video, 0,
                 video_frames.size() * pairs_per_frame - 1);
-    $display("%t case %s: %0d x %0d, line period %0d, %0d blanking lines, %0d frames, %0d writes, %0d expects, %0d match-list expects, %0d video frames",
+    $display("%t case %s: %0d x %0d, line period %0d, %0d blanking lines, %0d frames, %0d writes, %0d line events, %0d expects, %0d match-list expects, %0d video frames",
              $realtime, name, raster_w, raster_h, line_period, vblank_lines, case_frames, case_writes.size(),
-             case_expects.size(), list_expects.size(), video_frames.size());
+             line_events.size(), case_expects.size(), list_expects.size(), video_frames.size());
     ok = 1;
   endtask
 
@@ -969,21 +980,46 @@ module sgc_tb;
                     $sformatf(" (case %s, frame %0d)", case_name, frame));
   endtask
 
-  // Issue each timed write of a frame at the vid_in_sol of its line, and make sure it ends within that line
-  task automatic apply_line_writes(int frame);
-    foreach (line_writes[i])
-      if (line_writes[i].frame == frame) begin
-        check(vid_frame == frame && vid_line < line_writes[i].line,
-              $sformatf("case %s: register traffic of frame %0d ran to input line %0d, past the write at line %0d",
-                        case_name, frame, vid_line, line_writes[i].line));
-        if (vid_frame == frame && vid_line < line_writes[i].line)
-          wait_video(frame, line_writes[i].line);
-        write_ok(line_writes[i].address, line_writes[i].data);
-        $display("%t case %s frame %0d: wrote %h <= %h at input line %0d", $realtime, case_name, frame,
-                 line_writes[i].address, line_writes[i].data, line_writes[i].line);
-        check(vid_frame == frame && vid_line == line_writes[i].line,
-              $sformatf("case %s: write of %h at line %0d of frame %0d ended in line %0d of frame %0d", case_name,
-                        line_writes[i].address, line_writes[i].line, frame, vid_line, vid_frame));
+  // Hold the core or AHB reset from just after the vid_in_sol of a line to just after the next one
+  task automatic pulse_line_reset(bit ahb_side, int frame, int line);
+    if (ahb_side) @(negedge ahb_clk);
+    else @(negedge core_clk);
+    #1;
+    if (ahb_side) ahb_rst_n = 0;
+    else core_rst_n = 0;
+    wait_video(frame, line + 1);
+    if (ahb_side) @(negedge ahb_clk);
+    else @(negedge core_clk);
+    #1;
+    if (ahb_side) ahb_rst_n = 1;
+    else core_rst_n = 1;
+    $display("%t case %s frame %0d: %s reset from input line %0d to %0d", $realtime, case_name, frame,
+             ahb_side ? "AHB" : "core", line, line + 1);
+  endtask
+
+  // Issue each timed event of a frame at the vid_in_sol of its line. A write must end within that line, and a
+  // reset is held from just after that vid_in_sol to just after the next one.
+  task automatic apply_line_events(int frame);
+    foreach (line_events[i])
+      if (line_events[i].frame == frame) begin
+        line_event_t event_item = line_events[i];
+        check(vid_frame == frame && vid_line < event_item.line,
+              $sformatf("case %s: register traffic of frame %0d ran to input line %0d, past the event at line %0d",
+                        case_name, frame, vid_line, event_item.line));
+        if (vid_frame == frame && vid_line < event_item.line)
+          wait_video(frame, event_item.line);
+        case (event_item.kind)
+          EVENT_WRITE: begin
+            write_ok(event_item.address, event_item.data);
+            $display("%t case %s frame %0d: wrote %h <= %h at input line %0d", $realtime, case_name, frame,
+                     event_item.address, event_item.data, event_item.line);
+            check(vid_frame == frame && vid_line == event_item.line,
+                  $sformatf("case %s: write of %h at line %0d of frame %0d ended in line %0d of frame %0d",
+                            case_name, event_item.address, event_item.line, frame, vid_line, vid_frame));
+          end
+          default:
+            pulse_line_reset(event_item.kind == EVENT_AHB_RESET, frame, event_item.line);
+        endcase
       end
   endtask
 
@@ -1029,7 +1065,7 @@ module sgc_tb;
       $display("%t case %s frame %0d: registers done at input line %0d", $realtime, case_name, frame, vid_line);
       check(vid_frame == frame && vid_line < raster_h + vblank_lines - 1,
             $sformatf("case %s: register traffic of frame %0d ran past the frame", case_name, frame));
-      apply_line_writes(frame);
+      apply_line_events(frame);
     end
   endtask
 

@@ -1,43 +1,0 @@
-{
-  "top": "sgc_top",
-  "files": ["build/eco/src/rtl/*.v"],
-  "inc": [],
-  "clocks": [
-    {"port": "core_clk", "period_ns": 11.111, "target_ns": 11.111},
-    {"port": "ahb_clk", "period_ns": 20, "target_ns": 20},
-    {"port": "fs_clk", "period_ns": 8, "target_ns": 8}
-  ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [
-    {"port": "ahb_rst_n", "active": "low", "sync": false},
-    {"port": "fs_rst_n", "active": "low", "sync": false}
-  ],
-  "bench": {
-    "top": "sgc_tb",
-    "files": ["build/eco/src/tb/*.sv"],
-    "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=hold",
-      "+test=idle",
-      "+test=reset_core",
-      "+test=reset_ahb",
-      "+test=reset_fs",
-      "+test=access",
-      "+test=geometry",
-      "+test=search",
-      "+test=hold_to_run",
-      "+test=degenerate",
-      "+test=keystone_lock"
-    ]
-  },
-  "spec": "doc/spec.rst",
-  "model": "build/eco/src/model/sgc_model.py",
-  "macros": ["RM_IHPSG13_1P_2048x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
-  "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_pair_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
-}
