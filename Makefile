@@ -17,7 +17,7 @@ SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 SIGNOFF := signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) signoff/sgc.toml
 
-.PHONY: picture cases mutants coverage all synth engines floorplan place cts global-route scan-shift scan-shift-final route gds eco equivalence early check-floorplan bench ci signoff views clean
+.PHONY: picture cases mutants coverage all synth engines floorplan place cts global-route scan-shift scan-shift-final route gds eco equivalence early check-floorplan spare-clocks metal-eco compare-cells compare-masks metal-eco-trial bench ci signoff views clean
 .DELETE_ON_ERROR:
 
 all: global-route scan-shift
@@ -188,6 +188,51 @@ check-floorplan: $(BUILD)/place.def
 	CHECK_DB=$(BUILD)/place.odb SDC=constraints/flow.sdc $(PNR) $(PNR_LOG) $(BUILD)/check_floorplan.log flow/check_floorplan.tcl > /dev/null; \
 	    status=$$?; grep -E '^(ok|FAIL|     |region|check_floorplan)' $(BUILD)/check_floorplan.log; exit $$status
 
+# Spare clock reach after the clock trees and on the final layout
+spare-clocks: $(BUILD)/final.def
+	status=0; for stage in cts final; do \
+	    CHECK_DB=$(BUILD)/$$stage.odb CHECK_REPORT=$(BUILD)/spare_clocks_$$stage.txt SDC=constraints/flow.sdc \
+	        $(PNR) $(PNR_LOG) $(BUILD)/spare_clocks_$$stage.log flow/check_spare_clocks.tcl > /dev/null || status=1; \
+	    echo "spare-clocks: $$stage"; grep -E '^(ok|FAIL|     |Error)' $(BUILD)/spare_clocks_$$stage.log; \
+	done; exit $$status
+
+# Metal-only revision of the final layout
+# ECO_CHANGE names the script of the change, which flow/metal_eco.tcl runs after it has loaded the final
+# database with its spare lookup and connection log. The revised layout goes to ECO_BUILD.
+ECO_BUILD ?= build/eco
+ECO_CHANGE ?=
+
+metal-eco: $(ECO_BUILD)/final.gds
+
+$(ECO_BUILD)/final.def: private THREADS = 8
+$(ECO_BUILD)/final.def: $(BUILD)/final.def $(ECO_CHANGE) flow/metal_eco.tcl flow/extract.tcl flow/reroute.tcl
+	@test -n "$(ECO_CHANGE)" || { echo "metal-eco: ECO_CHANGE must name the change script"; exit 1; }
+	mkdir -p $(ECO_BUILD)
+	START_DIR=$(BUILD) OUT_DIR=$(ECO_BUILD) ECO_CHANGE=$(ECO_CHANGE) SDC=constraints/flow.sdc \
+	    $(PNR) $(PNR_LOG) $(ECO_BUILD)/eco.log flow/metal_eco.tcl > /dev/null
+	$(PNR_CHECK_LOG) $(ECO_BUILD)/eco.log
+	grep -E '^eco: ' $(ECO_BUILD)/eco.log
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $< $@ sgc_top $(PLATFORM_DIR)/sg13g2.map $(GDS_LEF) -- $(KIT_GDS)
+
+# Cells of the revision against the release: none added, removed, resized or moved
+compare-cells: $(ECO_BUILD)/final.def
+	python3 checks/compare_cells.py $(BUILD)/final.def $(ECO_BUILD)/final.def
+
+# Masks that the revision changes, layer by layer; a base layer may not change
+compare-masks: $(ECO_BUILD)/final.gds $(BUILD)/final.gds
+	$(PYTHON_EXE) checks/compare_masks.py $(BUILD)/final.gds $(ECO_BUILD)/final.gds \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --threads $(THREADS) --report $(ECO_BUILD)/masks.txt
+
+# Trial revision on the final layout
+# A revision byte of 0x12 and two spare flops, one on a clock tap, must give a layout that differs in
+# metal alone and that the router finishes clean.
+metal-eco-trial:
+	$(MAKE) --no-print-directory compare-cells compare-masks ECO_CHANGE=tests/metal_eco/trial.tcl ECO_BUILD=build/eco-trial
+	grep -q '^eco: 0 router violations' build/eco-trial/eco.log || { echo "metal-eco-trial: the router left violations"; exit 1; }
+	grep -q 'takes the clock tap' build/eco-trial/eco.log || { echo "metal-eco-trial: no flop took a clock tap"; exit 1; }
+
 # Layout picture drawn by OpenROAD, of the routed design unless PICTURE_DEF names another
 PICTURE_DEF ?= $(BUILD)/final.def
 PICTURE_PNG ?= doc/images/routed.png
@@ -219,7 +264,7 @@ ci: bench mutants coverage place equivalence early check-floorplan scan-shift
 
 # Project checks on the final layout
 -include checks/power.mk checks/structure.mk
-SIGNOFF_CHECKS := scan-shift-final power sram-enables unit-clocks gating four-state regions wells
+SIGNOFF_CHECKS := scan-shift-final power sram-enables unit-clocks gating four-state regions spare-clocks metal-eco-trial wells
 
 # Whole sign-off
 # Every stage is brought up to date. The project's own checks that read only the layout run while the
@@ -424,6 +469,9 @@ $(VIEW_CORNERS:%=$(VIEWS)/sdc/%.models): $(VIEWS)/sdc/%.models: $(VIEWS)/sdc/%.f
 
 $(VIEWS)/checks/models.txt: $(VIEW_CORNERS:%=$(VIEWS)/sdc/%.models)
 	cat $^ > $@
+
+# The sign-off run holds the committed abstract and timing models to these, so they are built first
+signoff: $(VIEWS)/sgc_top.lef $(VIEW_CORNERS:%=$(VIEWS)/sgc_top_%.lib)
 
 # Power ratios and the activity behind them
 # The chip team gets the idle and hold ratios with the net activity of each run's window.

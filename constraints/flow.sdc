@@ -10,3 +10,10 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core_ref 0.0 [get_ports scan_en]
 set_max_delay 8.0 -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
+
+# Register crossings
+# The layout times each crossing to half of its 10 ns bound. Repair otherwise leaves the wide control
+# selects of the register file as strings of the smallest buffers, about 5 ns long, since they meet the
+# bound with room to spare.
+set_max_delay 5.0 -ignore_clock_latency -from [get_clocks ahb_clk] -to [get_clocks core_clk]
+set_max_delay 5.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_clk]

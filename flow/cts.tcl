@@ -18,6 +18,40 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# Start the flops of each line macro's tree behind a delay
+# The tree builder clocks a gate earlier by the time behind it, so a macro branch taken ahead of the delay
+# leads the capture flops by that much more. Without it, the line store's gate can stand amid its flops,
+# where no net of its tree is early enough for the macros.
+set delayed {}
+foreach {inst net} $line_macros {
+    if {$net in $delayed} continue
+    lappend delayed $net
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver_box [[$iterm getInst] getBBox]
+        }
+    }
+    set input $net
+    set stage 0
+    foreach cell $macro_tree_delay {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "line_macro_tree_delay_[llength $delayed]_$stage"]
+        set output [odb::dbNet_create $block "line_macro_tree_delay_[llength $delayed]_$stage"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm X] connect $output
+        $buffer setLocation [$driver_box xMin] [$driver_box yMin]
+        $buffer setPlacementStatus PLACED
+        set input $output
+        incr stage
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    puts "cts: [$net getName] reaches its [llength $loads] flops behind [llength $macro_tree_delay] delay buffers"
+}
+
 # Build the trees of all three clocks
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
@@ -419,6 +453,41 @@ dict for {clock count} $scan_chains {
     }
 }
 close $report
+
+# Give each spare flop a free pin on the gated trees near it
+# An ECO flop needs the gated clock of the flops that it joins. Where no net of such a tree has room
+# within the reach, a buffer on the tree's nearest net with room is put beside the spare flop, with its
+# output left open for the ECO. It is named as a member of the flop's group, which keeps it from idle
+# buffer removal.
+source [file dirname [info script]]/regions.tcl
+source [file dirname [info script]]/spare_clocks.tcl
+lassign [macro_columns $block] macros columns
+set region_boxes [floorplan_regions [$block getCoreArea] $macros $columns $list_macro]
+lassign [gated_trees $block] trees tree_flops tree_taps
+set region_trees [trees_by_region $region_boxes $tree_flops]
+set reach [expr {$spare_clock_reach * [$block getDbUnitsPerMicron]}]
+set taps 0
+foreach entry [spare_flop_points $block] {
+    lassign $entry name x y
+    set region [point_region $region_boxes $x $y]
+    set group [string range $name 0 end-[string length _flop]]
+    foreach gate [near_trees $region_trees $tree_flops $region $x $y $reach] {
+        lassign [nearest_free_net [dict get $trees $gate] $fanout_limit $x $y] net distance
+        if {$distance <= $reach} continue
+        if {$net eq "NULL"} {
+            error "cts: the tree of $gate has no net with room for a spare tap"
+        }
+        set tap [odb::dbInst_create $block [[ord::get_db] findMaster $spare_clock_tap_cell] ${group}_clock_$taps]
+        [$tap findITerm A] connect $net
+        $tap setLocation $x $y
+        $tap setPlacementStatus PLACED
+        $tap setDoNotTouch 1
+        puts [format "cts: %s tap for %s on %s, whose nearest free pin was %.1f um away" \
+            [$tap getName] $gate [$net getName] [expr {$distance / [$block getDbUnitsPerMicron]}]]
+        incr taps
+    }
+}
+puts "cts: $taps spare clock taps added"
 
 # Time the ports against the built tree
 set ::clock_tree_built 1

@@ -42,9 +42,19 @@ report_slack before
 set found [count_violations before]
 set electrical [expr {[dict get $found slew] + [dict get $found capacitance] + [dict get $found fanout]}]
 
+# Find the ends that keep less than the slow corner's hold margin
+# Hold repair works to the fast corner's margin, which leaves a few ends between the matcher's gated
+# trees narrow at the slow corner.
+set narrow_ends {}
+foreach path [find_timing_paths -path_delay min -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $slow_hold_margin] {
+    lappend narrow_ends [get_full_name [get_property $path endpoint]]
+}
+puts "eco: [llength $narrow_ends] ends under $slow_hold_margin ns of hold at the slow corner"
+
 # Pass the routed layout on unchanged when nothing misses
 # The files are copied rather than written again, so that the GDS and every view stay exactly as routed.
-if {$electrical + [dict get $found setup] + [dict get $found hold] == 0} {
+if {$electrical + [dict get $found setup] + [dict get $found hold] + [llength $narrow_ends] == 0} {
     puts "eco: nothing to repair, final.* are copies of routed.*"
     foreach suffix {.odb .v .spef _slow.spef _fast.spef .def} {
         file copy -force $out_dir/routed$suffix $out_dir/final$suffix
@@ -91,6 +101,30 @@ if {[dict get $found setup] > 0} {
 }
 if {[dict get $found hold] > 0} {
     repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+}
+
+# Put one buffer ahead of each narrow end, beside it
+set padded 0
+foreach name $narrow_ends {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $hold_pad_cell] "hold_pad_$padded"]
+    set pad_net [odb::dbNet_create $block "hold_pad_$padded"]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $pad_net
+    $iterm connect $pad_net
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr padded
+}
+if {$padded} {
+    global_connect
+    puts "eco: $padded ends padded for slow-corner hold"
 }
 
 # Legalize new, resized and moved cells around the locked rest

@@ -11,7 +11,11 @@ buffer_ports -inputs -outputs
 repair_design -pre_placement
 
 # Spread the cells
+# The port buffers are kept through it, since the placer's timing repair took out the buffer of
+# fs_in_valid, and every port must meet a buffer first. Stitching rewires the scan port buffers after it.
+set_dont_touch [get_cells -quiet {input* output*}]
 global_placement -timing_driven -density $place_density
+unset_dont_touch [get_cells -quiet {input* output*}]
 
 # Stitch the scan chains by location and rebuild the scan enable tree
 source [file dirname [info script]]/scan_chains.tcl

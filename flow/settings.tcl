@@ -95,6 +95,12 @@ set spare_control_units {u_est.* u_regs.* u_match.u_queue* u_match.u_select*}
 set spare_control_flops 150
 set revision_pattern u_regs.u_ahb.u_revision.*
 
+# Spare clock taps
+# A spare flop must find a free pin of every gated tree with a flop within the reach, in its region. The
+# clock tree stage puts a tap, a buffer with an open output, beside a spare flop that has none.
+set spare_clock_reach 200.0
+set spare_clock_tap_cell sg13g2_buf_2
+
 # Clock trees
 # Liberty's fanout limit of 8 binds clock nets too, so no leaf cluster holds more than 8 sinks. The skew
 # bound keeps the tree builder from spending skew on data paths. The tree builder spaces its buffers
@@ -109,9 +115,13 @@ set line_macro_output_pins A_DOUT*
 # Line macro clock branches
 # A macro's branch starts from a tree net clocked at least this long before the macro's earliest capture
 # flop, which leaves room for the branch buffers, and its wire is reckoned at 0.3 ns a millimetre at the
-# slow corner. A macro that still comes out late is hung again with a larger lead.
+# slow corner. A macro that still comes out late is hung again with a larger lead. The branch buffers are
+# the largest, since each drives up to 2.4 mm of trunk or a macro's clock pin. The flops of a tree with
+# line macros start behind three small buffers, about 0.4 ns, which the tree builder takes off the gate's
+# clock, so the branches can start that much ahead of the flops.
 set macro_branch_lead 0.6
-set macro_branch_buffer sg13g2_buf_8
+set macro_branch_buffer sg13g2_buf_16
+set macro_tree_delay {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2}
 set macro_branch_step 0.3
 set macro_branch_delay 0.0003
 set macro_branch_rounds 3
@@ -128,6 +138,13 @@ set scan_end_skew 0.3
 # fast-corner hold about 7 ps below the route stage's extraction, so the margin keeps 0.1 ns at sign-off.
 set setup_margin 0.4
 set hold_margin 0.11
+
+# Slow-corner hold
+# The block keeps 0.3 ns of hold at the slow corner. The route's ECO stage pads each end under the margin
+# with one small buffer. Sign-off reads hold at the line macros' data pins up to 0.05 ns below the
+# stage's own extraction, so the margin keeps that much more.
+set slow_hold_margin 0.35
+set hold_pad_cell sg13g2_buf_1
 set hold_repair_options {}
 
 # Global routing
