@@ -3,6 +3,7 @@ design = "design.json"
 
 [vars]
 layout = "final"
+views = "build/views"
 
 [files]
 synth = "build/flow/synth/sgc_top.v"
@@ -21,3 +22,13 @@ needs = ["tests/cases/keystone_lock/stim_pair.hex", "tests/cases/keystone_lock/s
 patch = "tests/faults/resend_lock_zero.patch"
 fails = "bench"
 needs = ["tests/cases/keystone_lock/stim_pair.hex", "tests/cases/keystone_lock/stim_luma.hex"]
+
+# Hand-off views
+# The committed abstract and timing models must equal those that make views writes from the final layout.
+[[rebuilt]]
+committed = "views/sgc_top.lef"
+built = "$views/sgc_top.lef"
+
+[[rebuilt]]
+committed = "views/sgc_top_*.lib"
+built = "$views/sgc_top_*.lib"
