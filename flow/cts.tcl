@@ -36,7 +36,7 @@ foreach {inst net} $line_macros {
     set stage 0
     foreach cell $macro_tree_delay {
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "line_macro_tree_delay_[llength $delayed]_$stage"]
-        set output [odb::dbNet_create $block "line_macro_tree_delay_[llength $delayed]_$stage"]
+        set output [odb::dbNet_create $block "line_macro_tree_delay_net_[llength $delayed]_$stage"]
         $output setSigType CLOCK
         [$buffer findITerm A] connect $input
         [$buffer findITerm X] connect $output

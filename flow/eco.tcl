@@ -109,7 +109,7 @@ foreach name $narrow_ends {
     set iterm [sta::sta_to_db_pin [get_pins $name]]
     set net [$iterm getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $hold_pad_cell] "hold_pad_$padded"]
-    set pad_net [odb::dbNet_create $block "hold_pad_$padded"]
+    set pad_net [odb::dbNet_create $block "hold_pad_net_$padded"]
     $iterm disconnect
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $pad_net
