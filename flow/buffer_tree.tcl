@@ -16,6 +16,51 @@ proc split_groups {items limit} {
     concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit] [split_groups [lrange $sorted $cut end] $limit]
 }
 
+# Take out the buffers below a root net, and with inverters set the inverter pairs too
+# Every pin that the old tree reached is disconnected and returned with the count of cells taken out. A
+# pin behind an odd number of inverters fails, since it must see the root itself. Without inverters set,
+# an inverter is a sink.
+proc take_out_tree {root context inverters} {
+    set sinks {}
+    set old_cells {}
+    set pending [list $root 0]
+    while {[llength $pending]} {
+        lassign $pending net inverted
+        set pending [lrange $pending 2 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                lappend old_cells $inst
+                lappend pending [[$inst findITerm X] getNet] $inverted
+            } elseif {$inverters && [string match sg13g2_inv_* $master]} {
+                lappend old_cells $inst
+                lappend pending [[$inst findITerm Y] getNet] [expr {!$inverted}]
+            } elseif {$inverted} {
+                error "$context: [$inst getName] takes [$root getName] inverted"
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    foreach iterm $sinks {
+        $iterm disconnect
+    }
+    foreach inst $old_cells {
+        set output [$inst findITerm X]
+        if {$output eq "NULL"} {
+            set output [$inst findITerm Y]
+        }
+        set net [$output getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL" && $net ne $root} {
+            odb::dbNet_destroy $net
+        }
+    }
+    list $sinks [llength $old_cells]
+}
+
 # Drive the sink pins from the root net through a tree of buffers
 # A buffer goes to the centre of each group of sinks, and the buffers are grouped the same way up to the
 # root. Instances are named PREFIX_tree_LEVEL_GROUP and nets PREFIX_net_LEVEL_GROUP. With keep set, the

@@ -13,36 +13,8 @@ foreach sync $reset_synchronizers {
         error "resets: no test bypass $sync.u_bypass"
     }
     set root [[$bypass findITerm X] getNet]
-    set sinks {}
-    set old_buffers {}
-    set pending [list $root]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                lappend old_buffers $inst
-                lappend pending [[$inst findITerm X] getNet]
-            } else {
-                lappend sinks $iterm
-            }
-        }
-    }
-
-    # Take out the earlier buffers and plant the tree
-    foreach iterm $sinks {
-        $iterm disconnect
-    }
-    foreach inst $old_buffers {
-        set net [[$inst findITerm X] getNet]
-        odb::dbInst_destroy $inst
-        if {$net ne "NULL" && $net ne $root} {
-            odb::dbNet_destroy $net
-        }
-    }
+    lassign [take_out_tree $root resets 0] sinks old_count
     regsub {^u_} [lindex [split $sync .] end] {} prefix
     lassign [plant_tree $root $sinks $prefix $reset_tree_leaf_cell $reset_tree_cell $reset_tree_fanout 1] buffers levels
-    puts "resets: $sync reaches [llength $sinks] pins through $buffers buffers on $levels levels, [llength $old_buffers] earlier buffers removed"
+    puts "resets: $sync reaches [llength $sinks] pins through $buffers buffers on $levels levels, $old_count earlier buffers removed"
 }

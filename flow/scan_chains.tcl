@@ -293,46 +293,6 @@ puts "scan: $removed tie cells removed"
 source [file dirname [info script]]/buffer_tree.tcl
 set enable_port [$block findBTerm scan_en]
 set root [port_inner_net $enable_port]
-# The earlier tree holds buffers and inverter pairs, and every sink must see scan_en itself.
-set sinks {}
-set old_buffers {}
-set pending [list $root 0]
-while {[llength $pending]} {
-    lassign $pending net inverted
-    set pending [lrange $pending 2 end]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master]} {
-            lappend old_buffers $inst
-            lappend pending [[$inst findITerm X] getNet] $inverted
-        } elseif {[string match sg13g2_inv_* $master]} {
-            lappend old_buffers $inst
-            lappend pending [[$inst findITerm Y] getNet] [expr {!$inverted}]
-        } elseif {$inverted} {
-            error "scan: [$inst getName] takes scan_en inverted"
-        } else {
-            lappend sinks $iterm
-        }
-    }
-}
-foreach inst $old_buffers {
-    set output [$inst findITerm X]
-    if {$output eq "NULL"} {
-        set output [$inst findITerm Y]
-    }
-    set net [$output getNet]
-    odb::dbInst_destroy $inst
-    foreach iterm [$net getITerms] {
-        $iterm disconnect
-    }
-    odb::dbNet_destroy $net
-}
-foreach iterm $sinks {
-    if {[$iterm getNet] ne "NULL"} {
-        $iterm disconnect
-    }
-}
+lassign [take_out_tree $root scan 1] sinks old_count
 lassign [plant_tree $root $sinks scan_enable $scan_enable_leaf_cell $scan_enable_tree_cell $scan_enable_fanout] tree_buffers level
-puts "scan: scan_en reaches [llength $sinks] pins through $tree_buffers buffers on $level levels, [llength $old_buffers] earlier buffers removed"
+puts "scan: scan_en reaches [llength $sinks] pins through $tree_buffers buffers on $level levels, $old_count earlier buffers removed"

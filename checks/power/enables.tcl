@@ -45,16 +45,7 @@ foreach {rule run markers} $argv {
         # A value that is unknown at or after the reset's end counts as enabled.
         set enabled {}
         foreach pin $pins {
-            set value x
-            set after {}
-            foreach change [dict get $changes $pin] {
-                lassign $change time next
-                if {$time <= $reset} {
-                    set value $next
-                } else {
-                    lappend after $change
-                }
-            }
+            lassign [value_since $changes $pin $reset] value after
             set first ""
             if {$value ne "0"} {
                 set first [list $reset $value]

@@ -38,16 +38,11 @@ foreach {run markers window} $argv {
         # A value other than 0 or 1 in the window counts as an edge.
         set counts {}
         foreach gate [dict get $rules $run] {
-            set pin sgc_tb.dut.$gate.GCLK
-            if {![dict exists $changes $pin]} {
-                error "the dump holds no $pin"
-            }
-            set value x
+            lassign [value_since $changes sgc_tb.dut.$gate.GCLK [expr {$from - 1}] $stop] value after
             set edges 0
-            foreach change [dict get $changes $pin] {
+            foreach change $after {
                 lassign $change time next
-                if {$time >= $stop} break
-                if {$time >= $from && ($next ni {0 1} || ($next eq "1" && $value ne "1"))} {
+                if {$next ni {0 1} || ($next eq "1" && $value ne "1")} {
                     incr edges
                 }
                 set value $next

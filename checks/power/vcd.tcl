@@ -93,3 +93,22 @@ proc reset_end {changes resets} {
     }
     return $end
 }
+
+# Value of a signal at a time, and its changes after that time and before a stop time
+proc value_since {changes name from {stop Inf}} {
+    if {![dict exists $changes $name]} {
+        error "the dump holds no $name"
+    }
+    set value x
+    set after {}
+    foreach change [dict get $changes $name] {
+        lassign $change time next
+        if {$time >= $stop} break
+        if {$time <= $from} {
+            set value $next
+        } else {
+            lappend after $change
+        }
+    }
+    list $value $after
+}
