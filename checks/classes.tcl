@@ -69,7 +69,9 @@ set classes {
     clock_gate    "clock gates"                "sg13g2_*lgcp*"
     clock_tree    "clock tree"                 "clkbuf_*"
     clock_branch  "line macro clock branches"  "line_macro_clock_*"
+    tree_delay    "line macro tree delays"     "line_macro_tree_delay_*, clones"
     hold          "hold buffers"               "holdN"
+    hold_pad      "slow-corner hold pads"      "hold_pad_N"
     setup         "setup repair buffers"       "rebufferN after placement, splitN"
     setup_logic   "setup repair logic"         "remapN, cloneN"
     design        "design repair buffers"      "load_slewN, max_capN, fanoutN, wireN"
@@ -103,6 +105,8 @@ proc classify {name master} {
     switch -regexp -- $leaf {
         {^clkbuf_} {return clock_tree}
         {^line_macro_clock_(head|buffer)_\d+$} {return clock_branch}
+        {^(clone_\d+_)?line_macro_tree_delay_\d+_\d+$} {return tree_delay}
+        {^hold_pad_\d+$} {return hold_pad}
         {^hold\d+$} {return hold}
         {^rebuffer\d+$} {return [expr {[dict exists $::placed_buffers $name] ? "placement" : "setup"}]}
         {^split\d+$} {return setup}

@@ -301,6 +301,7 @@ proc flops_by_distance {point} {
 # The sibling's own reset net serves where it is a constant high with room, otherwise the reset net of
 # the nearest flop that is held out of reset the same way, and the group's tie-high only where no such
 # net lies within reach.
+set high_net_reach 100.0
 proc free_high_net {sibling point tie_high role} {
     set sibling_net [[[find_inst $sibling] findITerm RESET_B] getNet]
     if {[constant_of $sibling_net] eq "1" && [input_count $sibling_net] < $::fanout_limit} {
@@ -308,7 +309,7 @@ proc free_high_net {sibling point tie_high role} {
     }
     foreach candidate [flops_by_distance $point] {
         lassign $candidate gap inst
-        if {$gap > $::leaf_reach} {
+        if {$gap > $::high_net_reach} {
             break
         }
         set net [[$inst findITerm RESET_B] getNet]
@@ -316,7 +317,7 @@ proc free_high_net {sibling point tie_high role} {
             return $net
         }
     }
-    note "no constant-high reset net with a free pin lies within $::leaf_reach um of the $role, so $tie_high drives it"
+    note "no constant-high reset net with a free pin lies within $::high_net_reach um of the $role, so $tie_high drives it"
     return [output_net $tie_high L_HI ${tie_high}_net]
 }
 
@@ -427,32 +428,34 @@ proc group_tap {spare clock_net} {
     return ""
 }
 
-# Join a spare flop to its clock leaf, reset, scan enable and chain
-# The group's clock tap on the sibling's tree serves first. Otherwise a leaf with a free pin is taken when
-# it lies within reach, or the group's buffer becomes a new leaf on the nearest tree net that drives leaf
-# buffers and has a free pin, so no sink of the tree moves.
-set leaf_reach 100.0
+# Join a spare flop to its clock, reset, scan enable and chain
+# The group's clock tap on the sibling's tree serves first, then the tree net with room whose nearest pin
+# lies within the spare clock reach, as the clock tree stage and the spare clock check measure it.
+# Otherwise the group's buffer becomes a new leaf on the nearest tree net that drives leaf buffers and
+# has a free pin, so no sink of the tree moves.
+source flow/spare_clocks.tcl
 proc join_flop {spare sibling clock reset role buffer} {
     set here [centre [find_inst $spare]]
     set sibling_inst [find_inst $sibling]
     set clock_net [[$sibling_inst findITerm CLK] getNet]
     set tap [group_tap $spare $clock_net]
+    lassign [nearest_free_net [tree_nets [tree_root $clock_net]] $::fanout_limit {*}$here] near_net near_distance
     if {$tap ne ""} {
         dict set ::used_cells $tap $role
         dict unset ::used_cells $buffer
         set leaf [output_net $tap X ${tap}_net]
         note "$role takes the clock tap $tap of its group"
-    } elseif {[catch {free_tree_net $clock_net $here CLK "$role clock"} leaf] ||
-        [distance $here [centre [driver_of $leaf]]] > $::leaf_reach} {
-        note "no leaf of the tree of [$clock_net getName] has a free pin within $::leaf_reach um, so $buffer makes a new leaf"
+    } elseif {$near_net ne "NULL" && $near_distance <= $::spare_clock_reach * $::dbu} {
+        dict unset ::used_cells $buffer
+        set leaf $near_net
+        note_join "$role clock" $leaf $here
+        note [format "%s stays free, since %s has room %.1f um away" $buffer [$leaf getName] [expr {$near_distance / double($::dbu)}]]
+    } else {
+        note "no net of the tree of [$clock_net getName] has a free pin within $::spare_clock_reach um, so $buffer makes a new leaf"
         set trunk [free_tree_net $clock_net $here A "$role clock buffer"]
         note_join "$role clock buffer" $trunk $here
         rewire $buffer A $trunk "$role clock buffer joins the tree"
         set leaf [output_net $buffer X ${buffer}_clock]
-    } else {
-        dict unset ::used_cells $buffer
-        note_join "$role clock" $leaf $here
-        note "$buffer stays free, since [$leaf getName] has room"
     }
     rewire $spare CLK $leaf "$role is clocked with $sibling"
     if {$reset eq "tree"} {

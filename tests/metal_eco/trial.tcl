@@ -49,10 +49,11 @@ foreach line $chain_lines {
     }
 }
 set copied [[$tap_sibling findITerm Q] getNet]
-set core [take_spares $here {flop mux2 high buf} "tap copy"]
+set reset_tree [expr {[constant_of [[$tap_sibling findITerm RESET_B] getNet]] eq ""}]
+set core [take_spares $here [expr {$reset_tree ? {flop mux2 buf} : {flop mux2 high buf}}] "tap copy"]
 if {[dict get $core group] ne $group} {
     error "eco: the tap copy took group [dict get $core group], not the tap's group $group"
 }
-set reset [expr {[constant_of [[$tap_sibling findITerm RESET_B] getNet]] eq "" ? "tree" : [dict get $core high]}]
+set reset [expr {$reset_tree ? "tree" : [dict get $core high]}]
 load_flop $core "tap copy" [list $copied "loads while the flop is set"] [list $copied "takes the flop"] trial_flop_seen
 join_flop [dict get $core flop] [$tap_sibling getName] $tap_clock $reset "tap copy" [dict get $core buf]
