@@ -460,8 +460,8 @@ It adds ``CTRL.KEYSTONE_LOCK`` with spare cells and wires only, on release
 1.2's routed database. The plan (the field, the spares that build it, a
 sign-off configuration of its own with a ``[frozen]`` table) was worked
 through the release 1.2 RTL, the spare plan and the sign-off help, and five
-faults were found. The specification, sections *Keystone floor* and
-*Revision 0x02*, holds the fixes.
+faults were found. The specification, section *Keystone floor*, and the
+run record *Release 1.3* hold the fixes.
 
 .. list-table::
    :header-rows: 1
@@ -599,3 +599,145 @@ found while the revision was built, before that review, stands first.
        place of ``bank_conflict``'s own, which release 1.2 keeps. The
        testbench guide states it.
      - the revision's bench
+
+Review of the release 2.0 plan
+==============================
+
+Release 2.0 is revision 0x11, the block's first full-layer revision. It
+folds revision 0x02 into the RTL, model and testbench, lays the
+block out again at the same outline and targets, and takes ``eco/`` and the
+revision's sign-off configuration off the main line. The plan was worked
+through the release 1.3 sources, the revision's configuration and the
+sign-off help, and five faults were found. The specification, sections
+*Spare clocks* and *Revisions*, the interface document, section *Resets*,
+and the run record *Release 2.0* hold the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The ``reset_core`` and ``reset_ahb`` runs send pattern video with the
+       matcher stopped, so no fit follows either reset, and ``CTRL`` reads
+       the AHB side's copy, which still reads 1 when the resend drops bit 2.
+       On the 192 × 48 raster the keystone is held anyway (F2), so a resend
+       that carried 0 for the lock would pass the bench.
+     - medium
+     - The ``keystone_lock`` run resets each side with the lock set and
+       checks the next fit on the 384 × 256 raster: locked after a core
+       reset, unlocked after an AHB reset. A fault entry in
+       ``signoff/sgc.toml`` (``resend_lock_zero``) makes the resend carry 0
+       in bit 2.
+     - the ``keystone_lock`` run: a core reset in frame 3, after which the
+       fit of frame 4 is bit for bit that of frame 0, and an AHB reset in
+       frame 5 with ``FRAME_SIZE`` written again after the fit has started,
+       after which the fit of frame 5 is that of frame 1. At commit b3071a8
+       the bench passes 17 of 17 items and the faults check 2 of 2, the
+       ``resend_lock_zero`` entry among them.
+   * - H2
+     - The only ``[[rebuilt]]`` and ``[[fault]]`` entries stood in the
+       revision's configuration. Run 23's ``sgc`` listed both checks as not
+       applicable, and the committed views were revision 0x02's. With
+       ``eco/`` gone, release 2.0 would sign off with the views of another
+       layout and nothing to show that the bench sees the lock.
+     - medium
+     - Both move into ``signoff/sgc.toml``. ``make signoff`` builds the
+       abstract and the timing models before the sign-off run, and the
+       committed views are written again from release 2.0's layout.
+     - the ``rebuilt`` and ``faults`` checks of ``sgc`` in run 25, the
+       whole ``make signoff`` of release 2.0: rebuilt 4 of 4, faults 2 of 2
+   * - H3
+     - A bound of 95% of the previous run on every slack lies within the
+       spread of a new layout. Earlier relayouts moved typical setup to
+       89.8%, fast hold to 94.3% and slow hold to 88.9% of the run before,
+       95% of fast hold leaves 4.9 ps, and power rose 1.5% at the last
+       relayout.
+     - medium
+     - 95% on setup at the slow corner, which the route's repair margin
+       sets. 90% on hold at the slow and fast corners, or the cause named
+       and one fix tried. The typical corner is reported. Full-load power
+       within 3%, with the causes of the change.
+     - the before-and-after table in the run record *Release 2.0*, and
+       run 25, one sign-off run without ``--record``, against run 23:
+       setup at the slow corner 126% (func and capture) and 128% (shift)
+       of run 23's, hold 112% (slow) and 112% (fast), full-load power
+       +1.0%
+   * - H4
+     - The equivalence target failed by construction. ``ID`` reads
+       0x53474311 against 0x53474302 and the bench checks it, the fit
+       copy with a reset no longer pairs flop for flop with 0x02's copy
+       without one, and 0x02's RTL leaves with ``eco/``.
+     - low
+     - The revision value is set alike on both. The lock is proved from
+       reset by the equivalence tool, or where it cannot decide, shown by
+       the same bench on both with a control that fails, before ``eco/``
+       leaves.
+     - run record *Release 2.0*: the same bench passes 17 of 17 items on
+       the new RTL and on 0x02's with ``REVISION`` set to 0x11, and the
+       control, 0x02 with the lock input tied low, 16 of 17. The
+       equivalence tool proves the register file equal and leaves the
+       estimator undecided, which therefore rests on the bench.
+   * - H5
+     - The spare clock rule did not reach its cause. Run 22 already had a
+       net with a free pin within 46 µm of every group that revision 0x02
+       used. What 0x02 lacked was a free pin on the gated tree of the flops
+       that a spare joins, so it made new leaves from spare buffers.
+     - low
+     - For each region the gated trees whose flops lie there are named.
+       Every spare flop reaches a free pin of every such tree with a flop
+       within 200 µm of it, after the clock-tree stage, which adds a tap
+       where none is in reach. The rule is narrower than every tree of the
+       region, because trees lie up to about 3 mm from some groups
+       (specification, section *Spare clocks*).
+     - ``make spare-clocks``, after the clock-tree stage and on the final
+       layout. In run 25 all 303 near pairs of the 92 spare flops lie
+       within 200 µm of a free pin, with five taps added.
+
+Findings of the independent review of release 2.0
+-------------------------------------------------
+
+Once run 25's layout was built, a reviewer with no part in the work was
+given the requirements, the release 2.0 plan and what was built (the
+commits since release 1.3's record, the working build and the sign-off run
+in progress), and reported only faults that could be shown. The review
+reran the bench and the faults check on its own copy and found the lock,
+the reset runs and the fault entries sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 25 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The spare clock check and the metal revision script judged a free
+       pin by different rules. The check took any pin of a tree net with
+       room within 200 µm, while ``join_flop`` took only a leaf whose
+       driver lay within 100 µm and otherwise made a new leaf from the
+       group's buffer. Of the 303 near pairs that the check passed on run
+       25's layout, 167 would have made a new leaf, one of them on a trunk
+       541.5 µm away.
+     - medium
+     - ``join_flop`` now takes the group's tap, then the tree net with room
+       whose nearest pin lies within the spare clock reach, measured as the
+       check and the clock-tree stage measure it, and only then makes a new
+       leaf.
+     - ``make metal-eco-trial``: the lock copy joins a leaf net with room
+       34.4 µm away and leaves its group's buffer free, and the tap copy
+       takes its group's tap
+   * - I2
+     - The README's command table and open list, the run record, the
+       interface document's ``ID`` value, the specification's revision
+       section and a report header still named the removed ``eco/``
+       targets and release 1.3's state.
+     - low
+     - All were written again for release 2.0.
+     - reading the documents at the release commit

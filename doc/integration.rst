@@ -10,62 +10,69 @@ shapes on its north and south edges, and route over it on TopMetal2 only.
 What is seen at its ports is specified in *Ouarzazate-SGC interface*, and
 this guide does not repeat it.
 
-Every figure in this guide comes from the layout of release 1.2, run 22,
-the whole ``make signoff`` of commit c2857d7 from a clean checkout, and from
-``make views`` of that build, unless a table names another source. Release
-1.3, revision 0x02, changes only metal and vias of that layout, and the
-section *Metal-only revision 0x02* gives what it changes for you. The
-outline, the pins and the supply straps have been frozen since run 18, and
-run 22's abstract has the same pin shapes as release 1.0's. Release 1.2
-adds spare cell groups inside the block and takes the low byte of ``ID``,
-the revision, from tie cells, so that a metal-only ECO can mend a fault and
-show it to software; neither changes what you see at the ports.
+This guide covers release 2.0, revision 0x11 of the block. It is a new
+layout of sources that carry ``CTRL.KEYSTONE_LOCK``, made at the outline
+that has been frozen since run 18, with the same supply pins, obstructions
+and layers. The signal pins stay on their edges and layers, but the new
+layout placed them again, so take their positions from release 2.0's
+abstract. Each table names the layout that it was measured on: run 25 is
+release 2.0's, and run 22, the whole ``make signoff`` of commit c2857d7, is
+release 1.2's. Release 1.2 added spare cell groups inside the block and took
+the low byte of ``ID``, the revision, from tie cells, so that a metal-only
+ECO can mend a fault and show it to software. Neither changes what you see
+at the ports.
 
-Metal-only revision 0x02
-========================
+Revisions
+=========
 
-Release 1.3 is revision 0x02 of the block, made from release 1.2's layout
-by a metal-only ECO (run 23, commit 3751244). It adds ``CTRL.KEYSTONE_LOCK``
-(the interface document, section *Register map*) and reads 0x53474302 from
-``ID``. No cell is added, removed, moved or resized, and every base layer is
-unchanged, so the revision needs new masks only for the layers below.
+``ID[7:0]`` tells software which layout it runs on. *Ouarzazate-SGC
+specification*, section *Revisions*, gives the numbering, and the interface
+document gives ``CTRL.KEYSTONE_LOCK``.
 
-.. list-table:: Masks of revision 0x02 against release 1.2 (``make eco-masks``, run 23)
+.. list-table:: Revisions of the block
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 10 14 24 52
 
-   * - Changed
-     - Unchanged
-     - Note
-   * - Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5, TopVia1,
-       TopMetal1
-     - every base layer (Activ, GatPoly, Cont, the wells and implants and
-       the rest), Metal1, TopVia2, TopMetal2, and the pin and text
-       datatypes of every metal
-     - TopVia1 and TopMetal1 change for one rewired net of about 800 µm,
-       4 cuts and 470 µm² of TopMetal1; Metal1 is unchanged, since every
-       new via lands on a Metal1 shape of its cell
+   * - Revision
+     - Release
+     - Masks
+     - What changes for you
+   * - 0x01
+     - 1.2, c2857d7
+     - full layer
+     - Adds spare cells inside the block, and nothing at the ports.
+   * - 0x02
+     - 1.3, 3751244
+     - Via1 to TopMetal1 of 0x01, no base layer
+     - Adds ``CTRL.KEYSTONE_LOCK``. The abstract is that of 0x01, the
+       timing models are new, and chains 11, 14 and 16 are one flop longer.
+   * - 0x11
+     - 2.0
+     - full layer
+     - Carries ``CTRL.KEYSTONE_LOCK`` as 0x02 does. The signal pins are
+       placed again, and every view and chain length is new.
 
-For your integration:
+For your integration of release 2.0:
 
-- The abstract (LEF) is the same file as release 1.2's, so the outline,
-  pins, obstructions and supply shapes do not change.
-- The timing models are written again from the revision's layout, with
-  the same pins and arcs, and checked against its flat timing as release
-  1.2's were (84 of 84 figures within 0.64%, ``make eco-views`` of run 23).
-- The netlist has the same 220,501 instances. Seventeen spare cells now
-  carry logic, 56 nets were routed again, and the parasitics of those nets
-  change.
-- Scan chains 11 and 14 (``core_clk``) hold 654 flops and chain 16
-  (``ahb_clk``) 225, one more each, so test patterns must be generated
-  again. The chain list is ``scan_chains_cts.txt`` beside the revision's
-  layout.
-- Software that writes 0 to ``CTRL[2]``, as every write to revision 0x01
-  had to, sees no change. Software can tell the revisions apart by
-  ``ID[7:0]``.
-- ``make eco-layout`` rebuilds the revision from release 1.2's final
-  database, and ``make eco-views`` writes its hand-off views into
-  ``build/eco/views/``.
+- The die, the supply pins, the obstructions and the routing layers of the
+  abstract are those of every release since run 18. Every signal pin keeps
+  its edge, layer and shape, but nearly all have moved along their edges
+  (section *Outline and pins*).
+- Every mask is new, since the layout is new.
+- The committed abstract and timing models (``views/``) are written from
+  the layout of run 25, and ``make views`` writes every view (section
+  *Views*).
+- The lock adds one flip-flop to the ``ahb_clk`` chain and two to the
+  ``core_clk`` chains, so test patterns must be generated again from
+  ``scan_chains_cts.txt`` of the release's build (section *Test*).
+- ``ID`` reads 0x53474311. ``CTRL.KEYSTONE_LOCK`` has the address, reset
+  value and behaviour that it had in revision 0x02, so software written for
+  0x02 runs unchanged. Software that writes 0 to ``CTRL[2]``, as every write
+  to revision 0x01 had to, sees no change from 0x01.
+- Revision 0x02 is rebuilt from its own commit: check out 3751244 and run
+  ``make signoff``, which builds release 1.2 and the revision on its final
+  database. ``make eco-views`` of that checkout writes the revision's
+  hand-off views into ``build/eco/views/``.
 
 Outline and pins
 ================
@@ -101,12 +108,14 @@ cells and lower-layer wires outside the outline.
 Signal pins stand on the west, east and north edges. The south edge carries
 only supply pins. Pins on the west and east edges are Metal3 shapes of
 0.72 × 0.2 µm, and those on the north edge Metal2 shapes of 0.2 × 0.72 µm.
-The table gives where each interface lies along its edge. Positions are pin
-centres, counted from the south edge for the west and east edges and from the
-west edge for the north edge. Within a group the order of the bits was left
-to the pin placer, so take exact positions from the LEF (``sgc_top.lef``).
+The table gives where each interface lies along its edge in release 2.0's
+abstract. Positions are pin centres, counted from the south edge for the west
+and east edges and from the west edge for the north edge. Within a group the
+order of the bits was left to the pin placer, so take exact positions from
+the LEF (``sgc_top.lef``). The groups lie on the same edges as in earlier
+releases, but at other positions.
 
-.. list-table:: Signal pins by edge
+.. list-table:: Signal pins by edge, abstract of run 25 (``views/sgc_top.lef``)
    :header-rows: 1
    :widths: 10 46 10 34
 
@@ -117,31 +126,42 @@ to the pin placer, so take exact positions from the LEF (``sgc_top.lef``).
    * - West
      - ``vid_in_pair``, ``vid_in_luma``
      - 60
-     - 343.98 to 725.34
+     - 349.86 to 510.30
    * - West
      - ``vid_in_valid``
      - 1
-     - 1,124.34
+     - 973.14
    * - West
-     - ``fs_in_data``, with ``vid_in_sol`` (1,849.26) and ``vid_in_sof``
-       (1,992.06) among them
+     - ``vid_in_sol``
+     - 1
+     - 1,749.30
+   * - West
+     - ``fs_in_data``, with ``vid_in_sof`` (2,008.86) and ``core_clk``
+       (2,055.06) among them
      - 146
-     - 1,651.86 to 2,111.34
+     - 1,813.98 to 2,496.90
    * - West
-     - ``fs_in_valid``, ``core_clk``, ``fs_clk``, ``fs_rst_n``,
-       ``core_rst_n``
-     - 5
-     - 2,118.90, 2,140.74, 2,265.90, 2,484.30 and 2,492.70
+     - ``fs_in_valid``, ``fs_clk``, ``fs_rst_n``, ``core_rst_n``
+     - 4
+     - 2,517.90, 2,524.62, 2,526.30 and 2,527.14
    * - East
-     - ``fs_out_data``, ``fs_out_valid`` (2,121.42), and the eleven lowest
-       ``vid_out_pair`` pins among them
-     - 156
-     - 1,651.86 to 2,121.42
+     - the ten lowest ``vid_out_pair`` pins
+     - 10
+     - 1,766.10 to 1,806.42
    * - East
-     - the other ``vid_out_pair`` pins, with ``vid_out_sol`` (2,380.98),
-       ``vid_out_valid`` (2,381.82) and ``vid_out_sof`` (2,384.34)
-     - 32
-     - 2,131.50 to 2,435.58
+     - 92 ``fs_out_data`` pins, with ``vid_out_valid`` (1,914.78) among them
+     - 93
+     - 1,814.82 to 2,167.62
+   * - East
+     - the other 52 ``fs_out_data`` and 30 ``vid_out_pair`` pins,
+       interleaved, with ``vid_out_sof`` (2,377.62) and ``vid_out_sol``
+       (2,378.46) at the south end
+     - 84
+     - 2,377.62 to 2,496.90
+   * - East
+     - ``fs_out_valid``
+     - 1
+     - 2,522.10
    * - North
      - ``scan_in[2]`` to ``scan_in[9]``
      - 8
@@ -149,17 +169,17 @@ to the pin placer, so take exact positions from the LEF (``sgc_top.lef``).
    * - North
      - ``scan_en``
      - 1
-     - 1,265.76
+     - 1,288.80
    * - North
-     - AHB ports that the block reads and drives, with ``test_mode``
-       (1,629.60), ``ahb_rst_n`` (1,641.12) and ``ahb_clk`` (1,854.24)
+     - AHB ports that the block reads and drives, with ``ahb_clk``
+       (1,818.72), ``ahb_rst_n`` (1,833.12) and ``test_mode`` (1,836.96)
        among them
      - 81
-     - 1,540.32 to 1,918.56
+     - 1,506.72 to 1,836.96
    * - North
      - ``scan_out[0]`` to ``scan_out[17]``
      - 18
-     - 1,929.12 to 1,945.44
+     - 1,967.52 to 1,983.84
    * - North
      - ``scan_in[0]``, ``scan_in[1]``, ``scan_in[10]`` to ``scan_in[17]``
      - 10
@@ -187,7 +207,7 @@ shapes per rail on each of the north and south edges, twenty in all. A VDD
 strap and its VSS partner are 38.45 µm apart, centre to centre, and each pair
 lies over one logic channel or over the middle of the first macro column.
 The positions below were read from the DEF of run 18 by script, and those
-of run 22 are the same.
+of runs 22 and 25 are the same.
 
 .. list-table:: Supply pins, x in µm from the west edge
    :header-rows: 1
@@ -261,7 +281,7 @@ The block has three clocks, asynchronous to each other, each on a port of its
 own. Setup uncertainty is 3% of the period and hold uncertainty 50 ps, and the
 constraints apply a 5% on-chip variation derate, early and late.
 
-.. list-table:: Clocks (``constraints/func.sdc``)
+.. list-table:: Clocks (``constraints/func.sdc``, pin positions of run 25)
    :header-rows: 1
    :widths: 14 26 16 22 22
 
@@ -271,17 +291,17 @@ constraints apply a 5% on-chip variation derate, early and late.
      - Uncertainty, setup / hold
      - Domain
    * - ``core_clk``
-     - west edge, y = 2,140.74 µm
+     - west edge, y = 2,055.06 µm
      - 11.111 ns (90 MHz)
      - 0.334 / 0.05 ns
      - video, matcher, estimator
    * - ``ahb_clk``
-     - north edge, x = 1,854.24 µm
+     - north edge, x = 1,818.72 µm
      - 20 ns (50 MHz)
      - 0.6 / 0.05 ns
      - AHB side of the register file
    * - ``fs_clk``
-     - west edge, y = 2,265.90 µm
+     - west edge, y = 2,524.62 µm
      - 8 ns (125 MHz)
      - 0.24 / 0.05 ns
      - frame-store relay
@@ -391,7 +411,8 @@ the table sums it up.
        other accesses are served.
      - The AHB side resends ``CTRL`` and ``FRAME_SIZE`` before any access
        that needs the core, so an access in the first cycle waits and never
-       gets ERROR. The core keeps its control set, and the parameters,
+       gets ERROR. The core keeps its control set, ``KEYSTONE_LOCK``
+       included, and the parameters,
        ``STATUS``, ``FRAME_COUNT`` and ``FIT_*`` read zero. The block locks
        on the next ``vid_in_sof``, which may come in the first cycle.
    * - ``ahb_rst_n``
@@ -399,8 +420,8 @@ the table sums it up.
        ``ahb_hresp`` low). The core keeps running with what it holds.
      - The register file sends its reset values to the core (``CTRL`` =
        0x203, ``FRAME_SIZE`` = 1920 × 1080, applied at the next frame
-       events), and every access waits until that resend has ended. The
-       core's parameters stay.
+       events, with ``KEYSTONE_LOCK`` cleared), and every access waits until
+       that resend has ended. The core's parameters stay.
    * - ``fs_rst_n``
      - The relay takes no word and ``fs_out_valid`` is low.
      - A word presented in the first cycle leaves two cycles later.
@@ -424,7 +445,7 @@ crosses a clock. ``scan_en`` selects the scan inputs and makes every clock
 gate transparent. ``test_mode`` takes each reset straight from its port past
 the synchronizer.
 
-.. list-table:: Scan chains of run 22 (``scan_chains_cts.txt``)
+.. list-table:: Scan chains of run 25 (``scan_chains_cts.txt``)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -433,15 +454,15 @@ the synchronizer.
      - Flip-flops per chain
    * - 0 to 15
      - ``core_clk``
-     - 653, and 654 in chains 5, 10 and 15
+     - 653, and 654 in chains 3, 6, 9, 12 and 15
    * - 16
      - ``ahb_clk``
-     - 224
+     - 225
    * - 17
      - ``fs_clk``
      - 292
 
-The 18 chains hold all 10,967 functional flip-flops. The block's 92 spare
+The 18 chains hold all 10,970 functional flip-flops. The block's 92 spare
 flip-flops stay off the chains, held in reset with their clock tied, until an
 ECO uses one. A full load takes 654 shift cycles, 65.4 µs at 10 MHz.
 
@@ -525,8 +546,8 @@ Views
 routed layout in ``build/flow/``. To build them from a copy of an earlier run,
 give its folder as ``ROUTED``, and its netlist and parasitics as
 ``POWER_NETLIST`` and ``POWER_SPEF`` for the power ratios. ``make gds``
-rebuilds the layout of release 1.1 exactly, through the ECO stage, which
-finds nothing to repair on it. Each view is read
+rebuilds the final layout from the sources, through the route's ECO stage.
+Each view is read
 back by OpenROAD beside the routed netlist once it is written, and its pins
 must match the netlist's 526 ports.
 
@@ -624,17 +645,16 @@ run 18*, section *What the models leave out*).
 Sign-off status
 ===============
 
-The block is not signed off. Run 22, the whole ``make signoff`` of commit
-c2857d7 from a clean checkout with ``--record``, ended ``SIGNOFF OPEN``: 29
-checks pass and DRC is open on its only failing rule, NW.b1. Run 23 of
-commit 3751244 gave release 1.2 the same verdict, and revision 0x02's own
-configuration ``SIGNOFF OPEN`` with 31 checks passed and DRC open on the
-same rule alone (the run record *Release 1.3*). The table below is run 22's. The record
-check had nothing to compare, since that run wrote the record. The
-``--release`` run of the same build ends ``SIGNOFF FAIL`` on that rule alone,
-because a release allows no pending row.
+The block is not signed off. Run 25, release 2.0's layout with its whole
+``make signoff`` without ``--record`` in a working build, ended ``SIGNOFF
+FAIL`` on the record check alone, which compared the new layout with release
+1.3's record (run 23), and DRC open on its only failing rule, NW.b1; the 30
+other checks that apply pass, and every project check passes. The release
+run from a clean checkout, with ``--record``, renews the record. The
+``--release`` run of an earlier release ended ``SIGNOFF FAIL`` on NW.b1
+alone, because a release allows no pending row.
 
-.. list-table:: Whole sign-off of run 22 (``make signoff``, commit c2857d7)
+.. list-table:: Whole sign-off of run 25 (``make signoff`` without ``--record``)
    :header-rows: 1
    :widths: 16 14 12 58
 
@@ -644,7 +664,7 @@ because a release allows no pending row.
      - Main figure
    * - lock
      - pass
-     - 3 of 3
+     - 2 of 2
      -
    * - design
      - pass
@@ -713,11 +733,11 @@ because a release allows no pending row.
    * - power
      - pass
      - 5 of 5
-     - 41.64 mW on the workload, typical corner
+     - 42.05 mW on the workload, typical corner
    * - ir
      - pass
      - 2 of 2
-     - 0.538% on VDD, 0.537% on VSS (at most 1.6%)
+     - 0.462% on VDD, 0.460% on VSS (at most 1.6%)
    * - drc
      - open (pending)
      - 3 of 4
@@ -725,7 +745,7 @@ because a release allows no pending row.
    * - lvs
      - pass
      - 11 of 11
-     - 220,501 instances, no fault; the kit's SRAMs as black boxes
+     - 222,385 instances, no fault; the kit's SRAMs as black boxes
    * - corners
      - pass
      - 15 of 15
@@ -737,11 +757,11 @@ because a release allows no pending row.
    * - slack
      - pass
      - 54 of 54
-     - setup +0.914 ns (func and capture, slow), hold +0.097 ns (fast); TNS 0 everywhere
+     - setup +1.149 ns (func and capture, slow), hold +0.109 ns (fast); TNS 0 everywhere
    * - clocks
      - pass
      - 33 of 33
-     - port skew 0.114 ns at ``core_clk`` (at most 0.5), clock slew 56.6 ps
+     - port skew 0.269 ns at ``core_clk`` (at most 0.5)
    * - electrical
      - pass
      - 28 of 28
@@ -771,13 +791,13 @@ because a release allows no pending row.
      - 3 of 3
      - die area 9,893,092 µm², pair rate 100%
    * - faults
-     - not applicable
-     -
-     -
+     - pass
+     - 2 of 2
+     - the lock input tied low and the resend without the lock both fail the bench
    * - record
-     - not applicable
-     -
-     - 14 figures written to ``runs/signoff.csv`` by ``--record``
+     - fail
+     - 13 of 16
+     - against run 23: setup slack 1.1488 against 0.91351 ns, wire 7.0426e6 against 6.8158e6 µm, 11,995 against 11,997 excepted endpoints
 
 The NW.b1 markers all lie within 1.8 µm of an SRAM. The sign-off deck reads
 each of the kit's SRAMs as a black box that keeps its NWell but not the taps
@@ -791,3 +811,196 @@ footprint (``make wells`` of run 22). The kit's extra DRC rules, which a
 release of this size leaves out, ran on run 22's GDS and gave no marker
 beyond NW.b1. The kit's density rules, which sign-off does not check, fail on
 the block alone, since it carries no fill (see *Views*).
+
+Metal revisions of release 2.0
+==============================
+
+A fault found after release 2.0 can be mended with the spare cells and wires
+alone, and such a revision needs new masks only for the metal and via layers
+that it changes. It starts from release 2.0's final database, which
+``make gds`` rebuilds from the release's commit, and it leaves the release's
+sources, scripts and constraints as they are, so that they still rebuild that
+database. The first metal revision reads 0x12 (*Ouarzazate-SGC
+specification*, section *Revisions*).
+
+Procedure
+---------
+
+1. Write the change to the RTL, model and testbench as patches that the
+   build applies to copies, as revision 0x02 did (``eco/eco.mk`` of commit
+   3751244). Set ``REVISION`` to the new value in the patched RTL, and make
+   the new test case with the patched model.
+2. Write the change as a Tcl script that uses the procedures of
+   ``flow/metal_eco.tcl`` (below), and run it on the final layout::
+
+       make metal-eco ECO_CHANGE=path/to/change.tcl [ECO_BUILD=build/eco]
+
+   The script loads ``final.odb`` and ``scan_chains_cts.txt`` of
+   ``build/flow``, runs the change, and writes the revised layout into
+   ``ECO_BUILD`` (``build/eco`` unless you set it).
+3. Read the log lines that begin with ``eco:`` and the connection log
+   ``eco_connections.txt``. The router must leave no violation and no
+   antenna violation, since a diode would be a new cell.
+4. Compare the revised layout with the release's: ``make compare-cells`` and
+   ``make compare-masks``, with the same ``ECO_CHANGE`` and ``ECO_BUILD``.
+5. Run the project checks on the revised layout with its files, as the
+   ``eco-`` targets of commit 3751244 did (``ROUTED``, ``POWER_NETLIST``,
+   ``POWER_SPEF``, ``POWER_BENCH``, ``STRUCTURE_*``, ``FOUR_STATE_RTL`` and
+   ``WELLS_*``). The scan flush must read the revision's chain list.
+6. Sign off the revision with a configuration of its own (below). Write its
+   views with ``make views``, with ``ROUTED`` set to the revised layout's
+   folder and ``VIEWS`` and ``SIGNOFF_REPORT`` to the revision's own, as
+   ``make eco-views`` of commit 3751244 did.
+
+Change script
+-------------
+
+``flow/metal_eco.tcl`` sources the change after it has loaded the database
+and found the 92 spare groups, and the change calls these procedures.
+
+.. list-table:: Procedures for the change script
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Procedure
+     - What it does
+   * - ``take_spares point kinds role``
+     - takes the kinds asked for (``flop``, ``mux2``, ``nand2``, ``nor2``,
+       ``a21oi``, ``o21ai``, ``buf``, ``inv``, ``high``) from the free group
+       nearest to the point, and logs the group, its region and the distance
+   * - ``rewire inst pin net reason``
+     - moves one pin to a net, clears ``dont_touch`` on the cell and on both
+       nets, and writes the pin broken and the pin made, each with the
+       reason, into ``eco_connections.txt``
+   * - ``output_net inst pin name``
+     - the net of an output pin, made when the pin has none
+   * - ``load_flop spares role select data name``
+     - a register from a group's flop and mux2, which loads the data on the
+       select and holds otherwise
+   * - ``join_flop spare sibling clock reset role buffer``
+     - joins a spare flop to the gated clock, the reset and ``scan_en`` of a
+       sibling flop, then stitches it. The clock is the group's tap on the
+       sibling's tree first, else the tree's net with a free pin nearest to
+       the flop where that pin lies within 200 µm, else the group's buffer
+       as a new leaf on the nearest tree net with a free pin. The reset is a
+       free pin of the sibling's reset tree (``reset`` = ``tree``), or, for a flop without a reset, a
+       constant-high net with a free pin, the group's tie-high only where
+       none lies within 100 µm
+   * - ``stitch spare clock role``
+     - puts a spare flop between a chain flop and its successor in the
+       nearest of the shortest chains of the clock, one spare a chain
+   * - ``expect_driver net master pin``
+     - a net by name, checked against the cell and pin that must drive it,
+       since a new synthesis may give a name to another net
+   * - ``find_inst``, ``find_net``, ``only_load``, ``centre``,
+       ``constant_of``, ``free_tree_net``
+     - lookups by name, load, place, constant value and free pin
+
+After the change the script writes the chain list ``scan_chains_cts.txt``
+with the grown chains, destroys the wires of the rewired nets alone (the tie
+nets of the used spares among them), and routes them again by incremental
+global and detailed routing. It counts the router's violations and the
+antenna violations, checks the placement and the power grid, and writes
+``final.odb``, ``final.def`` and ``final.v``. It then extracts the
+parasitics, reports setup and hold at the slow and fast corners and the
+slew, capacitance and fanout violations, and writes the paths through the
+used cells into ``eco_setup.rpt`` and ``eco_hold.rpt``. ``make metal-eco``
+adds ``final.gds``.
+
+Two hazards are worth knowing. A spare tie-high that takes its first load is
+counted as an added cell by the sign-off's cell goals, so a flop without a
+reset should take an existing constant-high net, which ``join_flop`` does
+where one lies within 100 µm. Move revision bits only among the eight
+revision tie cells for the same reason.
+
+Comparisons
+-----------
+
+.. list-table:: Comparisons of the revised layout with the release's
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - Fails when
+   * - ``make compare-cells``
+     - a cell of the two DEF files is added, removed, resized or moved, or
+       changes its placement status or orientation
+   * - ``make compare-masks``
+     - a base layer of the two GDS files differs; it lists every layer that
+       changes and writes the comparison into ``masks.txt`` of the revised
+       layout's folder
+
+``make metal-eco-trial``, one of the checks of ``make signoff``, shows on
+every final layout that a revision can be made. It runs
+``tests/metal_eco/trial.tcl`` into ``build/eco-trial``: revision 0x12 (bits 0
+and 1 swap their loads), a spare flop on the AHB reset tree that keeps a 1
+once the AHB-side lock has been set, and a spare flop clocked from the first
+clock tap, which keeps a 1 in the same way once the nearest flop of that
+tap's tree has been set. It fails
+unless both comparisons pass, the router leaves no violation and a flop has
+taken a clock tap.
+
+.. list-table:: Trial revision on the final layout of run 25 (``make metal-eco-trial``)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Result
+   * - Spare cells that carry logic
+     - 5 (two flops, two mux2 and one clock tap)
+   * - Nets rewired
+     - 22, 5 of them new
+   * - Router violations
+     - 0, and no antenna violation
+   * - ``make compare-cells``
+     - 222,385 cells, none added, removed, resized or moved
+   * - ``make compare-masks``
+     - 8 of 34 layers change (Metal2 to Metal5, Via1 to Via4), no base
+       layer
+
+Sign-off configuration
+----------------------
+
+The revision gets a second sign-off configuration beside ``signoff/sgc.toml``
+with the same locked limits and common settings, its own design
+description (the patched copies of the RTL and testbench), its files on the
+revised layout and a ``[frozen]`` table against the release's final layout.
+Its fault entries show that the bench sees the change through the function
+itself, and its ``[[rebuilt]]`` entries hold the committed views to the
+revised layout. For revision 0x12 it would begin as follows, with its
+``[[fault]]`` and ``[[rebuilt]]`` entries after the goals::
+
+    include = ["signoff/sgc.limits.toml", "signoff/sgc.common.toml"]
+    design = "eco/design.json"
+
+    [vars]
+    views = "build/eco/views"
+
+    [files]
+    synth = "build/eco/synth/sgc_top.v"
+    def = "build/eco/final.def"
+    gds = "build/eco/final.gds"
+
+    [frozen]
+    start = "build/flow/final.def"
+    keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+    layers = ["TopVia2", "TopMetal2"]
+    except = ["spare_*"]
+    reason = "revision 0x12 changes only the metal and via layers of release 2.0 up to TopMetal1, and its spare flops and clock taps join the clock tree"
+
+    [[goal]]
+    figure = "cells_added"
+    max = 0
+
+    [[goal]]
+    figure = "cells_removed"
+    max = 0
+
+The revision may change every metal and via layer up to TopMetal1, so the
+table holds only TopMetal2 and its vias, which belong to the chip. The
+spare flops and taps that the revision uses join the clock tree as new sinks
+and leaves, so the tree is held for every cell and net outside the spare
+pattern. ``synth`` is the synthesis of the patched RTL, against which the
+equivalence check compares the revised netlist. The placement and
+base-layer items of the table hold moves and resizes, and the goals report
+the cells added and removed.

@@ -410,10 +410,10 @@ Register map
    * - 0x000
      - ``ID``
      - RO
-     - 0x53474302
-     - [31:8] block identifier, [7:0] revision (0x01 in release 1.2, 0x02
-       in release 1.3), set by tie cells so that a metal-only change can
-       alter it
+     - 0x53474311
+     - [31:8] block identifier 0x534743, [7:0] revision, 0x11 in release
+       2.0, set by tie cells so that a metal-only change can alter it
+       (specification, section *Revisions*)
    * - 0x004
      - ``CTRL``
      - RW
@@ -513,8 +513,8 @@ and ``MATCH[i]`` are read from the core.
        measure it. The fit solves for T, R and Z alone, ``FIT_KEYSTONE`` is
        0, K keeps its value and an accepted fit sets
        ``STATUS.KEYSTONE_HELD``.
-       Revision 0x02 and later. In revision 0x01 the bit reads 0 and has no
-       effect.
+       Revisions 0x02 and 0x11. In revision 0x01 the bit reads 0 and has
+       no effect.
    * - [5:4]
      - ``PASSES``
      - 0
@@ -784,9 +784,10 @@ bypassed.
      - The AHB side sends ``CTRL`` and ``FRAME_SIZE`` to the core again
        before it serves an access that needs the core, so an access in the
        first cycle after the reset ends waits and never gets ERROR. The
-       core keeps the control set it had. The parameters, ``STATUS``,
-       ``FRAME_COUNT`` and ``FIT_*`` are zero and the match list holds no
-       valid entry. The block ignores the video until the next
+       core keeps the control set it had, ``KEYSTONE_LOCK`` included, so
+       the first fit after the reset is locked if the lock was set. The
+       parameters, ``STATUS``, ``FRAME_COUNT`` and ``FIT_*`` are zero and
+       the match list holds no valid entry. The block ignores the video until the next
        ``vid_in_sof``, which may come in the first cycle after the reset
        ends, and produces output line 0 of that frame at its input line 17.
    * - ``ahb_rst_n``
@@ -796,9 +797,11 @@ bypassed.
        change.
      - The register file holds its reset values and sends them to the core
        as a control resend (``CTRL`` = 0x203 and ``FRAME_SIZE`` =
-       1920 × 1080, which apply at the next frame events). Every access
-       waits until the resend has ended. The written parameter set is zero
-       but is not sent, so the core's parameters stay.
+       1920 × 1080, which apply at the next frame events). The resend
+       clears ``KEYSTONE_LOCK``, so every fit that starts after the core has
+       taken it is unlocked. Every access waits until the resend has ended.
+       The written parameter set is zero but is not sent, so the core's
+       parameters stay.
    * - ``fs_rst_n``
      - The relay takes no word and ``fs_out_valid`` is low.
        ``fs_out_data`` keeps its last value.

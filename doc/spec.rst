@@ -143,7 +143,9 @@ keeps the units, and include the SRAM macros of each unit. The top level adds
 40 cells. The frozen RTL gives 72,784 cells after synthesis, and 73,089 with
 the revision wrapper of release 1.2. Routed, it held 1.444 mm² of standard
 cells in release 1.0 (run 18 of the table of runs), 1.374 mm² in release 1.1
-(run 21) and 1.390 mm² in release 1.2 (run 22), spares included.
+(run 21), 1.390 mm² in release 1.2 (run 22) and 1.415 mm² in release 2.0
+(run 25), spares included. Release 2.0's RTL, with the lock in the sources,
+synthesizes to 73,356 cells.
 
 The matcher finds 8 × ``N_ENGINES`` features per frame, capped at 64 by the
 match list, so the shipped block finds 32. Above eight engines each band keeps
@@ -341,9 +343,17 @@ load of at most 10 fF.
 The setup time of a scan flip-flop (``sg13g2_sdfrbp_1``) at the slow corner
 is about 0.35 ns, so about 0.9 ns is left for wire and clock skew. To keep the
 skew on the side of the margin, the clock pin of every 2048x64 takes a branch
-that arrives no later than its capture flip-flops. The address side is not
-critical. The macro's address and enable setup is at most 0.85 ns, which
-leaves more than 9 ns for address wires and bank selection. The 64x64 macro
+that arrives no later than its capture flip-flops. The branches are driven by
+``sg13g2_buf_16``, because each drives up to 2.4 mm of trunk or a macro's
+clock pin. The clock-tree stage puts three ``sg13g2_buf_2`` ahead of the
+flip-flops of every gated tree that clocks line macros, so the macro branches
+start ahead of the flip-flops. Without the delay the line store's gate can
+stand amid its flip-flops, where no net of its tree is early enough for the
+macros. The tree builder does not take the delay off the gate's clock, so the
+line store's flip-flops come about 0.76 ns after those of the other trees at
+the slow corner (run 25), and hold repair pads the paths into them. The address side is not critical. The macro's address and enable
+setup is at most 0.85 ns, which leaves more than 9 ns for address wires and
+bank selection. The 64x64 macro
 gives at most 5.5 ns and is not critical either.
 
 Clocks, resets and modes
@@ -373,7 +383,12 @@ Clocks, resets and modes
 The three clocks are asynchronous to each other. Setup uncertainty is 3% of
 each period. Timing is closed with a 5% on-chip variation derate, early and
 late, at the slow corner (1.08 V, 125 °C) and, for hold, at the fast corner
-too.
+too. Hold repair works to the fast corner's margin, which can leave a few ends
+between the matcher's gated trees narrow at the slow corner. The route's ECO
+stage therefore puts one ``sg13g2_buf_1`` ahead of every end with less than
+0.35 ns of hold at the slow corner. The bound lies 0.05 ns above the 0.3 ns
+that the block keeps, because sign-off reads hold at the line macros' data
+pins up to that much below the stage's own extraction.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -405,6 +420,13 @@ stable while the request is raised. The crossing data registers have no
 asynchronous reset, so a reset of one side never changes data that the other
 side may be sampling. The frame-store relay stays within ``fs_clk`` and has
 no crossing.
+
+Sign-off bounds every crossing path to 10 ns without clock latency, less than
+one period of either clock, so that the data settles before its synchronized
+request (``constraints/func.sdc``). The layout is built to 5 ns
+(``constraints/flow.sdc``), because repair otherwise leaves the wide control
+selects of the register file as strings of the smallest buffers, which meet
+10 ns with room to spare.
 
 Gating and enable timing
 ------------------------
@@ -462,7 +484,10 @@ Port budgets
 
 Port delays count from the mean clock arrival at the registers, and every
 port register sits within 500 ps of that mean. Every port is driven by an
-``sg13g2_buf_4`` and loaded with 20 fF and has a buffer of its own. The video
+``sg13g2_buf_4`` and loaded with 20 fF and has a buffer of its own. The port
+buffers carry ``dont_touch`` through timing-driven global placement, whose
+repair removed the buffer of ``fs_in_valid`` in the first layout of release
+2.0, and lose it before stitching, which rewires the scan ports. The video
 and frame-store inputs are registered at the pin edge, the AHB inputs pass
 through the slave's address decode first, and every output leaves a
 flip-flop.
@@ -910,9 +935,9 @@ four engines: the outline lost 0.59 mm² against the first routed layout, and
 the cut fell on channels A and D, which had the most room (48% and 41% in
 run 15), and on the edge strips, which hold a few registers each.
 
-The bar holds at placement. Placement of run 22 puts every region under it:
+The bar holds at placement. Placement of run 25 puts every region under it:
 
-.. list-table:: Region utilization of run 22, release 1.2 (``make regions``)
+.. list-table:: Region utilization of run 25, release 2.0 (``make regions``)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -920,34 +945,35 @@ The bar holds at placement. Placement of run 22 puts every region under it:
      - Placed
      - Routed
    * - West strip
-     - 22.1%
-     - 24.6%
+     - 18.8%
+     - 21.5%
    * - Channel A
-     - 56.2%
-     - 57.4%
+     - 56.4%
+     - 58.2%
    * - Channel B
-     - 51.8%
-     - 53.6%
+     - 53.5%
+     - 56.7%
    * - Channel D
-     - 47.3%
-     - 48.5%
+     - 45.4%
+     - 49.0%
    * - Channel C
-     - 54.7%
-     - 56.5%
-   * - East strip
-     - 3.5%
-     - 3.5%
-   * - North band
      - 52.3%
-     - 53.1%
+     - 55.2%
+   * - East strip
+     - 9.7%
+     - 9.8%
+   * - North band
+     - 53.6%
+     - 54.7%
    * - Slot beside the match list
-     - 55.4%
-     - 58.3%
+     - 55.9%
+     - 58.5%
 
 The 60% rule holds at placement, where the region table is judged, and in
-runs 21 and 22, the layouts of releases 1.1 and 1.2, it holds after routing
-too. The spare groups take 2.7 points in each edge strip, where the east
-strip holds almost nothing else in run 22, and 0.3 to 0.9 points elsewhere. Fill is not
+runs 21, 22 and 25, the layouts of releases 1.1, 1.2 and 2.0, it holds after
+routing too. The spare groups take 2.7 points in each edge strip, where the
+east strip held almost nothing else in run 22, and 0.3 to 0.9 points
+elsewhere. Fill is not
 counted in either column. In release 1.0 (runs 18 and 19) the clock trees and
 hold repair lifted channel B from 56.8% placed to 60.7% routed, and the slot
 beside the match list from 55.3% to 61.9%: the clock buffers added about 3
@@ -1017,7 +1043,7 @@ late fixes, so the estimator, the register file with its crossings and the
 matcher's queue and selector get one group more for every 150 of their flip-flops, at the middle flop of
 each run of 150 taken in 40 µm bands as the scan chains take them.
 
-.. list-table:: Spare groups by region, placed layout of commit c2857d7 (``make check-floorplan``)
+.. list-table:: Spare groups by region, placed layout of run 25 (``make check-floorplan``)
    :header-rows: 1
    :widths: 26 14 16 16 28
 
@@ -1030,47 +1056,48 @@ each run of 150 taken in 40 µm bands as the scan chains take them.
      - 1 × 7
      - 0
      - 7
-     - 157.0 µm
+     - 166.9 µm
    * - Slot beside the match list
      - 3 × 3
-     - 2
-     - 11
-     - 159.5 µm
+     - 1
+     - 10
+     - 158.1 µm
    * - Channel A
      - 2 × 7
-     - 5
-     - 19
-     - 184.1 µm
+     - 4
+     - 18
+     - 181.0 µm
    * - Channel B
      - 1 × 7
-     - 0
-     - 7
-     - 174.4 µm
+     - 1
+     - 8
+     - 174.7 µm
    * - Channel D
      - 1 × 7
      - 0
      - 7
-     - 188.8 µm
+     - 186.1 µm
    * - Channel C
      - 1 × 7
      - 0
      - 7
-     - 171.5 µm
+     - 171.3 µm
    * - East strip
      - 1 × 7
      - 0
      - 7
-     - 162.7 µm
+     - 167.6 µm
    * - North band
      - 15 × 1
-     - 12
-     - 27
-     - 164.9 µm
+     - 13
+     - 28
+     - 165.1 µm
 
-The control groups come from 1,377 estimator flops (10 groups), 409 of the
+The control groups come from 1,378 estimator flops (10 groups), 411 of the
 register file (3), 80 of the matcher's queue (1) and 662 of its selector
-(5). In all, 92 groups hold 1,196 cells and 15,023 µm², 1.08% of the
-standard-cell area, with 0.163 µW of leakage at the typical corner (``make classes``).
+(5). In all, 92 groups hold 1,196 cells, and with the five clock taps of run
+25 the spare cells take 15,069 µm², 1.06% of the standard-cell area, with
+0.164 µW of leakage at the typical corner (``make classes``).
 The floorplan check fails when a region has no group and reports the
 farthest cell.
 
@@ -1080,16 +1107,15 @@ in place. Their instances are named ``spare_NNN_KIND`` and their tie nets
 the one pattern ``spare_*``. ``dont_touch`` is set on the spare gates and
 their tie cells but not on the flops, because a ``dont_touch`` flop stops
 the clock-tree builder, and the clock-tree stage's removal of idle buffers
-passes over the spare pattern. An ECO that uses a spare clears its
-``dont_touch``. For a flop it joins the clock, the reset and ``scan_en``
-and stitches the flop into the nearest of the 653-flop chains of its clock,
-one flop a chain, so that the chains stay within one flop of each other.
-The reset and ``scan_en`` trees keep a free pin on every net for this, and
-the ECO clears the tree net's ``dont_touch`` while it joins it. Where no
-leaf of the flop's gated clock within 100 µm has a free pin, the group's
-buffer becomes a new leaf on the nearest net of that tree that drives leaf
-buffers and has one, so that no sink of the tree moves. In the east strip,
-which holds almost no logic, the nearest leaf lies 581 to 762 µm away.
+passes over the spare pattern. An ECO that uses a spare clears
+``dont_touch`` on it and on the nets that it rewires. A spare flop joins the
+gated clock of the flops that it works with (section *Spare clocks*), their
+reset and the ``scan_en`` tree, and it is stitched into the nearest of the
+shortest chains of its clock, one flop a chain, so that the chains of a
+clock stay within one flop of each other. The reset and ``scan_en`` trees
+keep a free pin on every net for this. A flop that needs no reset takes a
+constant-high reset net with a free pin, its siblings' or the nearest one
+within 100 µm.
 
 A spare flop is the one exception to full scan. It stays off the chains and
 off the clock trees until an ECO uses it. The stitcher and the floorplan
@@ -1100,95 +1126,198 @@ endpoints leaves out only findings on spare pins that a spare tie cell
 drives. How each sign-off check treats the spares is given in the run record
 *Release 1.2*.
 
-The eight bits of the revision in ``ID[7:0]`` come from the wrapper
-``sgc_revision``, one tie cell a bit (``u_regs.u_ahb.u_revision.g_bit[N]``,
-tie-high for a 1). Synthesis keeps the cells, and the placement stage puts
-each at the read multiplexer cell that it feeds, fixes it and sets
-``dont_touch``. At 0x01 the eight cells hold one tie-high, bit 0, and seven
-tie-lows, within about 60 µm of each other. A metal-only ECO changes a bit
-by moving its load onto a cell of the other value among the eight. For
-0x02, bits 0 and 1 swap their loads, and 0x00 moves bit 0's load onto a
-tie-low. 0xFF puts all eight loads on bit 0's tie-high, the fanout limit.
-Where no cell of the needed value is left among the eight, the free
-tie-high or a tie-low of the nearest spare group serves.
+Spare clocks
+------------
 
-Revision 0x02
--------------
+A spare flop has no clock until an ECO uses it, and it then needs the gated
+clock of the flops that it joins, not just any clock net nearby. A gated tree
+runs from the output of a clock gate through buffers and inverters down to
+its flip-flops, and a gate further down starts a tree of its own. For each
+region the gated trees whose flip-flops lie there are named, and these rules
+hold after the clock-tree stage and on the final layout:
 
-Revision 0x02 adds ``CTRL.KEYSTONE_LOCK`` (the interface, section
-*Register map*, and the estimator, section *Keystone floor*) to release
-1.2's routed layout with spare cells and wires alone. No cell is added,
-removed, moved or resized, and only metal and via layers change.
-The change stands as patches to copies of the RTL, the model and the
-testbench (``eco/*.patch``), and ``make eco-layout`` runs the ECO script
-(``eco/keystone_lock.tcl``) on a copy of release 1.2's final database.
+* Every spare flop reaches a free pin of every gated tree of its region that
+  has a flip-flop within 200 µm of it.
+* A free pin is a net of the tree with fewer loads than the fanout limit of 8,
+  whose driver and loads mark where it can be joined, or an open clock tap of
+  the tree.
+* Distances are straight lines between cell centres, as for the spare groups
+  themselves.
 
-The script takes each part from the free spare group nearest to the logic
-that it joins, found by query, and logs every pin that it connects and
-disconnects with its reason (``eco_connections.txt`` beside the layout). It
-finds the nets of release 1.2 by name and stops when a net is not driven by
-the cell that the change expects. Synthesis left most of that logic in
-inverted form, so the script joins it where the netlist needs the fewest
-gates.
+The clock-tree stage (``flow/cts.tcl``) meets the rule once the trees are
+built, before timing repair. Where a spare flop has no free pin of such a tree within
+200 µm, it places a tap beside the flop: an ``sg13g2_buf_2`` whose input
+joins the tree's nearest net with room and whose output stays open. The tap
+is named ``spare_NNN_clock_K`` as a member of the flop's group, so that the
+removal of idle buffers passes over it, and it carries ``dont_touch``. An
+ECO clocks a spare flop from its group's tap on the tree of the flop's
+siblings where there is one, else from the net of that tree with a free pin
+nearest to it, where that pin lies within 200 µm as the check below measures
+it. Failing both, the group's buffer becomes a new leaf on the nearest net
+of the tree that drives buffers and has a free pin, so that no sink of the
+tree moves.
 
-.. list-table:: Spare cells used by revision 0x02
+``make spare-clocks`` runs ``flow/check_spare_clocks.tcl`` on the layout
+after the clock-tree stage and on the final layout. It writes every spare
+flop's distance to the nearest free pin and to the nearest flip-flop of each
+tree of its region into ``build/flow/spare_clocks_cts.txt`` and
+``build/flow/spare_clocks_final.txt``, and fails on a near pair beyond
+200 µm, on a spare flop outside every region, and on a layout without clock
+gates or spare flops. For each region it reports the number of trees, the
+farthest near pair and the farthest distance from a spare flop to the
+nearest free pin of any tree of the region.
+
+.. list-table:: Spare clock reach of run 25, final layout (``make spare-clocks``)
    :header-rows: 1
-   :widths: 20 14 30 36
+   :widths: 34 18 24 24
 
-   * - Part
-     - Group, region
-     - Cells
-     - Function
-   * - AHB-side bit
-     - 056, north band
-     - flop, mux2, buf_2, inv, a21oi
-     - ``ctrl_keystone_lock`` with the AHB reset, loaded from
-       ``request_data[2]`` with the other ``CTRL`` bits on the core's
-       acknowledge; the inverter and a21oi add ``CTRL`` select and the bit
-       to the local read of ``ahb_hrdata[2]``
-   * - Request word
-     - 085 and 057, north band
-     - 2 mux2, 2 inv, a21oi
-     - bit 2 of the request word: ``ahb_hwdata[2]`` on a ``CTRL`` write,
-       the bit on a ``FRAME_SIZE`` write and on the restore, on the
-       low-true data input of the bit's hold gate, which counts only while
-       the word loads
-   * - Core-side bit
-     - 027, channel B
-     - flop, mux2, buf_2
-     - the core's copy, loaded on ``receive_control`` and, like its
-       siblings, without a reset, so its reset pin joins the siblings'
-       constant-high net
-   * - Fit copy
-     - 080, north band
-     - flop, mux2, inv, nor2
-     - ``keystone_locked``, loaded at the fit's start and without a reset,
-       its reset pin on the constant-high net of a fit-engine flop 47 µm
-       away; the inverter and nor2 put the OR of the keystone-low compare
-       and the copy on the hold decision at the fourth pivot
+   * - Region
+     - Gated trees
+     - Farthest near pair
+     - Farthest tree
+   * - West strip
+     - 9
+     - 196.6 µm
+     - 1,901.3 µm
+   * - Slot beside the match list
+     - 6
+     - 181.3 µm
+     - 532.0 µm
+   * - Channel A
+     - 11
+     - 199.9 µm
+     - 1,964.5 µm
+   * - Channel B
+     - 10
+     - 177.7 µm
+     - 2,033.7 µm
+   * - Channel D
+     - 6
+     - 194.6 µm
+     - 1,852.2 µm
+   * - Channel C
+     - 2
+     - 62.4 µm
+     - 948.9 µm
+   * - East strip
+     - 2
+     - 128.5 µm
+     - 1,168.0 µm
+   * - North band
+     - 11
+     - 193.2 µm
+     - 2,956.7 µm
 
-The three flops join their siblings' gated clocks. Every leaf of the
-register file's AHB gate holds 8 sinks, and the nearest free leaf of its
-core gate lies 318 µm from the group, so the groups' buffers make new
-leaves on the trees' upper nets, each of which had one pin free. The fit
-copy joins a leaf of the estimator's gate 39 µm away. The AHB-side flop
-takes a free pin of the AHB reset tree, and every flop a free pin of the
-``scan_en`` tree. A flop without a reset takes its siblings' constant-high
-net, or the nearest one with a free pin, so the groups' tie-high cells stay
-free for a later fix. Each is stitched between a chain flop and its successor
-in the nearest of the shortest chains of its clock, so chains 11 and 14
-(``core_clk``) grow to 654 flops, as chains 5, 10 and 15 had already, and
-chain 16 (``ahb_clk``) to 225. The script writes the
-new chain list, which the revision's scan flush reads. Revision bits 0 and
-1 swap the loads of their tie cells.
+In run 25 the clock-tree stage added five taps, and all 303 near pairs of the
+92 spare flops lie within 200 µm of a free pin, after the clock-tree stage
+and on the final layout alike.
 
-Only the rewired nets lose their wires: 56 nets, 17 of them new, the
-spares' tie nets among them. One of them, the core-side bit to the fit
-copy, is about 800 µm long and takes TopMetal1. Global and detailed routing then run
-incrementally. The revision's sign-off configuration
-(``signoff/sgc_eco.toml``) holds the result to release 1.2's final layout
-with a ``[frozen]`` table, and ``make eco-cells`` and ``make eco-masks``
-compare the two layouts cell by cell and layer by layer.
+The rule is narrower than a free pin of every tree of the region, and the
+last column shows why. A tree whose flip-flops lie at one end of a channel,
+which runs about 2.4 mm from north to south, lies up to about 2 mm from the
+spare flops at the other end, and in the north band, which spans the block,
+up to about 3 mm. A free pin of every tree of the region would need a tap of
+almost every tree beside almost every group. A fix joins the gated clock of
+the flops that it changes, and those lie near the spares that it takes, so
+the trees with a flip-flop near a spare are the ones that a fix taking that
+spare is expected to join. Where a fix still needs a tree farther away, the
+report gives the distance from every spare flop to that tree's nearest free
+pin.
+
+Revisions
+---------
+
+The low byte of ``ID`` is the revision of the layout. Its high nibble counts
+the full-layer revisions, from 0, and its low nibble the layouts of each,
+from 1: a full-layer layout reads 1 in the low nibble, and every metal
+revision on it adds one.
+
+.. list-table:: Revisions
+   :header-rows: 1
+   :widths: 11 10 12 22 45
+
+   * - Revision
+     - Release
+     - Commit
+     - Masks
+     - Change
+   * - 0x01
+     - 1.2
+     - c2857d7
+     - full layer
+     - first layout with spare cell groups and the revision byte from tie
+       cells
+   * - 0x02
+     - 1.3
+     - 3751244
+     - metal and vias of 0x01
+     - ``CTRL.KEYSTONE_LOCK``, made from spare cells
+   * - 0x11
+     - 2.0
+     - see the README
+     - full layer
+     - ``CTRL.KEYSTONE_LOCK`` in the sources, and a new layout at the frozen
+       outline
+
+Releases 1.0 (commit 3a05fd2) and 1.1 (commit fafe599) read 0x01 as well,
+from logic rather than tie cells, so ``ID`` does not tell them from
+release 1.2.
+
+The eight bits come from the wrapper ``sgc_revision``, one tie cell a bit
+(``u_regs.u_ahb.u_revision.g_bit[N].g_tie.u_cell``), with the value of the
+parameter ``REVISION`` in ``rtl/sgc_regs_ahb.v``. Synthesis keeps the cells,
+and the placement stage (``flow/spares.tcl``) puts each at the read
+multiplexer cell that it feeds, fixes it and sets ``dont_touch``. At 0x11
+bits 0 and 4 are tie-highs and the other six tie-lows. In run 25 the eight
+cells lie in the north band within about 320 µm of each other.
+
+A metal revision changes a bit by moving its load, one input of the read
+multiplexer, onto a cell of the other value among the eight. A tie cell may
+drive up to 8 loads, the fanout limit, so either tie-high can take every bit
+that must read 1 and any tie-low every bit that must read 0. Every low nibble
+of release 2.0, 0x10 to 0x1F, is therefore reachable by metal alone, with
+bit 4 left on its tie-high. For example, 0x12 swaps the loads of bits 0 and
+1, 0x13 moves the load of bit 1 onto a tie-high, and 0x10 moves the load of
+bit 0 onto a tie-low. A cell that loses its load keeps its place with its
+output open. The next full-layer revision sets ``REVISION`` to 0x21.
+
+Revision 0x02, release 1.3, added ``CTRL.KEYSTONE_LOCK`` (the interface,
+section *Register map*, and the estimator, section *Keystone floor*) to
+release 1.2's routed layout with 17 spare cells and 56 rerouted nets. No
+cell was added, removed, moved or resized, and ten metal and via masks
+changed, Via1 to TopMetal1. Its changes to the RTL, model and testbench
+stood as patches that the build applied to copies, so that the sources still
+rebuilt release 1.2, and a sign-off configuration of its own held the result
+to release 1.2's final layout with a ``[frozen]`` table. The run record
+*Release 1.3* gives the spare cells, nets, chains and masks. To rebuild the
+revision, check out commit 3751244 and run ``make signoff`` there, which
+builds release 1.2, the revision on its final database
+(``make eco-layout``, into ``build/eco/flow/``) and signs off both.
+``make eco-views`` of that checkout writes the revision's hand-off views.
+
+Release 2.0 carries the lock in the sources with the behaviour of 0x02: the
+AHB-side bit and the request word in ``rtl/sgc_regs_ahb.v``, the core-side
+copy in ``rtl/sgc_regs_core.v``, and the fit engine's copy in
+``rtl/sgc_est_fit.v``. The fit engine's copy, ``keystone_locked``, is taken
+once at the start of every fit and now has the core reset of the other fit
+state, where 0x02's spare flop had none. It is loaded before any pivot reads
+it, so the reset is not seen at the ports. The same testbench passes on
+0x02's RTL and on release 2.0's with the revision value set alike (run
+record *Release 2.0*).
+
+A metal revision of release 2.0 starts from its final database and leaves
+the release's sources, scripts and constraints as they are. The change is a
+script that ``make metal-eco ECO_CHANGE=path/to/change.tcl`` runs inside
+``flow/metal_eco.tcl``, which takes spares by query, logs every connection,
+joins spare flops to clocks, resets, ``scan_en`` and chains, and routes the
+rewired nets again. ``make compare-cells`` and ``make compare-masks`` hold
+the result to the release's layout, and the revision is signed off by a
+configuration of its own with a ``[frozen]`` table. *Ouarzazate-SGC
+integration*, section *Metal revisions of release 2.0*, gives the
+procedure. ``make metal-eco-trial``, one of the checks of ``make signoff``,
+makes revision 0x12 and two spare flops, one of them on a clock tap, on the
+final layout, and fails unless both comparisons pass, the router leaves no
+violation and a flop has taken a clock tap.
 
 Reset and scan enable trees
 ---------------------------
@@ -1304,9 +1433,12 @@ ECO (section *Spare cells*). There are 18 chains: 16 on ``core_clk``,
 one on ``ahb_clk`` and one on ``fs_clk``. No chain crosses a clock and none
 ends on the first stage of a synchronizer. At four engines the stitched core
 chains hold 653 and 654 flip-flops, the ``ahb_clk`` chain 224 and the
-``fs_clk`` chain 292 (run record *Scan chains*, run 8). Scan is inserted after the floorplan by the project's
-own script and stitched by location after global placement. The scan ports
-stand in the RTL with the outputs tied low until stitching. A scan shift
+``fs_clk`` chain 292 (run record *Scan chains*, run 8). The lock of release
+2.0 adds one flip-flop on ``ahb_clk`` and two on ``core_clk``, and in run 25
+the ``ahb_clk`` chain holds 225 and the core chains 653 and 654. Scan is
+inserted after the floorplan by the project's own script and stitched by
+location after global placement. The scan ports stand in the RTL with the
+outputs tied low until stitching. A scan shift
 simulation of the final netlist flushes every chain.
 
 Power states
@@ -1367,10 +1499,15 @@ this specification and the interface document.
    * - access
      - AHB access order, requests that meet on one register or resource,
        including a parameter write that meets a fit, and error responses
-   * - bank_conflict
-     - line-store bank conflicts at their worst case
+   * - keystone_lock
+     - ``CTRL.KEYSTONE_LOCK`` on the 384 × 256 raster, where the keystone is
+       fitted: the lock set, cleared, and set again while a fit runs, then a
+       core reset, after which the next fit is still locked, and an AHB
+       reset, after which it is unlocked, each fit checked bit for bit
    * - geometry
-     - keystone alone, parameters at their range limits, frame corners
+     - line-store bank conflicts at their worst case (case
+       ``bank_conflict``), keystone alone, parameters at their range limits,
+       frame corners
    * - search
      - parallax beyond one pass, acquisition from written start values, and a
        raster whose bands are taller than the strip
@@ -1384,9 +1521,11 @@ sign-off run of the frozen layout (run record *Sign-off of the frozen
 layout*), in run 19, the whole ``make signoff`` from a clean checkout (run
 record *Whole sign-off from a clean checkout*), in run 21, that of
 release 1.1 (run record *Release 1.1*), and in run 22, that of release 1.2
-(run record *Release 1.2*). Builds with 8 and 12 engines are synthesized (run record *Cell
-counts by engine count*), and no simulation of them is recorded. They need
-their own blanking on the test raster (section *Raster minimums*).
+(run record *Release 1.2*). At commit b3071a8, with ``keystone_lock`` in
+place of a run of its own for ``bank_conflict``, the bench passes 17 of 17
+items and the fault check 2 of 2. Builds with 8 and 12 engines are
+synthesized (run record *Cell counts by engine count*), and no simulation
+of them is recorded. They need their own blanking on the test raster (section *Raster minimums*).
 
 Idle and hold power, the SRAM enables, the matcher's clock in idle and hold,
 the share of gated flip-flops, scan flushing, the four-state check after reset
@@ -1395,8 +1534,8 @@ sram-enables unit-clocks gating scan-shift-final four-state regions``). The
 matcher's clock must give no edge over the idle and hold windows, since the
 matcher has no band to search in either, and the check fails on a netlist
 whose matcher gate has its test enable tied high. On the routed layout of
-run 22, idle is 10.3% and hold 39.7% of the 35.9 mW full load, the relay
-takes 2.4 mW in each run, and 98.94% of the flip-flops are behind a clock
-gate, the 92 spare flops counted as ungated (run record *Release 1.2*; the
+run 25, idle is 10.7% and hold 40.5% of the 36.3 mW full load, the relay
+takes 2.7 mW in each run, and 98.94% of the flip-flops are behind a clock
+gate, the 92 spare flops counted as ungated (run record *Release 2.0*; the
 checks themselves are described in *First power ratios and SRAM enables* and
 *Gating, four-state and region checks on run 15*).

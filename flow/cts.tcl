@@ -19,9 +19,8 @@ foreach inst [$block getInsts] {
 }
 
 # Start the flops of each line macro's tree behind a delay
-# The tree builder clocks a gate earlier by the time behind it, so a macro branch taken ahead of the delay
-# leads the capture flops by that much more. Without it, the line store's gate can stand amid its flops,
-# where no net of its tree is early enough for the macros.
+# A macro branch taken ahead of the delay leads the capture flops by that much more. Without it, the line
+# store's gate can stand amid its flops, where no net of its tree is early enough for the macros.
 set delayed {}
 foreach {inst net} $line_macros {
     if {$net in $delayed} continue

@@ -117,8 +117,9 @@ set line_macro_output_pins A_DOUT*
 # flop, which leaves room for the branch buffers, and its wire is reckoned at 0.3 ns a millimetre at the
 # slow corner. A macro that still comes out late is hung again with a larger lead. The branch buffers are
 # the largest, since each drives up to 2.4 mm of trunk or a macro's clock pin. The flops of a tree with
-# line macros start behind three small buffers, about 0.4 ns, which the tree builder takes off the gate's
-# clock, so the branches can start that much ahead of the flops.
+# line macros start behind three small buffers, so the branches start ahead of them. The tree builder does
+# not take the delay off the gate's clock: the line store's flops come about 0.76 ns after the other trees'
+# at the slow corner, and hold repair pads the paths into them.
 set macro_branch_lead 0.6
 set macro_branch_buffer sg13g2_buf_16
 set macro_tree_delay {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2}

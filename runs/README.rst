@@ -237,6 +237,26 @@ count of markers.
      - 0
      - 1.390
      - `release_1_3.rst <release_1_3.rst>`_
+   * - 24
+     - the whole flow in a working build from the RTL of 01e3ba7 (revision 0x11) with release 1.3's
+       layout scripts; ``fs_in_valid`` without a port buffer
+     - 1.051
+     - 0.00
+     - 0.111
+     - none
+     - 0
+     - not kept
+     - `release_2_0.rst <release_2_0.rst>`_
+   * - 25
+     - the layout of ffbd537's scripts and its whole ``make signoff`` without ``--record``, in a working
+       build; release 2.0's layout
+     - 0.936
+     - 0.00
+     - 0.109
+     - none
+     - 0
+     - 1.415
+     - `release_2_0.rst <release_2_0.rst>`_
 
 From run 17 on, the flow extracts the routes with sign-off's cut resistances and its capacitance
 scales of 1.12 at the slow corner and 0.88 at the fast one, so its slacks read somewhat below
@@ -286,3 +306,6 @@ and run 22, is recorded in `release_1_2.rst <release_1_2.rst>`_.
 
 Release 1.3, revision 0x02, the first metal-only ECO on the routed database, with run 23, is recorded
 in `release_1_3.rst <release_1_3.rst>`_.
+
+Release 2.0, revision 0x11, the first full-layer revision, with runs 24 and 25, is recorded in
+`release_2_0.rst <release_2_0.rst>`_.
