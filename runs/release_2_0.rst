@@ -159,7 +159,23 @@ Sign-off without ``--record``
 -----------------------------
 
 Run 25's whole ``make signoff`` (commit ffbd537's layout, ``SIGNOFF_THREADS=10``, in the working build)
-ends with every project check passing and the sign-off run at::
+passes every project check and fails on the sign-off run alone, which the record check fails::
+
+    signoff: scan-shift-final passed in 76 s
+    signoff: power passed in 482 s
+    signoff: sram-enables passed in 1 s
+    signoff: unit-clocks passed in 1 s
+    signoff: gating passed in 2 s
+    signoff: four-state passed in 7 s
+    signoff: regions passed in 1 s
+    signoff: spare-clocks passed in 1 s
+    signoff: metal-eco-trial passed in 491 s
+    signoff: sign-off of sgc FAILED in 1821 s
+    signoff: wells passed in 1815 s
+    signoff: FAILED: sign-off
+
+``make wells`` gives 0 markers on the routed GDS and on each SRAM alone, and places every sign-off
+marker within 1.8 µm of an SRAM. The sign-off run itself::
 
     OPEN  drc          3 of 4 items passed, 1706 s
             fail rule/NW.b1: 1792 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um'
