@@ -650,7 +650,8 @@ and the run record *Release 2.0* hold the fixes.
        abstract and the timing models before the sign-off run, and the
        committed views are written again from release 2.0's layout.
      - the ``rebuilt`` and ``faults`` checks of ``sgc`` in run 25, the
-       whole ``make signoff`` of release 2.0: rebuilt 4 of 4, faults 2 of 2
+       whole ``make signoff`` of release 2.0: rebuilt 4 of 4, faults 2 of 2,
+       and again in run 26, the release run of commit 454e45f
    * - H3
      - A bound of 95% of the previous run on every slack lies within the
        spread of a new layout. Earlier relayouts moved typical setup to

@@ -649,10 +649,13 @@ The block is not signed off. Run 25, release 2.0's layout with its whole
 ``make signoff`` without ``--record`` in a working build, ended ``SIGNOFF
 FAIL`` on the record check alone, which compared the new layout with release
 1.3's record (run 23), and DRC open on its only failing rule, NW.b1; the 30
-other checks that apply pass, and every project check passes. The release
-run from a clean checkout, with ``--record``, renews the record. The
-``--release`` run of an earlier release ended ``SIGNOFF FAIL`` on NW.b1
-alone, because a release allows no pending row.
+other checks that apply pass, and every project check passes. Run 26, the
+whole ``make signoff`` of the release commit 454e45f from a clean checkout
+with ``--record``, rebuilt the same layout byte for byte and ended
+``SIGNOFF OPEN`` with DRC open on NW.b1 alone, and renewed the record. Its
+``--release`` run ends ``SIGNOFF FAIL`` on NW.b1 alone, because a release
+allows no pending row. The table below is run 25's; run 26 differs only in
+the record check, which it wrote.
 
 .. list-table:: Whole sign-off of run 25 (``make signoff`` without ``--record``)
    :header-rows: 1

@@ -257,6 +257,16 @@ count of markers.
      - 0
      - 1.415
      - `release_2_0.rst <release_2_0.rst>`_
+   * - 26
+     - whole ``make signoff`` from a clean checkout of 454e45f with ``--record``, run 25's layout rebuilt
+       byte for byte; release 2.0
+     - 0.936
+     - 0.00
+     - 0.109
+     - none
+     - 0
+     - 1.415
+     - `release_2_0.rst <release_2_0.rst>`_
 
 From run 17 on, the flow extracts the routes with sign-off's cut resistances and its capacitance
 scales of 1.12 at the slow corner and 0.88 at the fast one, so its slacks read somewhat below
@@ -307,5 +317,5 @@ and run 22, is recorded in `release_1_2.rst <release_1_2.rst>`_.
 Release 1.3, revision 0x02, the first metal-only ECO on the routed database, with run 23, is recorded
 in `release_1_3.rst <release_1_3.rst>`_.
 
-Release 2.0, revision 0x11, the first full-layer revision, with runs 24 and 25, is recorded in
+Release 2.0, revision 0x11, the first full-layer revision, with runs 24 to 26, is recorded in
 `release_2_0.rst <release_2_0.rst>`_.

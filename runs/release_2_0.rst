@@ -191,6 +191,46 @@ The record check compares the new layout with run 23's record: the slow-corner s
 better, the wire 3.3% longer, and two fewer endpoints stand under an exception. NW.b1 is the tool item of
 ``signoff/pending``, with the same 1,792 markers as runs 22 and 23.
 
+Release run
+-----------
+
+Release 2.0 is commit 454e45f. Run 26 is its whole ``make signoff`` from a fresh clone with ``build/``
+a link to an empty folder and an empty ``HOME``, then ``make views`` and the ``--release`` run on the
+same build, the two beside the well check::
+
+    git clone REPOSITORY clean && cd clean && ln -s EMPTY_FOLDER build
+    HOME=EMPTY_HOME SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--record make signoff
+    HOME=EMPTY_HOME make -j4 THREADS=2 views
+    signoff run -j 10 signoff/sgc.toml --release --out build/signoff/release
+
+It rebuilt run 25's ``final.def``, ``final.v``, ``final.gds`` and ``final.spef`` and the committed
+abstract and three timing models byte for byte. ``make signoff`` took about 75 minutes::
+
+    signoff: scan-shift-final passed in 91 s
+    signoff: power passed in 625 s
+    signoff: metal-eco-trial passed in 512 s
+    signoff: sign-off of sgc ended in 1782 s with SIGNOFF OPEN sgc (not signed off): 29 passed; open: drc; not applicable: lock, frozen, levels, record
+    signoff: wells passed in 1772 s
+    signoff: every check passed or is a listed miss
+
+The other project checks passed as in run 25. The record check wrote 14 figures to ``runs/signoff.csv``
+(setup slack 1.14884 ns, hold 0.108544 ns, workload power 42.0533 mW, wire 7.04261e6 µm, 73,356
+cells); the rows of revision 0x02 (``sgc-eco``) stay as run 23 wrote them. ``make views`` wrote every
+view and its checks passed: the abstract matches the DEF, the models are within 0.23% of flat timing on
+all 84 figures, and each mode's constraints read sign-off's WNS and TNS back within 2% at every corner.
+The ``--release`` run ended::
+
+    FAIL  drc          3 of 4 items passed, 1703 s
+            fail rule/NW.b1: 1792 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um'
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    PASS  faults       2 of 2 items passed, 97 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL sgc (not signed off): 30 passed; failed: drc; not applicable: lock, frozen, levels
+
+A release allows no pending row, so NW.b1, the tool item that ``make wells`` stands in for, fails it.
+The steps of the test command that ``make signoff`` does not hold (``make equivalence``, ``early``,
+``check-floorplan`` and ``scan-shift``) passed on the same build.
+
 Before and after
 ----------------
 
