@@ -297,6 +297,106 @@ typical corner with the same runs, standard cells only.
      - 16 on ``core_clk`` of 653 and 654 (five), 225 and 292
      - the same lengths, 10,970 flops
 
+Cells by class, ``make classes`` of run 25 and of a rebuild of run 22's layout (commit c2857d7, not
+kept), whose cells run 23 kept:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - Run 22 and 23
+     - Run 25
+     - Change
+   * - synthesised logic
+     - 54,304
+     - 54,422
+     - +118
+   * - scan flops
+     - 10,967
+     - 10,970
+     - +3
+   * - other flops and latches
+     - 0
+     - 0
+     - +0
+   * - clock gates
+     - 27
+     - 27
+     - +0
+   * - clock tree
+     - 2,072
+     - 2,045
+     - -27
+   * - line macro clock branches
+     - 28
+     - 28
+     - +0
+   * - line macro tree delays
+     - 0
+     - 9
+     - +9
+   * - hold buffers
+     - 1,258
+     - 3,550
+     - +2,292
+   * - slow-corner hold pads
+     - 0
+     - 5
+     - +5
+   * - setup repair buffers
+     - 1,716
+     - 2,155
+     - +439
+   * - setup repair logic
+     - 571
+     - 499
+     - -72
+   * - design repair buffers
+     - 1,026
+     - 1,216
+     - +190
+   * - design repair trees
+     - 8,560
+     - 8,334
+     - -226
+   * - input port buffers
+     - 254
+     - 256
+     - +2
+   * - output port buffers
+     - 188
+     - 222
+     - +34
+   * - scan enable and scan out
+     - 1,180
+     - 1,107
+     - -73
+   * - reset trees
+     - 748
+     - 749
+     - +1
+   * - antenna diodes
+     - 45
+     - 30
+     - -15
+   * - tie cells
+     - 3,185
+     - 3,186
+     - +1
+   * - spare cells
+     - 1,196
+     - 1,201
+     - +5
+   * - revision tie cells
+     - 8
+     - 8
+     - +0
+   * - standard cells
+     - 87,333
+     - 90,019
+     - +2,686
+
 Setup at the slow corner is 126% of run 23's in func and capture and 128% in shift, against 95%. Hold is
 112% of run 23's at the slow and at the fast corner, against 90%. The typical corner's setup gained 4%.
 
