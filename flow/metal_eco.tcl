@@ -12,6 +12,8 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 source flow/extract.tcl
 source flow/reroute.tcl
+source flow/regions.tcl
+source flow/spare_clocks.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -42,11 +44,6 @@ proc find_net {name} {
         error "eco: no net $name in the start layout"
     }
     return $net
-}
-
-proc centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 proc distance {a b} {
@@ -122,18 +119,11 @@ foreach inst [$block getInsts] {
 note "[dict size $spare_groups] spare groups"
 
 # Regions of the floorplan, to name where each group lies
-source flow/regions.tcl
 lassign [macro_columns $block] macros columns
 set region_boxes [floorplan_regions [$block getCoreArea] $macros $columns $list_macro]
 proc region_at {point} {
-    lassign $point x y
-    dict for {region box} $::region_boxes {
-        lassign $box x1 y1 x2 y2
-        if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-            return $region
-        }
-    }
-    return outside
+    set region [point_region $::region_boxes {*}$point]
+    expr {$region eq "" ? "outside" : $region}
 }
 
 # Take the kinds from the free group nearest to a point
@@ -162,7 +152,7 @@ proc take_spares {point kinds role} {
         if {!$free} {
             continue
         }
-        set here [centre [dict get $cells [lindex $taken 0]]]
+        set here [inst_centre [dict get $cells [lindex $taken 0]]]
         set gap [distance $point $here]
         if {$best eq "" || $gap < $best_distance} {
             set best $group
@@ -179,7 +169,7 @@ proc take_spares {point kinds role} {
         dict set ::used_cells [$inst getName] $role
         dict set result $kind [$inst getName]
     }
-    set place [centre [dict get $::spare_groups $best [lindex $best_taken 0]]]
+    set place [inst_centre [dict get $::spare_groups $best [lindex $best_taken 0]]]
     note [format "%s takes %s of %s in %s, %.1f um from %s" $role [join $best_taken {, }] $best [region_at $place] \
         $best_distance [microns $point]]
     return $result
@@ -190,7 +180,7 @@ proc middle {names} {
     set x 0.0
     set y 0.0
     foreach name $names {
-        lassign [centre [find_inst $name]] cx cy
+        lassign [inst_centre [find_inst $name]] cx cy
         set x [expr {$x + $cx / double([llength $names])}]
         set y [expr {$y + $cy / double([llength $names])}]
     }
@@ -247,7 +237,7 @@ proc free_tree_net {sibling_net point sink_pin role} {
         if {$driver eq "NULL"} {
             continue
         }
-        set gap [distance $point [centre $driver]]
+        set gap [distance $point [inst_centre $driver]]
         if {$best eq "" || $gap < $best_distance} {
             set best $net
             set best_distance $gap
@@ -261,7 +251,7 @@ proc free_tree_net {sibling_net point sink_pin role} {
 
 proc note_join {role net point} {
     note [format "%s joins %s (%d loads), driven %.1f um away" $role [$net getName] [input_count $net] \
-        [distance $point [centre [driver_of $net]]]]
+        [distance $point [inst_centre [driver_of $net]]]]
 }
 
 # Constant value of a net driven from a tie cell through buffers and inverters, or "" for a signal
@@ -291,7 +281,7 @@ proc flops_by_distance {point} {
     set candidates {}
     foreach inst [$::block getInsts] {
         if {[is_flop $inst] && ![string match "${::spare_prefix}*" [$inst getName]]} {
-            lappend candidates [list [distance $point [centre $inst]] $inst]
+            lappend candidates [list [distance $point [inst_centre $inst]] $inst]
         }
     }
     lsort -real -index 0 $candidates
@@ -349,6 +339,21 @@ proc chain_first {flop} {
     }
 }
 
+# Index, clock and length of the chain through a flop, from the start layout's list
+proc chain_of {flop} {
+    set first [string map {\\ {}} [[chain_first $flop] getName]]
+    foreach line $::chain_lines {
+        if {[string match "#*" $line]} {
+            continue
+        }
+        lassign $line chain clock length start
+        if {[string map {\\ {}} $start] eq $first} {
+            return [list $chain $clock $length]
+        }
+    }
+    error "eco: the chain through [$flop getName] starts at $first, which no chain of the list starts at"
+}
+
 # Stitch a spare flop into the nearest of the shortest chains of its clock
 # The spare goes between a chain flop and the flop that shifts from it directly, so the chain grows by
 # one and its ends stay. Each chain takes at most one spare, and only a chain of the shortest length of
@@ -368,7 +373,7 @@ proc shortest_chain {clock} {
     return $shortest
 }
 proc stitch {spare clock role} {
-    set here [centre [find_inst $spare]]
+    set here [inst_centre [find_inst $spare]]
     set shortest [shortest_chain $clock]
     foreach candidate [flops_by_distance $here] {
         set flop [lindex $candidate 1]
@@ -385,21 +390,7 @@ proc stitch {spare clock role} {
         if {$next eq ""} {
             continue
         }
-        set first [string map {\\ {}} [[chain_first $flop] getName]]
-        set index -1
-        foreach line $::chain_lines {
-            if {[string match "#*" $line]} {
-                continue
-            }
-            lassign $line chain chain_clock length chain_start
-            if {[string map {\\ {}} $chain_start] eq $first} {
-                set index $chain
-                break
-            }
-        }
-        if {$index < 0} {
-            error "eco: the chain through [$flop getName] starts at $first, which no chain of the list starts at"
-        }
+        lassign [chain_of $flop] index chain_clock length
         if {$chain_clock ne $clock || $length != $shortest || [lsearch $::stitched_chains $index] >= 0} {
             continue
         }
@@ -433,9 +424,8 @@ proc group_tap {spare clock_net} {
 # lies within the spare clock reach, as the clock tree stage and the spare clock check measure it.
 # Otherwise the group's buffer becomes a new leaf on the nearest tree net that drives leaf buffers and
 # has a free pin, so no sink of the tree moves.
-source flow/spare_clocks.tcl
 proc join_flop {spare sibling clock reset role buffer} {
-    set here [centre [find_inst $spare]]
+    set here [inst_centre [find_inst $spare]]
     set sibling_inst [find_inst $sibling]
     set clock_net [[$sibling_inst findITerm CLK] getNet]
     set tap [group_tap $spare $clock_net]

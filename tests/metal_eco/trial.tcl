@@ -12,7 +12,7 @@ rewire $bit1_inst $bit1_pin $high "revision bit 1 reads 1"
 # A sticky copy of the AHB-side lock on the AHB reset tree
 set sibling {u_regs.u_ahb.ctrl_keystone_lock$_DFFE_PN0P_}
 set lock [[[find_inst $sibling] findITerm Q] getNet]
-set ahb [take_spares [centre [find_inst $sibling]] {flop mux2 buf} "lock copy"]
+set ahb [take_spares [inst_centre [find_inst $sibling]] {flop mux2 buf} "lock copy"]
 load_flop $ahb "lock copy" [list $lock "loads while the lock is set"] [list $lock "takes the lock"] trial_lock_seen
 join_flop [dict get $ahb flop] $sibling ahb_clk tree "lock copy" [dict get $ahb buf]
 
@@ -28,26 +28,18 @@ foreach inst [$block getInsts] {
 if {$tap eq ""} {
     error "eco: the layout has no spare clock tap"
 }
-set here [centre [dict get $spare_groups $group flop]]
+set here [inst_centre [dict get $spare_groups $group flop]]
 set tap_sibling ""
 foreach net [tree_nets [tree_root [[$tap findITerm A] getNet]]] {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "CLK" && [is_flop $inst] && ![string match ${spare_prefix}* [$inst getName]] &&
-            ($tap_sibling eq "" || [distance $here [centre $inst]] < [distance $here [centre $tap_sibling]])} {
+            ($tap_sibling eq "" || [distance $here [inst_centre $inst]] < [distance $here [inst_centre $tap_sibling]])} {
             set tap_sibling $inst
         }
     }
 }
-set first [string map {\\ {}} [[chain_first $tap_sibling] getName]]
-set tap_clock ""
-foreach line $chain_lines {
-    if {[string match "#*" $line]} continue
-    lassign $line chain clock length start
-    if {[string map {\\ {}} $start] eq $first} {
-        set tap_clock $clock
-    }
-}
+lassign [chain_of $tap_sibling] chain tap_clock length
 set copied [[$tap_sibling findITerm Q] getNet]
 set reset_tree [expr {[constant_of [[$tap_sibling findITerm RESET_B] getNet]] eq ""}]
 set core [take_spares $here [expr {$reset_tree ? {flop mux2 buf} : {flop mux2 high buf}}] "tap copy"]
