@@ -263,9 +263,10 @@ pixel positions, in the same clock as ``vid_in_pair``.
 Video timing
 ============
 
-A frame is W pixels by H lines as set in ``FRAME_SIZE``. W and H are even and
-W is at most 1920. The matcher needs W ≥ 32 and H ≥ 24 and makes no matches
-in a smaller frame. The input runs as follows:
+A frame is W pixels by H lines as set in ``FRAME_SIZE``. W and H are even, W
+is at most 1920 and H lies from 18 to 2030. The matcher needs 32 ≤ W and
+24 ≤ H ≤ 1080 and makes no matches in any other frame. The input runs as
+follows:
 
 * ``vid_in_sol`` is high for one clock at the start of every line period,
   blanking lines included.
@@ -350,12 +351,18 @@ and the search centres, never on the traffic inside the block.
      - 17 lines at 578 clocks, 20 at 385
      - a line period of its own
 
-The shipped block has four engines. The limits hold for any disparity within
-the search range. At 288 clocks the 192 × 48 raster meets the queue limit only
-with equal search centres in each band. The largest spread of centres needs a
-roll near its register limit on that raster, and its bands 2 and 3 then
-overrun. The figures take the refused strip accesses of the patch selector to
-stay as small as in simulation. The specification says what happens when they
+The shipped block has four engines. The line period may vary from line to
+line, and every line period must meet these limits. The 1920 × 1080 rows hold
+for any disparity within the search range. The 192 × 48 rows hold at zero
+vertical disparity only, because a vertical offset moves every ready line and
+deadline of the search queue with it. Over the whole search range, with equal
+centres in each band, that raster needs up to 344 clocks a line and 34 blanking
+lines at 288 clocks with four engines, 393 clocks and 38 lines with eight, and
+451 clocks and 44 lines with twelve. At 288 clocks the 192 × 48 raster meets
+the queue limit only with equal search centres in each band. The largest
+spread of centres needs a roll near its register limit on that raster, and
+its bands 2 and 3 then overrun. The figures take the refused strip accesses
+of the patch selector to stay as small as in simulation. The specification says what happens when they
 do not, which matters only above four engines.
 
 A raster below these limits costs matches and not video:
@@ -755,14 +762,17 @@ Requests that meet
        ``FRAME_COUNT`` changes at the input frame start.
    * - An access during a control resend
      - It waits with ``ahb_hreadyout`` low until the resend has ended, local
-       registers included, and is then served.
+       registers included, and is then served. An access with a refused
+       ``ahb_hsize`` gets the two-cycle ERROR at once, without waiting.
 
 Resets
 ======
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer. A reset ends at its synchronized release, the second rising edge
-of its own clock after the reset port goes high. No port accepts a transfer
+The clocks run at the periods of the port table, and ``ahb_clk`` is never
+faster than ``core_clk``, which the four-cycle rule below needs. Each reset is
+asserted asynchronously and released through a two-stage synchronizer. A
+reset ends at its synchronized release, the second rising edge of its own
+clock after the reset port goes high. No port accepts a transfer
 while the logic behind it is in reset. In ``test_mode`` the synchronizers are
 bypassed.
 
