@@ -417,9 +417,9 @@ Register map
    * - 0x000
      - ``ID``
      - RO
-     - 0x53474311
-     - [31:8] block identifier 0x534743, [7:0] revision, 0x11 in release
-       2.0, set by tie cells so that a metal-only change can alter it
+     - 0x53474321
+     - [31:8] block identifier 0x534743, [7:0] revision, 0x21 in release
+       3.0, set by tie cells so that a metal-only change can alter it
        (specification, section *Revisions*)
    * - 0x004
      - ``CTRL``
@@ -520,7 +520,7 @@ and ``MATCH[i]`` are read from the core.
        measure it. The fit solves for T, R and Z alone, ``FIT_KEYSTONE`` is
        0, K keeps its value and an accepted fit sets
        ``STATUS.KEYSTONE_HELD``.
-       Revisions 0x02 and 0x11. In revision 0x01 the bit reads 0 and has
+       Revisions 0x02 and later. In revision 0x01 the bit reads 0 and has
        no effect.
    * - [5:4]
      - ``PASSES``
