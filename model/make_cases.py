@@ -729,6 +729,47 @@ def case_search_overrun():
     return case
 
 
+def case_selection_bound():
+    case = Case("selection_bound", "Selections that queue on a 64 x 26 raster at 61 clocks a line: bands 0 to 3 all "
+                "start at line 16, and band 3 is still selecting when row 12 starts to replace its row 4, so it is "
+                "missed.", model.Scene(81), width=64, height=26, line_period=61)
+    closed_loop(case, update=0)
+    for frame in range(3):
+        options = loop_expect(frame, 3)
+        if "expect_list" in options:
+            options["expect_list"] = list(range(8, 20))
+        case.frame((0.0, 0.0, 0.0, 0.0), **options)
+    for record in case.records:
+        search = record["search"]
+        if search["missed"] != {3} or search["overrun"] != {3}:
+            raise ValueError(f"selection_bound: frame {record['frame']} misses bands {sorted(search['missed'])} and "
+                             f"overruns bands {sorted(search['overrun'])}")
+    case.note(f"candidate rows {model.candidate_rows(case.height)}; every frame misses the selection of band 3; the "
+              "match-list reads cover bands 2 to 4, which is what 16 line periods of 61 clocks allow")
+    note_loop(case)
+    return case
+
+
+def case_wide_queue():
+    case = Case("wide_queue", "Full width at 1,030 clocks a line: the selections of bands 3 to 7 run while bands 0 "
+                "to 2 search, and every match is written with its computed fields.", model.Scene(18), width=1920,
+                height=32, line_period=1030, vertical_blanking=20)
+    closed_loop(case, update=0, alpha_shift=1)
+    for frame in range(2):
+        options = loop_expect(frame, 2)
+        options["check_video"] = False
+        case.frame((0.0, 0.0, 0.0, 0.0), **options)
+    first = case.records[0]["search"]
+    if first["overrun"] or first["abandoned"]:
+        raise ValueError(f"wide_queue: frame 0 overruns bands {sorted(first['overrun'])} and abandons bands "
+                         f"{sorted(first['abandoned'])}")
+    schedule = ", ".join(f"band {band} {start} to {end}" for band, start, end in first["timing"][0]["schedule"])
+    case.note(f"candidate rows {model.candidate_rows(case.height)}; start and last write clocks of frame 0 without "
+              f"refused clocks: {schedule}")
+    note_loop(case)
+    return case
+
+
 def case_tall_bands():
     case = Case("tall_bands", "Bands far taller than the strip: 64 x 1080 raster, true offset 4 lines, so every band "
                 "scores its one candidate row while that row's search window is still in the strip.",
@@ -857,6 +898,8 @@ LOOP_CASES = [
     case_fade_to_black,
     case_one_band_texture,
     case_search_overrun,
+    case_selection_bound,
+    case_wide_queue,
     case_tall_bands,
     case_write_meets_fit,
 ]

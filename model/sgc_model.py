@@ -675,30 +675,54 @@ def write_clocks(engines):
     return 2 + (8 * engines if engines <= 8 else 11 * engines)
 
 
-def video_accesses_per_line(width):
-    """Strip accesses of the video side in one line period: line buffer, left strip and right rows."""
+def video_accesses_per_bank(width):
+    """Strip accesses of the video side to one bank in one active line: the line-buffer words of that bank
+    and both strip writes of every strip word in it."""
     words = (width // 2) // 8
-    return (width // 2) // 2 + 2 * words
+    return -(-((width // 2) // 2) // 2) + 2 * -(-words // 2)
 
 
-def refused_clocks(width, line_period, length, extra=0):
-    """Largest number of refused clocks in a window that starts with length clocks of work.
+def engine_reads(passes):
+    """Strip reads of one engine in a band: its patch, three words per row of every row offset and pass, and
+    the re-read."""
+    return 4 + passes * 9 * 4 * 3 + 2 * 4
 
-    Every video-side access of the lines that the window touches, plus extra other accesses, may refuse one
-    clock, and each refusal lengthens the window.
+
+def engine_reads_per_bank(length, passes):
+    """Most reads of one engine to one bank in length clocks.
+
+    An engine has one read in flight at a time, five clocks apart at the least, and holds two words ahead
+    of the sample it streams, one a clock. Of three row words in a row at most two share a bank.
     """
-    per_line = video_accesses_per_line(width)
+    reads = min(engine_reads(passes), length // 8 + 7, length // 5 + 1)
+    return min(reads, (2 * reads + 2) // 3 + 1)
+
+
+def refused_clocks(width, height, line_period, first, length, engines, searches=(), extra=0):
+    """Largest number of refused clocks in a window of length clocks of work from clock first.
+
+    A refused clock needs another access to the bank asked for: a video-side access to it in an active line
+    that the window touches, an engine read to it of a search (start, end, passes) that the window meets, or
+    one of extra other accesses. Each refusal lengthens the window.
+    """
+    per_line = video_accesses_per_bank(width)
     refused = 0
     while True:
-        lines = 1 + -(-(length + refused) // line_period)
+        last = first + length + refused - 1
+        lines = max(0, min(last // line_period, height - 1) - first // line_period + 1)
         bound = lines * per_line + extra
+        for start, end, passes in searches:
+            overlap = min(end, last) - max(start, first) + 1
+            if overlap > 0:
+                bound += min(overlap, engines * engine_reads_per_bank(overlap, passes))
         if bound <= refused:
             return refused
         refused = bound
 
 
-def selection_clocks(entry, engines, words):
-    total = 2 + (1 if engines > 8 else 0)
+def stripe_clocks(entry, engines, words):
+    """Clocks of the selection from its first clock to the end of its last stripe."""
+    total = 0
     for stripe in range(engines):
         count = len(stripe_words(stripe, engines, words))
         if count == 0:
@@ -709,6 +733,16 @@ def selection_clocks(entry, engines, words):
     return total
 
 
+def band_word_clocks(engines):
+    return 2 + (1 if engines > 8 else 0)
+
+
+def missed_selection_clocks(engines, words):
+    """Clocks of a missed selection after the clock that stops it: 1 to 3 of draining, one clock per stripe
+    and word to find the stripes' first words, and the band word."""
+    return words + 4 * engines + band_word_clocks(engines)
+
+
 def centre_clocks(engines):
     return 29 + 77 * engines
 
@@ -716,9 +750,10 @@ def centre_clocks(engines):
 def search_queue(bands, width, height, line_period, vertical_blanking, passes, engines, slow):
     """Band start and last-write clocks from the registered vid_in_sof (clock 0), by the matcher's rules.
 
-    The fast bound takes no refused clock in the selection and the centres; the slow bound takes every
-    video-side access of the lines that they touch, plus for the centres every access of the selector.
-    No engine is taken to overrun its allowance.
+    The fast bound takes no refused clock in the selection and the centres and the shortest drain of a missed
+    selection. The slow bound takes every video-side access of the active lines that they touch, every engine
+    access of the searches that they meet, for the centres every access of the selector, and the longest
+    drain. No engine is taken to overrun its allowance.
     """
     half_height = height // 2
     words = (width // 2) // 8
@@ -726,15 +761,14 @@ def search_queue(bands, width, height, line_period, vertical_blanking, passes, e
     writes = write_clocks(engines)
     generator_start = 16 * line_period + width // 2
     frame_end = (height + vertical_blanking) * line_period
-    centres = centre_clocks(engines)
-    if slow:
-        selector_accesses = 4 * words + 4 * engines + 2
-        centres += refused_clocks(width, line_period, centres, 2 * selector_accesses)
+    selector_accesses = 4 * words + 8 * engines + 2
+    searches = []
 
     selection_last = 0
     previous_start = None
     previous_write = None
     overrun = set()
+    missed = set()
     abandoned = set()
     schedule = []
     for entry in bands:
@@ -743,24 +777,54 @@ def search_queue(bands, width, height, line_period, vertical_blanking, passes, e
             abandoned.add(band)
             continue
 
-        # selection and centres
-        selection = selection_clocks(entry, engines, words)
-        if slow:
-            selection += refused_clocks(width, line_period, selection)
+        # selection, stopped when row r + 8 starts to replace row r
+        # The slow bound counts the refusals of selections that follow one another over their joint window,
+        # so that no access refuses two of them.
         selection_first = max((2 * entry["row"] + 8) * line_period, selection_last) + 1
-        selection_last = selection_first + selection - 1
+        if selection_first > selection_last + 1:
+            chain_first, chain_work = selection_first, 0
+        stripes = stripe_clocks(entry, engines, words)
+        selection = stripes + band_word_clocks(engines)
+        refused = 0
+        if slow:
+            refused = refused_clocks(width, height, line_period, chain_first, chain_work + selection, engines,
+                                     searches)
+        stripes_last = chain_first + chain_work + stripes + refused - 1
+        selection_last = chain_first + chain_work + selection + refused - 1
+        chain_work += selection
+        if entry["row"] + 8 <= half_height - 1:
+            bound = (2 * entry["row"] + 17) * line_period
+            if bound <= stripes_last:
+                missed.add(band)
+                stopped = max(bound, selection_first) + (3 if slow else 1)
+                chain_first, chain_work = stopped + 1, missed_selection_clocks(engines, words)
+                refused = 0
+                if slow:
+                    refused = refused_clocks(width, height, line_period, chain_first, chain_work, engines, searches)
+                selection_last = stopped + chain_work + refused
+
+        # centres
         centre_first = max(selection_last, generator_start,
                            previous_start if previous_start is not None else 0) + 2
+        centres = centre_clocks(engines)
+        if slow:
+            centres += refused_clocks(width, height, line_period, centre_first, centres, engines, searches,
+                                      2 * selector_accesses)
 
         # start clock
         earliest = centre_first + centres + 2
         if previous_write is not None:
             earliest = max(earliest, previous_write + 3)
-        start = max((2 * entry["highest"] + 16) * line_period + 1, earliest)
-        allowance_end = start + allowance
+        if band in missed:
+            overrun.add(band)
+            start = earliest
+            allowance_end = start + 1
+        else:
+            start = max((2 * entry["highest"] + 16) * line_period + 1, earliest)
+            allowance_end = start + allowance
 
         # deadline
-        if entry["lowest"] + 13 <= half_height - 1:
+        if band not in missed and entry["lowest"] + 13 <= half_height - 1:
             deadline = (2 * entry["lowest"] + 27) * line_period
             if allowance_end >= deadline:
                 overrun.add(band)
@@ -769,6 +833,8 @@ def search_queue(bands, width, height, line_period, vertical_blanking, passes, e
                     allowance_end = start + 1
                 else:
                     allowance_end = deadline
+        if allowance_end > start + 1:
+            searches.append((start, allowance_end, passes))
         first_write = allowance_end + 10
         last_write = allowance_end + writes
         if last_write >= frame_end:
@@ -780,7 +846,7 @@ def search_queue(bands, width, height, line_period, vertical_blanking, passes, e
         previous_start = start
         previous_write = last_write
     done = None if abandoned else previous_write + 1
-    return dict(overrun=overrun, abandoned=abandoned, done=done, schedule=schedule)
+    return dict(overrun=overrun, missed=missed, abandoned=abandoned, done=done, schedule=schedule)
 
 
 FIT_CLOCKS = 6635
@@ -1010,7 +1076,14 @@ class Block:
 
         timing = [search_queue(bands, width, height, self.line_period, self.vertical_blanking,
                                self.frame_passes, self.engines, slow) for slow in (False, True)]
+        missed = decide(timing[0]["missed"], timing[1]["missed"], "a selection missing its right rows")
         overrun = decide(timing[0]["overrun"], timing[1]["overrun"], "band overrun")
+        for entry in bands:
+            if entry["band"] in missed:
+                for patch in entry["patches"]:
+                    patch.selected = False
+                    patch.word = (patch.stripe * words) // self.engines
+                    patch.x = 16 * patch.word + 8 - width // 2
         abandoned = decide(timing[0]["abandoned"], timing[1]["abandoned"], "band abandoned at the frame start")
         search_frame(bands, right_half, left_half, self.frame_passes, words, overrun)
 
@@ -1022,8 +1095,9 @@ class Block:
         if overrun:
             self.overrun_seen = True
 
-        record = dict(bands=bands, overrun=overrun, abandoned=abandoned, timing=timing, writes=writes,
-                      params=self.params, fit=None, done=timing[0]["done"], frame_count=self.frame_count)
+        record = dict(bands=bands, overrun=overrun, missed=missed, abandoned=abandoned, timing=timing,
+                      writes=writes, params=self.params, fit=None, done=timing[0]["done"],
+                      frame_count=self.frame_count)
         if timing[0]["done"] is not None:
             record["used"] = [word for word in self.match_list if word >> 63]
             self.fit_frame(record, self.keystone_lock())
@@ -1100,8 +1174,11 @@ def minimum_vertical_blanking(width, height, line_period, passes=1, engines=N_EN
     for shift in shifts:
         bands = _uniform_bands(height, shift, engines)
         while True:
-            timing = search_queue(bands, width, height, line_period, blanking, passes, engines, slow=True)
             deadline = (height + blanking + 16) * line_period + width // 2
+            try:
+                timing = search_queue(bands, width, height, line_period, blanking, passes, engines, slow=True)
+            except TimingAmbiguity:
+                timing = dict(done=None)
             if timing["done"] is not None and timing["done"] + FIT_CLOCKS + 100 <= deadline:
                 break
             blanking += 1

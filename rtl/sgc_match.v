@@ -157,6 +157,7 @@ module sgc_match #(
     wire [9:0]       prepared_row;
     wire [9:0]       prepared_high;
     wire [9:0]       prepared_low;
+    wire             prepared_missed;
     wire [N-1:0]     job_has;
     wire [N*10-1:0]  job_row;
     wire [N*7-1:0]   job_word;
@@ -195,6 +196,7 @@ module sgc_match #(
         .prepared_row     (prepared_row),
         .prepared_high    (prepared_high),
         .prepared_low     (prepared_low),
+        .prepared_missed  (prepared_missed),
         .taken            (start),
         .job_has          (job_has),
         .job_row          (job_row),
@@ -227,30 +229,31 @@ module sgc_match #(
     sgc_match_queue #(
         .N (N)
     ) u_queue (
-        .clk           (gclk),
-        .rst_n         (rst_n),
-        .frame_start   (frame_start),
-        .run           (run),
-        .vin_line      (vin_line),
-        .half_height   (half_height),
-        .passes        (passes),
-        .prepared      (prepared),
-        .prepared_band (prepared_band),
-        .prepared_row  (prepared_row),
-        .prepared_high (prepared_high),
-        .prepared_low  (prepared_low),
-        .engine_busy   (engine_busy),
-        .start         (start),
-        .skip          (skip),
-        .abort         (abort),
-        .write_request (write_request),
-        .write_band    (write_band),
-        .write_row     (write_row),
-        .write_overrun (write_overrun),
-        .write_late    (write_late),
-        .write_done    (write_done),
-        .search_done   (search_done),
-        .overrun       (overrun)
+        .clk             (gclk),
+        .rst_n           (rst_n),
+        .frame_start     (frame_start),
+        .run             (run),
+        .vin_line        (vin_line),
+        .half_height     (half_height),
+        .passes          (passes),
+        .prepared        (prepared),
+        .prepared_band   (prepared_band),
+        .prepared_row    (prepared_row),
+        .prepared_high   (prepared_high),
+        .prepared_low    (prepared_low),
+        .prepared_missed (prepared_missed),
+        .engine_busy     (engine_busy),
+        .start           (start),
+        .skip            (skip),
+        .abort           (abort),
+        .write_request   (write_request),
+        .write_band      (write_band),
+        .write_row       (write_row),
+        .write_overrun   (write_overrun),
+        .write_late      (write_late),
+        .write_done      (write_done),
+        .search_done     (search_done),
+        .overrun         (overrun)
     );
 
     sgc_match_writer #(

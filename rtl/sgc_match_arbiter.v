@@ -21,7 +21,7 @@ module sgc_match_arbiter #(
     input  wire [63:0]     store_data,
     output wire            store_grant,
 
-    // patch selector
+    // patch selector, after the engines
     input  wire            select_request,
     input  wire            select_write,
     input  wire            select_bank,
@@ -74,15 +74,15 @@ module sgc_match_arbiter #(
     reg [1:0]       macro_read;
     reg [WIDTH-1:0] macro_index [0:1];
 
-    // Priority per bank: line buffer, stores, selector, engines in turn. Nothing
-    // is granted at a frame start, so no access is left registered when hold
-    // stops the unit clock there.
+    // Priority per bank: line buffer, stores, engines in turn, selector. The
+    // selector takes only a bank that no engine asks for, so the engines lose
+    // clocks to the video side alone. Nothing is granted at a frame start, so
+    // no access is left registered when hold stops the unit clock there.
     always @* begin
         grant_vector = {N{1'b0}};
         for (k = 0; k < 2; k = k + 1) begin
             buffer_hit[k] = buffer_valid && (buffer_bank == k[0]) && !flush;
             store_hit[k] = store_request && (store_bank == k[0]) && !buffer_hit[k] && !flush;
-            select_hit[k] = select_request && (select_bank == k[0]) && !buffer_hit[k] && !store_hit[k] && !flush;
             engine_hit[k] = 1'b0;
             engine_pick[k] = {WIDTH{1'b0}};
             for (e = 0; e < N; e = e + 1) begin
@@ -95,10 +95,11 @@ module sgc_match_arbiter #(
                     engine_pick[k] = index;
                 end
             end
-            if (buffer_hit[k] || store_hit[k] || select_hit[k] || flush)
+            if (buffer_hit[k] || store_hit[k] || flush)
                 engine_hit[k] = 1'b0;
             if (engine_hit[k])
                 grant_vector[engine_pick[k]] = 1'b1;
+            select_hit[k] = select_request && (select_bank == k[0]) && !buffer_hit[k] && !store_hit[k] && !engine_hit[k] && !flush;
         end
     end
 
@@ -154,11 +155,11 @@ module sgc_match_arbiter #(
             end else if (store_hit[k]) begin
                 bank_address[11*k +: 11] <= store_address;
                 bank_data[64*k +: 64] <= store_data;
+            end else if (engine_hit[k]) begin
+                bank_address[11*k +: 11] <= engine_address[11*engine_pick[k] +: 11];
             end else if (select_hit[k]) begin
                 bank_address[11*k +: 11] <= select_address;
                 bank_data[64*k +: 64] <= select_data;
-            end else if (engine_hit[k]) begin
-                bank_address[11*k +: 11] <= engine_address[11*engine_pick[k] +: 11];
             end
             issued_index[k] <= engine_pick[k];
             macro_index[k] <= issued_index[k];

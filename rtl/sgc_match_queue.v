@@ -17,6 +17,7 @@ module sgc_match_queue #(
     input  wire [9:0]   prepared_row,
     input  wire [9:0]   prepared_high,
     input  wire [9:0]   prepared_low,
+    input  wire         prepared_missed,
 
     // engines and writer
     input  wire [N-1:0] engine_busy,
@@ -46,12 +47,14 @@ module sgc_match_queue #(
     reg [10:0] ready_line;
     reg [10:0] deadline;
     reg        has_deadline;
+    reg        missed;
+    reg        band_late;
     reg [12:0] allowance;
     reg [12:0] elapsed;
 
     // Give every band the same length, so that its end never depends on
-    // arbiter waits; an engine still busy at the end is stopped and its match
-    // written as late
+    // arbiter waits. An engine still busy at the end is stopped, its match is
+    // written as late and the band reports an overrun.
     localparam integer PASS_CLOCKS = 864 + 32 * (N - 2);
     localparam [12:0] PASS_LENGTH = PASS_CLOCKS[12:0];
     localparam [12:0] FIXED_CLOCKS = 13'd128;
@@ -96,6 +99,8 @@ module sgc_match_queue #(
                         has_deadline <= (prepared_low + 10'd13) <= (half_height - 10'd1);
                         write_band <= prepared_band;
                         write_row <= prepared_row;
+                        missed <= prepared_missed;
+                        band_late <= 1'b0;
                         write_overrun <= 1'b0;
                         write_late <= {N{1'b0}};
                         allowance <= pass_multiple + FIXED_CLOCKS;
@@ -103,9 +108,9 @@ module sgc_match_queue #(
                     end
                 end
 
-                // start when the left rows are in, or skip once they are gone
+                // start when the left rows are in, or skip once they are gone or the selection missed its rows
                 Q_READY: begin
-                    if (late) begin
+                    if (late || missed) begin
                         start <= 1'b1;
                         skip <= 1'b1;
                         write_overrun <= 1'b1;
@@ -133,6 +138,7 @@ module sgc_match_queue #(
                     end else if (elapsed == allowance) begin
                         abort <= any_busy;
                         write_late <= engine_busy;
+                        band_late <= any_busy;
                         write_request <= 1'b1;
                         state <= Q_WRITE;
                     end
@@ -141,7 +147,7 @@ module sgc_match_queue #(
                 // next band after the writes
                 Q_WRITE: begin
                     if (write_done) begin
-                        overrun <= write_overrun;
+                        overrun <= write_overrun || band_late;
                         head <= head + 4'd1;
                         if (head == 4'd7) begin
                             search_done <= 1'b1;

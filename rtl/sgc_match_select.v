@@ -34,6 +34,7 @@ module sgc_match_select #(
     output reg  [9:0]         prepared_row,
     output reg  [9:0]         prepared_high,
     output reg  [9:0]         prepared_low,
+    output reg                prepared_missed,
     input  wire               taken,
     output reg  [N-1:0]       job_has,
     output reg  [N*10-1:0]    job_row,
@@ -68,6 +69,7 @@ module sgc_match_select #(
     localparam [3:0] S_BAND0 = 4'd10;
     localparam [3:0] S_BAND1 = 4'd11;
     localparam [3:0] S_DONE = 4'd12;
+    localparam [3:0] S_MISS = 4'd13;
 
     reg [3:0]     state;
     reg [3:0]     selected;
@@ -98,6 +100,8 @@ module sgc_match_select #(
     reg [6:0]     best_word;
     reg [1:0]     copy_j;
     reg [8*N-1:0] band_bytes;
+    reg           missing;
+    reg [7:0]     missed_bands;
 
     // ------------------------------------------------------------------
     // Centres of the next band to start
@@ -144,10 +148,16 @@ module sgc_match_select #(
     wire [9:0]  select_band_row = 10'd4 + select_scaled[13:4];
     wire [9:0]  centre_band_row = 10'd4 + centre_scaled[13:4];
 
+    // Stop the selection once row r + 8 starts to replace row r in the right rows
+    wire [10:0] bound_line = {select_band_row, 1'b0} + 11'd17;
+    wire        has_bound = (select_band_row + 10'd8) <= (half_height - 10'd1);
+    wire        in_stripes = (state != S_IDLE) && (state != S_MISS) && (state != S_BAND0) && (state != S_BAND1) && (state != S_DONE);
+    wire        select_missed = in_stripes && !missing && has_bound && (vin_line >= bound_line);
+
     // ------------------------------------------------------------------
     // Shared strip port, selection first
 
-    wire select_reading = (state == S_SCORE) || (state == S_READ);
+    wire select_reading = ((state == S_SCORE) || (state == S_READ)) && !select_missed;
     wire select_writing = (state == S_WRITE) || (state == S_BAND0) || (state == S_BAND1);
     wire centre_reading = (centre_state == C_READ);
     wire [2:0] row_j = select_row + {1'b0, (state == S_SCORE) ? score_j : copy_j};
@@ -188,6 +198,7 @@ module sgc_match_select #(
     // Track reads in flight by bank and owner, three clocks from grant to data
     reg [2:0] flight_bank;
     reg [2:0] flight_centre;
+    reg [2:0] flight_select;
     wire [63:0] return_data = flight_bank[2] ? read_data1 : read_data0;
     wire score_return = deliver && !flight_centre[2] && ((state == S_SCORE) || (state == S_DRAIN));
     wire copy_return = deliver && !flight_centre[2] && (state == S_WAIT);
@@ -196,6 +207,7 @@ module sgc_match_select #(
     always @(posedge clk) begin
         flight_bank <= {flight_bank[1:0], request_bank};
         flight_centre <= {flight_centre[1:0], centre_grant};
+        flight_select <= {flight_select[1:0], select_grant && select_reading};
     end
 
     // ------------------------------------------------------------------
@@ -232,12 +244,16 @@ module sgc_match_select #(
             outstanding <= 3'd0;
             diff_valid <= 1'b0;
             sum_valid <= 1'b0;
+            missing <= 1'b0;
+            missed_bands <= 8'd0;
         end else if (frame_start) begin
             state <= S_IDLE;
             selected <= 4'd0;
             outstanding <= 3'd0;
             diff_valid <= 1'b0;
             sum_valid <= 1'b0;
+            missing <= 1'b0;
+            missed_bands <= 8'd0;
         end else begin
             diff_valid <= score_return && (return_j != 2'd0);
             sum_valid <= diff_valid;
@@ -265,6 +281,18 @@ module sgc_match_select #(
                         stripe <= {SW{1'b0}};
                         remainder <= 11'd0;
                         stripe_end <= 7'd0;
+                        missing <= 1'b0;
+                        state <= S_BOUND;
+                    end
+                end
+
+                // drain the reads in flight, then give every stripe its first word without a patch
+                S_MISS: begin
+                    if ((flight_select == 3'd0) && !diff_valid && !sum_valid) begin
+                        outstanding <= 3'd0;
+                        stripe <= {SW{1'b0}};
+                        remainder <= 11'd0;
+                        stripe_end <= 7'd0;
                         state <= S_BOUND;
                     end
                 end
@@ -286,7 +314,7 @@ module sgc_match_select #(
                         return_j <= 2'd0;
                         have_best <= 1'b0;
                         best_word <= stripe_start;
-                        if (stripe_start == stripe_end)
+                        if ((stripe_start == stripe_end) || missing)
                             state <= S_FINAL;
                         else
                             state <= S_SCORE;
@@ -356,6 +384,10 @@ module sgc_match_select #(
                         state <= S_DONE;
                 end
                 S_DONE: begin
+                    for (i = 0; i < 8; i = i + 1) begin
+                        if (selected[2:0] == i[2:0])
+                            missed_bands[i] <= missing;
+                    end
                     selected <= selected + 4'd1;
                     state <= S_IDLE;
                 end
@@ -363,6 +395,11 @@ module sgc_match_select #(
                     state <= S_IDLE;
                 end
             endcase
+
+            if (select_missed) begin
+                missing <= 1'b1;
+                state <= S_MISS;
+            end
         end
     end
 
@@ -531,6 +568,7 @@ module sgc_match_select #(
                     prepared <= 1'b1;
                     prepared_band <= centre_band[2:0];
                     prepared_row <= centre_row;
+                    prepared_missed <= missed_bands[centre_band[2:0]];
                     if (any_patch) begin
                         prepared_high <= highest;
                         prepared_low <= (lowest < floor_row) ? floor_row : lowest;

@@ -23,6 +23,15 @@ patch = "tests/faults/resend_lock_zero.patch"
 fails = "bench"
 needs = ["tests/cases/keystone_lock/stim_pair.hex", "tests/cases/keystone_lock/stim_luma.hex"]
 
+# Faults that the matcher's queue cases must see
+[[fault]]
+patch = "tests/faults/selection_unbounded.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/selector_first.patch"
+fails = "bench"
+
 # Hand-off views
 # The committed abstract and timing models must equal those that make views writes from the final layout.
 [[rebuilt]]

@@ -1819,6 +1819,8 @@ module sgc_tb;
           run_case("offset_limit");
           run_case("negative_products");
           run_case("search_overrun");
+          run_case("selection_bound");
+          run_case("wide_queue");
           run_case("tall_bands");
         end
         "hold_to_run": begin

@@ -111,10 +111,11 @@ selector, which copies the chosen patches into the patch area and notes the
 chosen words in the band word. Every row of an active frame is written to
 both the left strip and the right rows.
 
-Each bank does one read or one write per clock. Video-side accesses come
-first, in this order: line-buffer accesses, strip and right-row writes, then
-the patch selector. SAD engines take the remaining cycles through the demand
-arbiter. A bank is enabled only in a clock in which it is read or written.
+Each bank does one read or one write per clock. The video-side accesses
+(line-buffer accesses, then strip and right-row writes) come first. The SAD
+engines take the remaining cycles through the demand arbiter, and the patch
+selector takes a cycle only when no engine asks for that bank (see *Search*).
+A bank is enabled only in a clock in which it is read or written.
 
 Bands and patch rows
 --------------------
@@ -179,16 +180,44 @@ patch area. The selection occupies the clocks from the one after that
 clock. With k\ :sub:`e` the words of stripe *e*, a stripe takes
 10 + 5 × k\ :sub:`e` clocks, 20 more when it has a patch, and 4 clocks when
 it is empty. The band adds 2 clocks, or 3 with N > 8, and every clock in
-which a selector access is refused because a video-side access holds its
-bank (v\ :sub:`s`). The selection of a band with no empty stripe therefore
-takes exactly
+which a selector access is refused because a video-side access or an engine
+holds its bank (v\ :sub:`s`). The selection of a band with no empty stripe
+therefore takes exactly
 
    T\ :sub:`sel` = 10 × N + 5 × Nw + 20 × (patches of the band) + 2 + [N > 8] + v\ :sub:`s`
 
 clocks, where [N > 8] is 1 with more than eight engines. That is
 182 + v\ :sub:`s` on the test raster with four engines and a patch in every
-stripe. v\ :sub:`s` is at most the number of video-side accesses in the
-same clocks, and it was at most 35 a band in simulation.
+stripe.
+
+Only a video-side access or an engine read can refuse a selector access, and
+each refuses at most one. v\ :sub:`s` is therefore at most the video-side
+accesses of the active lines that the selection touches, W/4 + 2 × Nw a line
+(720 at 1920 pixels, 72 on the test raster), plus the engine reads of the
+bands that search in its clocks. An engine has one read in flight at a time
+and holds two words ahead of the sample it streams, so it makes at most
+L/8 + 7 reads in L clocks and 4 + 108 × P + 8 in a band. Engine reads can
+refuse no more clocks than their band searches, so with eight engines or
+more a selection can wait for the whole search of a band. Where the start
+or write clocks of a band depend on v\ :sub:`s` or v\ :sub:`c`, they are
+free within these bounds. In simulation v\ :sub:`s` reached 68 a band on the
+test raster with four engines, 632 with twelve, and 607 at 1920 × 32 with
+four engines, where the selections of five bands run beside three searches.
+
+The right rows hold row r\ :sub:`b` only until row r\ :sub:`b` + 8
+replaces it, from the registered ``vid_in_sol`` of input line
+2\ r\ :sub:`b` + 17 on. A selection that has not finished its last stripe
+before that clock is missed: the selector stops asking for right rows, waits for
+the reads in flight, and gives every stripe of the band no patch and the
+stripe's first word, whatever it had chosen so far. It then writes the band
+word. Its last clock comes Nw + 4 × N + 3 + [N > 8] to
+Nw + 4 × N + 5 + [N > 8] clocks, plus refused clocks, after that
+``vid_in_sol``, or after the selection's first clock if that is later. Every
+right-row read of a selection that is not missed is granted before that
+``vid_in_sol``, ahead of the first write of row r\ :sub:`b` + 8. A band with
+r\ :sub:`b` + 8 > Hh − 1 has no such bound within the frame. The centres of
+a missed band are computed as for a band without patches, and the search
+queue writes it as an overrun (see *Search queue*).
 
 Search centre
 -------------
@@ -205,12 +234,15 @@ exactly
    T\ :sub:`c` = 29 + 77 × N + v\ :sub:`c`
 
 clocks, where v\ :sub:`c` counts the clocks in which a read of the band word
-is refused because a video-side access or the selector holds its bank. That
-is 337 + v\ :sub:`c` with four engines and 953 + v\ :sub:`c` with twelve,
-less than the band period S of the band before it (see *Search*), and
-v\ :sub:`c` was at most 29 in simulation. For band 0, and for a band that
-becomes ready as soon as its selection ends (s = 4), this time adds to the
-start.
+is refused because a video-side access, an engine or the selector holds its
+bank. v\ :sub:`c` has the bound of v\ :sub:`s` plus every selector access
+in the same clocks, at most 4 × Nw + 8 × N + 2 for each selection that they
+meet. That is 337 + v\ :sub:`c` with four engines and 953 + v\ :sub:`c`
+with twelve. On the test raster v\ :sub:`c` reached 25 with four engines and
+440 with twelve, so there the centres end before the previous band does
+(band period S, see *Search*). At 1920 × 32 with four engines it reached
+860, and the centres of band 2 then set its start. For band 0, and for a band that becomes
+ready as soon as its selection ends (s = 4), this time adds to the start.
 
 With *w*\* the patch word, the patch centre in full-resolution centred
 coordinates is
@@ -339,10 +371,10 @@ arbiter like the search.
 The engines of a band share the two strip banks through the demand arbiter,
 whose service order is fixed. In each clock it grants each bank to the first
 of these that asks for it: the line buffer, strip and right-row writes, the
-patch selector (its selection ahead of its centre reads), and then the
-engines in turn. Among the engines the first requester at or after the
-bank's pointer, in the order 0 to N − 1, is served, and the pointer moves to
-the engine after it. An engine waits when other engines or video-side
+engines in turn, and then the patch selector (its selection ahead of its
+centre reads). Among the engines the first requester at or after the bank's
+pointer, in the order 0 to N − 1, is served, and the pointer moves to the
+engine after it. An engine waits only when other engines or video-side
 accesses hold the bank of its next word, so its search varies in length by
 some tens of clocks.
 
@@ -352,50 +384,64 @@ start clock (the clock in which its engines start), with
 
    A = P × (864 + 32 × (N − 2)) + 128
 
-An engine that is still searching or re-reading then is stopped, and its
-match is written late (see *Match word*). Of the constant, 64 clocks cover
-the streaming of the re-read of row offset *d*\* − 1, and its refill and
-waits come out of the margin that the other terms leave. The constant is
-held this low so that the test raster's 288-clock line still meets the
-equal-centre case with twelve engines (see *Raster minimums of the
-matcher*), which allows A up to 1,375 there. The allowance lies above the
-searches measured on the test raster by at least 71 clocks, so a late match
-is not expected in normal operation.
+An engine that is still searching or re-reading then is stopped, its match is
+written late (see *Match word*), and the band gives the ``overrun`` pulse
+after its last write, so ``STATUS.SEARCH_OVERRUN`` reports it. Of the
+constant, 64 clocks cover the streaming of the re-read of row offset
+*d*\* − 1, and its refill and waits come out of the margin that the other
+terms leave. The constant is held this low so that the test raster's
+288-clock line still meets the equal-centre case with twelve engines (see
+*Raster minimums of the matcher*), which allows A up to 1,375 there.
+
+The longest searches measured lie at least 72 clocks below A. They include
+full width at the shortest line period of 976 clocks, where the video side
+takes the most strip cycles, so a late match is not expected at a raster
+within the limits. The waits have no proven bound, however, and a late match
+that does occur is reported as above.
 
 .. list-table:: Longest search in simulation, re-read included
    :header-rows: 1
-   :widths: 16 12 24 24 24
+   :widths: 14 12 26 24 24
 
    * - Engines
      - Passes
-     - Without re-read (clocks)
-     - With re-read (clocks)
+     - 192 × 48 (clocks)
+     - 1920 × 64 at 976 clocks (clocks)
      - A (clocks)
    * - 4
      - 1
-     - 914
-     - 985
+     - 984
+     - 974
      - 1,056
    * - 8
      - 1
-     - 951
-     - 1,027
+     - 995
+     - 996
      - 1,184
    * - 12
      - 1
-     - 1,083
-     - 1,159
+     - 1,046
+     - 1,203
      - 1,312
    * - 4
      - 4
-     - 3,503
-     - 3,576
+     - 3,565
+     - 3,567
      - 3,840
    * - 8
      - 4
-     -
-     - 3,593
+     - 3,579
+     - 3,605
      - 4,352
+   * - 12
+     - 4
+     - 3,594
+     - 4,357
+     - 4,864
+
+The 192 × 48 figures are taken at 288 clocks a line with one pass and at
+1,200 with four, over six textured scenes with offsets of up to 3 lines and
+parallax of up to 7 pixels (three scenes with four passes).
 
 The writes take 8 clocks a stripe, or 11 with ranking (N > 8). With
 t\ :sub:`s` the start clock, the word of stripe *e* is written at
@@ -641,8 +687,9 @@ Match word
 
 A stripe with no patch gives x of its best window (of its first word when the
 stripe is empty), and zero dy, sad and confidence. A band that overruns gives
-the same for all its stripes, and so does a late match. Every other match carries its computed fields,
-valid or not.
+the same for all its stripes, and so does a late match. In a band whose
+selection was missed no stripe has a patch, so every stripe gives x of its
+first word. Every other match carries its computed fields, valid or not.
 
 Match-list writes
 -----------------
@@ -686,19 +733,33 @@ by row c\ :sub:`lo` + 13 during input line 2 × c\ :sub:`lo` + 27. When
 c\ :sub:`lo` + 13 ≤ Hh − 1, the band's deadline is the registered
 ``vid_in_sol`` of input line D\ :sub:`b` = 2 × c\ :sub:`lo` + 27, and a
 band whose allowance has not ended before the clock of that ``vid_in_sol``
-overruns. If it had not started, it starts at the deadline as if that were
-its ready line, but without searching, and its writes follow as if its
+overruns. If it had not started, it takes the deadline as its ready line and
+starts without searching, 1 clock after that ``vid_in_sol`` unless the
+previous band or its centres bind as above. Its writes follow as if its
 allowance had ended 1 clock after its start clock. If it is running, its
 engines stop, and its writes follow as if its allowance had ended in the
 clock of that ``vid_in_sol``. Its matches are written invalid as above,
-``overrun`` pulses for one clock in the clock after its last write (the estimator shows it in ``STATUS.SEARCH_OVERRUN``), and the
-next band may start.
+``overrun`` pulses for one clock in the clock after its last write (the
+estimator shows it in ``STATUS.SEARCH_OVERRUN``), and the next band may
+start.
+
+A band whose selection was missed (see *Stripes and patch selection*) is
+handled like a band whose deadline came before it started, without waiting
+for its ready line or its deadline. It starts without searching as soon as
+the generator frame start, its centres and the previous band allow, its
+writes follow as if its allowance had ended 1 clock after its start clock,
+its matches are written as for an overrun band, and ``overrun`` pulses after
+its last write. A band with a late match also gives the ``overrun`` pulse,
+but keeps the computed fields of its other matches.
 
 A band with c\ :sub:`lo` + 13 > Hh − 1 has no deadline within the frame,
 because its rows are not overwritten before the next frame. At the next input
 frame start, every band of the old frame that has not been written is
 abandoned. Its entries keep their previous contents, no ``overrun`` pulse is
-given, and ``search_done`` does not occur for that frame.
+given, and ``search_done`` does not occur for that frame. If the frame start
+comes while a band's words are being written, the writes not yet made are
+abandoned, and the entries written before it keep their new words and count
+in ``STATUS.MATCHES``.
 
 Because c\ :sub:`lo` ≥ c\ :sub:`hi` − 3, every band has at least
 D\ :sub:`b` − n\ :sub:`b` ≥ 5 line periods from its ready line to its
@@ -719,6 +780,21 @@ after another. D\ :sub:`b` − n\ :sub:`b` is 11 lines when the centres of
 band *b* are equal and 5 at the largest spread. Bands with the frame-start
 deadline must end before the next input frame start, which the vertical
 blanking below covers. Lp must also be at least W/2 + 16.
+
+No selection is missed when, for every run of bands *a* to *b* in which band
+*b* has a bound (r\ :sub:`b` + 8 ≤ Hh − 1),
+
+   T\ :sub:`sel`\ (*a*) + … + T\ :sub:`sel`\ (*b*) ≤ (2 × (r\ :sub:`b` − r\ :sub:`a`) + 9) × Lp
+
+because the first of them cannot start before line 2\ r\ :sub:`a` + 8. A
+band on its own has 9 line periods. At 1080p a selection takes at most
+T\ :sub:`sel` = 963 + v\ :sub:`s` clocks (twelve engines), and no search
+runs in its clocks, because the bands are 132 lines apart. On the test raster
+the selections start 2 to 4 lines apart and took at most 250 clocks with four
+engines and 1,055 with twelve in simulation, well within their 9 lines. The
+condition binds only on short rasters where several bands share a candidate
+row, such as 64 × 26 at 61 clocks a line, where bands 0 to 3 all start at
+line 16 and band 3 is missed.
 
 On the 192 × 48 raster at zero disparity the ready lines are 24, 28, 32, 34,
 38, 40, 44 and 48 and the deadlines of bands 0 to 3 are lines 35, 39, 43 and
@@ -827,8 +903,8 @@ four engines on a textured scene. ``search_done`` follows in the clock after
 the last write of band 7, 1,949 clocks (6.8 lines) after the start of line
 48. On such a small raster a large offset pushes many centres onto the frame
 clamp (c = 4 or c = Hh − 8), so several bands become ready in the same line
-and some may overrun. At 1080p the bands are 132 lines apart and a four-pass
-search takes under 4 lines, so the queue never forms there.
+and some may overrun. At 1080p the bands are 132 lines apart and a band with
+four passes takes under 6 lines, so the queue never forms there.
 
 The vertical blanking that the matcher needs is the time from the last
 active line to ``search_done``. At zero disparity it is the queue wait of
