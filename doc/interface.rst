@@ -361,14 +361,28 @@ lines at 288 clocks with four engines, 393 clocks and 38 lines with eight, and
 451 clocks and 44 lines with twelve. At 288 clocks the 192 × 48 raster meets
 the queue limit only with equal search centres in each band. The largest
 spread of centres needs a roll near its register limit on that raster, and
-its bands 2 and 3 then overrun. The figures take the refused strip accesses
-of the patch selector to stay as small as in simulation. The specification says what happens when they
-do not, which matters only above four engines.
+its bands 2 and 3 then overrun. The figures take the clocks that the patch
+selection and the search centres lose to other strip accesses to stay as
+small as in simulation. Their bound is larger, and where it binds, which can
+happen on the 192 × 48 raster with eight or twelve engines, a band's start
+and write clocks are free within it (specification, section *Matcher*,
+subsection *Stripes and patch selection*).
 
 A raster below these limits costs matches and not video:
 
 * A band that cannot be searched in time is written with invalid matches, and
-  ``STATUS.SEARCH_OVERRUN`` is set.
+  ``STATUS.SEARCH_OVERRUN`` is set. So is a band whose patch selection has
+  not ended before right-eye row r\ :sub:`b` + 8 starts to replace its
+  candidate row r\ :sub:`b`, at the ``vid_in_sol`` of input line
+  2\ r\ :sub:`b` + 17, and each of its matches then gives x of the first
+  word of its stripe.
+* A search that runs past its band's fixed allowance is written as a late
+  match, invalid with zero dy, sad and confidence, while the other matches of
+  the band keep their fields, and ``STATUS.SEARCH_OVERRUN`` is set. The
+  longest searches measured lie at least 72 clocks within the allowance,
+  from 4 to 12 engines with one or four passes, on the 192 × 48 raster and
+  at full width with a line period of 976 clocks, so a late match is not
+  expected at a raster within the limits.
 * A frame whose last band has not ended by the next ``vid_in_sof`` is
   partial. Its remaining bands are abandoned, and its fit is skipped
   (``STATUS.FIT_SKIPPED``).
@@ -607,8 +621,9 @@ section *Loop response*, gives the figures and their cause.
        it or a software parameter set became current instead
    * - [4]
      - ``SEARCH_OVERRUN``
-     - 1: a band overran its search deadline since the previous generator
-       frame start
+     - 1: since the previous generator frame start a band overran its
+       search deadline or missed its patch selection, or a match was
+       written late
    * - [5]
      - ``KEYSTONE_HELD``
      - 1: the fit was accepted with the keystone held, because the raster

@@ -682,12 +682,13 @@ neither the searches nor the fit need blanking.
 
 These bounds take the patch selection and the centre arithmetic of a band to
 end within the band period before it. That holds for the refused strip
-accesses seen in simulation (v\ :sub:`s` up to 35 and v\ :sub:`c` up to 29,
-section *Matcher*), which have no stated bound. When the reference model
-takes every video-side access of the lines they touch as refused, band 3
-overruns at 288 clocks with twelve engines, and 1080p with eight or twelve
-engines and four passes needs 1,057 clocks a line. Four engines are not
-affected.
+accesses seen in simulation (section *Matcher*, subsections *Stripes and
+patch selection* and *Search centre*). With the bounds on v\ :sub:`s` and
+v\ :sub:`c` that the same subsections derive, the reference model still gives
+976 clocks a line at 1080p for every engine and pass count at uniform
+predicted shifts of −10 to 4 rows, and 207 clocks with four engines on the
+192 × 48 raster with equal centres, but 309 with eight engines and 415 with
+twelve.
 
 Loop response
 =============
