@@ -17,7 +17,7 @@ SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 SIGNOFF := signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) signoff/sgc.toml
 
-.PHONY: picture cases mutants coverage all synth engines floorplan place cts global-route scan-shift scan-shift-final route gds eco equivalence early check-floorplan spare-clocks metal-eco compare-cells compare-masks metal-eco-trial bench ci signoff views clean
+.PHONY: picture cases reset-fanin mutants coverage all synth engines floorplan place cts global-route scan-shift scan-shift-final route gds eco equivalence early check-floorplan spare-clocks metal-eco compare-cells compare-masks metal-eco-trial bench ci signoff views clean
 .DELETE_ON_ERROR:
 
 all: global-route scan-shift
@@ -255,12 +255,16 @@ bench:
 coverage:
 	$(SIGNOFF) --only coverage --out $(SIGNOFF_OUT)/coverage
 
+# Registers that sample a register of another reset asserted between clock edges
+reset-fanin:
+	tests/resets/run_reset_fanin.sh rtl $(BUILD)/reset_fanin
+
 # Mutants of the RTL against the testbench
 # They run one bench build per core, since each mutant's runs are short.
 mutants:
 	signoff run -j $(shell nproc) signoff/sgc.toml --only mutants --out $(SIGNOFF_OUT)/mutants
 
-ci: bench mutants coverage place equivalence early check-floorplan scan-shift
+ci: bench reset-fanin mutants coverage place equivalence early check-floorplan scan-shift
 
 # Project checks on the final layout
 -include checks/power.mk checks/structure.mk

@@ -74,7 +74,12 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_clk]
 
 # Resets
-# Each reset is asserted asynchronously and released through its own two-stage synchronizer, so only
-# the synchronizer flops see the port. Bound that wire to 5 ns and leave its hold unchecked.
+# Each reset port reaches only the flops of its two-stage synchronizers, at their reset pins or, for the
+# two that also assert on a clock edge, at the first stage's data pin. Bound that wire to 5 ns and leave
+# its hold unchecked.
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports {core_rst_n ahb_rst_n fs_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ahb_rst_n fs_rst_n}]
+
+# A data pin is timed only from an arrival, so give the two ports that reach one an arrival on core_clk.
+# The bound above takes the place of its setup check.
+set_input_delay {*}$core_ref 0.0 [get_ports {core_rst_n ahb_rst_n}]

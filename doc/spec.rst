@@ -409,17 +409,24 @@ pins up to that much below the stage's own extraction.
 
 Each domain has its own active-low reset (``core_rst_n``, ``ahb_rst_n``,
 ``fs_rst_n``), asserted asynchronously and released through a two-stage
-synchronizer in ``u_clkrst``. A reset ends at its synchronized release. In
-``test_mode`` the synchronizers are bypassed, so the resets come straight from
-their ports. What a reset of each domain alone does at the ports is specified
-in *Ouarzazate-SGC interface*, section *Resets*.
+synchronizer in ``u_clkrst``. A reset ends at its synchronized release. The
+core side of the register file is the exception. It takes the core reset and
+the AHB reset through two synchronizers on ``core_clk`` that assert as well as
+release on the second rising edge after the port changes, because logic under
+the other reset samples what they clear. In ``test_mode`` the synchronizers
+are bypassed, so the resets come straight from their ports. What a reset of
+each domain alone does at the ports is specified in *Ouarzazate-SGC
+interface*, section *Resets*.
 
 Control crosses between ``ahb_clk`` and ``core_clk`` only, by request and
 acknowledge handshakes through two-stage synchronizers, with the data held
 stable while the request is raised. The crossing data registers have no
 asynchronous reset, so a reset of one side never changes data that the other
-side may be sampling. The frame-store relay stays within ``fs_clk`` and has
-no crossing.
+side may be sampling. Within ``core_clk``, ``control_valid`` and the
+handshake state that loads the control set change only just after a clock
+edge, so a frame is taken whole or not at all and the control set is loaded
+whole or not at all (*Control*, section *Resets*). The frame-store relay
+stays within ``fs_clk`` and has no crossing.
 
 Sign-off bounds every crossing path to 10 ns without clock latency, less than
 one period of either clock, so that the data settles before its synchronized

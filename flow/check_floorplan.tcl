@@ -429,7 +429,7 @@ foreach file [glob rtl/*.v] {
     set channel [open $file]
     set text [read $channel]
     close $channel
-    foreach {match name} [regexp -all -inline {\m(?:sgc_sync2|sgc_reset_sync)\s*(?:#\s*\([^;]*?\)\s*)?(\w+)\s*\(} $text] {
+    foreach {match name} [regexp -all -inline {\m(?:sgc_sync2|sgc_reset_sync|sgc_reset_sync_clocked)\M\s*(?:#\s*\([^;]*?\)\s*)?(\w+)\s*\(} $text] {
         lappend sync_names $name
     }
 }

@@ -73,14 +73,15 @@ foreach inst [$block getInsts] {
 puts "scan: [llength $falling] flops on a falling clock edge, $spare_flops spare flops left out"
 
 # Find the first stages of the synchronizers
-# They are the first registers of every sgc_sync2 and sgc_reset_sync instance, found from the RTL's instance
-# names, and any flop whose data comes through buffers straight from a flop of another clock.
+# They are the first registers of every sgc_sync2, sgc_reset_sync and sgc_reset_sync_clocked instance, found
+# from the RTL's instance names, and any flop whose data comes through buffers straight from a flop of another
+# clock.
 set sync_names {}
 foreach file [glob rtl/*.v] {
     set channel [open $file]
     set text [read $channel]
     close $channel
-    foreach {match name} [regexp -all -inline {\m(?:sgc_sync2|sgc_reset_sync)\s*(?:#\s*\([^;]*?\)\s*)?(\w+)\s*\(} $text] {
+    foreach {match name} [regexp -all -inline {\m(?:sgc_sync2|sgc_reset_sync|sgc_reset_sync_clocked)\M\s*(?:#\s*\([^;]*?\)\s*)?(\w+)\s*\(} $text] {
         lappend sync_names $name
     }
 }

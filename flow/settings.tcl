@@ -73,7 +73,7 @@ set scan_enable_tree_cell sg13g2_buf_4
 
 # Reset trees
 # Each synchronized reset gets a tree like scan_en's.
-set reset_synchronizers {u_clkrst.u_core_reset u_clkrst.u_ahb_reset u_clkrst.u_fs_reset u_clkrst.u_control_reset}
+set reset_synchronizers {u_clkrst.u_core_reset u_clkrst.u_ahb_reset u_clkrst.u_fs_reset u_clkrst.u_control_reset u_clkrst.u_regs_core_reset}
 set reset_tree_fanout 7
 set reset_tree_leaf_cell sg13g2_buf_2
 set reset_tree_cell sg13g2_buf_4

@@ -24,6 +24,7 @@ module sgc_clkrst (
     output wire ahb_rst_n_sync,
     output wire fs_rst_n_sync,
     output wire control_rst_n_sync,
+    output wire regs_core_rst_n_sync,
 
     output wire vin_gclk,
     output wire lstore_gclk,
@@ -58,12 +59,22 @@ module sgc_clkrst (
         .rst_n_sync (fs_rst_n_sync)
     );
 
-    // AHB reset on the core clock, for the core's copy of the control set
-    sgc_reset_sync u_control_reset (
+    // Resets of the register file's core side
+    // Both assert as well as release just after a core_clk edge, because the logic of the other reset
+    // samples what they clear: the video input samples control_valid, and the control set, which has
+    // no reset, loads with the handshake's enables.
+    sgc_reset_sync_clocked u_control_reset (
         .clk        (core_clk),
         .rst_n      (ahb_rst_n),
         .test_mode  (test_mode),
         .rst_n_sync (control_rst_n_sync)
+    );
+
+    sgc_reset_sync_clocked u_regs_core_reset (
+        .clk        (core_clk),
+        .rst_n      (core_rst_n),
+        .test_mode  (test_mode),
+        .rst_n_sync (regs_core_rst_n_sync)
     );
 
     // Core unit gates

@@ -107,7 +107,8 @@ module sgc_est (
     );
 
     // Frame decisions
-    wire start_fit      = search_done && waiting && !fit_busy;
+    // A search_done in the clock of the next frame_start starts no fit, so that frame is partial or in hold
+    wire start_fit      = search_done && waiting && !fit_busy && !frame_start;
     wire still_waiting  = waiting && !start_fit;
     wire software_now   = software_pending || sw_param_valid;
     wire hold_abort     = frame_start && run_frame && !ctrl_run && fit_busy;

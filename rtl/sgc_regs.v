@@ -7,6 +7,7 @@ module sgc_regs (
     input  wire        core_clk,
     input  wire        core_gclk,
     input  wire        core_rst_n,
+    input  wire        core_side_rst_n,
     input  wire        control_rst_n,
 
     input  wire        ahb_hsel,
@@ -73,7 +74,7 @@ module sgc_regs (
     // AHB to core; seen as still raised after a core reset
     sgc_sync2 #(.RESET_VALUE(1'b1)) u_request_sync (
         .clk   (core_clk),
-        .rst_n (core_rst_n),
+        .rst_n (core_side_rst_n),
         .d     (request),
         .q     (request_seen)
     );
@@ -125,7 +126,8 @@ module sgc_regs (
 
     sgc_regs_core u_core (
         .gclk             (core_gclk),
-        .rst_n            (core_rst_n),
+        .rst_n            (core_side_rst_n),
+        .frame_rst_n      (core_rst_n),
         .control_rst_n    (control_rst_n),
         .request_seen     (request_seen),
         .request_type     (request_type),

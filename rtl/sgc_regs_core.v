@@ -3,6 +3,7 @@
 module sgc_regs_core (
     input  wire        gclk,
     input  wire        rst_n,
+    input  wire        frame_rst_n,
     input  wire        control_rst_n,
 
     input  wire        request_seen,
@@ -192,8 +193,10 @@ module sgc_regs_core (
     end
 
     // Apply the input frame size at the input frame start
-    always @(posedge gclk or negedge rst_n) begin
-        if (!rst_n) begin
+    // The frame sizes reset with the units that use them and the frame events that load them, so that a
+    // vid_in_sof in the first clock after a core reset loads the kept size whatever the release skew.
+    always @(posedge gclk or negedge frame_rst_n) begin
+        if (!frame_rst_n) begin
             in_width  <= 11'd1920;
             in_height <= 11'd1080;
         end else if (frame_start) begin
@@ -203,8 +206,8 @@ module sgc_regs_core (
     end
 
     // Apply the output side at the generator frame start
-    always @(posedge gclk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge gclk or negedge frame_rst_n) begin
+        if (!frame_rst_n) begin
             out_width  <= 11'd1920;
             out_height <= 11'd1080;
         end else if (gen_frame_start) begin

@@ -47,6 +47,7 @@ module sgc_top #(
     wire ahb_reset_n;
     wire fs_reset_n;
     wire control_reset_n;
+    wire regs_core_reset_n;
 
     wire vin_gclk;
     wire lstore_gclk;
@@ -148,6 +149,7 @@ module sgc_top #(
         .ahb_rst_n_sync         (ahb_reset_n),
         .fs_rst_n_sync          (fs_reset_n),
         .control_rst_n_sync     (control_reset_n),
+        .regs_core_rst_n_sync   (regs_core_reset_n),
         .vin_gclk               (vin_gclk),
         .lstore_gclk            (lstore_gclk),
         .cgen_gclk              (cgen_gclk),
@@ -309,6 +311,7 @@ module sgc_top #(
         .core_clk          (core_clk),
         .core_gclk         (regs_core_gclk),
         .core_rst_n        (core_reset_n),
+        .core_side_rst_n   (regs_core_reset_n),
         .control_rst_n     (control_reset_n),
         .ahb_hsel          (ahb_hsel),
         .ahb_haddr         (ahb_haddr),

@@ -45,7 +45,7 @@ reason = "test mode takes each reset straight from its port past the synchronize
 scheme = "reset"
 from = ["core_rst_n", "ahb_rst_n", "fs_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its own two-stage synchronizer"
+reason = "each reset is released through its own two-stage synchronizer and asserted at once, except the core side of the register file, whose two copies (u_clkrst.u_control_reset from ahb_rst_n, u_clkrst.u_regs_core_reset from core_rst_n) take the port at the first stage's data pin and assert through the same two stages"
 
 [[crossing]]
 scheme = "synchroniser"

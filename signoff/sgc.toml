@@ -23,6 +23,22 @@ patch = "tests/faults/resend_lock_zero.patch"
 fails = "bench"
 needs = ["tests/cases/keystone_lock/stim_pair.hex", "tests/cases/keystone_lock/stim_luma.hex"]
 
+# Faults of the frame decisions and of the resets of the register file's core side
+[[fault]]
+patch = "tests/faults/fit_at_frame_start.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/control_reset_at_once.patch"
+fails = "bench"
+
+# RTL simulation cannot show a reset that cuts a load, so the reset fan-in check stands in for the bench.
+[[fault]]
+name = "core_side_reset_at_once"
+patch = "tests/faults/core_side_reset_at_once.patch"
+command = "make reset-fanin"
+says = "RESET FANIN FAIL"
+
 # Hand-off views
 # The committed abstract and timing models must equal those that make views writes from the final layout.
 [[rebuilt]]

@@ -631,6 +631,10 @@ module sgc_tb;
   int drive_line = 0;
   int drive_clock = 0;
 
+  // Frames whose last blanking line is cut short, by clocks from their vid_in_sof to the next one
+  int frame_length [int];
+  int frame_clock = 0;
+
   function automatic logic [63:0] mix(logic [63:0] x);
     x = x ^ (x >> 31);
     x = x * 64'hBF58476D1CE4E5B9;
@@ -664,7 +668,8 @@ module sgc_tb;
       if (active && drive_clock < raster_w / 2) begin
         vid_in_valid = 1;
         if (video_source == SOURCE_CASE) begin
-          index = (drive_frame * raster_h + drive_line) * (raster_w / 2) + drive_clock;
+          index = ((case_frames > 0 ? drive_frame % case_frames : drive_frame) * raster_h + drive_line)
+                  * (raster_w / 2) + drive_clock;
           vid_in_pair = stim_pair[index];
           vid_in_luma = stim_luma[index];
         end else begin
@@ -683,12 +688,20 @@ module sgc_tb;
       end
 
       drive_clock++;
-      if (drive_clock == line_period) begin
+      frame_clock++;
+      if (drive_frame < drive_last && frame_length.exists(drive_frame)
+          && frame_clock == frame_length[drive_frame]) begin
+        drive_clock = 0;
+        drive_line = 0;
+        drive_frame++;
+        frame_clock = 0;
+      end else if (drive_clock == line_period) begin
         drive_clock = 0;
         drive_line++;
         if (drive_frame < drive_last && drive_line == raster_h + vblank_lines) begin
           drive_frame++;
           drive_line = 0;
+          frame_clock = 0;
         end else if (drive_frame == drive_last && drive_line >= raster_h + vblank_lines
                      && drive_line >= raster_h + OUT_LINE_DELAY + 2) begin
           video_running = 0;
@@ -713,6 +726,7 @@ module sgc_tb;
     drive_last = first + count - 1;
     drive_line = 0;
     drive_clock = 0;
+    frame_clock = 0;
     video_running = 1;
     while (video_running)
       @(line_started);
@@ -765,6 +779,20 @@ module sgc_tb;
   int        pairs_checked [int];
   int        mismatches = 0;
 
+  // Pairs in each line of the last output frame, for runs in which the frame size changes
+  bit size_varies = 0;
+  int size_line_pairs [$];
+
+  always @(negedge core_clk)
+    if (core_rst_n && vid_out_valid) begin
+      if (vid_out_sof)
+        size_line_pairs.delete();
+      if (vid_out_sol)
+        size_line_pairs.push_back(0);
+      if (size_line_pairs.size() > 0)
+        size_line_pairs[$]++;
+    end
+
   task automatic clear_video_state();
     out_due.delete();
     locked = 0;
@@ -812,13 +840,14 @@ module sgc_tb;
 
   // Input side, at the edge where the block samples it: when each output line is due
   always @(posedge core_clk) begin
-    if (!(core_rst_n && core_released >= SYNC_STAGES)) begin
+    if (!(core_rst_n && core_released >= SYNC_STAGES) || size_varies) begin
       out_due.delete();
       locked = 0;
     end else if (vid_in_sol) begin
       in_lines++;
       if (vid_in_sof) begin
-        sof_line[1] = locked ? sof_line[0] : -1000000;
+        // A frame cut short leaves only the output lines that started before the next vid_in_sof
+        sof_line[1] = locked && !frame_length.exists(sof_frame[0]) ? sof_line[0] : -1000000;
         sof_frame[1] = sof_frame[0];
         sof_line[0] = in_lines;
         sof_frame[0] = vid_frame;
@@ -839,7 +868,7 @@ module sgc_tb;
     bit known;
     logic [39:0] expected;
 
-    if (armed && core_rst_n && !done) begin
+    if (armed && core_rst_n && !done && !size_varies) begin
       while (out_due.size() > 0 && out_due[0].cycle < core_cycle) begin
         fail($sformatf("output frame %0d line %0d: no vid_out_sol at cycle %0d", out_due[0].frame,
                        out_due[0].line, out_due[0].cycle));
@@ -1301,6 +1330,139 @@ module sgc_tb;
     check(lines_out >= 2 * raster_h + 30, $sformatf("only %0d output lines", lines_out));
   endtask
 
+  // An AHB reset whose port falls in the core clock that samples the first vid_in_sof after a core reset. The
+  // core side sees the AHB reset two core_clk edges later, so that frame is taken with the kept set and leaves
+  // whole. The AHB reset lasts past the frame's generator frame start, so the reset values that it resends
+  // apply only from the next frame, and the hold set is written again before that frame.
+  task automatic ahb_reset_at_first_sof();
+    longint sof_cycle;
+    int lines_before;
+    start_pattern(3);
+    reset_all();
+    clear_video_state();
+    setup_hold(16'h0000);
+    for (int frame = 0; frame < 3; frame++)
+      pattern_shift[frame] = 0;
+
+    fork
+      drive_frames(0, 3);
+      begin
+        wait_video(0, raster_h + 4);
+        @(negedge core_clk);
+        #1;
+        core_rst_n = 0;
+
+        // End the core reset so that the vid_in_sof of frame 1 comes in the first cycle after it
+        wait_video(0, raster_h + vblank_lines - 1);
+        sof_cycle = core_cycle + line_period;
+        wait_core_cycle(sof_cycle - SYNC_STAGES);
+        #1;
+        core_rst_n = 1;
+
+        // The AHB reset falls with vid_in_sof, half a core clock before the edge that samples it
+        wait_core_cycle(sof_cycle);
+        #1;
+        ahb_rst_n = 0;
+        lines_before = lines_out;
+        $display("%t AHB reset falls in the core clock of the first vid_in_sof after a core reset", $realtime);
+
+        wait_video(1, 20);
+        end_ahb_reset();
+      end
+    join
+    $display("%t %0d output lines after the AHB reset", $realtime, lines_out - lines_before);
+    check(lines_out - lines_before == 2 * raster_h,
+          $sformatf("%0d output lines after an AHB reset at the first vid_in_sof after a core reset, expected %0d",
+                    lines_out - lines_before, 2 * raster_h));
+  endtask
+
+  // Core resets across FRAME_SIZE writes. Each write changes the width and the height, and the core reset is
+  // asserted a swept number of core clocks after the write's address phase, which spans the handshake. The reset
+  // ends so that the next vid_in_sof comes in the first cycle after it, and that frame is made with the set that
+  // the core kept, old or new but never a mixture. An AHB reset from that vid_in_sof to line 20 keeps the control
+  // resend away until the frame's generator frame start, so the output shows the kept set, and the hold set is
+  // written again after it. The blanking is 20 lines so that the previous frame's output has ended before the
+  // reset. A write that ends with OKAY was taken before the reset.
+  localparam int CUT_CLOCKS = 30;
+
+  function automatic bit taken_size(logic [31:0] size_word);
+    foreach (size_line_pairs[i])
+      if (size_line_pairs[i] != size_word[10:0] / 2)
+        return 0;
+    return size_line_pairs.size() == size_word[26:16];
+  endfunction
+
+  task automatic core_reset_at_control_load();
+    logic [31:0] old_size;
+    logic [31:0] new_size = {5'd0, 11'd40, 5'd0, 11'd160};
+    bit error [CUT_CLOCKS];
+    int refused_taken = 0;
+    start_pattern(CUT_CLOCKS + 1);
+    set_raster(192, 48, 288, 20);
+    extend_watchdog((CUT_CLOCKS + 3) * frame_ns() * 1.5 + 100000.0);
+    old_size = frame_size_word();
+    reset_all();
+    clear_video_state();
+    setup_hold(16'h0000);
+    check_mode = CHECK_NONE;
+    size_varies = 1;
+
+    fork
+      drive_frames(0, CUT_CLOCKS + 1);
+      for (int offset = 0; offset <= CUT_CLOCKS; offset++) begin
+        longint sof_cycle;
+        wait_video(offset, raster_h + vblank_lines - 1);
+        sof_cycle = core_cycle + line_period;
+
+        // Judge the frame after the previous reset
+        if (offset > 0) begin
+          bit kept_old = taken_size(old_size);
+          bit kept_new = taken_size(new_size);
+          $display("%t core reset %0d core clocks into a FRAME_SIZE write: %s, next frame %0d lines of %0d pairs (%s)",
+                   $realtime, offset - 1, error[offset - 1] ? "ERROR" : "OKAY", size_line_pairs.size(),
+                   size_line_pairs.size() > 0 ? size_line_pairs[0] : 0,
+                   kept_new ? "new set" : kept_old ? "old set" : "neither set whole");
+          check(kept_old || kept_new,
+                $sformatf("core reset %0d core clocks into a FRAME_SIZE write: the next frame has neither size whole",
+                          offset - 1));
+          check(error[offset - 1] || kept_new,
+                $sformatf("core reset %0d core clocks into a FRAME_SIZE write that ended with OKAY: the old size",
+                          offset - 1));
+          if (error[offset - 1] && kept_new)
+            refused_taken++;
+        end
+        if (offset == CUT_CLOCKS)
+          break;
+
+        // Write the new size and assert the core reset offset core clocks after the address phase
+        fork
+          ahb_write(REG_FRAME_SIZE, new_size, error[offset]);
+          begin
+            do
+              @(posedge ahb_clk);
+            while (!(ahb_hsel && ahb_htrans[1] && ahb_hready));
+            repeat (offset) @(negedge core_clk);
+            #1;
+            core_rst_n = 0;
+          end
+        join
+
+        // End the reset so that the next vid_in_sof comes in the first cycle after it, with the AHB reset
+        wait_core_cycle(sof_cycle - SYNC_STAGES);
+        #1;
+        core_rst_n = 1;
+        wait_core_cycle(sof_cycle);
+        #1;
+        ahb_rst_n = 0;
+        wait_video(offset + 1, 20);
+        end_ahb_reset();
+      end
+    join
+    size_varies = 0;
+    $display("%t %0d of %0d FRAME_SIZE writes ended with ERROR but the next frame had their size", $realtime,
+             refused_taken, CUT_CLOCKS);
+  endtask
+
   // Writes cut by an AHB reset. The crossing data are held through the reset, so the core takes the whole
   // new set or keeps the whole old one, and once the AHB side has seen the acknowledge the new set is taken.
   localparam logic [31:0] CTRL_RUN_ONLY = 32'h00000201;
@@ -1425,6 +1587,95 @@ module sgc_tb;
     check(run || offset < write_waits - 2,
           $sformatf("frame %0d: the CTRL write acknowledged before the AHB reset (offset %0d) did not set RUN",
                     frame, offset));
+  endtask
+
+  // Search end meeting the next frame start
+
+  // search_done of a run frame with zero parameters comes in this clock, counted from the frame's registered
+  // vid_in_sof, on the 192 x 48 raster at 288 clocks with four engines and one pass (the specification's
+  // search queue table). CTRL.UPDATE stays 0, so the parameters and with them the queue stay the same.
+  localparam int SEARCH_DONE_CLOCK = 15773;
+  localparam int SWEEP = 4;
+  localparam logic [31:0] CTRL_RUN_FIXED = 32'h00000101;
+  localparam logic [31:0] CTRL_HOLD_FIXED = 32'h00000100;
+
+  // Check the outcome of a frame whose next vid_in_sof came offset clocks after its search_done clock.
+  // A vid_in_sof up to that clock finds the estimator waiting, so the frame is partial. A later one with
+  // RUN = 0 abandons the fit before its count is final (clock 1,697). With RUN = 1 the fit runs on, and
+  // the generator frame start 16 lines later finds it running, since a fit takes 6,635 clocks.
+  task automatic check_cut_outcome(int frame, int offset, bit run_next);
+    logic [31:0] status;
+    bit late = run_next && offset > 0;
+    read_value(REG_STATUS, status);
+    $display("%t frame %0d: next vid_in_sof %0d clocks after search_done, RUN %0d: STATUS %h", $realtime, frame,
+             offset, run_next, status);
+    if (late)
+      check(status[3:0] == 4'b0100 && status[15:8] != 0,
+            $sformatf("frame %0d, next vid_in_sof %0d clocks after search_done with RUN 1: STATUS %h, %s", frame,
+                      offset, status, "expected FIT_LATE with its VALID_MATCHES"));
+    else
+      check(status[3:0] == 4'b1000 && status[15:8] == 0,
+            $sformatf("frame %0d, next vid_in_sof %0d clocks after search_done with RUN %0d: STATUS %h, %s", frame,
+                      offset, run_next, status, "expected FIT_SKIPPED with VALID_MATCHES 0"));
+  endtask
+
+  // Cut run frames so that the next vid_in_sof comes a few clocks either side of their search_done, first with
+  // RUN staying 1, then with RUN cleared in line 2 of the cut frame. The textured video of the hold_to_run
+  // case repeats, and only the timing of the output is checked.
+  task automatic test_search_done_at_frame_start();
+    bit ok;
+    int trials = 2 * SWEEP + 1;
+    int first_hold = trials + 2;
+    int frames = first_hold + 2 * trials;
+    logic [31:0] status;
+
+    load_case("hold_to_run", ok);
+    if (!ok)
+      return;
+    case_name = "search_done_at_frame_start";
+    frame_length.delete();
+    for (int i = 0; i < trials; i++) begin
+      frame_length[i] = SEARCH_DONE_CLOCK + i - SWEEP;
+      frame_length[first_hold + 2 * i] = SEARCH_DONE_CLOCK + i - SWEEP;
+    end
+    extend_watchdog((frames + 2) * frame_ns() * 1.5 + 100000.0);
+    reset_all();
+    clear_video_state();
+    check_mode = CHECK_NONE;
+    video_source = SOURCE_CASE;
+    write_ok(REG_FRAME_SIZE, frame_size_word());
+    write_ok(REG_CTRL, CTRL_RUN_FIXED);
+
+    fork
+      drive_frames(0, frames);
+      begin
+        // RUN stays 1
+        for (int frame = 1; frame < trials; frame++) begin
+          wait_video(frame, EXPECT_LINE);
+          check_cut_outcome(frame - 1, frame_length[frame - 1] - SEARCH_DONE_CLOCK, 1);
+        end
+
+        // Whole blanking after the last cut frame, whose own outcome the next frame reports
+        wait_video(trials, EXPECT_LINE);
+        check_cut_outcome(trials - 1, frame_length[trials - 1] - SEARCH_DONE_CLOCK, 1);
+        wait_video(trials + 1, EXPECT_LINE);
+        read_value(REG_STATUS, status);
+        $display("%t frame %0d: whole blanking: STATUS %h", $realtime, trials, status);
+        check(status[3:2] == 0 && status[15:8] != 0,
+              $sformatf("frame %0d with its whole blanking: STATUS %h, expected a fit that ended", trials, status));
+
+        // RUN cleared in line 2 of each cut frame and set again in the hold frame after it
+        for (int i = 0; i < trials; i++) begin
+          int frame = first_hold + 2 * i;
+          wait_video(frame, 2);
+          write_ok(REG_CTRL, CTRL_HOLD_FIXED);
+          wait_video(frame + 1, EXPECT_LINE);
+          check_cut_outcome(frame, frame_length[frame] - SEARCH_DONE_CLOCK, 0);
+          write_ok(REG_CTRL, CTRL_RUN_FIXED);
+        end
+      end
+    join
+    frame_length.delete();
   endtask
 
   // AHB reset alone
@@ -1555,6 +1806,7 @@ module sgc_tb;
     longint reset_cycle;
     logic [31:0] ctrl;
     logic [31:0] frame_size;
+    bit served;
     string what = offset < 0 ? "with its address phase" : $sformatf("%0d cycles into its wait", offset);
 
     read_value(REG_CTRL, ctrl);
@@ -1579,7 +1831,12 @@ module sgc_tb;
     join
     $display("%t core reset %s: %s after %0d waits, first ERROR cycle %0d cycles after the reset", $realtime,
              what, transfers[0].error ? "ERROR" : "OKAY", transfers[0].waits, transfers[0].error_cycle - reset_cycle);
-    check(transfers[0].error, $sformatf("a read waiting for the core at a core reset %s ended with OKAY", what));
+    // The core side sees the reset two core_clk edges after the port falls, so a read whose handshake the core
+    // side has ended by then is served as usual
+    served = !transfers[0].error && offset >= plain_waits - 4 && transfers[0].waits == plain_waits;
+    check(transfers[0].error || served,
+          $sformatf("a read waiting for the core at a core reset %s ended with OKAY after %0d waits", what,
+                    transfers[0].waits));
     check(!transfers[0].error || transfers[0].error_lead,
           $sformatf("core reset %s: the ERROR response did not take two cycles", what));
     check(!transfers[0].error || transfers[0].error_cycle - reset_cycle >= 4,
@@ -1793,7 +2050,11 @@ module sgc_tb;
         "workload": test_workload();
         "hold": test_hold();
         "idle": test_idle();
-        "reset_core": test_reset_core();
+        "reset_core": begin
+          test_reset_core();
+          ahb_reset_at_first_sof();
+          core_reset_at_control_load();
+        end
         "reset_ahb": test_reset_ahb();
         "reset_fs": test_reset_fs();
         "access": test_access();
@@ -1824,6 +2085,7 @@ module sgc_tb;
         "hold_to_run": begin
           run_case("hold_to_run");
           run_case("write_meets_fit");
+          test_search_done_at_frame_start();
         end
         "degenerate": begin
           run_case("fade_to_black");

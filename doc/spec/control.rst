@@ -165,8 +165,8 @@ value that acts, 1 to 4. The frame sizes are applied at the frame events.
 The received control set has no reset, so a core reset alone keeps it. The
 input and output frame sizes return to 1920 × 1080 in a core reset and take
 the kept set at the next frame events. ``control_valid`` is cleared by the
-AHB reset (synchronized to ``core_clk``), so after power-up the video input
-locks only once the first restore has arrived.
+AHB reset on a ``core_clk`` edge (see *Resets*), so after power-up the video
+input locks only once the first restore has arrived.
 
 Resets
 ------
@@ -174,15 +174,63 @@ Resets
 The three resets are independent. Each is asserted at once and released on
 the second rising edge of its own clock after its port goes high, and in
 ``test_mode`` it comes straight from the port. The core side of the register
-file sees the AHB reset through a fourth synchronizer on ``core_clk``.
+file is the exception, as described next.
+
+**Core side of the register file.** The core side has two resets of its own,
+both synchronized on the free ``core_clk``.
+
+.. list-table:: Resets of the register file's core side
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Synchronizer
+     - Port
+     - Registers
+   * - ``u_clkrst.u_regs_core_reset``
+     - ``core_rst_n``
+     - every register of ``u_regs.u_core`` but the frame sizes and
+       ``control_valid``, and the request synchronizer
+       ``u_regs.u_request_sync``
+   * - ``u_clkrst.u_control_reset``
+     - ``ahb_rst_n``
+     - ``control_valid``
+
+Their flip-flops have no reset, and the port drives the first stage's data
+pin, so each asserts as well as releases on the second rising edge of
+``core_clk`` after its port changes, and changes only just after a clock
+edge. The registers keep their asynchronous reset pins, so they are reset
+even while the unit gate of the core side stands.
+
+The two-edge assertion is needed because logic under the other reset samples
+these registers. The video input, which the units' core reset clears, takes
+``control_valid`` at every ``vid_in_sof``, and the control set, which has no
+reset, loads with enables from the handshake state. An AHB reset therefore
+never clears ``control_valid`` close to the edge that samples a
+``vid_in_sof``, and a frame is taken whole or not at all. A ``vid_in_sof``
+that the core samples at the first or second rising edge of ``core_clk``
+after ``ahb_rst_n`` falls is taken. A core reset never cuts a control-set load, so the set is the old one
+or the new one whole.
+
+The frame sizes (``in_width``, ``in_height``, ``out_width``,
+``out_height``) stay on the units' core reset, which also clears the
+``frame_start`` and ``gen_frame_start`` that load them. The two
+synchronizers of ``core_rst_n`` can release one clock apart, and the sizes
+released with the units still load the kept set at a ``vid_in_sof`` in the
+first clock after a core reset.
+
+The core side sees a core reset two core clocks after the units. A read that
+it takes in those clocks samples estimator registers that are being cleared,
+but its ``acknowledge`` stays high through the reset, so the read ends with
+ERROR and its data is never used.
 
 **Core reset alone.** The AHB side sees the core reset through the ``core_up``
 synchronizer. An access that needs the core waits while ``core_up`` is seen
 low, and once it has been seen low for four AHB cycles the access ends with
 ERROR. The four cycles cover the synchronizer delay, so an access that comes
 in the first cycle after the core reset ends never gets ERROR. An access that
-was already in the channel when the core reset came gets ERROR as well, and
-its handshake finishes in the background. Accesses that do not need the core
+was already in the channel when the core side saw the reset gets ERROR as
+well, and its handshake finishes in the background, while one whose handshake
+the core side had ended by then is served. Accesses that do not need the core
 are served as usual. When ``core_up`` is seen high again, the AHB side sends
 the restore before any access that needs the core.
 

@@ -412,10 +412,11 @@ frame start, which is the deadline of its fit.
    * - ``frame_start`` of F
      - the estimator waits for the ``search_done`` of F
    * - ``search_done`` while waiting
-     - the fit of F starts; a ``search_done`` at any other time is ignored
+     - the fit of F starts, unless ``frame_start`` comes in the same clock;
+       a ``search_done`` at any other time is ignored
    * - ``frame_start`` of F + 1, still waiting
-     - F was partial (its searches did not end within its frame): its
-       outcome is skipped
+     - F was partial (its ``search_done`` did not come before this
+       ``frame_start``): its outcome is skipped
    * - ``frame_start`` of F + 1 with RUN = 0
      - hold stops the estimator and locks the geometry: a running fit of F
        is abandoned, and the outcome of F is skipped even if its fit has
