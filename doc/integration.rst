@@ -393,8 +393,11 @@ Resets
 Each domain has its own active-low reset (``core_rst_n``, ``ahb_rst_n``,
 ``fs_rst_n``). A reset is asserted asynchronously and released through a
 two-stage synchronizer, and it ends at the second rising edge of its own
-clock after the port goes high. Its clock must therefore run for the release
-to take effect. *Ouarzazate-SGC interface*, section *Resets*, is the rule, and
+clock after the port goes high. The core side of the register file sees
+``core_rst_n`` and ``ahb_rst_n`` assert at the second rising edge of
+``core_clk`` instead. ``core_clk`` must therefore run for either reset to
+reach the register file's core side, and every clock must run for its
+release to take effect. *Ouarzazate-SGC interface*, section *Resets*, is the rule, and
 the table sums it up.
 
 .. list-table:: A reset of one domain alone

@@ -383,9 +383,10 @@ A raster below these limits costs matches and not video:
   from 4 to 12 engines with one or four passes, on the 192 × 48 raster and
   at full width with a line period of 976 clocks, so a late match is not
   expected at a raster within the limits.
-* A frame whose last band has not ended by the next ``vid_in_sof`` is
-  partial. Its remaining bands are abandoned, and its fit is skipped
-  (``STATUS.FIT_SKIPPED``).
+* A frame is partial when the next ``vid_in_sof`` is registered no later than
+  the clock after its last band's last match-list write, with ``CTRL.RUN`` 1
+  or 0. Its remaining bands are abandoned, and its fit is skipped
+  (``STATUS.FIT_SKIPPED``, ``VALID_MATCHES`` 0).
 * A fit that misses the generator frame start sets ``STATUS.FIT_LATE``.
 
 In each case the parameters stay as they are.
@@ -785,9 +786,11 @@ Resets
 
 The clocks run at the periods of the port table, and ``ahb_clk`` is never
 faster than ``core_clk``, which the four-cycle rule below needs. Each reset is
-asserted asynchronously and released through a two-stage synchronizer. A
-reset ends at its synchronized release, the second rising edge of its own
-clock after the reset port goes high. No port accepts a transfer
+released through a two-stage synchronizer and ends at its synchronized
+release, the second rising edge of its own clock after the reset port goes
+high. Each is asserted asynchronously, except at the core side of the
+register file, which sees ``core_rst_n`` and ``ahb_rst_n`` fall at the second
+rising edge of ``core_clk`` after the port falls. No port accepts a transfer
 while the logic behind it is in reset. In ``test_mode`` the synchronizers are
 bypassed.
 
@@ -804,8 +807,14 @@ bypassed.
        contents are dropped. An access that needs the core waits until the
        AHB side has seen the core reset for four ``ahb_clk`` cycles, then
        ends with the two-cycle ERROR and has no effect. An access already
-       waiting for the core when the reset comes ends the same way. Other
-       accesses are served as usual.
+       waiting for the core when the reset comes ends the same way, unless
+       the core side has ended its handshake by the second rising edge of
+       ``core_clk`` after the port falls, in which case it is served. A
+       ``CTRL`` or ``FRAME_SIZE`` write that the core side carries out in
+       those two clocks but whose acknowledge the reset then overtakes ends
+       with ERROR although the core has loaded it, and the control resend
+       after the reset puts the AHB side's values back. Other accesses are
+       served as usual.
      - The AHB side sends ``CTRL`` and ``FRAME_SIZE`` to the core again
        before it serves an access that needs the core, so an access in the
        first cycle after the reset ends waits and never gets ERROR. The
@@ -819,7 +828,9 @@ bypassed.
      - The AHB port takes no transfer, with ``ahb_hreadyout`` high and
        ``ahb_hresp`` low. The core keeps running with the control set and
        parameters it holds, and the data held in the crossing does not
-       change.
+       change. A ``vid_in_sof`` that the core samples at the first or second
+       rising edge of ``core_clk`` after ``ahb_rst_n`` falls is taken with
+       the kept control set, also as the first frame after a core reset.
      - The register file holds its reset values and sends them to the core
        as a control resend (``CTRL`` = 0x203 and ``FRAME_SIZE`` =
        1920 × 1080, which apply at the next frame events). The resend
@@ -843,4 +854,7 @@ written values, so write all four to set a known geometry.
 
 The crossing data registers have no asynchronous reset and are reloaded only
 when request and acknowledge are both idle. A reset of one side can therefore
-never change data that the other side is sampling.
+never change data that the other side is sampling. Inside ``core_clk`` the
+register file's core side changes what the video input and the core units
+sample only just after a clock edge, so a frame is taken whole or not at all
+and a core reset leaves the control set old or new, whole.

@@ -241,9 +241,10 @@ and sends them as a restore. The written parameter set is zero and is not
 sent.
 
 **Control resend.** A restore is sent after an AHB reset and whenever the AHB
-side sees ``control_ready`` low while the core is out of reset. Every access
-taken while a restore is due or running waits with ``ahb_hreadyout`` low until
-it has ended, local registers included. A restore whose core is reset again
+side sees ``control_ready`` low while the core is out of reset. Every word
+access taken while a restore is due or running waits with ``ahb_hreadyout``
+low until it has ended, local registers included, and an access of another
+size gets its ERROR at once. A restore whose core is reset again
 before it is taken is sent again.
 
 **Frame-store reset alone.** Both valid bits of the relay clear at once, so
