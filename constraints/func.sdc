@@ -82,4 +82,4 @@ set_false_path -hold -from [get_ports {core_rst_n ahb_rst_n fs_rst_n}]
 
 # A data pin is timed only from an arrival, so give the two ports that reach one an arrival on core_clk.
 # The bound above takes the place of its setup check.
-set_input_delay {*}$core_ref 0.0 [get_ports {core_rst_n ahb_rst_n}]
+set_input_delay -clock core_clk 0.0 [get_ports {core_rst_n ahb_rst_n}]

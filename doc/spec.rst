@@ -385,10 +385,15 @@ each period. Timing is closed with a 5% on-chip variation derate, early and
 late, at the slow corner (1.08 V, 125 °C) and, for hold, at the fast corner
 too. Hold repair works to the fast corner's margin, which can leave a few ends
 between the matcher's gated trees narrow at the slow corner. The route's ECO
-stage therefore puts one ``sg13g2_buf_1`` ahead of every end with less than
-0.35 ns of hold at the slow corner. The bound lies 0.05 ns above the 0.3 ns
-that the block keeps, because sign-off reads hold at the line macros' data
-pins up to that much below the stage's own extraction.
+stage therefore puts one ``sg13g2_buf_1`` ahead of every end other than an
+output port with less than 0.37 ns of hold at the slow corner. The bound
+lies 0.07 ns above the 0.3 ns that the block keeps, because sign-off reads
+hold at the strip macros' data pins below the stage's own extraction and one
+buffer does not always reach the bound. Output ports keep the hold that
+their budgets give. Hold repair works to 0.13 ns at the fast corner, since
+sign-off reads the line-store flops behind the macro tree delay up to 18 ps
+lower, and setup repair on the extracted routes to 1.1 ns at the slow
+corner.
 
 .. list-table:: Modes
    :header-rows: 1

@@ -52,6 +52,14 @@ foreach path [find_timing_paths -path_delay min -corner slow -group_path_count 1
 }
 puts "eco: [llength $narrow_ends] ends under $slow_hold_margin ns of hold at the slow corner"
 
+# Leave output ports to their budgets
+# A pad ahead of a port would move the port's own timing, which the output budget and repair set.
+set port_ends [lmap name $narrow_ends {expr {[llength [get_ports -quiet $name]] ? $name : [continue]}}]
+if {[llength $port_ends]} {
+    puts "eco: [llength $port_ends] of them are output ports, left unpadded: [join $port_ends {, }]"
+    set narrow_ends [lmap name $narrow_ends {expr {[llength [get_ports -quiet $name]] ? [continue] : $name}}]
+}
+
 # Pass the routed layout on unchanged when nothing misses
 # The files are copied rather than written again, so that the GDS and every view stay exactly as routed.
 if {$electrical + [dict get $found setup] + [dict get $found hold] + [llength $narrow_ends] == 0} {

@@ -225,6 +225,20 @@ foreach entry $chains {
         $in_port connect $net
     }
     set previous [port_inner_net $in_port]
+
+    # Give a port without a buffer one of its own
+    # Port buffering leaves a scan input unbuffered when synthesis left it without loads, and every port
+    # must meet a buffer first.
+    if {$previous eq [$in_port getNet]} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "scan_in_buffer_$index"]
+        set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
+        [$buffer findITerm A] connect [$in_port getNet]
+        [$buffer findITerm X] connect $previous
+        lassign [$in_port getFirstPinLocation] found x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts "scan: scan_in\[$index\] had no buffer, so one was added"
+    }
     foreach inst $chain {
         set pin [$inst findITerm SCD]
         $pin disconnect

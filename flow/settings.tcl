@@ -135,16 +135,18 @@ set scan_end_skew 0.3
 # Timing repair after the tree
 # The estimates before routing read wire-heavy paths, such as the resampler's bank select, about half
 # a nanosecond better than the extracted routes at the slow corner, so setup keeps that much back. Hold
-# repair buffers only the ends below its margin, where the layout tool's hook allows, and sign-off reads
-# fast-corner hold about 7 ps below the route stage's extraction, so the margin keeps 0.1 ns at sign-off.
+# repair buffers only the ends below its margin, where the layout tool's hook allows. Sign-off reads
+# fast-corner hold up to 18 ps below the route stage's extraction, at the line-store address flops behind
+# the macro tree delay, so the margin keeps 0.11 ns at sign-off.
 set setup_margin 0.4
-set hold_margin 0.11
+set hold_margin 0.13
 
 # Slow-corner hold
 # The block keeps 0.3 ns of hold at the slow corner. The route's ECO stage pads each end under the margin
-# with one small buffer. Sign-off reads hold at the line macros' data pins up to 0.05 ns below the
-# stage's own extraction, so the margin keeps that much more.
-set slow_hold_margin 0.35
+# with one small buffer. Sign-off reads hold at the strip macros' data pins up to 0.02 ns below the
+# stage's own extraction, and one buffer does not always reach the margin, so the margin keeps 0.07 ns
+# more, which holds the slow-corner hold of release 2.0.
+set slow_hold_margin 0.37
 set hold_pad_cell sg13g2_buf_1
 set hold_repair_options {}
 
@@ -169,10 +171,10 @@ set cut_resistance [dict create Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.
 set capacitance_scale [dict create slow 1.12 fast 0.88]
 
 # Setup repair on the extracted routes
-# The margin keeps the slow-corner setup slack of release 1.1 on every path. At 0.05 ns it left the
-# resampler's bank select, whose long wires the estimates read short, at 0.64 ns, and sizing it up cost
-# 17 um2.
-set route_setup_margin 0.8
+# The margin keeps the slow-corner setup slack of release 2.0 on every path. At 0.05 ns it left the
+# resampler's bank select, whose long wires the estimates read short, at 0.64 ns, and at 0.8 ns the
+# resampler's output stage read 0.96 ns at sign-off.
+set route_setup_margin 1.1
 
 # Floorplan checks
 set region_utilization_max 0.60
