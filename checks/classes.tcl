@@ -78,7 +78,7 @@ set classes {
     placement     "design repair trees"        "rebufferN of the placed layout"
     input_port    "input port buffers"         "inputN"
     output_port   "output port buffers"        "outputN"
-    scan_tree     "scan enable and scan out"   "scan_enable_tree_*, scan_out_buffer_*"
+    scan_tree     "scan enable and ports"      "scan_enable_tree_*, scan_in_buffer_*, scan_out_buffer_*"
     reset_tree    "reset trees"                "*_reset_tree_*"
     antenna       "antenna diodes"             "sg13g2_antenna*"
     tie           "tie cells"                  "sg13g2_tie*"
@@ -114,8 +114,8 @@ proc classify {name master} {
         {^(load_slew|max_cap|fanout|wire)\d+$} {return design}
         {^input\d+$} {return input_port}
         {^output\d+$} {return output_port}
-        {^scan_enable_tree_\d+_\d+$} - {^scan_out_buffer_\d+$} {return scan_tree}
-        {^[a-z]+_reset_tree_\d+_\d+$} {return reset_tree}
+        {^scan_enable_tree_\d+_\d+$} - {^scan_in_buffer_\d+$} - {^scan_out_buffer_\d+$} {return scan_tree}
+        {^[a-z_]+_reset_tree_\d+_\d+$} {return reset_tree}
         {^_\d+_$} {return logic}
     }
     if {[string first . $name] >= 0} {
