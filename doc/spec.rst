@@ -1351,10 +1351,11 @@ and carry ``dont_touch``, because timing repair after the clock tree strings
 the planned buffers back into chains. Without them, synthesis and design
 repair left the core reset as buffers strung after the placement, 56 deep on
 its worst path, and its recovery check came within 0.62 ns of the clock at
-the slow corner (run record *Release 1.2*). The core reset's tree drives
-4,316 pins through 721 buffers on four levels, and the AHB reset's 156
-pins through 27 on two, at most 7 on a net, so that an ECO can join a
-spare flop to any net. Repair still buffers the net from the bypass to the
+the slow corner (run record *Release 1.2*). In run 27 the core reset's
+tree drives 4,240 pins through 708 buffers on four levels, the AHB
+reset's 157 pins through 27 on two and the reset of the register file's
+core side 81 pins through 14 on two, at most 7 on a net, so that an ECO
+can join a spare flop to any net. Repair still buffers the net from the bypass to the
 top of the tree, which carries no ``dont_touch``: on commit 7912849 it
 strung 10 buffers there, 1.47 ns at the slow corner, and the recovery
 slack stayed at 5.02 ns. The frame-store reset clears only the relay's two
