@@ -462,23 +462,31 @@ def case_parallax_3_passes():
 
 def case_column_offsets():
     case = Case("column_offsets", "Parallax of +6 and -10 pixels, which puts the true match at column offsets +3 "
-                "and -5 of a one-pass search, UPDATE clear.", model.Scene(32))
+                "and -5 of a one-pass search, then at column offset -5 and row offset -4, UPDATE clear.",
+                model.Scene(32))
     closed_loop(case, update=0)
-    real = (2.0, 0.0, 0.0, 0.0)
-    for frame, (parallax, offset) in enumerate(((6.0, 3), (-10.0, -5), (0.0, None))):
-        record = case.frame(real, parallax=parallax, **loop_expect(frame, 3, extra=True))
-        if offset is None:
+    # Use scene 1 for frame 2 because its band 6 makes engine 3 wait for its second strip word, so a lane that
+    # runs during the wait corrupts SAD(-4, -5), the minimum there
+    frames = ((32, 2.0, 6.0, None, 3), (32, 2.0, -10.0, None, -5), (1, 8.0, -10.0, -4, -5), (32, 2.0, 0.0, None, None))
+    for frame, (scene, offset_lines, parallax, row_offset, column_offset) in enumerate(frames):
+        real = (offset_lines, 0.0, 0.0, 0.0)
+        record = case.frame(real, parallax=parallax, scene=model.Scene(scene),
+                            **loop_expect(frame, len(frames), extra=True))
+        if column_offset is None:
             continue
 
-        # Make sure most patches find their minimum at the intended column offset
+        # Make sure most patches find their minimum at the intended offsets
         patches = [patch for entry in record["search"]["bands"] for patch in entry["patches"] if patch.selected]
-        hits = sum(1 for patch in patches if patch.column_offset == offset)
+        hits = sum(1 for patch in patches if patch.column_offset == column_offset
+                   and row_offset in (None, patch.row_offset))
+        where = f"column offset {column_offset:+d}"
+        if row_offset is not None:
+            where += f" and row offset {row_offset:+d}"
         if 2 * hits < len(patches):
-            raise ValueError(f"column_offsets: frame {frame} has {hits} of {len(patches)} minima at column "
-                             f"offset {offset}")
-        case.note(f"frame {frame}: parallax {parallax:+.0f} pixels, {hits} of {len(patches)} minima at column "
-                  f"offset {offset:+d}")
-    note_loop(case, lambda frame: true_parameters(real))
+            raise ValueError(f"column_offsets: frame {frame} has {hits} of {len(patches)} minima at {where}")
+        case.note(f"frame {frame}: offset {offset_lines:.0f} lines, parallax {parallax:+.0f} pixels, {hits} of "
+                  f"{len(patches)} minima at {where}")
+    note_loop(case, lambda frame: true_parameters((frames[frame][1], 0.0, 0.0, 0.0)))
     return case
 
 
