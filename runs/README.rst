@@ -268,6 +268,26 @@ count of markers.
      - 1.415
      - `release_2_0.rst <release_2_0.rst>`_
 
+   * - 27
+     - layout of the mended RTL (revision 0x21) with the trials of its repair margins, working build
+     - 1.163
+     - 0.00
+     - 0.129
+     - none
+     - 0
+     - 1.441
+     - `release_3_0.rst <release_3_0.rst>`_
+   * - 28
+     - whole ``make signoff`` from a clean checkout of 3c93e56 with ``--record``, run 27's layout
+       rebuilt byte for byte; release 3.0
+     - 1.163
+     - 0.00
+     - 0.129
+     - none
+     - 0
+     - 1.441
+     - `release_3_0.rst <release_3_0.rst>`_
+
 From run 17 on, the flow extracts the routes with sign-off's cut resistances and its capacitance
 scales of 1.12 at the slow corner and 0.88 at the fast one, so its slacks read somewhat below
 sign-off's (run 17: +0.463 ns in the flow, +0.625 ns at sign-off; run 18: +0.160 ns and +0.243 ns).
