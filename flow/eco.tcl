@@ -54,11 +54,19 @@ puts "eco: [llength $narrow_ends] ends under $slow_hold_margin ns of hold at the
 
 # Leave output ports to their budgets
 # A pad ahead of a port would move the port's own timing, which the output budget and repair set.
-set port_ends [lmap name $narrow_ends {expr {[llength [get_ports -quiet $name]] ? $name : [continue]}}]
+set port_ends {}
+set pin_ends {}
+foreach name $narrow_ends {
+    if {[llength [get_ports -quiet $name]]} {
+        lappend port_ends $name
+    } else {
+        lappend pin_ends $name
+    }
+}
 if {[llength $port_ends]} {
     puts "eco: [llength $port_ends] of them are output ports, left unpadded: [join $port_ends {, }]"
-    set narrow_ends [lmap name $narrow_ends {expr {[llength [get_ports -quiet $name]] ? [continue] : $name}}]
 }
+set narrow_ends $pin_ends
 
 # Pass the routed layout on unchanged when nothing misses
 # The files are copied rather than written again, so that the GDS and every view stay exactly as routed.
