@@ -130,7 +130,7 @@ Three faults of the layout scripts showed on the new netlist, and each is mended
   ideal clock.
 
 The trials of run 27 set the repair margins. Each is ``make gds`` and ``signoff run --only
-slack,electrical,clocks`` on the same sources:
+slack,electrical,clocks`` on the sources of commit 3bdfe8b with only the margins changed:
 
 .. list-table::
    :header-rows: 1
@@ -203,8 +203,8 @@ Before and after
    :header-rows: 1
 
    * - Figure
-     - Run 26
-     - Run 28
+     - Run 26 (commit 454e45f)
+     - Run 28 (commit 3c93e56)
    * - Setup, slow: func and capture, shift
      - +1.149, +6.392 ns
      - +1.265, +6.339 ns
