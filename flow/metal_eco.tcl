@@ -187,31 +187,44 @@ proc middle {names} {
     list [expr {round($x)}] [expr {round($y)}]
 }
 
-# Nets of a buffer tree below its root
-# Walks up from a net through buffers to the root, then down through buffers again.
+# Nets of a tree that carry the same value as a net
+# Walks up from the net through buffers and inverters to the root, then down again, and keeps the nets
+# below as many inverters as the net, counted modulo two. Repair rebuilds long trees, such as the scan
+# enable's, as chains of inverter pairs, so a buffer walk alone can end on one full leaf.
 proc is_buffer {inst} {
     string match {sg13g2_buf_*} [[$inst getMaster] getName]
 }
-proc tree_root {net} {
+proc is_inverter {inst} {
+    string match {sg13g2_inv_*} [[$inst getMaster] getName]
+}
+proc tree_output {inst} {
+    if {[is_inverter $inst]} {
+        return [[$inst findITerm Y] getNet]
+    }
+    [$inst findITerm X] getNet
+}
+proc tree_nets {net} {
+    set parity 0
     while {1} {
         set driver [driver_of $net]
-        if {$driver eq "NULL" || ![is_buffer $driver]} {
-            return $net
+        if {$driver eq "NULL" || !([is_buffer $driver] || [is_inverter $driver])} {
+            break
         }
+        set parity [expr {$parity ^ [is_inverter $driver]}]
         set net [[$driver findITerm A] getNet]
     }
-}
-proc tree_nets {root} {
-    set nets [list $root]
+    set nets [list [list $net 0]]
     set result {}
     while {[llength $nets] > 0} {
-        set net [lindex $nets 0]
+        lassign [lindex $nets 0] net level
         set nets [lrange $nets 1 end]
-        lappend result $net
+        if {$level == $parity} {
+            lappend result $net
+        }
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm getIoType] eq "INPUT" && [is_buffer $inst] && [[$inst findITerm X] getNet] ne "NULL"} {
-                lappend nets [[$inst findITerm X] getNet]
+            if {[$iterm getIoType] eq "INPUT" && ([is_buffer $inst] || [is_inverter $inst]) && [tree_output $inst] ne "NULL"} {
+                lappend nets [list [tree_output $inst] [expr {$level ^ [is_inverter $inst]}]]
             }
         }
     }
@@ -223,7 +236,7 @@ proc tree_nets {root} {
 # for, so that a clock leaf is a leaf and not a trunk.
 proc free_tree_net {sibling_net point sink_pin role} {
     set best ""
-    foreach net [tree_nets [tree_root $sibling_net]] {
+    foreach net [tree_nets $sibling_net] {
         set sinks 0
         foreach iterm [$net getITerms] {
             if {[[$iterm getMTerm] getName] eq $sink_pin} {
@@ -409,7 +422,7 @@ proc stitch {spare clock role} {
 # near the group.
 proc group_tap {spare clock_net} {
     set group [string range $spare 0 end-[string length _flop]]
-    set tree [tree_nets [tree_root $clock_net]]
+    set tree [tree_nets $clock_net]
     foreach inst [$::block getInsts] {
         if {[string match ${group}_clock_* [$inst getName]] && ![dict exists $::used_cells [$inst getName]] &&
             [[$inst findITerm A] getNet] in $tree} {
@@ -429,7 +442,7 @@ proc join_flop {spare sibling clock reset role buffer} {
     set sibling_inst [find_inst $sibling]
     set clock_net [[$sibling_inst findITerm CLK] getNet]
     set tap [group_tap $spare $clock_net]
-    lassign [nearest_free_net [tree_nets [tree_root $clock_net]] $::fanout_limit {*}$here] near_net near_distance
+    lassign [nearest_free_net [tree_nets $clock_net] $::fanout_limit {*}$here] near_net near_distance
     if {$tap ne ""} {
         dict set ::used_cells $tap $role
         dict unset ::used_cells $buffer

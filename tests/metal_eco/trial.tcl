@@ -30,7 +30,7 @@ if {$tap eq ""} {
 }
 set here [inst_centre [dict get $spare_groups $group flop]]
 set tap_sibling ""
-foreach net [tree_nets [tree_root [[$tap findITerm A] getNet]]] {
+foreach net [tree_nets [[$tap findITerm A] getNet]] {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "CLK" && [is_flop $inst] && ![string match ${spare_prefix}* [$inst getName]] &&
