@@ -12,8 +12,10 @@ set_max_delay 8.0 -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
 # Register crossings
-# The layout times each crossing to half of its 10 ns bound. Repair otherwise leaves the wide control
-# selects of the register file as strings of the smallest buffers, about 5 ns long, since they meet the
-# bound with room to spare.
-set_max_delay 5.0 -ignore_clock_latency -from [get_clocks ahb_clk] -to [get_clocks core_clk]
-set_max_delay 5.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_clk]
+# The layout times each crossing to 4.2 ns of its 10 ns bound, so that route-stage repair, with its
+# setup margin, brings them near 3.1 ns. Repair otherwise leaves the wide control selects of the register
+# file as strings of the smallest buffers, since they meet the bound with room to spare, and these
+# crossings set the shift mode's setup slack. A bound of 3.0 ns could not be met there, and repair then
+# left a core path 0.6 ns short of the others.
+set_max_delay 4.2 -ignore_clock_latency -from [get_clocks ahb_clk] -to [get_clocks core_clk]
+set_max_delay 4.2 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_clk]

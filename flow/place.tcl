@@ -10,11 +10,57 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 buffer_ports -inputs -outputs
 repair_design -pre_placement
 
+# Fence the frame-store relay's two ranks
+# The relay crosses the die from the west ports to the east ports. Left to the placer, its first rank
+# gathered by the west ports and in the west strip, where it needed three hold buffers a bit and a clock
+# tree across the band. Its ranks now stand at a third and two thirds of the die in the north band, and
+# the wire from the west ports gives the first rank its hold.
+set block [ord::get_db_block]
+source [file dirname [info script]]/regions.tcl
+lassign [macro_columns $block] macros columns
+set region_boxes [floorplan_regions [$block getCoreArea] $macros $columns $list_macro]
+lassign [dict get $region_boxes north_band] north_llx north_lly north_urx north_ury
+set dbu [$block getDbUnitsPerMicron]
+set die_width [[$block getDieArea] dx]
+set fence_half [expr {round($relay_fence_width * $dbu / 2)}]
+set fence_margin [expr {round(5 * $dbu)}]
+foreach {rank third patterns} {
+    relay_stage 1 {u_fsbus.stage_* u_fsbus.u_stage_gate.*}
+    relay_output 2 {u_fsbus.fs_out_* u_fsbus.u_output_gate.*}
+} {
+    set centre [expr {$third * $die_width / 3}]
+    set region [odb::dbRegion_create $block $rank]
+    odb::dbBox_create $region [expr {$centre - $fence_half}] [expr {$north_lly + $fence_margin}] \
+        [expr {$centre + $fence_half}] [expr {$north_ury - $fence_margin}]
+    set group [odb::dbGroup_create $region $rank]
+    set members 0
+    foreach pattern $patterns {
+        foreach inst [get_cells -quiet $pattern] {
+            $group addInst [$block findInst [get_full_name $inst]]
+            incr members
+        }
+    }
+    puts "place: $rank fence of $members cells at x [expr {$centre / double($dbu)}] um"
+}
+
+# Keep the edge strips empty below the north band
+# Each strip lies beside the die edge under one strap of each net, which the macros cut off from every
+# other strap, so its cells draw their current down that strap from the north band alone. The
+# blockages last through global placement, and the spares and repair buffers may still stand there.
+set strip_blockages {}
+foreach strip {west_strip east_strip} {
+    lassign [dict get $region_boxes $strip] strip_llx strip_lly strip_urx strip_ury
+    lappend strip_blockages [odb::dbBlockage_create $block $strip_llx $strip_lly $strip_urx $strip_ury]
+}
+
 # Spread the cells
 # The port buffers are kept through it, since the placer's timing repair took out the buffer of
 # fs_in_valid, and every port must meet a buffer first. Stitching rewires the scan port buffers after it.
 set_dont_touch [get_cells -quiet {input* output*}]
 global_placement -timing_driven -density $place_density
+foreach blockage $strip_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 unset_dont_touch [get_cells -quiet {input* output*}]
 
 # Stitch the scan chains by location and rebuild the scan enable tree

@@ -60,6 +60,9 @@ set supply_pin_length 10.0
 # Placement
 set place_density 0.58
 
+# Width of each fence of the frame-store relay, about twice the area of its cells
+set relay_fence_width 100.0
+
 # Scan chains
 # Chains 0 to 15 shift on core_clk, 16 on ahb_clk and 17 on fs_clk, in this order.
 set scan_chains [dict create core_clk 16 ahb_clk 1 fs_clk 1]
@@ -72,11 +75,13 @@ set scan_enable_leaf_cell sg13g2_buf_2
 set scan_enable_tree_cell sg13g2_buf_4
 
 # Reset trees
-# Each synchronized reset gets a tree like scan_en's.
+# Each synchronized reset gets a tree like scan_en's. The inner levels drive wires of up to 0.6 pF, and
+# in capture mode the reset ports reach data pins through the trees within 10 ns, which no layout stage
+# times, so the inner levels take the larger buffer.
 set reset_synchronizers {u_clkrst.u_core_reset u_clkrst.u_ahb_reset u_clkrst.u_fs_reset u_clkrst.u_control_reset u_clkrst.u_regs_core_reset}
 set reset_tree_fanout 7
 set reset_tree_leaf_cell sg13g2_buf_2
-set reset_tree_cell sg13g2_buf_4
+set reset_tree_cell sg13g2_buf_8
 
 # Spare cells
 # A group holds the gates and the flip-flop of a late fix of a few gates, with its inputs on three tie
@@ -137,9 +142,9 @@ set scan_end_skew 0.3
 # a nanosecond better than the extracted routes at the slow corner, so setup keeps that much back. Hold
 # repair buffers only the ends below its margin, where the layout tool's hook allows. Sign-off reads
 # fast-corner hold up to 18 ps below the route stage's extraction, at the line-store address flops behind
-# the macro tree delay, so the margin keeps 0.11 ns at sign-off.
+# the macro tree delay, so the margin keeps release 2.0's 0.109 ns at sign-off.
 set setup_margin 0.4
-set hold_margin 0.13
+set hold_margin 0.14
 
 # Slow-corner hold
 # The block keeps 0.3 ns of hold at the slow corner. The route's ECO stage pads each end under the margin
