@@ -287,6 +287,16 @@ count of markers.
      - 0
      - 1.441
      - `release_3_0.rst <release_3_0.rst>`_
+   * - 29
+     - whole ``make signoff`` from a clean checkout of e773cfd with ``--record``: release 3.0's logic
+       laid out again with empty edge strips and the relay fenced (revision 0x31); release 4.0
+     - 1.091
+     - 0.00
+     - 0.140
+     - none
+     - 0
+     - 1.436
+     - `release_4_0.rst <release_4_0.rst>`_
 
 From run 17 on, the flow extracts the routes with sign-off's cut resistances and its capacitance
 scales of 1.12 at the slow corner and 0.88 at the fast one, so its slacks read somewhat below
@@ -339,3 +349,7 @@ in `release_1_3.rst <release_1_3.rst>`_.
 
 Release 2.0, revision 0x11, the first full-layer revision, with runs 24 to 26, is recorded in
 `release_2_0.rst <release_2_0.rst>`_.
+
+Release 3.0, revision 0x21, with runs 27 and 28, is recorded in `release_3_0.rst <release_3_0.rst>`_,
+and release 4.0, revision 0x31, its logic laid out again, with run 29 and the trials before it, in
+`release_4_0.rst <release_4_0.rst>`_.

@@ -1,18 +1,18 @@
 name,figure,value
 sgc,bench_pair_rate_pct,100
-sgc,cell_area_um2,1.44068e+06
+sgc,cell_area_um2,1.43567e+06
 sgc,core_area_um2,9.8403e+06
 sgc,die_area_um2,9.89309e+06
-sgc,excepted_endpoints,12019
+sgc,excepted_endpoints,12068
 sgc,exceptions,25
-sgc,hold_slack_ns,0.112123
+sgc,hold_slack_ns,0.131159
 sgc,max_delays_ns,55
 sgc,period_ns,11.111
-sgc,power_mw,42.8167
-sgc,setup_slack_ns,1.26452
-sgc,synth_cells,75924
-sgc,timed_endpoints,79015
-sgc,wire_length_um,7.10538e+06
+sgc,power_mw,42.5512
+sgc,setup_slack_ns,1.24924
+sgc,synth_cells,73479
+sgc,timed_endpoints,79064
+sgc,wire_length_um,7.00718e+06
 sgc-eco,bench_pair_rate_pct,100
 sgc-eco,cell_area_um2,1.38964e+06
 sgc-eco,core_area_um2,9.8403e+06
