@@ -39,7 +39,8 @@ Changes
 - Placement keeps both edge strips empty below the north band: blockages over them last through global
   placement, so the spares and a few repair buffers still stand there.
 - The relay's two ranks are fenced, 100 µm wide, at a third and two thirds of the die in the north band.
-  The wire from the west ports now gives the first rank its hold.
+  The wire from the west ports now gives the first rank its hold (11 hold buffers in the relay in run
+  29).
 - The layout times register crossings to 4.2 ns, so that route-stage repair brings them near 3.1 ns.
 - The inner levels of the reset trees take ``sg13g2_buf_8``. In capture mode the reset ports reach data
   pins through the trees within 10 ns, a path that no layout stage times. One trial below missed
