@@ -15,7 +15,6 @@ set_false_path -hold -from [get_ports scan_en]
 # The layout times each crossing to 4.2 ns of its 10 ns bound, so that route-stage repair, with its
 # setup margin, brings them near 3.1 ns. Repair otherwise leaves the wide control selects of the register
 # file as strings of the smallest buffers, since they meet the bound with room to spare, and these
-# crossings set the shift mode's setup slack. A bound of 3.0 ns could not be met there, and repair then
-# left a core path 0.6 ns short of the others.
+# crossings set the shift mode's setup slack.
 set_max_delay 4.2 -ignore_clock_latency -from [get_clocks ahb_clk] -to [get_clocks core_clk]
 set_max_delay 4.2 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_clk]

@@ -10,17 +10,18 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 buffer_ports -inputs -outputs
 repair_design -pre_placement
 
-# Fence the frame-store relay's two ranks
-# The relay crosses the die from the west ports to the east ports. Left to the placer, its first rank
-# gathered by the west ports and in the west strip, where it needed three hold buffers a bit and a clock
-# tree across the band. Its ranks now stand at a third and two thirds of the die in the north band, and
-# the wire from the west ports gives the first rank its hold.
+# Find the regions from the placed macros
 set block [ord::get_db_block]
 source [file dirname [info script]]/regions.tcl
 lassign [macro_columns $block] macros columns
 set region_boxes [floorplan_regions [$block getCoreArea] $macros $columns $list_macro]
 lassign [dict get $region_boxes north_band] north_llx north_lly north_urx north_ury
 set dbu [$block getDbUnitsPerMicron]
+
+# Fence the frame-store relay's two ranks
+# The relay crosses the die from the west ports to the east ports. Its ranks stand at a third and two
+# thirds of the die in the north band, so that the wire from the west ports gives the first rank its
+# hold and each rank keeps a compact clock tree.
 set die_width [[$block getDieArea] dx]
 set fence_half [expr {round($relay_fence_width * $dbu / 2)}]
 set fence_margin [expr {round(5 * $dbu)}]

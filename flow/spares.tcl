@@ -1,14 +1,8 @@
 # Spare cell groups
 
-set block [ord::get_db_block]
+# The placement script has found the regions from the placed macros, before it fenced the relay
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 set radius [expr {$spare_radius * $dbu}]
-
-# Find the regions from the placed macros
-source [file dirname [info script]]/regions.tcl
-lassign [macro_columns $block] macros columns
-set region_boxes [floorplan_regions [$block getCoreArea] $macros $columns $list_macro]
 
 # Cut each region into tiles within the coverage radius
 # A tile is at most as wide as a square within the radius, and as tall as its width then allows.
