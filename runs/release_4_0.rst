@@ -10,6 +10,9 @@ and run 29, the whole ``make signoff`` of the release commit.
 Causes
 ------
 
+The causes were read on run 28's layout, which the working build of run 27 holds, and on release 2.0's
+layout rebuilt from commit 454e45f in a scratch build, with ``make power`` and sign-off's IR report.
+
 IR drop. Run 28's worst drop, 9.0 mV on VDD, lay at the south end of the west edge strip. The strip is
 20 µm wide under one TopMetal1 strap of each net, and the macros of column 1 cut its rails off from
 every other strap, so its cells draw their current down that strap from the north band alone. Binned by
@@ -55,7 +58,8 @@ Trials
 ------
 
 Each trial is ``make gds`` in a scratch build, ``signoff run --only slack`` (and ``ir``) and ``make
-power``, on the sources of commit 81a54f6 with the changes named. Trial F is the release's layout.
+power``. Trials A to E are the sources of commit 81a54f6 with the changes named. Trial F is the layout
+of commit e773cfd in the working build, which run 29 rebuilt byte for byte, so its figures are run 29's.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +141,7 @@ and Liberty equal to the committed ones.
 Before and after
 ----------------
 
-.. list-table:: Release 2.0 (run 26), release 3.0 (run 28) and release 4.0 (run 29); sign-off's figures, TNS 0 everywhere
+.. list-table:: Release 2.0 (run 26, commit 454e45f), release 3.0 (run 28, commit 3c93e56) and release 4.0 (run 29, commit e773cfd); sign-off's figures, TNS 0 everywhere
    :header-rows: 1
 
    * - Figure
@@ -160,7 +164,7 @@ Before and after
      - 36.266 mW; 10.72%, 40.48%
      - 37.095 mW; 11.7%, 40.7%
      - 36.798 mW; 11.3%, 40.9%
-   * - Relay in idle; rest of idle
+   * - Relay in idle; rest of idle (release 2.0: the rebuild of 454e45f)
      - 2.670; 1.216 mW
      - 2.935; 1.410 mW
      - 2.848; 1.321 mW
@@ -188,3 +192,14 @@ empty strips (trials D to F). The relay still draws 2.85 mW in idle against 2.67
 of idle 1.32 mW against 1.22 mW. Moving the relay's ranks east would shorten the wires that the block
 drives, but it would hang up to 2.5 mm of wire on each frame-store input port and so load the frame
 store's drivers; this was not tried.
+
+Left in the layout scripts
+--------------------------
+
+- The empty strips work round the grid: each edge strip is fed from the north band alone, and the block
+  keeps TopMetal2 free for the chip, so no strap ties the strips' south ends to the pinned straps.
+- The larger reset tree buffers give capture mode's reset paths room, but no layout stage times those
+  paths; a layout-only bound on them would be the fix at the right depth.
+- The 0.14 ns fast hold margin still covers the line-store flops behind the macro tree delay, as in
+  releases 2.0 and 3.0.
+- The relay fences are sized by hand (``relay_fence_width``) rather than from the relay's cell area.
