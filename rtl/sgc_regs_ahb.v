@@ -41,7 +41,7 @@ module sgc_regs_ahb (
     localparam [1:0] TYPE_READ    = 2'd3;
 
     localparam [23:0] ID_UPPER        = 24'h534743;
-    localparam [7:0]  REVISION        = 8'h31;
+    localparam [7:0]  REVISION        = 8'h41;
     localparam [31:0] CTRL_MASK       = 32'h00000737;
     localparam [31:0] FRAME_SIZE_MASK = 32'h07FF07FF;
 
