@@ -75,11 +75,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_clk]
 
 # Resets
 # Each reset port reaches only the flops of its two-stage synchronizers, at their reset pins or, for the
-# two that also assert on a clock edge, at the first stage's data pin. Bound that wire to 5 ns and leave
-# its hold unchecked.
+# synchronizers that also assert on a clock edge, at the first stage's data pin. Bound that wire to 5 ns
+# and leave its hold unchecked.
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports {core_rst_n ahb_rst_n fs_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ahb_rst_n fs_rst_n}]
 
-# A data pin is timed only from an arrival, so give the two ports that reach one an arrival on core_clk.
-# The bound above takes the place of its setup check.
+# A data pin is timed only from an arrival, so give each port that reaches one an arrival on the clock
+# of that synchronizer. The bound above takes the place of its setup check.
 set_input_delay -clock core_clk 0.0 [get_ports {core_rst_n ahb_rst_n}]
+set_input_delay -clock fs_clk 0.0 [get_ports fs_rst_n]

@@ -395,9 +395,11 @@ Each domain has its own active-low reset (``core_rst_n``, ``ahb_rst_n``,
 two-stage synchronizer, and it ends at the second rising edge of its own
 clock after the port goes high. The core side of the register file sees
 ``core_rst_n`` and ``ahb_rst_n`` assert at the second rising edge of
-``core_clk`` instead. ``core_clk`` must therefore run for either reset to
-reach the register file's core side, and every clock must run for its
-release to take effect. *Ouarzazate-SGC interface*, section *Resets*, is the rule, and
+``core_clk`` instead, and the frame-store relay sees ``fs_rst_n`` assert at
+the second rising edge of ``fs_clk``. ``core_clk`` must therefore run for
+either reset to reach the register file's core side, ``fs_clk`` must run for
+``fs_rst_n`` to reach the relay, and every clock must run for its release to
+take effect. *Ouarzazate-SGC interface*, section *Resets*, is the rule, and
 the table sums it up.
 
 .. list-table:: A reset of one domain alone
@@ -410,8 +412,9 @@ the table sums it up.
    * - ``core_rst_n``
      - Video input is ignored, the video outputs are low and the line store
        is dropped. Accesses that need the core end with the two-cycle ERROR
-       once the AHB side has seen the reset for four ``ahb_clk`` cycles, and
-       other accesses are served.
+       and no effect once the AHB side has seen the reset for four
+       ``ahb_clk`` cycles, and other accesses are served. A write that the
+       core has already loaded ends with OKAY.
      - The AHB side resends ``CTRL`` and ``FRAME_SIZE`` before any access
        that needs the core, so an access in the first cycle waits and never
        gets ERROR. The core keeps its control set, ``KEYSTONE_LOCK``
@@ -426,7 +429,9 @@ the table sums it up.
        events, with ``KEYSTONE_LOCK`` cleared), and every access waits until
        that resend has ended. The core's parameters stay.
    * - ``fs_rst_n``
-     - The relay takes no word and ``fs_out_valid`` is low.
+     - From the second rising edge of ``fs_clk`` the relay takes no word,
+       and ``fs_out_valid`` is low from the next. ``fs_out_data`` keeps the
+       last word that left.
      - A word presented in the first cycle leaves two cycles later.
 
 The three resets are independent, and the interface document sets no order

@@ -790,8 +790,11 @@ released through a two-stage synchronizer and ends at its synchronized
 release, the second rising edge of its own clock after the reset port goes
 high. Each is asserted asynchronously, except at the core side of the
 register file, which sees ``core_rst_n`` and ``ahb_rst_n`` fall at the second
-rising edge of ``core_clk`` after the port falls. No port accepts a transfer
-while the logic behind it is in reset. In ``test_mode`` the synchronizers are
+rising edge of ``core_clk`` after the port falls, and at the frame-store
+relay, which sees ``fs_rst_n`` fall at the second rising edge of ``fs_clk``.
+A reset must therefore last at least two rising edges of each clock that it
+reaches, with those clocks running. No port accepts a transfer while the
+logic behind it is in reset. In ``test_mode`` the synchronizers are
 bypassed.
 
 .. list-table::
@@ -807,14 +810,14 @@ bypassed.
        contents are dropped. An access that needs the core waits until the
        AHB side has seen the core reset for four ``ahb_clk`` cycles, then
        ends with the two-cycle ERROR and has no effect. An access already
-       waiting for the core when the reset comes ends the same way, unless
-       the core side has ended its handshake by the second rising edge of
-       ``core_clk`` after the port falls, in which case it is served. A
-       ``CTRL`` or ``FRAME_SIZE`` write that the core side carries out in
-       those two clocks but whose acknowledge the reset then overtakes ends
-       with ERROR although the core has loaded it, and the control resend
-       after the reset puts the AHB side's values back. Other accesses are
-       served as usual.
+       waiting for the core when the reset comes ends the same way, with two
+       exceptions. A write that the core side has carried out by the second
+       rising edge of ``core_clk`` after the port falls ends with OKAY and
+       reads back, even when the reset overtakes its acknowledge. A read
+       whose handshake the core side has ended by that edge is served. A
+       write that ends with ERROR never has an effect, and every write that
+       a frame shows has ended with OKAY. Other accesses are served as
+       usual.
      - The AHB side sends ``CTRL`` and ``FRAME_SIZE`` to the core again
        before it serves an access that needs the core, so an access in the
        first cycle after the reset ends waits and never gets ERROR. The
@@ -839,8 +842,11 @@ bypassed.
        The written parameter set is zero but is not sent, so the core's
        parameters stay.
    * - ``fs_rst_n``
-     - The relay takes no word and ``fs_out_valid`` is low.
-       ``fs_out_data`` keeps its last value.
+     - The relay takes the reset at the second rising edge of ``fs_clk``
+       after the port falls. From that edge it takes no word, and
+       ``fs_out_valid`` is low from the next. A word offered before that
+       edge leaves two cycles later with its data, as usual.
+       ``fs_out_data`` keeps the last word that left.
      - A word presented in the first cycle after the reset ends leaves two
        cycles later.
 
@@ -857,4 +863,7 @@ when request and acknowledge are both idle. A reset of one side can therefore
 never change data that the other side is sampling. Inside ``core_clk`` the
 register file's core side changes what the video input and the core units
 sample only just after a clock edge, so a frame is taken whole or not at all
-and a core reset leaves the control set old or new, whole.
+and a core reset leaves the control set old or new, whole. Inside ``fs_clk``
+the relay's reset changes the enable of the output stage's clock gate only
+just after a clock edge, so ``fs_out_data`` changes only with a word that
+leaves.

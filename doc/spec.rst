@@ -415,10 +415,13 @@ corner.
 Each domain has its own active-low reset (``core_rst_n``, ``ahb_rst_n``,
 ``fs_rst_n``), asserted asynchronously and released through a two-stage
 synchronizer in ``u_clkrst``. A reset ends at its synchronized release. The
-core side of the register file is the exception. It takes the core reset and
-the AHB reset through two synchronizers on ``core_clk`` that assert as well as
-release on the second rising edge after the port changes, because logic under
-the other reset samples what they clear. In ``test_mode`` the synchronizers
+core side of the register file and the frame-store relay are the exceptions.
+Their synchronizers assert as well as release on the second rising edge of
+their clock after the port changes. The register file's core side takes the
+core reset and the AHB reset this way on ``core_clk``, because logic under
+the other reset samples what they clear. The relay takes ``fs_rst_n`` this
+way on ``fs_clk``, because the reset clears the enable of its output stage's
+clock gate, which must change only just after a clock edge. In ``test_mode`` the synchronizers
 are bypassed, so the resets come straight from their ports. What a reset of
 each domain alone does at the ports is specified in *Ouarzazate-SGC
 interface*, section *Resets*.
@@ -430,12 +433,15 @@ asynchronous reset, so a reset of one side never changes data that the other
 side may be sampling. Within ``core_clk``, ``control_valid`` and the
 handshake state that loads the control set change only just after a clock
 edge, so a frame is taken whole or not at all and the control set is loaded
-whole or not at all (*Control*, section *Resets*). The frame-store relay
-stays within ``fs_clk`` and has no crossing.
+whole or not at all. The core side returns the tag of each write that it has
+carried out through a further synchronizer, so the AHB side ends a write with
+OKAY exactly when the core has loaded it, also when a core reset overtakes
+the acknowledge (*Control*, section *Resets*). The frame-store relay stays
+within ``fs_clk`` and has no crossing.
 
 Sign-off bounds every crossing path to 10 ns without clock latency, less than
 one period of either clock, so that the data settles before its synchronized
-request (``constraints/func.sdc``). The layout is built to 5 ns
+request (``constraints/func.sdc``). The layout is built to 4.2 ns
 (``constraints/flow.sdc``), because repair otherwise leaves the wide control
 selects of the register file as strings of the smallest buffers, which meet
 10 ns with room to spare.
@@ -1373,7 +1379,7 @@ can join a spare flop to any net. Repair still buffers the net from the bypass t
 top of the tree, which carries no ``dont_touch``: on commit 7912849 it
 strung 10 buffers there, 1.47 ns at the slow corner, and the recovery
 slack stayed at 5.02 ns. The frame-store reset clears only the relay's two
-valid bits and the control reset one flop, so neither needs a tree.
+valid bits and the control reset two flops, so neither needs a tree.
 
 Pins
 ----

@@ -52,7 +52,9 @@ module sgc_clkrst (
         .rst_n_sync (ahb_rst_n_sync)
     );
 
-    sgc_reset_sync u_fs_reset (
+    // The relay's reset asserts as well as releases just after an fs_clk edge, because it clears the
+    // enable of a data stage's clock gate.
+    sgc_reset_sync_clocked u_fs_reset (
         .clk        (fs_clk),
         .rst_n      (fs_rst_n),
         .test_mode  (test_mode),

@@ -18,12 +18,21 @@ module sgc_fsbus (
     wire        output_clk;
 
     // Valid bits on the free clock
+    // The reset asserts as well as releases just after an fs_clk edge, so stage_valid, the enable of the
+    // output stage's gate, changes only then. The output valid bit clears on the edge after the reset,
+    // so a word that the first stage took before the reset still leaves with its data.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage_valid  <= 1'b0;
+            stage_valid <= 1'b0;
+        end else begin
+            stage_valid <= fs_in_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
             fs_out_valid <= 1'b0;
         end else begin
-            stage_valid  <= fs_in_valid;
             fs_out_valid <= stage_valid;
         end
     end

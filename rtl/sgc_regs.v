@@ -70,6 +70,9 @@ module sgc_regs (
     wire        core_up;
     wire        core_up_seen;
     wire        core_ready_seen;
+    wire        request_tag;
+    wire        served_tag;
+    wire        served_tag_seen;
 
     // AHB to core; seen as still raised after a core reset
     sgc_sync2 #(.RESET_VALUE(1'b1)) u_request_sync (
@@ -101,6 +104,13 @@ module sgc_regs (
         .q     (core_ready_seen)
     );
 
+    sgc_sync2 #(.RESET_VALUE(1'b0)) u_served_tag_sync (
+        .clk   (ahb_clk),
+        .rst_n (ahb_rst_n),
+        .d     (served_tag),
+        .q     (served_tag_seen)
+    );
+
     sgc_regs_ahb u_ahb (
         .gclk             (ahb_gclk),
         .rst_n            (ahb_rst_n),
@@ -117,10 +127,12 @@ module sgc_regs (
         .request          (request),
         .request_type     (request_type),
         .request_data     (request_data),
+        .request_tag      (request_tag),
         .acknowledge_seen (acknowledge_seen),
         .acknowledge_data (acknowledge_data),
         .core_up_seen     (core_up_seen),
         .core_ready_seen  (core_ready_seen),
+        .served_tag_seen  (served_tag_seen),
         .clock_enable     (ahb_clock_enable)
     );
 
@@ -132,10 +144,12 @@ module sgc_regs (
         .request_seen     (request_seen),
         .request_type     (request_type),
         .request_data     (request_data),
+        .request_tag      (request_tag),
         .acknowledge      (acknowledge),
         .acknowledge_data (acknowledge_data),
         .control_ready    (control_ready),
         .control_valid    (control_valid),
+        .served_tag       (served_tag),
         .core_up          (core_up),
         .frame_start      (frame_start),
         .gen_frame_start  (gen_frame_start),

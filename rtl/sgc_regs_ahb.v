@@ -18,10 +18,12 @@ module sgc_regs_ahb (
     output reg         request,
     output reg  [1:0]  request_type,
     output reg  [63:0] request_data,
+    output reg         request_tag,
     input  wire        acknowledge_seen,
     input  wire [31:0] acknowledge_data,
     input  wire        core_up_seen,
     input  wire        core_ready_seen,
+    input  wire        served_tag_seen,
 
     output wire        clock_enable
 );
@@ -168,6 +170,11 @@ module sgc_regs_ahb (
     // access just after the reset ends is not refused for the synchronizer delay
     wire abandon = (bus_state == BUS_WAIT) & ~access_local & core_down & (down_count == DOWN_LIMIT);
 
+    // Each request carries a tag that differs from the last one the core served, and the core returns
+    // the tag of every write that it carries out. A write has been carried out when the returned tag
+    // equals its own, which a core reset can no longer change.
+    wire write_served = channel_access & access_write & (served_tag_seen == request_tag);
+
     // Request side of the crossing
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
@@ -221,9 +228,11 @@ module sgc_regs_ahb (
         if (start_restore) begin
             request_type <= TYPE_RESTORE;
             request_data <= {frame_size_image, ctrl_image};
+            request_tag  <= ~served_tag_seen;
         end else if (start_access) begin
             request_type <= access_type;
             request_data <= access_data;
+            request_tag  <= ~served_tag_seen;
         end
     end
 
@@ -260,20 +269,16 @@ module sgc_regs_ahb (
                                 ahb_hrdata <= local_data;
                             end
                         end
-                    end else if (abandon) begin
+                    end else if ((abandon | access_done) & write_served) begin
+                        bus_state     <= BUS_IDLE;
+                        ahb_hreadyout <= 1'b1;
+                    end else if (access_done & ~access_write & core_ready_seen) begin
+                        bus_state     <= BUS_IDLE;
+                        ahb_hreadyout <= 1'b1;
+                        ahb_hrdata    <= acknowledge_data;
+                    end else if (abandon | access_done) begin
                         bus_state     <= BUS_ERROR;
                         ahb_hresp     <= 1'b1;
-                    end else if (access_done) begin
-                        if (core_ready_seen) begin
-                            bus_state     <= BUS_IDLE;
-                            ahb_hreadyout <= 1'b1;
-                            if (!access_write) begin
-                                ahb_hrdata <= acknowledge_data;
-                            end
-                        end else begin
-                            bus_state <= BUS_ERROR;
-                            ahb_hresp <= 1'b1;
-                        end
                     end
                 end
                 BUS_ERROR: begin
@@ -307,8 +312,8 @@ module sgc_regs_ahb (
         end
     end
 
-    // Written registers change only when the core has taken them
-    wire commit = (bus_state == BUS_WAIT) & ~access_local & ~abandon & access_done & core_ready_seen;
+    // Written registers change only when the core has carried the write out
+    wire commit = (bus_state == BUS_WAIT) & ~access_local & (abandon | access_done) & write_served;
 
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin

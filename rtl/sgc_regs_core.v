@@ -9,10 +9,12 @@ module sgc_regs_core (
     input  wire        request_seen,
     input  wire [1:0]  request_type,
     input  wire [63:0] request_data,
+    input  wire        request_tag,
     output reg         acknowledge,
     output reg  [31:0] acknowledge_data,
     output reg         control_ready,
     output reg         control_valid,
+    output reg         served_tag,
     output reg         core_up,
 
     input  wire        frame_start,
@@ -189,6 +191,16 @@ module sgc_regs_core (
             control_valid <= 1'b0;
         end else if (execute & (request_type == TYPE_RESTORE)) begin
             control_valid <= 1'b1;
+        end
+    end
+
+    // Return the tag of every write carried out, in the clock that loads it. The core reset leaves the tag,
+    // so the AHB side ends a write with OKAY exactly when the core has taken it.
+    always @(posedge gclk or negedge control_rst_n) begin
+        if (!control_rst_n) begin
+            served_tag <= 1'b0;
+        end else if (execute & (request_type != TYPE_READ)) begin
+            served_tag <= request_tag;
         end
     end
 

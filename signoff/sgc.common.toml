@@ -45,12 +45,12 @@ reason = "test mode takes each reset straight from its port past the synchronize
 scheme = "reset"
 from = ["core_rst_n", "ahb_rst_n", "fs_rst_n"]
 modes = ["func"]
-reason = "each reset is released through its own two-stage synchronizer and asserted at once, except the core side of the register file, whose two copies (u_clkrst.u_control_reset from ahb_rst_n, u_clkrst.u_regs_core_reset from core_rst_n) take the port at the first stage's data pin and assert through the same two stages"
+reason = "each reset is released through its own two-stage synchronizer and asserted at once, except the core side of the register file, whose two copies (u_clkrst.u_control_reset from ahb_rst_n, u_clkrst.u_regs_core_reset from core_rst_n), and the frame-store relay (u_clkrst.u_fs_reset from fs_rst_n), which take the port at the first stage's data pin and assert through the same two stages"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_ahb.request", "u_regs.u_core.acknowledge", "u_regs.u_core.control_ready"]
-reason = "the request and acknowledge of the control handshake and the core's ready flag each pass a two-stage synchronizer (u_regs.u_request_sync, u_acknowledge_sync, u_core_ready_sync)"
+from = ["u_regs.u_ahb.request", "u_regs.u_core.acknowledge", "u_regs.u_core.control_ready", "u_regs.u_core.served_tag"]
+reason = "the request and acknowledge of the control handshake, the core's ready flag and the tag of the last write that the core carried out each pass a two-stage synchronizer (u_regs.u_request_sync, u_acknowledge_sync, u_core_ready_sync, u_served_tag_sync)"
 
 [[crossing]]
 scheme = "reset"
@@ -59,8 +59,8 @@ reason = "the core's out-of-reset flag clears the AHB side's pending access thro
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_ahb.request_data", "u_regs.u_ahb.request_type"]
-reason = "the request word is held from the request until its acknowledge, and the core loads it only on the synchronized request"
+from = ["u_regs.u_ahb.request_data", "u_regs.u_ahb.request_type", "u_regs.u_ahb.request_tag"]
+reason = "the request word and its tag are held from the request until its acknowledge, and the core loads them only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

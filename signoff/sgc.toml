@@ -41,10 +41,21 @@ fails = "bench"
 patch = "tests/faults/control_reset_at_once.patch"
 fails = "bench"
 
+# Fault of the register file's answer to a write that a core reset overtakes
+[[fault]]
+patch = "tests/faults/write_served_at_ready.patch"
+fails = "bench"
+
 # RTL simulation cannot show a reset that cuts a load, so the reset fan-in check stands in for the bench.
 [[fault]]
 name = "core_side_reset_at_once"
 patch = "tests/faults/core_side_reset_at_once.patch"
+command = "make reset-fanin"
+says = "RESET FANIN FAIL"
+
+[[fault]]
+name = "relay_reset_at_once"
+patch = "tests/faults/relay_reset_at_once.patch"
 command = "make reset-fanin"
 says = "RESET FANIN FAIL"
 

@@ -24,6 +24,8 @@ module sgc_tb;
   localparam logic [31:0] CTRL_FIELDS = 32'h00000737;
   localparam logic [31:0] FRAME_SIZE_RESET = 32'h04380780;
   localparam logic [31:0] CTRL_HOLD = 32'h00000200;
+  localparam logic [31:0] CTRL_RUN_FIXED = 32'h00000101;
+  localparam logic [31:0] CTRL_HOLD_FIXED = 32'h00000100;
 
   // Timing rules
   localparam int SYNC_STAGES = 2;
@@ -1382,8 +1384,23 @@ module sgc_tb;
   // the core kept, old or new but never a mixture. An AHB reset from that vid_in_sof to line 20 keeps the control
   // resend away until the frame's generator frame start, so the output shows the kept set, and the hold set is
   // written again after it. The blanking is 20 lines so that the previous frame's output has ended before the
-  // reset. A write that ends with OKAY was taken before the reset.
+  // reset. A write that ends with OKAY was carried out before the reset, and one that ends with ERROR was not.
   localparam int CUT_CLOCKS = 30;
+
+  // Write a register and assert the core reset offset core clocks after the write's address phase
+  task automatic write_cut_by_core_reset(logic [11:0] address, logic [31:0] data, int offset, output bit error);
+    fork
+      ahb_write(address, data, error);
+      begin
+        do
+          @(posedge ahb_clk);
+        while (!(ahb_hsel && ahb_htrans[1] && ahb_hready));
+        repeat (offset) @(negedge core_clk);
+        #1;
+        core_rst_n = 0;
+      end
+    join
+  endtask
 
   function automatic bit taken_size(logic [31:0] size_word);
     foreach (size_line_pairs[i])
@@ -1396,7 +1413,7 @@ module sgc_tb;
     logic [31:0] old_size;
     logic [31:0] new_size = {5'd0, 11'd40, 5'd0, 11'd160};
     bit error [CUT_CLOCKS];
-    int refused_taken = 0;
+    int refused = 0;
     start_pattern(CUT_CLOCKS + 1);
     set_raster(192, 48, 288, 20);
     extend_watchdog((CUT_CLOCKS + 3) * frame_ns() * 1.5 + 100000.0);
@@ -1428,24 +1445,17 @@ module sgc_tb;
           check(error[offset - 1] || kept_new,
                 $sformatf("core reset %0d core clocks into a FRAME_SIZE write that ended with OKAY: the old size",
                           offset - 1));
-          if (error[offset - 1] && kept_new)
-            refused_taken++;
+          check(!error[offset - 1] || kept_old,
+                $sformatf("core reset %0d core clocks into a FRAME_SIZE write that ended with ERROR: the new size",
+                          offset - 1));
+          if (error[offset - 1])
+            refused++;
         end
         if (offset == CUT_CLOCKS)
           break;
 
         // Write the new size and assert the core reset offset core clocks after the address phase
-        fork
-          ahb_write(REG_FRAME_SIZE, new_size, error[offset]);
-          begin
-            do
-              @(posedge ahb_clk);
-            while (!(ahb_hsel && ahb_htrans[1] && ahb_hready));
-            repeat (offset) @(negedge core_clk);
-            #1;
-            core_rst_n = 0;
-          end
-        join
+        write_cut_by_core_reset(REG_FRAME_SIZE, new_size, offset, error[offset]);
 
         // End the reset so that the next vid_in_sof comes in the first cycle after it, with the AHB reset
         wait_core_cycle(sof_cycle - SYNC_STAGES);
@@ -1459,8 +1469,75 @@ module sgc_tb;
       end
     join
     size_varies = 0;
-    $display("%t %0d of %0d FRAME_SIZE writes ended with ERROR but the next frame had their size", $realtime,
-             refused_taken, CUT_CLOCKS);
+    $display("%t %0d of %0d FRAME_SIZE writes cut by a core reset ended with ERROR", $realtime, refused, CUT_CLOCKS);
+  endtask
+
+  // Core resets across CTRL writes that set RUN from hold (0x100 to 0x101), swept as the FRAME_SIZE writes are.
+  // CTRL reads back the new value after OKAY and the old one after ERROR. The frame taken in the first cycle after
+  // the reset stays in hold after a write that ended with ERROR and runs after one that ended with OKAY. MATCH[0]
+  // tells them apart at input line 44, as in the reset_ahb run. No AHB reset is needed here, because RUN acts at the
+  // vid_in_sof, before the control resend can reach the core. The sweep spans the handshake in 16 core clocks.
+  localparam int RUN_CUT_CLOCKS = 16;
+
+  task automatic core_reset_at_run_write();
+    bit error [RUN_CUT_CLOCKS];
+    int refused = 0;
+    int lines_before;
+    start_pattern(RUN_CUT_CLOCKS + 1);
+    set_raster(192, 48, 288, 20);
+    extend_watchdog((RUN_CUT_CLOCKS + 3) * frame_ns() * 1.5 + 100000.0);
+    reset_all();
+    clear_video_state();
+    setup_hold(16'h0000);
+    write_ok(REG_CTRL, CTRL_HOLD_FIXED);
+    for (int frame = 0; frame <= RUN_CUT_CLOCKS; frame++)
+      pattern_shift[frame] = 0;
+    lines_before = lines_out;
+
+    fork
+      drive_frames(0, RUN_CUT_CLOCKS + 1);
+      for (int offset = 0; offset <= RUN_CUT_CLOCKS; offset++) begin
+        longint sof_cycle;
+
+        // Judge the frame after the previous reset, then return to hold
+        if (offset > 0) begin
+          logic [31:0] high;
+          bit run;
+          wait_video(offset, 44);
+          read_expect(REG_FRAME_COUNT, 1, '1, $sformatf(" in frame %0d, the first after a core reset", offset));
+          read_value(REG_MATCH + 12'h004, high);
+          run = high != 0;
+          $display("%t core reset %0d core clocks into a CTRL write that sets RUN: %s, next frame %s, MATCH[0] high word %h",
+                   $realtime, offset - 1, error[offset - 1] ? "ERROR" : "OKAY", run ? "runs" : "in hold", high);
+          check(!run || (high[30:24] == 0 && high[11:0] == 12'(2 * 4 + 4 - raster_h / 2)),
+                $sformatf("frame %0d: MATCH[0] high word %h is neither 0 (hold) nor band 0, stripe 0 at y %0d (run)",
+                          offset, high, 2 * 4 + 4 - raster_h / 2));
+          check(run != error[offset - 1],
+                $sformatf("core reset %0d core clocks into a CTRL write that ended with %s: the next frame %s",
+                          offset - 1, error[offset - 1] ? "ERROR" : "OKAY", run ? "runs" : "is in hold"));
+          if (error[offset - 1])
+            refused++;
+          write_ok(REG_CTRL, CTRL_HOLD_FIXED);
+        end
+        if (offset == RUN_CUT_CLOCKS)
+          break;
+
+        // Write RUN and assert the core reset offset core clocks after the address phase
+        wait_video(offset, raster_h + vblank_lines - 1);
+        sof_cycle = core_cycle + line_period;
+        write_cut_by_core_reset(REG_CTRL, CTRL_RUN_FIXED, offset, error[offset]);
+        read_expect(REG_CTRL, error[offset] ? CTRL_HOLD_FIXED : CTRL_RUN_FIXED, '1,
+                    $sformatf(" after a CTRL write cut by a core reset %0d core clocks in", offset));
+
+        // End the reset so that the next vid_in_sof comes in the first cycle after it
+        wait_core_cycle(sof_cycle - SYNC_STAGES);
+        #1;
+        core_rst_n = 1;
+      end
+    join
+    $display("%t %0d of %0d CTRL writes cut by a core reset ended with ERROR", $realtime, refused, RUN_CUT_CLOCKS);
+    check(lines_out - lines_before == (RUN_CUT_CLOCKS + 1) * raster_h,
+          $sformatf("%0d output lines, expected %0d", lines_out - lines_before, (RUN_CUT_CLOCKS + 1) * raster_h));
   endtask
 
   // Writes cut by an AHB reset. The crossing data are held through the reset, so the core takes the whole
@@ -1596,8 +1673,6 @@ module sgc_tb;
   // search queue table). CTRL.UPDATE stays 0, so the parameters and with them the queue stay the same.
   localparam int SEARCH_DONE_CLOCK = 15773;
   localparam int SWEEP = 4;
-  localparam logic [31:0] CTRL_RUN_FIXED = 32'h00000101;
-  localparam logic [31:0] CTRL_HOLD_FIXED = 32'h00000100;
 
   // Check the outcome of a frame whose next vid_in_sof came offset clocks after its search_done clock.
   // A vid_in_sof up to that clock finds the estimator waiting, so the frame is partial. A later one with
@@ -1763,6 +1838,51 @@ module sgc_tb;
     check(lines_out == 8 * raster_h, $sformatf("%0d output lines, expected %0d", lines_out, 8 * raster_h));
   endtask
 
+  // Frame-store resets whose port falls at 16 phases of fs_clk, 0.25 ns to 7.75 ns after a rising edge in steps
+  // of 0.5 ns, and is held 1 to 4 cycles. Each falls after an edge that took a word, so that the word is in the
+  // relay when the reset comes and must still leave.
+  localparam real FS_PERIOD_NS = 8.0;
+  localparam int FS_PHASES = 16;
+
+  task automatic fs_reset_sweep();
+    longint with_word = 0;
+    for (int phase = 0; phase < FS_PHASES; phase++) begin
+      real delay_ns = (phase + 0.5) * FS_PERIOD_NS / FS_PHASES;
+      int held = 1 + phase % 4;
+      longint falls_before = relay.falls_with_word;
+      longint taken_before = relay.taken_in_reset;
+      longint dropped_before = relay.dropped_in_reset;
+      bit word_at_fall;
+
+      // Wait for a word offered to the next edge
+      repeat (30) @(negedge fs_clk);
+      #1;
+      for (int i = 0; i < 32 && !fs_in_valid; i++) begin
+        @(negedge fs_clk);
+        #1;
+      end
+
+      // Assert the reset at the phase's delay after that edge
+      @(posedge fs_clk);
+      #(delay_ns);
+      fs_rst_n = 0;
+      #(held * FS_PERIOD_NS);
+      fs_rst_n = 1;
+      repeat (SYNC_STAGES + 4) @(negedge fs_clk);
+      #1;
+
+      word_at_fall = relay.falls_with_word > falls_before;
+      if (word_at_fall)
+        with_word++;
+      $display("%t frame-store reset %0d: falls %0.2f ns after an fs_clk edge, held %0.0f ns, %s, %0d words taken after the fall, %0d dropped",
+               $realtime, phase, delay_ns, held * FS_PERIOD_NS, word_at_fall ? "word in the relay" : "relay empty",
+               relay.taken_in_reset - taken_before, relay.dropped_in_reset - dropped_before);
+    end
+    $display("%t %0d of %0d frame-store resets found a word in the relay", $realtime, with_word, FS_PHASES);
+    check(with_word > FS_PHASES / 2, $sformatf("only %0d of %0d frame-store resets found a word in the relay",
+                                               with_word, FS_PHASES));
+  endtask
+
   // Frame-store reset alone
   task automatic test_reset_fs();
     start_pattern(2);
@@ -1786,6 +1906,7 @@ module sgc_tb;
           fs_rst_n = 1;
           $display("%t frame-store reset pulse %0d ended", $realtime, pulse);
         end
+        fs_reset_sweep();
       end
       begin
         while (video_running || vid_frame < 0) begin
@@ -2054,6 +2175,7 @@ module sgc_tb;
           test_reset_core();
           ahb_reset_at_first_sof();
           core_reset_at_control_load();
+          core_reset_at_run_write();
         end
         "reset_ahb": test_reset_ahb();
         "reset_fs": test_reset_fs();

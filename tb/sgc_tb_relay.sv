@@ -25,15 +25,22 @@ module sgc_tb_relay #(
   longint dropped_in_reset = 0;
   longint cycle = 0;
 
-  // posedges with fs_rst_n high since it was last asserted
-  int released = 0;
-  always @(posedge fs_clk or negedge fs_rst_n)
-    if (!fs_rst_n)
-      released <= 0;
-    else if (released < 1000)
-      released <= released + 1;
+  // Sample fs_rst_n as the relay's synchronizer does
+  // The port reaches only its first stage, so the relay's reset falls as well as rises just after an edge.
+  logic [SYNC_STAGES-1:0] reset_stages = '0;
+  always @(posedge fs_clk)
+    reset_stages <= {reset_stages[SYNC_STAGES-2:0], fs_rst_n};
 
-  wire live = fs_rst_n && released >= SYNC_STAGES;
+  // Take a word at an edge where the relay's reset, the last stage, is high on both sides of it
+  wire live = reset_stages[SYNC_STAGES-1] && reset_stages[SYNC_STAGES-2];
+
+  // Count the rising edges that have sampled fs_rst_n low since it fell
+  int edges_in_reset = 0;
+  always @(posedge fs_clk)
+    if (fs_rst_n)
+      edges_in_reset <= 0;
+    else if (edges_in_reset < 1000)
+      edges_in_reset <= edges_in_reset + 1;
 
   task automatic fail(string text);
     errors++;
@@ -106,24 +113,34 @@ module sgc_tb_relay #(
     in_live[0] <= live;
   end
 
-  // Every output word is the input word two cycles earlier
+  // Count resets that find a taken word in the relay, and words taken after fs_rst_n fell
+  longint falls_with_word = 0;
+  longint taken_in_reset = 0;
+  always @(negedge fs_rst_n)
+    if (in_valid[0] && in_live[0])
+      falls_with_word++;
+
+  always @(posedge fs_clk)
+    if (!fs_rst_n && fs_in_valid && live)
+      taken_in_reset++;
+
+  // Every output word is the word taken two cycles earlier
   logic [143:0] last_out;
   bit           started = 0;
 
   always @(negedge fs_clk) begin
     cycle++;
     if (!done && started) begin
-      if (!fs_rst_n) begin
-        if (fs_out_valid)
-          fail("fs_out_valid high during fs reset");
-      end else if (in_valid[1] && in_live[1] && in_live[0]) begin
+      if (in_valid[1] && in_live[1]) begin
         if (!fs_out_valid)
-          fail("word offered two cycles earlier missing at the output");
+          fail("word taken two cycles earlier missing at the output");
         else if (fs_out_data !== in_data[1])
           fail($sformatf("data expected %h got %h", in_data[1], fs_out_data));
       end else if (fs_out_valid) begin
-        fail("fs_out_valid without a word offered two cycles earlier");
+        fail("fs_out_valid without a word taken two cycles earlier");
       end
+      if (fs_out_valid && edges_in_reset > SYNC_STAGES)
+        fail($sformatf("fs_out_valid high %0d fs_clk edges into a frame-store reset", edges_in_reset));
       if (!fs_out_valid && fs_out_data !== last_out)
         fail($sformatf("fs_out_data changed with fs_out_valid low: %h to %h", last_out, fs_out_data));
     end

@@ -174,7 +174,7 @@ Resets
 The three resets are independent. Each is asserted at once and released on
 the second rising edge of its own clock after its port goes high, and in
 ``test_mode`` it comes straight from the port. The core side of the register
-file is the exception, as described next.
+file and the frame-store relay are the exceptions, as described next.
 
 **Core side of the register file.** The core side has two resets of its own,
 both synchronized on the free ``core_clk``.
@@ -188,12 +188,12 @@ both synchronized on the free ``core_clk``.
      - Registers
    * - ``u_clkrst.u_regs_core_reset``
      - ``core_rst_n``
-     - every register of ``u_regs.u_core`` but the frame sizes and
-       ``control_valid``, and the request synchronizer
+     - every register of ``u_regs.u_core`` but the frame sizes,
+       ``control_valid`` and ``served_tag``, and the request synchronizer
        ``u_regs.u_request_sync``
    * - ``u_clkrst.u_control_reset``
      - ``ahb_rst_n``
-     - ``control_valid``
+     - ``control_valid`` and ``served_tag``
 
 Their flip-flops have no reset, and the port drives the first stage's data
 pin, so each asserts as well as releases on the second rising edge of
@@ -230,8 +230,24 @@ ERROR. The four cycles cover the synchronizer delay, so an access that comes
 in the first cycle after the core reset ends never gets ERROR. An access that
 was already in the channel when the core side saw the reset gets ERROR as
 well, and its handshake finishes in the background, while one whose handshake
-the core side had ended by then is served. Accesses that do not need the core
-are served as usual. When ``core_up`` is seen high again, the AHB side sends
+the core side had ended by then is served. Writes are the exception to this
+rule, as described next. Accesses that do not need the core are served as
+usual.
+
+**Writes and the core reset.** Each request carries a one-bit tag
+(``request_tag``), which the AHB side sets to the inverse of the last tag
+returned by the core side. In the clock in which the core side carries out a
+write (``CTRL``, ``FRAME_SIZE``, a parameter set or a restore), it loads the
+write and returns the write's tag in ``served_tag``, which passes the
+synchronizer ``u_regs.u_served_tag_sync``. ``served_tag`` has no core reset.
+The AHB side ends a write with OKAY, and commits it, once the returned tag
+equals the write's own, when the handshake ends or when it gives up on the
+core. A write that the core side carries out in the clock in which its reset
+asserts therefore ends with OKAY although the reset then holds the
+acknowledge high, and a write that the core side has not carried out ends
+with ERROR and has no effect. A write that ends with ERROR never shows in a
+frame, and every write whose values a frame takes ends with OKAY and reads
+back. When ``core_up`` is seen high again, the AHB side sends
 the restore before any access that needs the core.
 
 **AHB reset alone.** The AHB port takes no transfer, ``ahb_hreadyout`` is
@@ -247,9 +263,18 @@ low until it has ended, local registers included, and an access of another
 size gets its ERROR at once. A restore whose core is reset again
 before it is taken is sent again.
 
-**Frame-store reset alone.** Both valid bits of the relay clear at once, so
-``fs_out_valid`` is low and words offered during the reset never leave. The
-data stages keep their contents.
+**Frame-store reset alone.** The relay's synchronizer
+``u_clkrst.u_fs_reset`` asserts as well as releases on the second rising edge
+of ``fs_clk`` after ``fs_rst_n`` changes, in the same way as those of the
+register file's core side. Its flip-flops have no reset, and the port drives
+the first stage's data pin. The reset clears ``stage_valid``, the enable of
+the output stage's clock gate, and a gate's enable must change only just
+after an edge of its clock, or the gate can pass a partial pulse to data
+flip-flops that are loading. ``fs_out_valid`` clears synchronously at the
+next edge, so a word taken before the reset still leaves two cycles after it
+was offered. From the reset's edge the relay takes no word, ``fs_out_valid``
+is low from the edge after it, and the data stages keep their contents, so
+``fs_out_data`` keeps the last word that left.
 
 Video input
 -----------

@@ -184,7 +184,12 @@ def main():
         else:
             continue
         sinks += 1
-        clock, _ = clock_root(clock_bit)
+
+        # Count the enables of the clock gates in front of the register as its fan-in too, since a gate
+        # whose enable another reset clears between edges can give the register a partial clock pulse.
+        clock, gates = clock_root(clock_bit)
+        for gate in gates:
+            data += [bit for bit in cells[gate]["connections"]["GATE"] if isinstance(bit, int)]
         for item in cone(data):
             if item[0] != "cell":
                 continue
