@@ -18,3 +18,14 @@ set_false_path -hold -from [get_ports scan_en]
 # crossings set the shift mode's setup slack.
 set_max_delay 4.2 -ignore_clock_latency -from [get_clocks ahb_clk] -to [get_clocks core_clk]
 set_max_delay 4.2 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_clk]
+
+# Test mode
+# Capture mode takes each reset from its port past the synchronizer, through the reset tree and into the
+# logic that samples the reset as data, within the 10 ns that capture.sdc allows. Leave test mode free
+# while the layout is built and give those paths the same bound, so that repair sizes that logic too.
+unset_case_analysis [get_ports test_mode]
+set_input_delay {*}$core_ref 0.0 [get_ports test_mode]
+set_max_delay 8.0 -from [get_ports test_mode]
+set_false_path -hold -from [get_ports test_mode]
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {core_rst_n ahb_rst_n fs_rst_n}] \
+    -through [get_pins {u_clkrst.*.u_bypass/A1}]
