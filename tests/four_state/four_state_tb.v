@@ -167,8 +167,25 @@ module four_state_tb;
         end
     end
 
+    // Judge fs_out_valid from the falling edge after the third rising edge of fs_clk in reset
+    // The relay takes fs_rst_n on the second rising edge of fs_clk, and fs_out_valid clears on the third.
+    reg fs_checking = 1'b0;
+    integer fs_reset_edges = 0;
+
+    always @(posedge fs_clk) begin
+        if (checking && !fs_rst_n && fs_reset_edges < 3) begin
+            fs_reset_edges = fs_reset_edges + 1;
+        end
+    end
+
+    always @(negedge fs_clk) begin
+        if (fs_reset_edges == 3) begin
+            fs_checking = checking;
+        end
+    end
+
     always @(posedge fs_clk or negedge fs_clk) begin
-        if (checking) begin
+        if (fs_checking) begin
             fs_samples = fs_samples + 1;
             if (^fs_out_valid === 1'bx) begin
                 fs_unknown = fs_unknown + 1;
@@ -316,7 +333,7 @@ module four_state_tb;
             fail("no control output is unknown before reset, so the run does not start from X");
         end
 
-        // Assert all three resets, then check from the next edge on
+        // Assert all three resets, then check from the next edge on (fs_out_valid from its reset edge)
         #1.0;
         core_rst_n = 1'b0;
         ahb_rst_n = 1'b0;
