@@ -10,17 +10,18 @@ shapes on its north and south edges, and route over it on TopMetal2 only.
 What is seen at its ports is specified in *Ouarzazate-SGC interface*, and
 this guide does not repeat it.
 
-This guide covers release 2.0, revision 0x11 of the block. It is a new
-layout of sources that carry ``CTRL.KEYSTONE_LOCK``, made at the outline
-that has been frozen since run 18, with the same supply pins, obstructions
-and layers. The signal pins stay on their edges and layers, but the new
-layout placed them again, so take their positions from release 2.0's
-abstract. Each table names the layout that it was measured on: run 25 is
-release 2.0's, and run 22, the whole ``make signoff`` of commit c2857d7, is
-release 1.2's. Release 1.2 added spare cell groups inside the block and took
-the low byte of ``ID``, the revision, from tie cells, so that a metal-only
-ECO can mend a fault and show it to software. Neither changes what you see
-at the ports.
+This guide covers release 5.0, revision 0x41 of the block (commit
+bd67946). Release 5.0 mends two faults at the resets and is a new layout at
+the outline that has been frozen since run 18, with the same supply pins,
+obstructions and layers. The signal pins stay on their edges and layers, but
+every full-layer layout places them again, so take their positions from
+release 5.0's abstract. Each table names the layout that it was measured on:
+run 31, the whole ``make signoff`` of commit bd67946, is release 5.0's, runs
+25 and 26 are release 2.0's, and run 22, the whole ``make signoff`` of commit
+c2857d7, is release 1.2's. Release 1.2 added spare cell groups inside the
+block and took the low byte of ``ID``, the revision, from tie cells, so that
+a metal-only ECO can mend a fault and show it to software. Neither changes
+what you see at the ports.
 
 Revisions
 =========
@@ -47,32 +48,65 @@ document gives ``CTRL.KEYSTONE_LOCK``.
      - Adds ``CTRL.KEYSTONE_LOCK``. The abstract is that of 0x01, the
        timing models are new, and chains 11, 14 and 16 are one flop longer.
    * - 0x11
-     - 2.0
+     - 2.0, 454e45f
      - full layer
      - Carries ``CTRL.KEYSTONE_LOCK`` as 0x02 does. The signal pins are
        placed again, and every view and chain length is new.
+   * - 0x21
+     - 3.0, 3c93e56
+     - full layer
+     - The register file's core side takes ``core_rst_n`` and ``ahb_rst_n``
+       at the second rising edge of ``core_clk``, and a late match or a
+       missed patch selection sets ``STATUS.SEARCH_OVERRUN``. Pin positions,
+       views and chain lengths are new.
+   * - 0x31
+     - 4.0, e773cfd
+     - full layer
+     - Release 3.0's logic laid out again, so only the pin positions, views
+       and chain lengths change.
+   * - 0x41
+     - 5.0, bd67946
+     - full layer
+     - The relay takes ``fs_rst_n`` at the second rising edge of ``fs_clk``,
+       and a write that the core has carried out as its reset asserts ends
+       with OKAY. Pin positions, views and chain lengths are new.
 
-For your integration of release 2.0:
+For your integration of release 5.0, coming from release 2.0:
 
 - The die, the supply pins, the obstructions and the routing layers of the
-  abstract are those of every release since run 18. Every signal pin keeps
-  its edge, layer and shape, but nearly all have moved along their edges
-  (section *Outline and pins*).
-- Every mask is new, since the layout is new.
+  abstract are those of every release since run 18, and TopMetal2 stays
+  free. Every signal pin keeps its edge, layer and shape, but all except the
+  26 scan and unread AHB pins at the two ends of the north edge have moved
+  along their edges (section *Outline and pins*).
+- Every mask is new, since releases 3.0, 4.0 and 5.0 are each a new
+  full-layer layout.
 - The committed abstract and timing models (``views/``) are written from
-  the layout of run 25, and ``make views`` writes every view (section
+  the layout of run 31, and ``make views`` writes every view (section
   *Views*).
-- The lock adds one flip-flop to the ``ahb_clk`` chain and two to the
-  ``core_clk`` chains, so test patterns must be generated again from
-  ``scan_chains_cts.txt`` of the release's build (section *Test*).
-- ``ID`` reads 0x53474311. ``CTRL.KEYSTONE_LOCK`` has the address, reset
-  value and behaviour that it had in revision 0x02, so software written for
-  0x02 runs unchanged. Software that writes 0 to ``CTRL[2]``, as every write
-  to revision 0x01 had to, sees no change from 0x01.
+- The ``core_clk`` and ``ahb_clk`` chains have new lengths (section
+  *Test*), so test patterns must be generated again from
+  ``scan_chains_cts.txt`` of the release's build.
+- ``ID`` reads 0x53474341. The register map is that of release 2.0, and
+  ``CTRL.KEYSTONE_LOCK`` has the address, reset value and behaviour that it
+  had in revisions 0x02 and 0x11. ``STATUS.SEARCH_OVERRUN`` is now also set
+  when a band misses its patch selection or a match is written late
+  (*Ouarzazate-SGC interface*, section *Video timing*).
+- Apart from that bit, behaviour at the ports has changed only at the resets
+  (section *Resets*). Each reset must now last at least two rising edges of
+  every clock that it reaches, with those clocks running, because the
+  register file's core side takes ``core_rst_n`` and ``ahb_rst_n`` at the
+  second rising edge of ``core_clk`` and the relay takes ``fs_rst_n`` at the
+  second rising edge of ``fs_clk``. ``fs_out_valid`` goes low at the third
+  rising edge of ``fs_clk`` after ``fs_rst_n`` falls, and a word offered
+  before the second still leaves two cycles later with its data. A write
+  that the core side has carried out by the second rising edge of
+  ``core_clk`` after ``core_rst_n`` falls ends with OKAY and reads back, and
+  a write that ends with ERROR has no effect.
 - Revision 0x02 is rebuilt from its own commit: check out 3751244 and run
   ``make signoff``, which builds release 1.2 and the revision on its final
   database. ``make eco-views`` of that checkout writes the revision's
-  hand-off views into ``build/eco/views/``.
+  hand-off views into ``build/eco/views/``. A full-layer release is
+  rebuilt by checking out its commit and running ``make signoff``.
 
 Outline and pins
 ================
@@ -108,14 +142,14 @@ cells and lower-layer wires outside the outline.
 Signal pins stand on the west, east and north edges. The south edge carries
 only supply pins. Pins on the west and east edges are Metal3 shapes of
 0.72 × 0.2 µm, and those on the north edge Metal2 shapes of 0.2 × 0.72 µm.
-The table gives where each interface lies along its edge in release 2.0's
+The table gives where each interface lies along its edge in release 5.0's
 abstract. Positions are pin centres, counted from the south edge for the west
 and east edges and from the west edge for the north edge. Within a group the
 order of the bits was left to the pin placer, so take exact positions from
 the LEF (``sgc_top.lef``). The groups lie on the same edges as in earlier
 releases, but at other positions.
 
-.. list-table:: Signal pins by edge, abstract of run 25 (``views/sgc_top.lef``)
+.. list-table:: Signal pins by edge, abstract of run 31 (``views/sgc_top.lef``)
    :header-rows: 1
    :widths: 10 46 10 34
 
@@ -126,42 +160,50 @@ releases, but at other positions.
    * - West
      - ``vid_in_pair``, ``vid_in_luma``
      - 60
-     - 349.86 to 510.30
+     - 282.66 to 538.02
    * - West
      - ``vid_in_valid``
      - 1
-     - 973.14
+     - 800.10
    * - West
      - ``vid_in_sol``
      - 1
-     - 1,749.30
+     - 1,114.26
    * - West
-     - ``fs_in_data``, with ``vid_in_sof`` (2,008.86) and ``core_clk``
-       (2,055.06) among them
-     - 146
-     - 1,813.98 to 2,496.90
+     - 70 ``fs_in_data`` pins, with ``vid_in_sof`` (1,618.26) among them
+     - 71
+     - 1,464.54 to 1,691.34
    * - West
-     - ``fs_in_valid``, ``fs_clk``, ``fs_rst_n``, ``core_rst_n``
+     - ``fs_in_data[85]``, ``fs_in_data[49]``, ``core_clk`` and
+       ``fs_in_data[45]``
      - 4
-     - 2,517.90, 2,524.62, 2,526.30 and 2,527.14
+     - 1,876.14, 1,974.42, 2,036.58 and 2,122.26
+   * - West
+     - the other 71 ``fs_in_data`` pins, with ``core_rst_n`` (2,439.78),
+       ``fs_rst_n`` (2,478.42), ``fs_clk`` (2,481.78) and ``fs_in_valid``
+       (2,486.82) among them
+     - 75
+     - 2,370.06 to 2,518.74
    * - East
-     - the ten lowest ``vid_out_pair`` pins
-     - 10
-     - 1,766.10 to 1,806.42
+     - 70 ``fs_out_data`` pins
+     - 70
+     - 1,463.70 to 1,687.98
    * - East
-     - 92 ``fs_out_data`` pins, with ``vid_out_valid`` (1,914.78) among them
-     - 93
-     - 1,814.82 to 2,167.62
+     - ``vid_out_pair[39:20]``, with ``vid_out_valid`` (2,083.62) and
+       ``fs_out_data[85]``, ``fs_out_data[49]`` and ``fs_out_data[45]``
+       among them
+     - 24
+     - 1,824.90 to 2,264.22
    * - East
-     - the other 52 ``fs_out_data`` and 30 ``vid_out_pair`` pins,
-       interleaved, with ``vid_out_sof`` (2,377.62) and ``vid_out_sol``
-       (2,378.46) at the south end
-     - 84
-     - 2,377.62 to 2,496.90
+     - ``vid_out_pair[19:0]`` and 15 ``fs_out_data`` pins, interleaved, with
+       ``vid_out_sol`` (2,363.34) and ``vid_out_sof`` (2,367.54) among them
+     - 37
+     - 2,344.86 to 2,405.34
    * - East
-     - ``fs_out_valid``
-     - 1
-     - 2,522.10
+     - the other 56 ``fs_out_data`` pins, with ``fs_out_valid`` (2,482.62)
+       among them
+     - 57
+     - 2,406.18 to 2,519.58
    * - North
      - ``scan_in[2]`` to ``scan_in[9]``
      - 8
@@ -169,17 +211,17 @@ releases, but at other positions.
    * - North
      - ``scan_en``
      - 1
-     - 1,288.80
+     - 1,285.92
    * - North
      - AHB ports that the block reads and drives, with ``ahb_clk``
-       (1,818.72), ``ahb_rst_n`` (1,833.12) and ``test_mode`` (1,836.96)
+       (1,908.96), ``ahb_rst_n`` (1,913.76) and ``test_mode`` (1,914.72)
        among them
      - 81
-     - 1,506.72 to 1,836.96
+     - 1,595.04 to 1,914.72
    * - North
      - ``scan_out[0]`` to ``scan_out[17]``
      - 18
-     - 1,967.52 to 1,983.84
+     - 1,921.44 to 1,937.76
    * - North
      - ``scan_in[0]``, ``scan_in[1]``, ``scan_in[10]`` to ``scan_in[17]``
      - 10
@@ -207,7 +249,7 @@ shapes per rail on each of the north and south edges, twenty in all. A VDD
 strap and its VSS partner are 38.45 µm apart, centre to centre, and each pair
 lies over one logic channel or over the middle of the first macro column.
 The positions below were read from the DEF of run 18 by script, and those
-of runs 22 and 25 are the same.
+of runs 22 and 25 and of release 5.0's abstract (run 31) are the same.
 
 .. list-table:: Supply pins, x in µm from the west edge
    :header-rows: 1
@@ -269,10 +311,10 @@ it, so the two together must stay within 2%.
      - 1.328% (15.9 mV)
      - 1.329% (15.9 mV)
 
-Full load is the testbench workload, and its power at sign-off is 41.64 mW
-(typical corner, macros included), which is 34.7 mA per rail at 1.2 V and
-43.4 mA at 1.25 times. The drop scales with current, so the 1.25 times row is
-the measured drop times 1.25.
+Full load is the testbench workload, and its power at the sign-off of run 22
+is 41.64 mW (typical corner, macros included), which is 34.7 mA per rail at
+1.2 V and 43.4 mA at 1.25 times. The drop scales with current, so the 1.25
+times row is the measured drop times 1.25.
 
 Clocks
 ======
@@ -281,7 +323,7 @@ The block has three clocks, asynchronous to each other, each on a port of its
 own. Setup uncertainty is 3% of the period and hold uncertainty 50 ps, and the
 constraints apply a 5% on-chip variation derate, early and late.
 
-.. list-table:: Clocks (``constraints/func.sdc``, pin positions of run 25)
+.. list-table:: Clocks (``constraints/func.sdc``, pin positions of run 31)
    :header-rows: 1
    :widths: 14 26 16 22 22
 
@@ -291,29 +333,29 @@ constraints apply a 5% on-chip variation derate, early and late.
      - Uncertainty, setup / hold
      - Domain
    * - ``core_clk``
-     - west edge, y = 2,055.06 µm
+     - west edge, y = 2,036.58 µm
      - 11.111 ns (90 MHz)
      - 0.334 / 0.05 ns
      - video, matcher, estimator
    * - ``ahb_clk``
-     - north edge, x = 1,818.72 µm
+     - north edge, x = 1,908.96 µm
      - 20 ns (50 MHz)
      - 0.6 / 0.05 ns
      - AHB side of the register file
    * - ``fs_clk``
-     - west edge, y = 2,524.62 µm
+     - west edge, y = 2,481.78 µm
      - 8 ns (125 MHz)
      - 0.24 / 0.05 ns
      - frame-store relay
 
-Each tree was measured on the routed design of run 22 with its extracted
+Each tree was measured on the routed design of run 31 with its extracted
 parasitics at one corner per timing session, because with several corners
 loaded the arrivals mix. The insertion delay of a flip-flop is its clock
 arrival from the port, taken midway between the early and the late arrival,
 which removes the symmetric 5% derate. Skew is the spread of these delays
 over the flip-flops of the tree. Clock gates are not counted as sinks.
 
-.. list-table:: Clock trees of run 22 at the flip-flops (``flow/clock_report.tcl``, ``make views``)
+.. list-table:: Clock trees of run 31 at the flip-flops (``flow/clock_report.tcl``, ``make views``)
    :header-rows: 1
    :widths: 14 10 12 16 16 16 16
 
@@ -326,59 +368,58 @@ over the flip-flops of the tree. Clock gates are not counted as sinks.
      - Skew
    * - ``core_clk``
      - slow
-     - 10,451
-     - 2.539 ns
-     - 2.765 ns
-     - 2.657 ns
-     - 0.225 ns
+     - 10,471
+     - 2.536 ns
+     - 3.532 ns
+     - 2.870 ns
+     - 0.996 ns
    * - ``core_clk``
      - fast
-     - 10,451
-     - 1.046 ns
-     - 1.182 ns
-     - 1.110 ns
-     - 0.136 ns
+     - 10,471
+     - 1.059 ns
+     - 1.503 ns
+     - 1.218 ns
+     - 0.443 ns
    * - ``ahb_clk``
      - slow
-     - 224
-     - 0.817 ns
-     - 0.835 ns
-     - 0.832 ns
-     - 0.018 ns
+     - 228
+     - 0.856 ns
+     - 0.887 ns
+     - 0.878 ns
+     - 0.031 ns
    * - ``ahb_clk``
      - fast
-     - 224
-     - 0.345 ns
-     - 0.361 ns
-     - 0.358 ns
-     - 0.017 ns
+     - 228
+     - 0.363 ns
+     - 0.375 ns
+     - 0.372 ns
+     - 0.012 ns
    * - ``fs_clk``
      - slow
      - 292
-     - 1.794 ns
-     - 1.881 ns
-     - 1.876 ns
-     - 0.087 ns
+     - 1.709 ns
+     - 1.752 ns
+     - 1.737 ns
+     - 0.043 ns
    * - ``fs_clk``
      - fast
      - 292
-     - 0.809 ns
-     - 0.838 ns
-     - 0.833 ns
-     - 0.029 ns
+     - 0.761 ns
+     - 0.795 ns
+     - 0.783 ns
+     - 0.034 ns
 
-With the derate applied, the earliest ``core_clk`` arrival is 2.412 ns and
-the latest 2.903 ns at the slow corner (0.994 and 1.241 ns at the fast
-corner). The SRAMs are left out of the table. The twelve line-store banks
-hang on early branches so that each clock arrives no later than its capture
-flip-flops (*Ouarzazate-SGC specification*, section *SRAM read path*), and
-the clock pins of the fifteen macros see 1.718 to 2.503 ns at the slow corner
-and 0.701 to 1.070 ns at the fast corner. The sign-off command's mean
-arrivals, from its own extraction, differ from the means above by up to
-0.17 ns (2.486, 0.831 and 1.845 ns at the slow corner). Release 1.0 (run 19)
-had 3.955 to 4.514 ns and 0.559 ns of skew on ``core_clk`` at the slow
-corner, and release 1.1 (run 21) 2.744 to 3.159 ns and 0.415 ns (run record
-*Power and area recovery (run 20)*).
+With the derate applied, the earliest ``core_clk`` arrival is 2.410 ns and
+the latest 3.709 ns at the slow corner (1.006 and 1.578 ns at the fast
+corner). The latest ``core_clk`` flip-flops are the line store's capture
+registers, which are late by design. The clock-tree stage puts three small
+buffers ahead of the flip-flops of every gated tree that clocks line macros,
+so that each line-store bank's clock arrives no later than its capture
+flip-flops (*Ouarzazate-SGC specification*, section *SRAM read path*). The
+SRAMs are left out of the table. The clock pins of the fifteen macros see
+1.632 to 2.564 ns at the slow corner and 0.698 to 1.114 ns at the fast
+corner. In run 22 the sign-off command's mean arrivals, from its own
+extraction, differed from this script's by up to 0.17 ns.
 
 To measure again, run the script once a corner, with ``FLOW_HOME`` set as
 the Makefile sets it::
@@ -396,11 +437,10 @@ two-stage synchronizer, and it ends at the second rising edge of its own
 clock after the port goes high. The core side of the register file sees
 ``core_rst_n`` and ``ahb_rst_n`` assert at the second rising edge of
 ``core_clk`` instead, and the frame-store relay sees ``fs_rst_n`` assert at
-the second rising edge of ``fs_clk``. ``core_clk`` must therefore run for
-either reset to reach the register file's core side, ``fs_clk`` must run for
-``fs_rst_n`` to reach the relay, and every clock must run for its release to
-take effect. *Ouarzazate-SGC interface*, section *Resets*, is the rule, and
-the table sums it up.
+the second rising edge of ``fs_clk``. A reset must therefore last at least
+two rising edges of every clock that it reaches, with those clocks running,
+and every clock must run for its release to take effect. *Ouarzazate-SGC
+interface*, section *Resets*, is the rule, and the table sums it up.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -414,7 +454,8 @@ the table sums it up.
        is dropped. Accesses that need the core end with the two-cycle ERROR
        and no effect once the AHB side has seen the reset for four
        ``ahb_clk`` cycles, and other accesses are served. A write that the
-       core has already loaded ends with OKAY.
+       core side has carried out by the second rising edge of ``core_clk``
+       after the port falls ends with OKAY and reads back.
      - The AHB side resends ``CTRL`` and ``FRAME_SIZE`` before any access
        that needs the core, so an access in the first cycle waits and never
        gets ERROR. The core keeps its control set, ``KEYSTONE_LOCK``
@@ -423,15 +464,18 @@ the table sums it up.
        on the next ``vid_in_sof``, which may come in the first cycle.
    * - ``ahb_rst_n``
      - The AHB port takes no transfer (``ahb_hreadyout`` high,
-       ``ahb_hresp`` low). The core keeps running with what it holds.
+       ``ahb_hresp`` low). The core keeps running with what it holds, and a
+       ``vid_in_sof`` that it samples at the first or second rising edge of
+       ``core_clk`` after the port falls is taken with the kept control set.
      - The register file sends its reset values to the core (``CTRL`` =
        0x203, ``FRAME_SIZE`` = 1920 × 1080, applied at the next frame
        events, with ``KEYSTONE_LOCK`` cleared), and every access waits until
        that resend has ended. The core's parameters stay.
    * - ``fs_rst_n``
      - From the second rising edge of ``fs_clk`` the relay takes no word,
-       and ``fs_out_valid`` is low from the next. ``fs_out_data`` keeps the
-       last word that left.
+       and ``fs_out_valid`` is low from the next. A word offered before that
+       edge still leaves two cycles later with its data, and
+       ``fs_out_data`` keeps the last word that left.
      - A word presented in the first cycle leaves two cycles later.
 
 The three resets are independent, and the interface document sets no order
@@ -453,7 +497,7 @@ crosses a clock. ``scan_en`` selects the scan inputs and makes every clock
 gate transparent. ``test_mode`` takes each reset straight from its port past
 the synchronizer.
 
-.. list-table:: Scan chains of run 25 (``scan_chains_cts.txt``)
+.. list-table:: Scan chains of run 31 (``scan_chains_cts.txt``)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -462,17 +506,17 @@ the synchronizer.
      - Flip-flops per chain
    * - 0 to 15
      - ``core_clk``
-     - 653, and 654 in chains 3, 6, 9, 12 and 15
+     - 654, and 655 in chains 2, 4, 6, 9, 11, 13 and 15
    * - 16
      - ``ahb_clk``
-     - 225
+     - 228
    * - 17
      - ``fs_clk``
      - 292
 
-The 18 chains hold all 10,970 functional flip-flops. The block's 92 spare
+The 18 chains hold all 10,991 functional flip-flops. The block's 92 spare
 flip-flops stay off the chains, held in reset with their clock tied, until an
-ECO uses one. A full load takes 654 shift cycles, 65.4 µs at 10 MHz.
+ECO uses one. A full load takes 655 shift cycles, 65.5 µs at 10 MHz.
 
 .. list-table:: Held values in each mode
    :header-rows: 1
@@ -576,8 +620,8 @@ must match the netlist's 526 ports.
        Metal1 to TopMetal1 over the die, antenna areas
      - TopMetal2, which stays free
    * - Netlist
-     - routed netlist, 220,501 instances with fill, 45 antenna diodes and
-       the spare cells
+     - routed netlist, 223,760 instances with fill in run 31, 94 antenna
+       diodes among them, and the spare cells
      - supply connections
    * - SDC
      - one standalone file for each mode (``sgc_top_func.sdc``,
@@ -600,8 +644,7 @@ must match the netlist's 526 ports.
        clock; within 0.2% of flat timing on the 84 figures checked but
        one, the fast corner's hold at ``ahb_hsel`` (5.8 against 5.7 ps,
        1.3%), in run 22. The models' sessions take each input of a cell on
-       its own, as flat timing does; release 1.1's models read the hold of
-       ``ahb_hsel`` 14 to 32 ps pessimistic for lack of that
+       its own, as flat timing does
      - the crossing bounds, the asynchronous reset inputs and the scan modes
    * - Power
      - idle and hold power as ratios of full load, with the net activity
@@ -610,8 +653,10 @@ must match the netlist's 526 ports.
 
 On run 22 the ratios are 10.3% in idle and 39.7% in hold, of a full-load
 standard-cell power of 35.9 mW at the typical corner (``make power``). The
-timing models write the reset ports as setup checks against their clocks,
-and ``scan_en``, ``test_mode`` and the eight unread AHB inputs have no arc.
+timing models of run 31 write the reset ports as setup checks against the
+clocks of their synchronizers (``ahb_rst_n`` against both ``ahb_clk`` and
+``core_clk``), and ``scan_en``, ``test_mode`` and the eight unread AHB inputs
+have no arc.
 
 Constraints the chip must carry
 -------------------------------
@@ -632,7 +677,7 @@ run 18*, section *What the models leave out*).
        checked at its sign-off; keep the three clocks asynchronous to each
        other
    * - the asynchronous reset inputs, which the models write as setup arcs
-       against their synchronizer's clock, with no hold arc
+       against the clocks of their synchronizers, with no hold arc
      - ``set_false_path -hold`` to the three reset pins, and a
        ``set_max_delay -ignore_clock_latency`` on your reset wires within
        what the block leaves of the 5 ns bound in ``constraints/func.sdc``.
@@ -653,17 +698,21 @@ run 18*, section *What the models leave out*).
 Sign-off status
 ===============
 
-The block is not signed off. Run 25, release 2.0's layout with its whole
-``make signoff`` without ``--record`` in a working build, ended ``SIGNOFF
-FAIL`` on the record check alone, which compared the new layout with release
-1.3's record (run 23), and DRC open on its only failing rule, NW.b1; the 30
-other checks that apply pass, and every project check passes. Run 26, the
-whole ``make signoff`` of the release commit 454e45f from a clean checkout
-with ``--record``, rebuilt the same layout byte for byte and ended
-``SIGNOFF OPEN`` with DRC open on NW.b1 alone, and renewed the record. Its
-``--release`` run ends ``SIGNOFF FAIL`` on NW.b1 alone, because a release
-allows no pending row. The table below is run 25's; run 26 differs only in
-the record check, which it wrote.
+The block is not signed off. This section gives the sign-off of release
+2.0's layout. Release 5.0's is run 31, the whole ``make signoff`` of commit
+bd67946 from a clean checkout with ``--record``, and the run record *Release
+5.0, revision 0x41* gives it.
+
+Run 25, release 2.0's layout with its whole ``make signoff`` without
+``--record`` in a working build, ended ``SIGNOFF FAIL`` on the record check
+alone, which compared the new layout with release 1.3's record (run 23), and
+DRC open on its only failing rule, NW.b1; the 30 other checks that apply
+pass, and every project check passes. Run 26, the whole ``make signoff`` of
+the release commit 454e45f from a clean checkout with ``--record``, rebuilt
+the same layout byte for byte and ended ``SIGNOFF OPEN`` with DRC open on
+NW.b1 alone, and renewed the record. Its ``--release`` run ends ``SIGNOFF
+FAIL`` on NW.b1 alone, because a release allows no pending row. The table
+below is run 25's; run 26 differs only in the record check, which it wrote.
 
 .. list-table:: Whole sign-off of run 25 (``make signoff`` without ``--record``)
    :header-rows: 1
@@ -823,15 +872,15 @@ release of this size leaves out, ran on run 22's GDS and gave no marker
 beyond NW.b1. The kit's density rules, which sign-off does not check, fail on
 the block alone, since it carries no fill (see *Views*).
 
-Metal revisions of release 2.0
+Metal revisions of release 5.0
 ==============================
 
-A fault found after release 2.0 can be mended with the spare cells and wires
+A fault found after release 5.0 can be mended with the spare cells and wires
 alone, and such a revision needs new masks only for the metal and via layers
-that it changes. It starts from release 2.0's final database, which
+that it changes. It starts from release 5.0's final database, which
 ``make gds`` rebuilds from the release's commit, and it leaves the release's
 sources, scripts and constraints as they are, so that they still rebuild that
-database. The first metal revision reads 0x12 (*Ouarzazate-SGC
+database. The first metal revision reads 0x42 (*Ouarzazate-SGC
 specification*, section *Revisions*).
 
 Procedure
@@ -903,9 +952,9 @@ and found the 92 spare groups, and the change calls these procedures.
    * - ``expect_driver net master pin``
      - a net by name, checked against the cell and pin that must drive it,
        since a new synthesis may give a name to another net
-   * - ``find_inst``, ``find_net``, ``only_load``, ``centre``,
-       ``constant_of``, ``free_tree_net``
-     - lookups by name, load, place, constant value and free pin
+   * - ``find_inst``, ``find_net``, ``only_load``, ``inst_centre``,
+       ``chain_of``, ``constant_of``, ``free_tree_net``
+     - lookups by name, load, place, chain, constant value and free pin
 
 After the change the script writes the chain list ``scan_chains_cts.txt``
 with the grown chains, destroys the wires of the rewired nets alone (the tie
@@ -943,7 +992,7 @@ Comparisons
 
 ``make metal-eco-trial``, one of the checks of ``make signoff``, shows on
 every final layout that a revision can be made. It runs
-``tests/metal_eco/trial.tcl`` into ``build/eco-trial``: revision 0x12 (bits 0
+``tests/metal_eco/trial.tcl`` into ``build/eco-trial``: revision 0x42 (bits 0
 and 1 swap their loads), a spare flop on the AHB reset tree that keeps a 1
 once the AHB-side lock has been set, and a spare flop clocked from the first
 clock tap, which keeps a 1 in the same way once the nearest flop of that
@@ -951,7 +1000,7 @@ tap's tree has been set. It fails
 unless both comparisons pass, the router leaves no violation and a flop has
 taken a clock tap.
 
-.. list-table:: Trial revision on the final layout of run 25 (``make metal-eco-trial``)
+.. list-table:: Trial revision on the final layout of run 25, release 2.0 (``make metal-eco-trial``)
    :header-rows: 1
    :widths: 50 50
 
@@ -978,7 +1027,7 @@ description (the patched copies of the RTL and testbench), its files on the
 revised layout and a ``[frozen]`` table against the release's final layout.
 Its fault entries show that the bench sees the change through the function
 itself, and its ``[[rebuilt]]`` entries hold the committed views to the
-revised layout. For revision 0x12 it would begin as follows, with its
+revised layout. For revision 0x42 it would begin as follows, with its
 ``[[fault]]`` and ``[[rebuilt]]`` entries after the goals::
 
     include = ["signoff/sgc.limits.toml", "signoff/sgc.common.toml"]
@@ -997,7 +1046,7 @@ revised layout. For revision 0x12 it would begin as follows, with its
     keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
     layers = ["TopVia2", "TopMetal2"]
     except = ["spare_*"]
-    reason = "revision 0x12 changes only the metal and via layers of release 2.0 up to TopMetal1, and its spare flops and clock taps join the clock tree"
+    reason = "revision 0x42 changes only the metal and via layers of release 5.0 up to TopMetal1, and its spare flops and clock taps join the clock tree"
 
     [[goal]]
     figure = "cells_added"
