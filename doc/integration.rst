@@ -11,12 +11,12 @@ What is seen at its ports is specified in *Ouarzazate-SGC interface*, and
 this guide does not repeat it.
 
 This guide covers release 5.0, revision 0x41 of the block (commit
-bd67946). Release 5.0 mends two faults at the resets and is a new layout at
+847a98d). Release 5.0 mends two faults at the resets and is a new layout at
 the outline that has been frozen since run 18, with the same supply pins,
 obstructions and layers. The signal pins stay on their edges and layers, but
 every full-layer layout places them again, so take their positions from
 release 5.0's abstract. Each table names the layout that it was measured on:
-run 31, the whole ``make signoff`` of commit bd67946, is release 5.0's, runs
+run 31, the whole ``make signoff`` of commit 847a98d, is release 5.0's, runs
 25 and 26 are release 2.0's, and run 22, the whole ``make signoff`` of commit
 c2857d7, is release 1.2's. Release 1.2 added spare cell groups inside the
 block and took the low byte of ``ID``, the revision, from tie cells, so that
@@ -65,7 +65,7 @@ document gives ``CTRL.KEYSTONE_LOCK``.
      - Release 3.0's logic laid out again, so only the pin positions, views
        and chain lengths change.
    * - 0x41
-     - 5.0, bd67946
+     - 5.0, 847a98d
      - full layer
      - The relay takes ``fs_rst_n`` at the second rising edge of ``fs_clk``,
        and a write that the core has carried out as its reset asserts ends
@@ -700,7 +700,7 @@ Sign-off status
 
 The block is not signed off. This section gives the sign-off of release
 2.0's layout. Release 5.0's is run 31, the whole ``make signoff`` of commit
-bd67946 from a clean checkout with ``--record``, and the run record *Release
+847a98d from a clean checkout with ``--record``, and the run record *Release
 5.0, revision 0x41* gives it.
 
 Run 25, release 2.0's layout with its whole ``make signoff`` without

@@ -297,6 +297,26 @@ count of markers.
      - 0
      - 1.436
      - `release_4_0.rst <release_4_0.rst>`_
+   * - 30
+     - layout of the mended RTL (revision 0x41) with capture mode's reset paths timed, and the trials
+       without that bound and with ``test_mode`` as a false path, working and scratch builds
+     - 1.115
+     - 0.00
+     - 0.135
+     - none
+     - 0
+     - 1.457
+     - `release_5_0.rst <release_5_0.rst>`_
+   * - 31
+     - whole ``make signoff`` from a clean checkout of 847a98d with ``--record``, run 30's layout
+       rebuilt byte for byte; release 5.0
+     - 1.115
+     - 0.00
+     - 0.135
+     - none
+     - 0
+     - 1.457
+     - `release_5_0.rst <release_5_0.rst>`_
 
 From run 17 on, the flow extracts the routes with sign-off's cut resistances and its capacitance
 scales of 1.12 at the slow corner and 0.88 at the fast one, so its slacks read somewhat below
