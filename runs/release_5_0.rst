@@ -138,7 +138,7 @@ power``; run 30 also ran ``--only ir`` and ``--only clocks``.
      - +1.249
      - +1.249
      - +6.981
-     - +0.131
+     - +0.1312
      - 36.798 mW
      - 11.3%, 40.9%
    * - A: mended RTL, release 4.0's scripts
@@ -152,7 +152,7 @@ power``; run 30 also ran ``--only ir`` and ``--only clocks``.
      - +1.234
      - +1.234
      - +6.935
-     - +0.131
+     - +0.1305
      - 37.405 mW
      - 11.7%, 41.4%
    * - C: B with ``test_mode`` as a false path
@@ -173,21 +173,22 @@ Run 31
 ------
 
 ``HOME=EMPTY SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--record make signoff`` on a clean clone of commit
-847a98d, in a build folder that started empty, took 74 minutes and ended "every check passed or is a listed miss" (exit 0). It rebuilt the working build's ``final.def``,
-``final.v`` and ``final.gds`` byte for byte. Its sign-off run ended::
+847a98d, in a build folder that started empty, took 74 minutes and ended "every check passed or is a
+listed miss" (exit 0). It rebuilt the working build's ``final.def``, ``final.v`` and ``final.gds`` byte
+for byte. Its sign-off run ended::
 
     signoff: sign-off of sgc ended in 1947 s with SIGNOFF OPEN sgc (not signed off): 29 passed; open: drc; not applicable: lock, frozen, levels, record
 
 DRC is open on NW.b1 alone (1,792 markers, the pending tool item, tried again with this run), and the
 run renewed ``runs/signoff.csv``. Every project check passed: scan shift on the routed netlist, power,
 SRAM enables, unit clocks, gating, four-state, regions, spare clocks, the trial metal revision (0x42,
-0 router violations) and the NWell rules of ``make wells`` (passed in 1,658 s). The faults check caught all nine
-fault entries, the two new ones among them, and the rebuilt check found the committed LEF and Liberty
+0 router violations) and the NWell rules of ``make wells`` (passed in 1,658 s). The faults check caught
+all nine fault entries, the two new ones among them, and the rebuilt check found the committed LEF and Liberty
 equal to the built ones. The mutants check caught 27 of 30 and 20 of 20. Its survivors are mutants 2,
 22 and 29, the three of the run that the testbench's README describes, where the last is numbered 28
 (``s5_valid`` stuck at 0 in ``u_cgen``'s activity term); the check's draw follows the netlist, so the
-numbers moved. Coverage is 98.07% of lines and 96.58% of branches. ``make views`` of the same build then wrote and checked every view (exit 0): the models are within 0.29% of flat timing on 84
-figures, every mode's constraints read back sign-off's WNS and TNS within 2%, and the LEF and Liberty
+numbers moved. Coverage is 98.07% of lines and 96.58% of branches. ``make views`` of the same build
+then wrote and checked every view (exit 0): the models are within 0.29% of flat timing on 84 figures, every mode's constraints read back sign-off's WNS and TNS within 2%, and the LEF and Liberty
 equal the committed ones.
 
 Two earlier attempts at this run are not counted. The first, on commit 9d458b0, failed the four-state
