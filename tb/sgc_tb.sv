@@ -1505,13 +1505,9 @@ module sgc_tb;
           bit run;
           wait_video(offset, 44);
           read_expect(REG_FRAME_COUNT, 1, '1, $sformatf(" in frame %0d, the first after a core reset", offset));
-          read_value(REG_MATCH + 12'h004, high);
-          run = high != 0;
+          read_frame_run(offset, run, high);
           $display("%t core reset %0d core clocks into a CTRL write that sets RUN: %s, next frame %s, MATCH[0] high word %h",
                    $realtime, offset - 1, error[offset - 1] ? "ERROR" : "OKAY", run ? "runs" : "in hold", high);
-          check(!run || (high[30:24] == 0 && high[11:0] == 12'(2 * 4 + 4 - raster_h / 2)),
-                $sformatf("frame %0d: MATCH[0] high word %h is neither 0 (hold) nor band 0, stripe 0 at y %0d (run)",
-                          offset, high, 2 * 4 + 4 - raster_h / 2));
           check(run != error[offset - 1],
                 $sformatf("core reset %0d core clocks into a CTRL write that ended with %s: the next frame %s",
                           offset - 1, error[offset - 1] ? "ERROR" : "OKAY", run ? "runs" : "is in hold"));
@@ -1636,6 +1632,15 @@ module sgc_tb;
     check(taken || !acknowledged, $sformatf("parameters%s: the acknowledged set was not taken", what));
   endtask
 
+  // Tell a run frame from a hold frame by MATCH[0], which reads 0 in hold and holds band 0, stripe 0 in a run
+  task automatic read_frame_run(int frame, output bit run, output logic [31:0] high);
+    read_value(REG_MATCH + 12'h004, high);
+    run = high != 0;
+    check(!run || (high[30:24] == 0 && high[11:0] == 12'(2 * 4 + 4 - raster_h / 2)),
+          $sformatf("frame %0d: MATCH[0] high word %h is neither 0 (hold) nor band 0, stripe 0 at y %0d (run)", frame,
+                    high, 2 * 4 + 4 - raster_h / 2));
+  endtask
+
   // Cut a CTRL write that sets RUN late in a frame and hold the AHB reset past the next frame's events
   task automatic control_cut(int offset, int frame);
     wait_video(frame, raster_h + vblank_lines - 2);
@@ -1653,14 +1658,10 @@ module sgc_tb;
     wait_video(frame, 44);
     read_expect(REG_FRAME_COUNT, frame + 1, '1, $sformatf(" in frame %0d, whose vid_in_sof came during an AHB reset",
                                                           frame));
-    read_value(REG_MATCH + 12'h004, high);
-    run = high != 0;
+    read_frame_run(frame, run, high);
     mode = run ? "run" : "hold";
     $display("%t frame %0d: %s after the CTRL write cut %0d cycles into its wait, MATCH[0] high word %h", $realtime,
              frame, mode, offset, high);
-    check(!run || (high[30:24] == 0 && high[11:0] == 12'(2 * 4 + 4 - raster_h / 2)),
-          $sformatf("frame %0d: MATCH[0] high word %h is neither 0 (hold) nor band 0, stripe 0 at y %0d (run)", frame,
-                    high, 2 * 4 + 4 - raster_h / 2));
     check(run || offset < write_waits - 2,
           $sformatf("frame %0d: the CTRL write acknowledged before the AHB reset (offset %0d) did not set RUN",
                     frame, offset));
