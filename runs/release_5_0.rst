@@ -68,7 +68,7 @@ Tests
 
    * - Fault
      - Test
-     - Release 4.0's RTL
+     - Release 4.0's RTL (commit ea1ad9f) with the testbench of commit 1cf24a0
    * - write loaded as the core reset asserts
      - the ``reset_core`` run sweeps a core reset over 0 to 29 core clocks of a ``FRAME_SIZE`` write
        (192 × 48 to 160 × 40) and over 0 to 15 core clocks of a ``CTRL`` write from 0x100 to 0x101, and
@@ -110,7 +110,8 @@ sweep adds about 5 s.
 Layout
 ------
 
-The new netlist gave a new placement. On it, capture mode's reset paths failed at sign-off by 0.538 ns
+The new netlist gave a new placement (trial A below). On it, capture mode's reset paths failed at
+sign-off by 0.538 ns
 (``core_rst_n`` through the bypass of ``u_clkrst.u_core_reset``, the core reset tree and the logic that
 samples the reset as data, into ``u_match.u_select.band_bytes``): 3.7 ns of buffers from the west pin
 to the synchronizer, then a ``nand2`` and an ``inv_2`` driving 139 and 250 fF. No layout stage timed
@@ -121,7 +122,12 @@ pins to the 10 ns that capture mode allows. Repair then took the port wire to 1.
 mode's reset paths 3.9 ns inside their bound.
 
 Each trial is ``make gds`` in a scratch or working build, ``signoff run --only slack`` and ``make
-power``; run 30 also ran ``--only ir`` and ``--only clocks``.
+power``; run 30 also ran ``--only ir`` and ``--only clocks`` on trial B. Trial A is the layout of the
+sources of commit 1cf24a0 (the mended RTL with release 4.0's layout scripts) in the working build.
+Trial B is the layout of commit bfef189's sources in a scratch build, which run 31 rebuilt byte for
+byte from commit 847a98d, so its figures are run 31's. Trial C is B with ``constraints/flow.sdc``
+changed in the scratch build alone (``test_mode`` a false path in place of its 8 ns bound), never
+committed.
 
 .. list-table:: Trials of run 30; sign-off's slack in ns at the slow corner unless named
    :header-rows: 1
@@ -134,7 +140,7 @@ power``; run 30 also ran ``--only ir`` and ``--only clocks``.
      - Hold, fast
      - Full load
      - Idle, hold
-   * - Release 4.0 (run 29)
+   * - Release 4.0 (run 29, commit e773cfd)
      - +1.249
      - +1.249
      - +6.981
@@ -251,18 +257,21 @@ changed in the RTL.
 
 Full-load power (37.405 mW, 1.6% above release 4.0's), the idle and hold ratios (11.7% and 41.4%) and
 the port skew at ``core_clk`` (0.338 ns at the slow corner) are worse than release 4.0's and release
-2.0's, within their limits (15%, 70% and 0.5 ns). Per-cell power against release 4.0's layout,
-rebuilt from commit ea1ad9f in a scratch build, puts 0.30 mW of the rise in clock buffers (1,940
+2.0's, within their limits (15%, 70% and 0.5 ns). Per-cell power of trial B's layout (run 31's)
+against release 4.0's layout, rebuilt from commit ea1ad9f in a scratch build, each with ``make
+power``'s workload, puts 0.30 mW of the rise in clock buffers (1,940
 against 1,909) and 0.21 mW in repair buffers (14,033 against 13,512). Trial A, without the capture
-bound, had 2,540 fewer repair buffers. The relay draws 2.996 mW in idle against 2.848 mW, 0.065 mW of
+bound, had 2,540 fewer repair buffers. The relay draws 2.996 mW in idle in run 31 against 2.848 mW in
+that rebuild, 0.065 mW of
 it in its clock tree and 0.114 mW in its repeaters. Trial C met release 4.0's full-load power and hold
-ratio but lost 0.24 ns of setup. The port skew's register is ``u_vin.frame_start``, an input port
+ratio but lost 0.24 ns of setup. The port skew's register in run 31 is ``u_vin.frame_start``, an input port
 register of the video input, whose gated tree arrives 0.338 ns before the mean of ``core_clk``; the
 layout moves chain ends that stand off the mean but has no such step for the other port registers, and
 none was tried.
 
-The routed utilization of channels B and C is 61.0% and 62.2% (``make regions``), against release
-2.0's 58.5% and release 4.0's 60.2% and 61.8% (read again from its rebuilt layout). The 60% limit
+The routed utilization of channels B and C is 61.0% and 62.2% in run 31 (``make regions``), against
+release 2.0's 58.5% (run 26, commit 454e45f) and release 4.0's 60.2% and 61.8% (its layout rebuilt
+from commit ea1ad9f, byte for byte run 29's). The 60% limit
 applies at placement, where they read 56.2% and 56.3%. Where the added cells stand was not read.
 
 Not run: the estimator's formal proof against revision 0x02 (left undecided since release 2.0), the
