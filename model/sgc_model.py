@@ -698,14 +698,29 @@ def engine_reads_per_bank(length, passes):
     return min(reads, (2 * reads + 2) // 3 + 1)
 
 
-def refused_clocks(width, height, line_period, first, length, engines, searches=(), extra=0):
+def video_accesses_per_line(width):
+    """Strip accesses of the video side to both banks in one active line, as the specification bounds them:
+    W/4 line-buffer accesses and both strip writes of every strip word."""
+    words = (width // 2) // 8
+    return width // 4 + 2 * words
+
+
+def engine_reads_in(length, passes):
+    """Most reads of one engine to both banks in length clocks, as the specification bounds them."""
+    return min(engine_reads(passes), length // 8 + 7)
+
+
+def refused_clocks(width, height, line_period, first, length, engines, searches=(), extra=0, stated=False,
+                   selections=()):
     """Largest number of refused clocks in a window of length clocks of work from clock first.
 
     A refused clock needs another access to the bank asked for: a video-side access to it in an active line
     that the window touches, an engine read to it of a search (start, end, passes) that the window meets, or
-    one of extra other accesses. Each refusal lengthens the window.
+    one of extra other accesses. Each refusal lengthens the window. The count is per bank, or with stated
+    over both banks as the specification bounds it, where every selection (earliest first clock, accesses)
+    that can have begun within the window adds its accesses, at most one a clock of the overlap.
     """
-    per_line = video_accesses_per_bank(width)
+    per_line = video_accesses_per_line(width) if stated else video_accesses_per_bank(width)
     refused = 0
     while True:
         last = first + length + refused - 1
@@ -714,7 +729,12 @@ def refused_clocks(width, height, line_period, first, length, engines, searches=
         for start, end, passes in searches:
             overlap = min(end, last) - max(start, first) + 1
             if overlap > 0:
-                bound += min(overlap, engines * engine_reads_per_bank(overlap, passes))
+                reads = engine_reads_in(overlap, passes) if stated else engine_reads_per_bank(overlap, passes)
+                bound += min(overlap, engines * reads)
+        for earliest, accesses in selections:
+            overlap = last - max(earliest, first) + 1
+            if overlap > 0:
+                bound += min(overlap, accesses)
         if bound <= refused:
             return refused
         refused = bound
@@ -747,14 +767,17 @@ def centre_clocks(engines):
     return 29 + 77 * engines
 
 
-def search_queue(bands, width, height, line_period, vertical_blanking, passes, engines, slow):
+def search_queue(bands, width, height, line_period, vertical_blanking, passes, engines, slow, stated=False):
     """Band start and last-write clocks from the registered vid_in_sof (clock 0), by the matcher's rules.
 
     The fast bound takes no refused clock in the selection and the centres and the shortest drain of a missed
     selection. The slow bound takes every video-side access of the active lines that they touch, every engine
     access of the searches that they meet, for the centres every access of the selector, and the longest
-    drain. No engine is taken to overrun its allowance.
+    drain. No engine is taken to overrun its allowance. The slow bound counts the accesses to one bank; with
+    stated it counts them over both banks, as the specification bounds v_s and v_c, and gives the centres
+    the accesses of every later selection that can have begun in their clocks.
     """
+    slow = slow or stated
     half_height = height // 2
     words = (width // 2) // 8
     allowance = allowance_clocks(passes, engines)
@@ -788,7 +811,7 @@ def search_queue(bands, width, height, line_period, vertical_blanking, passes, e
         refused = 0
         if slow:
             refused = refused_clocks(width, height, line_period, chain_first, chain_work + selection, engines,
-                                     searches)
+                                     searches, stated=stated)
         stripes_last = chain_first + chain_work + stripes + refused - 1
         selection_last = chain_first + chain_work + selection + refused - 1
         chain_work += selection
@@ -800,14 +823,20 @@ def search_queue(bands, width, height, line_period, vertical_blanking, passes, e
                 chain_first, chain_work = stopped + 1, missed_selection_clocks(engines, words)
                 refused = 0
                 if slow:
-                    refused = refused_clocks(width, height, line_period, chain_first, chain_work, engines, searches)
+                    refused = refused_clocks(width, height, line_period, chain_first, chain_work, engines, searches,
+                                             stated=stated)
                 selection_last = stopped + chain_work + refused
 
         # centres
         centre_first = max(selection_last, generator_start,
                            previous_start if previous_start is not None else 0) + 2
         centres = centre_clocks(engines)
-        if slow:
+        if stated:
+            later = [((2 * later_entry["row"] + 8) * line_period + 1, selector_accesses)
+                     for later_entry in bands if later_entry["band"] > band]
+            centres += refused_clocks(width, height, line_period, centre_first, centres, engines, searches,
+                                      stated=True, selections=later)
+        elif slow:
             centres += refused_clocks(width, height, line_period, centre_first, centres, engines, searches,
                                       2 * selector_accesses)
 
@@ -1135,7 +1164,10 @@ class Block:
                                   f"in clocks {earliest} to {latest}")
 
 # raster minimums
-def _uniform_bands(height, shift, engines=N_ENGINES):
+def _uniform_bands(height, shift, engines=N_ENGINES, spread=0):
+    """Bands with a patch in every stripe and the same predicted shift (in half-resolution rows). spread lowers
+    the lowest centre of each band below the highest by up to that many rows, but not below the centre of the
+    largest shift, 4 rows."""
     half_height = height // 2
     bands = []
     for band, row in enumerate(candidate_rows(height)):
@@ -1145,7 +1177,8 @@ def _uniform_bands(height, shift, engines=N_ENGINES):
             patch = Patch(band, stripe)
             patch.selected = True
             patches.append(patch)
-        bands.append(dict(band=band, row=row, highest=centre, lowest=centre, patches=patches))
+        lowest = max(centre - spread, min(max(row - 4, 4), half_height - 8))
+        bands.append(dict(band=band, row=row, highest=centre, lowest=lowest, patches=patches))
     return bands
 
 
