@@ -311,12 +311,19 @@ matcher's search queue. In hold, where the matcher is stopped, the video path
 alone sets the bound, and the line period may be as short as W/2 + 13 clocks
 (specification, section *Video path*, subsection *Minimum horizontal
 blanking*). The output latency sets 17 blanking lines, and the
-searches and the estimator's fit can set more. The table gives the limits for
+searches and the estimator's fit can set more. The tables give the limits for
 the rasters in use. They are derived in the specification, section *Raster
 minimums*, from the section *Matcher*, subsection *Raster minimums of the
-matcher*. Every band of a search takes a fixed number of clocks, so whether a
-raster meets them depends only on the raster, ``N_ENGINES``, ``CTRL.PASSES``
-and the search centres, never on the traffic inside the block.
+matcher*. Every band of a search takes a fixed number of clocks, and the
+limits take the clocks that the patch selection and the search centres lose to
+other strip accesses at their bound, so each band is taken to start at the
+latest clock that the raster allows. Whether a raster meets the limits
+therefore depends only on the raster, ``N_ENGINES``, ``CTRL.PASSES`` and the
+search centres, never on the traffic inside the block. For another raster the
+rule is the same: with every selection and centre computation at its bound and
+a patch in every stripe, no band may overrun or miss its selection, and the
+last band and the fit must end as the specification's section *Raster
+minimums* sets out.
 
 .. list-table::
    :header-rows: 1
@@ -326,49 +333,108 @@ and the search centres, never on the traffic inside the block.
      - Line period, at least
      - Vertical blanking, at least
      - In use
-   * - 1920 × 1080, 1 to 4 passes, 4 to 12 engines, but for the next row
+   * - 1920 × 1080, 1 to 4 passes, 4 engines
      - 976 clocks
      - 17 lines
      - about 1,333 clocks, 45 lines
-   * - 1920 × 1080, 4 passes, 12 engines
-     - 1,001 clocks (976 with equal search centres in a band)
+   * - 1920 × 1080, 1 to 4 passes, 5 to 12 engines
+     - 976 to 1,141 clocks (next table)
      - 17 lines
      -
    * - 192 × 48, 1 pass, 4 engines
-     - 313 clocks (209 with equal search centres in a band)
-     - 17 lines
+     - 381 clocks (265 with equal search centres in a band)
+     - 25 lines at 265 clocks, 20 at 288, 17 from 300
      - 288 clocks, 17 lines
    * - 192 × 48, 1 pass, 8 engines
-     - 358 clocks (239)
-     - 18 lines at 288 clocks
+     - 588 clocks (406)
+     - 17 lines
      -
    * - 192 × 48, 1 pass, 12 engines
-     - 414 clocks (276)
-     - 24 lines at 288 clocks
+     - 770 clocks (522)
+     - 18 lines at 522 and 523 clocks, 17 from 524
      -
    * - 192 × 48, 2 passes, 4 engines
-     - 578 clocks (385)
-     - 17 lines at 578 clocks, 20 at 385
+     - 620 clocks (384)
+     - 20 lines at 384 clocks, 17 from 400
      - a line period of its own
+
+.. list-table:: Line period at 1920 × 1080, in clocks
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Engines
+     - 1 pass
+     - 2 passes
+     - 3 passes
+     - 4 passes
+   * - 4
+     - 976
+     - 976
+     - 976
+     - 976
+   * - 5
+     - 976
+     - 976
+     - 976
+     - 991
+   * - 6
+     - 976
+     - 976
+     - 981
+     - 981
+   * - 7
+     - 976
+     - 979
+     - 991
+     - 991
+   * - 8
+     - 976
+     - 994
+     - 1,001
+     - 1,001
+   * - 9
+     - 976
+     - 1,010
+     - 1,043
+     - 1,077
+   * - 10
+     - 989
+     - 1,023
+     - 1,062
+     - 1,098
+   * - 11
+     - 1,002
+     - 1,037
+     - 1,080
+     - 1,120
+   * - 12
+     - 1,014
+     - 1,050
+     - 1,097
+     - 1,141
 
 The shipped block has four engines. The line period may vary from line to
 line, and every line period must meet these limits. The 1920 × 1080 rows hold
-for any disparity within the search range. The 192 × 48 rows hold at zero
-vertical disparity only, because a vertical offset moves every ready line and
-deadline of the search queue with it. Over the whole search range, with equal
-centres in each band, that raster needs up to 344 clocks a line and 34 blanking
-lines at 288 clocks with four engines, 393 clocks and 38 lines with eight, and
-451 clocks and 44 lines with twelve. At 288 clocks the 192 × 48 raster meets
-the queue limit only with equal search centres in each band. The largest
-spread of centres needs a roll near its register limit on that raster, and
-its bands 2 and 3 then overrun. The figures take the clocks that the patch
-selection and the search centres lose to other strip accesses to stay as
-small as in simulation. Their bound is larger, and where it binds, which can
-happen on the 192 × 48 raster with eight or twelve engines, a band's start
-and write clocks are free within it (specification, section *Matcher*,
-subsection *Stripes and patch selection*).
+for any disparity within the search range and any spread of centres. The
+192 × 48 rows hold at zero vertical disparity only, because a vertical offset
+moves every ready line and deadline of the search queue with it. Over the whole
+search range, with the same predicted shift and equal centres in every band,
+that raster needs 393 clocks a line and 21 blanking lines there with four
+engines, 630 clocks and 21 lines with eight, and 827 clocks and 22 lines with
+twelve. The largest spread of centres, which sets the first line period of
+each 192 × 48 row, needs a roll near its register limit on that raster.
 
-A raster below these limits costs matches and not video:
+The testbench runs the 192 × 48 raster at 288 clocks a line with 17 blanking
+lines. That meets the line period with equal centres and four engines, but
+lies 3 lines below the blanking limit: with the selections and centres at
+their bounds, a frame's fit could end after the generator frame start. In the
+testbench's frames it does not: the workload run checks that
+``STATUS.FIT_LATE`` stays clear in every frame. The reference model, from
+which the testbench's cases come, decides the timing of each frame with a
+count of refused clocks for one bank, which is tighter than the bound and not
+proven.
+
+A raster below these limits can cost matches, never video:
 
 * A band that cannot be searched in time is written with invalid matches, and
   ``STATUS.SEARCH_OVERRUN`` is set. So is a band whose patch selection has

@@ -609,21 +609,29 @@ for P passes and N engines. Of the constant, 64 clocks cover the re-read of
 row offset *d*\* − 1 that the sub-row fit at the minimum's column needs. The
 band's writes follow the end of its allowance at fixed clocks, and bands that
 queue start S clocks apart, S = A + 5 + 8 × N for N ≤ 8 and A + 5 + 11 × N
-above. Because the allowance is fixed, ``search_done`` and every overrun
-follow from the raster and the search centres alone, and not from the waits of
-the strip arbiter. Bands *a* to *b* run one after another, so for every run of
-bands in which band *b* has a line deadline
+above. Because the allowance is fixed, the engines' waits in the strip arbiter
+move no band. The patch selection and the centre arithmetic lose clocks to
+other strip accesses within the bounds on v\ :sub:`s` and v\ :sub:`c`, and
+the limits take both at those bounds, so that every band starts at the latest
+clock that they allow. Whether a raster meets the limits therefore follows
+from the raster and the search centres alone. Where the centres set no start,
+bands *a* to *b* run one after another, so for every run of bands in which band
+*b* has a line deadline
 
    (*b* − *a* + 1) × S ≤ (D\ :sub:`b` − n\ :sub:`a`) × Lp
 
 where n\ :sub:`a` is the ready line of band *a* and D\ :sub:`b` the deadline
 line of band *b*. A band has at least 5 lines from its ready line to its
-deadline, and 11 when all its centres are equal. On the 192 × 48 raster the
-binding run is bands 2 and 3 at the largest spread of centres, which gives
-Lp ≥ 2S/7, and bands 0 to 3 with equal centres, which gives Lp ≥ 4S/21. At
-1080p the bands are 132 lines apart and never queue, so a single band binds,
-S ≤ 5 × Lp, and W/2 + 16 = 976 clocks is enough except with twelve engines and
-four passes, where the largest spread needs 1,001.
+deadline, and 11 when all its centres are equal. On the 192 × 48 raster this
+queue rule alone gives Lp ≥ 2S/7 at the largest spread of centres and
+Lp ≥ 4S/21 with equal centres, but at their bounds the centres can set the
+starts, and the limits that result are those of the section *Matcher*,
+subsection *Raster minimums of the matcher*. At 1080p the bands are 132 lines apart and never queue. There
+the bound binds on a band whose lowest centre lies 4 rows above its candidate
+row, whose selection, centres and allowance must fit in the 11 lines from the
+start of its selection to its deadline. W/2 + 16 = 976 clocks is enough with
+four engines at every pass count, and more engines and passes need up to
+1,141 clocks.
 
 The vertical blanking V, in lines, has three lower bounds:
 
@@ -631,7 +639,7 @@ The vertical blanking V, in lines, has three lower bounds:
   of the same frame, so V ≥ 17.
 * Searches. The last band must end before the next ``vid_in_sof``, or the
   frame is partial and its fit is skipped. With T\ :sub:`tail` the time from
-  the start of line H to ``search_done``, V × Lp ≥ T\ :sub:`tail`.
+  the start of line H to ``search_done``, V × Lp > T\ :sub:`tail`.
 * Fit. The fit takes 6,635 clocks after ``search_done`` whatever the list
   holds, and the limits take T\ :sub:`fit` = 6,700 to keep a margin. It must
   end by the generator frame start, which lies 16 lines plus W/2 clocks into
@@ -639,74 +647,79 @@ The vertical blanking V, in lines, has three lower bounds:
 
 On the 192 × 48 raster at zero disparity the bands become ready at lines 24,
 28, 32, 34, 38, 40, 44 and 48, and the queue follows from the matcher's rules.
-The table gives the bounds at one pass and 288 clocks a line. The allowance,
-band period and line periods are those of the matcher's tables in *Search* and
-*Raster minimums of the matcher*.
+The table gives the bounds with equal centres and with the selections and
+centres at their bounds, at the smallest line period that meets the queue and,
+for four engines, at the testbench's 288 clocks. The allowance, band period
+and line periods are those of the matcher's tables in *Search* and *Raster
+minimums of the matcher*.
 
-.. list-table:: Bounds on the 192 × 48 raster, one pass, Lp = 288
+.. list-table:: Bounds on the 192 × 48 raster, equal centres at zero disparity
    :header-rows: 1
-   :widths: 10 9 9 13 13 11 11 11 13
+   :widths: 10 9 9 9 9 12 13 13 13
 
    * - Engines
+     - Passes
+     - Lp
      - A
      - S
-     - Lp, largest spread
-     - Lp, equal centres
      - T\ :sub:`tail`
      - V for searches
      - V for the fit
      - V at least
    * - 4
+     - 1
+     - 265
      - 1,056
      - 1,093
-     - 313
-     - 209
-     - 1,949
-     - 7
-     - 14
-     - 17
+     - 4,115
+     - 16
+     - 25
+     - 25
+   * - 4
+     - 1
+     - 288
+     - 1,056
+     - 1,093
+     - 3,553
+     - 13
+     - 20
+     - 20
    * - 8
+     - 1
+     - 406
      - 1,184
      - 1,253
-     - 358
-     - 239
-     - 3,111
-     - 11
-     - 18
-     - 18
+     - 6,425
+     - 16
+     - 17
+     - 17
    * - 12
+     - 1
+     - 522
      - 1,312
      - 1,449
-     - 414
-     - 276
-     - 4,679
-     - 17
-     - 24
-     - 24
+     - 8,930
+     - 18
+     - 14
+     - 18
+   * - 4
+     - 2
+     - 384
+     - 1,984
+     - 2,021
+     - 6,951
+     - 19
+     - 20
+     - 20
 
-The minimum vertical blanking at 288 clocks is therefore 17 lines with four
-engines, where the output binds, 18 with eight and 24 with twelve, where the
-fit binds. With the fit's exact 6,635 clocks twelve engines would need 23
-lines, with 14 clocks to spare. At 288 clocks every engine count meets the
-queue only with equal centres in each band. The largest spread needs a roll
-near its register limit on this raster, and bands 2 and 3 then overrun.
-
-At two passes and four engines A is 1,984 and S is 2,021, so Lp must be at
-least 578 at the largest spread and 385 with equal centres. At 385 clocks
-``search_done`` comes 6,927 clocks after the start of line 48 and the fit
-needs 20 blanking lines. At 578 clocks the output's 17 lines bind. At 1080p
-with four passes band 7 ends within the frame, T\ :sub:`tail` is 0, and
-neither the searches nor the fit need blanking.
-
-These bounds take the patch selection and the centre arithmetic of a band to
-end within the band period before it. That holds for the refused strip
-accesses seen in simulation (section *Matcher*, subsections *Stripes and
-patch selection* and *Search centre*). With the bounds on v\ :sub:`s` and
-v\ :sub:`c` that the same subsections derive, the reference model still gives
-976 clocks a line at 1080p for every engine and pass count at uniform
-predicted shifts of −10 to 4 rows, and 207 clocks with four engines on the
-192 × 48 raster with equal centres, but 309 with eight engines and 415 with
-twelve.
+At 288 clocks four engines therefore need 20 blanking lines, where the fit
+binds, and eight and twelve engines do not meet the queue. The output's 17
+lines bind from 300 clocks with four engines and one pass, from 406 with
+eight, from 524 with twelve and from 400 with four engines and two passes. At
+the largest spread of centres each of them needs 17 lines at its line period.
+At 1080p every band ends within the frame at the limits, at every engine and
+pass count, so T\ :sub:`tail` is 0 and neither the searches nor the fit need
+blanking.
 
 Loop response
 =============

@@ -198,11 +198,10 @@ bands that search in its clocks. An engine has one read in flight at a time
 and holds two words ahead of the sample it streams, so it makes at most
 L/8 + 7 reads in L clocks and 4 + 108 × P + 8 in a band. Engine reads can
 refuse no more clocks than their band searches, so with eight engines or
-more a selection can wait for the whole search of a band. Where the start
-or write clocks of a band depend on v\ :sub:`s` or v\ :sub:`c`, they are
-free within these bounds. In simulation v\ :sub:`s` reached 68 a band on the
-test raster with four engines, 632 with twelve, and 607 at 1920 × 32 with
-four engines, where the selections of five bands run beside three searches.
+more a selection can wait for the whole search of a band. A band's start and
+write clocks that depend on v\ :sub:`s` or v\ :sub:`c` vary within these
+bounds, and the raster limits take both at their bounds (see *Raster
+minimums of the matcher*).
 
 The right rows hold row r\ :sub:`b` only until row r\ :sub:`b` + 8
 replaces it, from the registered ``vid_in_sol`` of input line
@@ -238,11 +237,11 @@ is refused because a video-side access, an engine or the selector holds its
 bank. v\ :sub:`c` has the bound of v\ :sub:`s` plus every selector access
 in the same clocks, at most 4 × Nw + 8 × N + 2 for each selection that they
 meet. That is 337 + v\ :sub:`c` with four engines and 953 + v\ :sub:`c`
-with twelve. On the test raster v\ :sub:`c` reached 25 with four engines and
-440 with twelve, so there the centres end before the previous band does
-(band period S, see *Search*). At 1920 × 32 with four engines it reached
-860, and the centres of band 2 then set its start. For band 0, and for a band that becomes
-ready as soon as its selection ends (s = 4), this time adds to the start.
+with twelve. For band 0, and for a band that becomes ready as soon as its
+selection ends (s = 4), this time adds to the start. Elsewhere it sets the
+start wherever it outlasts the band before it and the band's ready line,
+which at its bound happens on the test raster (see *Raster minimums of the
+matcher*).
 
 With *w*\* the patch word, the patch centre in full-resolution centred
 coordinates is
@@ -389,9 +388,7 @@ written late (see *Match word*), and the band gives the ``overrun`` pulse
 after its last write, so ``STATUS.SEARCH_OVERRUN`` reports it. Of the
 constant, 64 clocks cover the streaming of the re-read of row offset
 *d*\* − 1, and its refill and waits come out of the margin that the other
-terms leave. The constant is held this low so that the test raster's
-288-clock line still meets the equal-centre case with twelve engines (see
-*Raster minimums of the matcher*), which allows A up to 1,375 there.
+terms leave.
 
 The longest searches measured lie at least 72 clocks below A. They include
 full width at the shortest line period of 976 clocks, where the video side
@@ -769,9 +766,25 @@ after the generator frame start at line 16.
 Raster minimums of the matcher
 ------------------------------
 
-With Lp the line period in clocks and S the band period (see *Search*), no
-band overruns when, for every run of bands *a* to
-*b* in which band *b* has a line deadline (c\ :sub:`lo` + 13 ≤ Hh − 1),
+A band starts at the latest of its ready line, the end of the band before it
+and the end of its centres (see *Search queue*), and its selection and centres
+end later the more of their strip accesses are refused. The raster limits take
+v\ :sub:`s` and v\ :sub:`c` at their bounds (see *Stripes and patch
+selection* and *Search centre*): every selection and every centre computation
+is taken to lose every clock that the bounds allow, so each band starts at the
+latest clock that the raster and its search centres allow. A raster meets the
+limits when, so taken, no selection is missed and every band's allowance ends
+before its deadline, and when it has the vertical blanking below. Lp must also
+be at least W/2 + 16. The reference model evaluates these rules band by band,
+for given predicted shifts and spreads of centres, with a patch in every stripe,
+which makes every selection its longest. ``python3 model/raster_limits.py``
+prints the figures of this subsection, of the section *Raster minimums* and of
+*Ouarzazate-SGC interface*, section *Raster limits*.
+
+When no centres set a start, the queue alone gives the first condition. With
+Lp the line period in clocks and S the band period (see *Search*), no band
+overruns when, for every run of bands *a* to *b* in which band *b* has a line
+deadline (c\ :sub:`lo` + 13 ≤ Hh − 1),
 
    (*b* − *a* + 1) × S ≤ (D\ :sub:`b` − n\ :sub:`a`) × Lp
 
@@ -779,138 +792,162 @@ because bands *a* to *b* cannot start before line n\ :sub:`a` and run one
 after another. D\ :sub:`b` − n\ :sub:`b` is 11 lines when the centres of
 band *b* are equal and 5 at the largest spread. Bands with the frame-start
 deadline must end before the next input frame start, which the vertical
-blanking below covers. Lp must also be at least W/2 + 16.
+blanking below covers.
 
-No selection is missed when, for every run of bands *a* to *b* in which band
-*b* has a bound (r\ :sub:`b` + 8 ≤ Hh − 1),
+The selections give the second condition, with T\ :sub:`sel` at its bound. No
+selection is missed when, for every run of bands *a* to *b* in which band *b*
+has a bound (r\ :sub:`b` + 8 ≤ Hh − 1),
 
    T\ :sub:`sel`\ (*a*) + … + T\ :sub:`sel`\ (*b*) ≤ (2 × (r\ :sub:`b` − r\ :sub:`a`) + 9) × Lp
 
 because the first of them cannot start before line 2\ r\ :sub:`a` + 8. A
-band on its own has 9 line periods. At 1080p a selection takes at most
-T\ :sub:`sel` = 963 + v\ :sub:`s` clocks (twelve engines), and no search
-runs in its clocks, because the bands are 132 lines apart. On the test raster
-the selections start 2 to 4 lines apart and took at most 250 clocks with four
-engines and 1,055 with twelve in simulation, well within their 9 lines. The
-condition binds only on short rasters where several bands share a candidate
-row, such as 64 × 26 at 61 clocks a line, where bands 0 to 3 all start at
-line 16 and band 3 is missed.
+band on its own has 9 line periods. The condition binds only on short rasters
+where several bands share a candidate row, such as 64 × 26 at 61 clocks a
+line, where bands 0 to 3 all start at line 16 and band 3 is missed.
 
-On the 192 × 48 raster at zero disparity the ready lines are 24, 28, 32, 34,
-38, 40, 44 and 48 and the deadlines of bands 0 to 3 are lines 35, 39, 43 and
-45. Bands 4 to 7 (c ≥ 11) have the frame-start deadline. The binding run is
-bands 2 and 3, which gives Lp ≥ 2 × S / 7. With equal centres the binding
-run is bands 0 to 3, which gives Lp ≥ 4 × S / 21.
+At 1080p the bands are 132 lines apart, so no queue forms and no search runs
+beside a selection. A selection takes at most T\ :sub:`sel` = 963 +
+v\ :sub:`s` clocks (twelve engines), with v\ :sub:`s` at most 720 a line, so
+at 976 clocks a line it ends within 4 of its 9 lines. The bounds bind on a band
+whose lowest centre lies 4 rows above its candidate row (s = 4). Its deadline
+comes 11 lines after the line in which its selection starts, and its
+selection, its centres and its allowance must fit in them. With four
+engines 976 clocks a line is enough at every pass count. More engines and
+passes need up to 1,141 clocks (*Ouarzazate-SGC interface*, section *Raster
+limits*).
 
-.. list-table:: Line period needed on the 192 × 48 raster
+On the 192 × 48 raster at zero disparity and with equal centres, the ready
+lines are 24, 28, 32, 34, 38, 40, 44 and 48 and the deadlines of bands 0 to 3
+are lines 35, 39, 43 and 45. Bands 4 to 7 (c ≥ 11) have the frame-start
+deadline. For the queue alone the binding run is bands 2 and 3 at the largest
+spread, which gives Lp ≥ 2 × S / 7, and bands 0 to 3 with equal centres, which
+gives Lp ≥ 4 × S / 21. At their bounds the centres can bind instead: the centres
+of band *b* start only when band *b* − 1 does, and they meet its search, the
+later selections and the video lines. The table gives the line periods with the
+selections and centres at their bounds.
+
+.. list-table:: Line period needed on the 192 × 48 raster at zero disparity
    :header-rows: 1
    :widths: 16 12 14 24 24
 
    * - Engines
      - Passes
      - S (clocks)
-     - Largest spread (2S/7)
-     - Equal centres (4S/21)
+     - Largest spread
+     - Equal centres
    * - 4
      - 1
      - 1,093
-     - 313
-     - 209
+     - 381
+     - 265
    * - 8
      - 1
      - 1,253
-     - 358
-     - 239
+     - 588
+     - 406
    * - 12
      - 1
      - 1,449
-     - 414
-     - 276
+     - 770
+     - 522
    * - 4
      - 2
      - 2,021
-     - 578
-     - 385
+     - 620
+     - 384
 
-The testbench's 288 clocks meet the equal-centre case at every engine count.
-The largest spread needs a roll near the register limit on this raster, and
-its bands 2 and 3 overrun at 288 clocks. A case with two or more passes needs
-its own, longer line period. The table shows the queue at 288 clocks, four
-engines, one pass and zero disparity.
+The testbench's 288 clocks meet the equal-centre case with four engines. A
+case with more engines or passes needs its own, longer line period. The next
+table shows the queue at 288 clocks, four engines, one pass and zero
+disparity, with no refused clock in the selections and centres, and with both
+at their bounds.
 
 .. list-table:: Search queue on the 192 × 48 raster at 288 clocks, four engines, one pass
    :header-rows: 1
-   :widths: 10 14 18 18 18 22
+   :widths: 9 9 13 16 16 19 18
 
    * - Band
      - r\ :sub:`b`
      - Ready (line)
      - Start (clock)
      - Last write (clock)
+     - Start at the bounds (clock)
      - Deadline (line)
    * - 0
      - 4
      - 24
      - 6,913
      - 8,003
+     - 6,913
      - 35
    * - 1
      - 6
      - 28
      - 8,065
      - 9,155
+     - 8,258
      - 39
    * - 2
      - 8
      - 32
      - 9,217
      - 10,307
+     - 9,757
      - 43
    * - 3
      - 9
      - 34
      - 10,310
      - 11,400
+     - 11,328
      - 45
    * - 4
      - 11
      - 38
      - 11,403
      - 12,493
+     - 12,827
      - next frame start
    * - 5
      - 12
      - 40
      - 12,496
      - 13,586
+     - 14,100
      - next frame start
    * - 6
      - 14
      - 44
      - 13,589
      - 14,679
+     - 15,193
      - next frame start
    * - 7
      - 16
      - 48
      - 14,682
      - 15,772
+     - 16,286
      - next frame start
 
 Clocks count from the input frame start, whose registered ``vid_in_sof`` is
-clock 0. They follow from the rules above and agree with a simulation of
-four engines on a textured scene. ``search_done`` follows in the clock after
-the last write of band 7, 1,949 clocks (6.8 lines) after the start of line
-48. On such a small raster a large offset pushes many centres onto the frame
-clamp (c = 4 or c = Hh − 8), so several bands become ready in the same line
-and some may overrun. At 1080p the bands are 132 lines apart and a band with
-four passes takes under 6 lines, so the queue never forms there.
+clock 0. They follow from the rules above. The start and last write with no
+refused clock agree with a simulation of four engines on a textured scene. At
+the bounds the centres set the starts of bands 1 to 5 and the band before sets
+those of bands 6 and 7. Each last write comes 1,090 clocks after its start.
+``search_done`` follows in the clock after the last write of band 7, 1,949
+clocks (6.8 lines) after the start of line 48 with no refused clock, and 3,553
+clocks (12.3 lines) at the bounds. On such a small raster a large offset pushes
+many centres onto the frame clamp (c = 4 or c = Hh − 8), so several bands
+become ready in the same line and some may overrun. At 1080p the bands are 132
+lines apart and a band with four passes takes under 6 lines, so the queue
+never forms there.
 
 The vertical blanking that the matcher needs is the time from the last
-active line to ``search_done``. At zero disparity it is the queue wait of
-band 7 plus its length, 1,949 clocks or 6.8 lines on the test raster with
-four engines. The estimator's fit follows ``search_done`` and sets the larger
-part of the vertical blanking.
+active line to ``search_done``. On the test raster with four engines at zero
+disparity it is 1,949 clocks (6.8 lines) with no refused clock and 3,553
+clocks (12.3 lines) at the bounds. The estimator's fit follows
+``search_done`` and sets the larger part of the vertical blanking.
 
 Unit ports
 ----------
