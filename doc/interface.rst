@@ -342,8 +342,8 @@ minimums* sets out.
      - 17 lines
      -
    * - 192 × 48, 1 pass, 4 engines
-     - 381 clocks (265 with equal search centres in a band)
-     - 25 lines at 265 clocks, 20 at 288, 17 from 300
+     - 381 clocks (269 with equal search centres in a band)
+     - 24 lines at 269 clocks, falling to 20 at 288 and 17 from 300
      - 288 clocks, 17 lines
    * - 192 × 48, 1 pass, 8 engines
      - 588 clocks (406)
@@ -355,7 +355,7 @@ minimums* sets out.
      -
    * - 192 × 48, 2 passes, 4 engines
      - 620 clocks (384)
-     - 20 lines at 384 clocks, 17 from 400
+     - 20 lines at 384 clocks, falling to 17 from 400
      - a line period of its own
 
 .. list-table:: Line period at 1920 × 1080, in clocks
@@ -380,18 +380,18 @@ minimums* sets out.
    * - 6
      - 976
      - 976
-     - 981
-     - 981
+     - 988
+     - 1,013
    * - 7
      - 976
      - 979
-     - 991
-     - 991
+     - 1,006
+     - 1,034
    * - 8
      - 976
      - 994
-     - 1,001
-     - 1,001
+     - 1,025
+     - 1,055
    * - 9
      - 976
      - 1,010

@@ -668,13 +668,13 @@ minimums of the matcher*.
      - V at least
    * - 4
      - 1
-     - 265
+     - 269
      - 1,056
      - 1,093
-     - 4,115
-     - 16
-     - 25
-     - 25
+     - 4,019
+     - 15
+     - 24
+     - 24
    * - 4
      - 1
      - 288

@@ -7,6 +7,7 @@ in every stripe and the same predicted shift; the spread is the distance in rows
 search centre of a band.
 """
 import argparse
+import multiprocessing
 
 import sgc_model as model
 
@@ -22,12 +23,24 @@ def queue_met(width, height, line_period, passes, engines, shift, spread):
     return not timing["overrun"] and not timing["missed"]
 
 
+def cases_met(width, height, period, passes, engines, shifts, spreads):
+    return all(queue_met(width, height, period, passes, engines, shift, spread)
+               for shift in shifts for spread in spreads)
+
+
 def line_period(width, height, passes, engines, shifts, spreads):
-    """Smallest line period at which no band of the cases overruns or misses its selection."""
-    period = width // 2 + 16
-    while not all(queue_met(width, height, period, passes, engines, shift, spread)
-                  for shift in shifts for spread in spreads):
-        period += 1
+    """Smallest line period from which on no band of the cases overruns or misses its selection.
+
+    A window of refused clocks that reaches one more line can make a longer line period fail where a shorter
+    one met, so every line period up to twice the first one that meets is tried as well.
+    """
+    first = width // 2 + 16
+    while not cases_met(width, height, first, passes, engines, shifts, spreads):
+        first += 1
+    period = first
+    for longer in range(first + 1, 2 * first + 1):
+        if not cases_met(width, height, longer, passes, engines, shifts, spreads):
+            period = longer + 1
     return period
 
 
@@ -58,18 +71,34 @@ def blanking(width, height, period, passes, engines, shifts, spreads):
     return needed
 
 
+def full_width(cell):
+    engines, passes = cell
+    period = line_period(1920, 1080, passes, engines, SHIFTS, SPREADS)
+    return period, blanking(1920, 1080, period, passes, engines, SHIFTS, SPREADS)
+
+
+def output_bound_from(height, period, passes, engines, shifts, spreads):
+    """Smallest line period from period on from which the output's 17 lines are enough, up to twice it."""
+    low = period
+    for longer in range(period, 2 * period + 1):
+        if blanking(192, height, longer, passes, engines, shifts, spreads) != model.OUTPUT_DELAY_LINES:
+            low = longer + 1
+    return low
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.parse_args()
+    parser.add_argument("--jobs", type=int, default=8, help="processes for the 1920 x 1080 table (default 8)")
+    args = parser.parse_args()
 
     print("1920 x 1080, every predicted shift and spread: line period and vertical blanking")
     print("engines " + "".join(f"  {passes} pass{'es' if passes > 1 else '  '}" for passes in range(1, 5)))
+    grid = [(engines, passes) for engines in range(4, 13) for passes in range(1, 5)]
+    with multiprocessing.Pool(args.jobs) as pool:
+        cells = dict(zip(grid, pool.map(full_width, grid)))
     for engines in range(4, 13):
-        cells = []
-        for passes in range(1, 5):
-            period = line_period(1920, 1080, passes, engines, SHIFTS, SPREADS)
-            cells.append(f"{period:5d} {blanking(1920, 1080, period, passes, engines, SHIFTS, SPREADS):2d}")
-        print(f"{engines:7d} " + "".join(f"  {cell}" for cell in cells))
+        print(f"{engines:7d} " + "".join(f"  {cells[engines, passes][0]:5d} {cells[engines, passes][1]:2d}"
+                                         for passes in range(1, 5)))
 
     print()
     print("192 x 48 at zero disparity: equal centres, largest spread (3 rows); whole range: shifts -10 to 4, equal")
@@ -78,9 +107,7 @@ def main():
         spread = line_period(192, 48, passes, engines, (0,), (3,))
         whole = line_period(192, 48, passes, engines, SHIFTS, (0,))
         both = ((0,), (0, 3))
-        low = equal
-        while blanking(192, 48, low, passes, engines, *both) != model.OUTPUT_DELAY_LINES:
-            low += 1
+        low = output_bound_from(48, equal, passes, engines, *both)
         at_test = blanking(192, 48, TEST_PERIOD, passes, engines, *both)
         print(f"{passes} pass(es), {engines:2d} engines: equal centres {equal} clocks "
               f"({blanking(192, 48, equal, passes, engines, *both)} lines there), largest spread {spread} "

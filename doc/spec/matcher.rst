@@ -779,7 +779,10 @@ be at least W/2 + 16. The reference model evaluates these rules band by band,
 for given predicted shifts and spreads of centres, with a patch in every stripe,
 which makes every selection its longest. ``python3 model/raster_limits.py``
 prints the figures of this subsection, of the section *Raster minimums* and of
-*Ouarzazate-SGC interface*, section *Raster limits*.
+*Ouarzazate-SGC interface*, section *Raster limits*. Refused clocks are counted
+by the lines that they touch, so a longer line period can fail where a shorter
+one met. Each line period limit is therefore the shortest from which every
+line period, up to twice the limit, meets the rules.
 
 When no centres set a start, the queue alone gives the first condition. With
 Lp the line period in clocks and S the band period (see *Search*), no band
@@ -839,7 +842,7 @@ selections and centres at their bounds.
      - 1
      - 1,093
      - 381
-     - 265
+     - 269
    * - 8
      - 1
      - 1,253
