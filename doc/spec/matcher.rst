@@ -804,7 +804,7 @@ has a bound (r\ :sub:`b` + 8 ≤ Hh − 1),
    T\ :sub:`sel`\ (*a*) + … + T\ :sub:`sel`\ (*b*) ≤ (2 × (r\ :sub:`b` − r\ :sub:`a`) + 9) × Lp
 
 because the first of them cannot start before line 2\ r\ :sub:`a` + 8. A
-band on its own has 9 line periods. The condition binds only on short rasters
+band on its own has 9 line periods. The condition binds on short rasters
 where several bands share a candidate row, such as 64 × 26 at 61 clocks a
 line, where bands 0 to 3 all start at line 16 and band 3 is missed.
 
