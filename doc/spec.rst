@@ -625,13 +625,10 @@ line of band *b*. A band has at least 5 lines from its ready line to its
 deadline, and 11 when all its centres are equal. On the 192 × 48 raster this
 queue rule alone gives Lp ≥ 2S/7 at the largest spread of centres and
 Lp ≥ 4S/21 with equal centres, but at their bounds the centres can set the
-starts, and the limits that result are those of the section *Matcher*,
-subsection *Raster minimums of the matcher*. At 1080p the bands are 132 lines apart and never queue. There
-the bound binds on a band whose lowest centre lies 4 rows above its candidate
-row, whose selection, centres and allowance must fit in the 11 lines from the
-start of its selection to its deadline. W/2 + 16 = 976 clocks is enough with
-four engines at every pass count, and more engines and passes need up to
-1,141 clocks.
+starts. At 1080p the bands are 132 lines apart and never queue, and the
+bounds bind on a single band. The limits that result, and the band that binds
+at 1080p, are those of the section *Matcher*, subsection *Raster minimums of
+the matcher*.
 
 The vertical blanking V, in lines, has three lower bounds:
 

@@ -17,10 +17,18 @@ TEST_PERIOD = 288
 FIT_LIMIT = 6700  # the fit's 6,635 clocks with the margin that the raster limits keep
 
 
-def queue_met(width, height, line_period, passes, engines, shift, spread):
-    timing = model.search_queue(model._uniform_bands(height, shift, engines, spread), width, height, line_period,
-                                1000, passes, engines, slow=True, stated=True)
+def queue(width, height, period, passes, engines, shift, spread, stated=True):
+    """The search queue of one case, at the bounds (stated) or with no refused clock."""
+    return model.search_queue(model._uniform_bands(height, shift, engines, spread), width, height, period, 1000,
+                              passes, engines, slow=stated, stated=stated)
+
+
+def met(timing):
     return not timing["overrun"] and not timing["missed"]
+
+
+def queue_met(width, height, period, passes, engines, shift, spread):
+    return met(queue(width, height, period, passes, engines, shift, spread))
 
 
 def cases_met(width, height, period, passes, engines, shifts, spreads):
@@ -44,16 +52,14 @@ def line_period(width, height, passes, engines, shifts, spreads):
     return period
 
 
-def tail(width, height, period, passes, engines, shift, spread, stated=True):
-    """Band schedule and clocks from the start of line H to search_done."""
-    timing = model.search_queue(model._uniform_bands(height, shift, engines, spread), width, height, period, 1000,
-                                passes, engines, slow=stated, stated=stated)
-    return timing["schedule"], timing["done"] - height * period
+def tail(timing, height, period):
+    """Clocks from the start of line H to search_done."""
+    return timing["done"] - height * period
 
 
-def blanking_parts(width, height, period, passes, engines, shift, spread):
+def blanking_parts(timing, width, height, period):
     """Blanking lines for the searches and for the fit (specification, section Raster minimums)."""
-    _, late = tail(width, height, period, passes, engines, shift, spread)
+    late = tail(timing, height, period)
     searches = late // period + 1 if late > 0 else 0
     fit = -(-(max(late, 0) + FIT_LIMIT - width // 2) // period) - 16
     return late, searches, fit
@@ -64,8 +70,9 @@ def blanking(width, height, period, passes, engines, shifts, spreads):
     needed = None
     for shift in shifts:
         for spread in spreads:
-            if queue_met(width, height, period, passes, engines, shift, spread):
-                _, searches, fit = blanking_parts(width, height, period, passes, engines, shift, spread)
+            timing = queue(width, height, period, passes, engines, shift, spread)
+            if met(timing):
+                _, searches, fit = blanking_parts(timing, width, height, period)
                 lines = max(model.OUTPUT_DELAY_LINES, searches, fit)
                 needed = lines if needed is None else max(needed, lines)
     return needed
@@ -77,11 +84,11 @@ def full_width(cell):
     return period, blanking(1920, 1080, period, passes, engines, SHIFTS, SPREADS)
 
 
-def output_bound_from(height, period, passes, engines, shifts, spreads):
+def output_bound_from(width, height, period, passes, engines, shifts, spreads):
     """Smallest line period from period on from which the output's 17 lines are enough, up to twice it."""
     low = period
     for longer in range(period, 2 * period + 1):
-        if blanking(192, height, longer, passes, engines, shifts, spreads) != model.OUTPUT_DELAY_LINES:
+        if blanking(width, height, longer, passes, engines, shifts, spreads) != model.OUTPUT_DELAY_LINES:
             low = longer + 1
     return low
 
@@ -107,7 +114,7 @@ def main():
         spread = line_period(192, 48, passes, engines, (0,), (3,))
         whole = line_period(192, 48, passes, engines, SHIFTS, (0,))
         both = ((0,), (0, 3))
-        low = output_bound_from(48, equal, passes, engines, *both)
+        low = output_bound_from(192, 48, equal, passes, engines, *both)
         at_test = blanking(192, 48, TEST_PERIOD, passes, engines, *both)
         print(f"{passes} pass(es), {engines:2d} engines: equal centres {equal} clocks "
               f"({blanking(192, 48, equal, passes, engines, *both)} lines there), largest spread {spread} "
@@ -122,7 +129,7 @@ def main():
     for passes, engines, period in ((1, 4, None), (1, 4, TEST_PERIOD), (1, 8, None), (1, 12, None), (2, 4, None)):
         if period is None:
             period = line_period(192, 48, passes, engines, (0,), (0,))
-        late, searches, fit = blanking_parts(192, 48, period, passes, engines, 0, 0)
+        late, searches, fit = blanking_parts(queue(192, 48, period, passes, engines, 0, 0), 192, 48, period)
         allowance = model.allowance_clocks(passes, engines)
         band_period = allowance + 3 + model.write_clocks(engines)
         print(f"{passes} pass(es), {engines:2d} engines at {period} clocks: A {allowance}, S {band_period}, "
@@ -132,7 +139,8 @@ def main():
     print()
     print(f"192 x 48 at {TEST_PERIOD} clocks, four engines, one pass, zero disparity: band, start, last write")
     for stated in (False, True):
-        schedule, late = tail(192, 48, TEST_PERIOD, 1, 4, 0, 0, stated)
+        timing = queue(192, 48, TEST_PERIOD, 1, 4, 0, 0, stated)
+        schedule, late = timing["schedule"], tail(timing, 48, TEST_PERIOD)
         label = "at the bounds" if stated else "no refused clock"
         print(f"{label}: " + ", ".join(f"{band} {start} {write}" for band, start, write in schedule)
               + f"; search_done {late} clocks after the start of line 48")
