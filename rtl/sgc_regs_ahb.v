@@ -43,7 +43,7 @@ module sgc_regs_ahb (
     localparam [1:0] TYPE_READ    = 2'd3;
 
     localparam [23:0] ID_UPPER        = 24'h534743;
-    localparam [7:0]  REVISION        = 8'h41;
+    localparam [7:0]  REVISION        = 8'h51;
     localparam [31:0] CTRL_MASK       = 32'h00000737;
     localparam [31:0] FRAME_SIZE_MASK = 32'h07FF07FF;
 
@@ -171,9 +171,9 @@ module sgc_regs_ahb (
     wire abandon = (bus_state == BUS_WAIT) & ~access_local & core_down & (down_count == DOWN_LIMIT);
 
     // Each request carries a tag that differs from the last one the core served, and the core returns
-    // the tag of every write that it carries out. A write has been carried out when the returned tag
-    // equals its own, which a core reset can no longer change.
-    wire write_served = channel_access & access_write & (served_tag_seen == request_tag);
+    // the tag of every write that it carries out. A write has been carried out when its own request has
+    // been sent and the returned tag equals that request's, which a core reset can no longer change.
+    wire write_served = channel_access & access_sent & access_write & (served_tag_seen == request_tag);
 
     // Request side of the crossing
     always @(posedge gclk or negedge rst_n) begin

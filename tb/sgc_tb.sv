@@ -19,7 +19,7 @@ module sgc_tb;
   localparam logic [11:0] REG_FIT_KEYSTONE = 12'h034;
   localparam logic [11:0] REG_MATCH = 12'h200;
 
-  localparam logic [31:0] ID_VALUE = 32'h53474341;
+  localparam logic [31:0] ID_VALUE = 32'h53474351;
   localparam logic [31:0] CTRL_RESET = 32'h00000203;
   localparam logic [31:0] CTRL_FIELDS = 32'h00000737;
   localparam logic [31:0] FRAME_SIZE_RESET = 32'h04380780;
