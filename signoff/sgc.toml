@@ -41,9 +41,13 @@ fails = "bench"
 patch = "tests/faults/control_reset_at_once.patch"
 fails = "bench"
 
-# Fault of the register file's answer to a write that a core reset overtakes
+# Faults of the register file's answer to a write that a core reset overtakes
 [[fault]]
 patch = "tests/faults/write_served_at_ready.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/write_served_unsent.patch"
 fails = "bench"
 
 # RTL simulation cannot show a reset that cuts a load, so the reset fan-in check stands in for the bench.

@@ -1536,6 +1536,118 @@ module sgc_tb;
           $sformatf("%0d output lines, expected %0d", lines_out - lines_before, (RUN_CUT_CLOCKS + 1) * raster_h));
   endtask
 
+  // Writes taken while the core is in reset. Each follows a write that ended with OKAY, so the crossing still holds
+  // that served request and its tag when the new write comes. The new write's address phase comes 0 to 15 AHB cycles
+  // after core_rst_n falls, too late for the core side to carry it out before its reset, so it must end with the
+  // two-cycle ERROR and change nothing. CTRL and FRAME_SIZE read the served value after the reset, and the
+  // parameters read 0 there, since the reset clears the core's set.
+  localparam int LATE_WRITE_CYCLES = 16;
+
+  // Assert core_rst_n just before a rising edge of ahb_clk and take a write offset cycles after that edge
+  task automatic write_after_core_reset(logic [11:0] address, logic [31:0] data, int offset, output bit error,
+                                        output longint error_delay);
+    real start;
+    longint reset_cycle;
+    int edges = 0;
+    @(negedge ahb_clk);
+    start = $realtime;
+    fork
+      begin
+        repeat (offset) @(negedge ahb_clk);
+        ahb_write(address, data, error);
+      end
+      begin
+        // Fall at the last core_clk falling edge that comes before the rising edge of cycle 0, 30 ns after the start.
+        // This puts the address phase of offset 0 as close after the fall as the input timing allows.
+        @(posedge ahb_clk);
+        @(negedge core_clk);
+        if ($realtime + core_period_ns + 1.5 < start + 30.0)
+          @(negedge core_clk);
+        #1;
+        core_rst_n = 0;
+        reset_cycle = ahb_cycle;
+
+        // Count the rising edges of ahb_clk up to the address phase
+        forever begin
+          @(posedge ahb_clk);
+          if (ahb_hsel && ahb_htrans[1])
+            break;
+          edges++;
+        end
+        check(edges == offset, $sformatf("write %h: address phase %0d AHB cycles after core_rst_n fell, expected %0d",
+                                         address, edges, offset));
+      end
+    join
+    error_delay = transfers[0].error_cycle - reset_cycle;
+  endtask
+
+  task automatic core_reset_before_writes();
+    logic [11:0] addresses [6] = '{REG_CTRL, REG_FRAME_SIZE, REG_OFFSET, REG_ROLL, REG_ZOOM, REG_KEYSTONE};
+    string names [6] = '{"CTRL", "FRAME_SIZE", "PARAM_OFFSET", "PARAM_ROLL", "PARAM_ZOOM", "PARAM_KEYSTONE"};
+    logic [31:0] served [6];
+    logic [31:0] refused [6];
+    start_pattern(1);
+    reset_all();
+    clear_video_state();
+    setup_hold(16'h0000);
+    check_mode = CHECK_NONE;
+
+    // Served and refused values of each register, the parameters also differing by register and offset
+    served[0] = CTRL_HOLD;
+    refused[0] = CTRL_HOLD | 32'h1;
+    served[1] = frame_size_word();
+    refused[1] = {5'd0, 11'd40, 5'd0, 11'd160};
+
+    foreach (addresses[kind]) begin
+      int refused_count = 0;
+      for (int offset = 0; offset < LATE_WRITE_CYCLES; offset++) begin
+        bit error;
+        longint error_delay;
+        string what = $sformatf(" after a %s write %0d AHB cycles into a core reset", names[kind], offset);
+        if (kind >= 2) begin
+          served[kind] = 32'h0040 + 32'(kind << 8) + 32'(offset);
+          refused[kind] = served[kind] + 32'h0400;
+        end
+
+        // Write the served value, then the refused one after core_rst_n falls
+        write_ok(addresses[kind], served[kind]);
+        write_after_core_reset(addresses[kind], refused[kind], offset, error, error_delay);
+        $display("%t %s write %h %0d AHB cycles after core_rst_n fell: %s after %0d waits", $realtime, names[kind],
+                 refused[kind], offset, error ? "ERROR" : "OKAY", transfers[0].waits);
+        check(error, $sformatf("%s write %h %0d AHB cycles after core_rst_n fell, following a served write of %h: %s",
+                               names[kind], refused[kind], offset, served[kind], "expected ERROR, got OKAY"));
+        check(!error || error_delay >= 4,
+              $sformatf("%s write %0d AHB cycles after core_rst_n fell: ERROR %0d cycles after the fall", names[kind],
+                        offset, error_delay));
+
+        // End the reset and read the register back
+        @(negedge core_clk);
+        #1;
+        core_rst_n = 1;
+        repeat (SYNC_STAGES) @(posedge core_clk);
+        if (kind < 2)
+          read_expect(addresses[kind], served[kind], '1, what);
+        else
+          read_parameters(0, 0, 0, 0, what);
+        if (error)
+          refused_count++;
+      end
+      $display("%t %s: %0d of %0d writes taken after core_rst_n fell ended with ERROR", $realtime, names[kind],
+               refused_count, LATE_WRITE_CYCLES);
+    end
+
+    // One write sends the whole written set, which holds the last served values and none of the refused ones
+    write_ok(REG_OFFSET, 32'h0010);
+    fork
+      drive_frames(0, 1);
+      begin
+        wait_video(0, EXPECT_LINE);
+        read_parameters(16'h0010, served[3][15:0], served[4][15:0], served[5][15:0],
+                        " after the writes refused in a core reset");
+      end
+    join
+  endtask
+
   // Writes cut by an AHB reset. The crossing data are held through the reset, so the core takes the whole
   // new set or keeps the whole old one, and once the AHB side has seen the acknowledge the new set is taken.
   localparam logic [31:0] CTRL_RUN_ONLY = 32'h00000201;
@@ -2177,6 +2289,7 @@ module sgc_tb;
           ahb_reset_at_first_sof();
           core_reset_at_control_load();
           core_reset_at_run_write();
+          core_reset_before_writes();
         end
         "reset_ahb": test_reset_ahb();
         "reset_fs": test_reset_fs();
