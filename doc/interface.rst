@@ -314,16 +314,18 @@ blanking*). The output latency sets 17 blanking lines, and the
 searches and the estimator's fit can set more. The tables give the limits for
 the rasters in use. They are derived in the specification, section *Raster
 minimums*, from the section *Matcher*, subsection *Raster minimums of the
-matcher*. Every band of a search takes a fixed number of clocks, and the
-limits take the clocks that the patch selection and the search centres lose to
-other strip accesses at their bound, so each band is taken to start at the
-latest clock that the raster allows. Whether a raster meets the limits
-therefore depends only on the raster, ``N_ENGINES``, ``CTRL.PASSES`` and the
-search centres, never on the traffic inside the block. For another raster the
-rule is the same: with every selection and centre computation at its bound and
-a patch in every stripe, no band may overrun or miss its selection, and the
-last band and the fit must end as the specification's section *Raster
-minimums* sets out.
+matcher*. Every band of a search takes a fixed number of clocks, but the
+patch selection and the search centres lose a varying number of clocks to
+other strip accesses, and the limits hold for every such count from 0 to its
+bound. Counts below their bounds can be the harder case, because a band whose
+centres end early starts its search early, and that search can hold a later
+band's selection until the selection is missed. Whether a raster meets the
+limits therefore depends only on the raster, ``N_ENGINES``, ``CTRL.PASSES``
+and the search centres, never on the traffic inside the block. For another
+raster the rule is the same: with a patch in every stripe and every refused
+count anywhere from 0 to its bound, no band may overrun or miss its
+selection, and the last band and the fit must end as the specification's
+section *Raster minimums* sets out.
 
 .. list-table::
    :header-rows: 1
@@ -346,12 +348,12 @@ minimums* sets out.
      - 24 lines at 269 clocks, falling to 20 at 288 and 17 from 300
      - 288 clocks, 17 lines
    * - 192 × 48, 1 pass, 8 engines
-     - 588 clocks (406)
+     - 588 clocks (458)
      - 17 lines
      -
    * - 192 × 48, 1 pass, 12 engines
-     - 770 clocks (522)
-     - 18 lines at 522 and 523 clocks, 17 from 524
+     - 770 clocks (594)
+     - 17 lines
      -
    * - 192 × 48, 2 passes, 4 engines
      - 620 clocks (384)
@@ -426,8 +428,8 @@ each 192 × 48 row, needs a roll near its register limit on that raster.
 
 The testbench runs the 192 × 48 raster at 288 clocks a line with 17 blanking
 lines. That meets the line period with equal centres and four engines, but
-lies 3 lines below the blanking limit: with the selections and centres at
-their bounds, a frame's fit could end after the generator frame start. In the
+lies 3 lines below the blanking limit: with refused counts within their
+bounds, a frame's fit could end after the generator frame start. In the
 testbench's frames it does not: the workload run checks that
 ``STATUS.FIT_LATE`` stays clear in every frame. The reference model, from
 which the testbench's cases come, decides the timing of each frame with a

@@ -612,11 +612,10 @@ queue start S clocks apart, S = A + 5 + 8 × N for N ≤ 8 and A + 5 + 11 × N
 above. Because the allowance is fixed, the engines' waits in the strip arbiter
 move no band. The patch selection and the centre arithmetic lose clocks to
 other strip accesses within the bounds on v\ :sub:`s` and v\ :sub:`c`, and
-the limits take both at those bounds, so that every band starts at the latest
-clock that they allow. Whether a raster meets the limits therefore follows
-from the raster and the search centres alone. Where the centres set no start,
-bands *a* to *b* run one after another, so for every run of bands in which band
-*b* has a line deadline
+the limits hold for every count from 0 to those bounds. Whether a raster meets
+the limits therefore follows from the raster and the search centres alone.
+Where the centres set no start, bands *a* to *b* run one after another, so for
+every run of bands in which band *b* has a line deadline
 
    (*b* − *a* + 1) × S ≤ (D\ :sub:`b` − n\ :sub:`a`) × Lp
 
@@ -624,11 +623,11 @@ where n\ :sub:`a` is the ready line of band *a* and D\ :sub:`b` the deadline
 line of band *b*. A band has at least 5 lines from its ready line to its
 deadline, and 11 when all its centres are equal. On the 192 × 48 raster this
 queue rule alone gives Lp ≥ 2S/7 at the largest spread of centres and
-Lp ≥ 4S/21 with equal centres, but at their bounds the centres can set the
-starts. At 1080p the bands are 132 lines apart and never queue, and the
-bounds bind on a single band. The limits that result, and the band that binds
-at 1080p, are those of the section *Matcher*, subsection *Raster minimums of
-the matcher*.
+Lp ≥ 4S/21 with equal centres, but the refused clocks of the selections and
+centres can need more. At 1080p the bands are 132 lines apart and never queue,
+and the bounds bind on a single band. The limits that result, and the band
+that binds at 1080p, are those of the section *Matcher*, subsection *Raster
+minimums of the matcher*.
 
 The vertical blanking V, in lines, has three lower bounds:
 
@@ -644,11 +643,11 @@ The vertical blanking V, in lines, has three lower bounds:
 
 On the 192 × 48 raster at zero disparity the bands become ready at lines 24,
 28, 32, 34, 38, 40, 44 and 48, and the queue follows from the matcher's rules.
-The table gives the bounds with equal centres and with the selections and
-centres at their bounds, at the smallest line period that meets the queue and,
-for four engines, at the testbench's 288 clocks. The allowance, band period
-and line periods are those of the matcher's tables in *Search* and *Raster
-minimums of the matcher*.
+The table gives the bounds with equal centres and the latest ``search_done``
+over every refused count from 0 to its bound, at the smallest line period that
+meets the queue and, for four engines, at the testbench's 288 clocks. The
+allowance, band period and line periods are those of the matcher's tables in
+*Search* and *Raster minimums of the matcher*.
 
 .. list-table:: Bounds on the 192 × 48 raster, equal centres at zero disparity
    :header-rows: 1
@@ -668,8 +667,8 @@ minimums of the matcher*.
      - 269
      - 1,056
      - 1,093
-     - 4,019
-     - 15
+     - 4,087
+     - 16
      - 24
      - 24
    * - 4
@@ -683,22 +682,22 @@ minimums of the matcher*.
      - 20
    * - 8
      - 1
-     - 406
+     - 458
      - 1,184
      - 1,253
-     - 6,425
-     - 16
-     - 17
+     - 5,131
+     - 12
+     - 10
      - 17
    * - 12
      - 1
-     - 522
+     - 594
      - 1,312
      - 1,449
-     - 8,930
-     - 18
-     - 14
-     - 18
+     - 7,128
+     - 13
+     - 8
+     - 17
    * - 4
      - 2
      - 384
@@ -711,8 +710,8 @@ minimums of the matcher*.
 
 At 288 clocks four engines therefore need 20 blanking lines, where the fit
 binds, and eight and twelve engines do not meet the queue. The output's 17
-lines bind from 300 clocks with four engines and one pass, from 406 with
-eight, from 524 with twelve and from 400 with four engines and two passes. At
+lines bind from 300 clocks with four engines and one pass, from 458 with
+eight, from 594 with twelve and from 400 with four engines and two passes. At
 the largest spread of centres each of them needs 17 lines at its line period.
 At 1080p every band ends within the frame at the limits, at every engine and
 pass count, so T\ :sub:`tail` is 0 and neither the searches nor the fit need

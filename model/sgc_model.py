@@ -710,17 +710,14 @@ def engine_reads_in(length, passes):
     return min(engine_reads(passes), length // 8 + 7)
 
 
-def refused_clocks(width, height, line_period, first, length, engines, searches=(), extra=0, stated=False,
-                   selections=()):
+def refused_clocks(width, height, line_period, first, length, engines, searches=(), extra=0):
     """Largest number of refused clocks in a window of length clocks of work from clock first.
 
     A refused clock needs another access to the bank asked for: a video-side access to it in an active line
     that the window touches, an engine read to it of a search (start, end, passes) that the window meets, or
-    one of extra other accesses. Each refusal lengthens the window. The count is per bank, or with stated
-    over both banks as the specification bounds it, where every selection (earliest first clock, accesses)
-    that can have begun within the window adds its accesses, at most one a clock of the overlap.
+    one of extra other accesses. Each refusal lengthens the window. The count is per bank.
     """
-    per_line = video_accesses_per_line(width) if stated else video_accesses_per_bank(width)
+    per_line = video_accesses_per_bank(width)
     refused = 0
     while True:
         last = first + length + refused - 1
@@ -729,12 +726,7 @@ def refused_clocks(width, height, line_period, first, length, engines, searches=
         for start, end, passes in searches:
             overlap = min(end, last) - max(start, first) + 1
             if overlap > 0:
-                reads = engine_reads_in(overlap, passes) if stated else engine_reads_per_bank(overlap, passes)
-                bound += min(overlap, engines * reads)
-        for earliest, accesses in selections:
-            overlap = last - max(earliest, first) + 1
-            if overlap > 0:
-                bound += min(overlap, accesses)
+                bound += min(overlap, engines * engine_reads_per_bank(overlap, passes))
         if bound <= refused:
             return refused
         refused = bound
@@ -767,17 +759,15 @@ def centre_clocks(engines):
     return 29 + 77 * engines
 
 
-def search_queue(bands, width, height, line_period, vertical_blanking, passes, engines, slow, stated=False):
+def search_queue(bands, width, height, line_period, vertical_blanking, passes, engines, slow):
     """Band start and last-write clocks from the registered vid_in_sof (clock 0), by the matcher's rules.
 
     The fast bound takes no refused clock in the selection and the centres and the shortest drain of a missed
     selection. The slow bound takes every video-side access of the active lines that they touch, every engine
     access of the searches that they meet, for the centres every access of the selector, and the longest
-    drain. No engine is taken to overrun its allowance. The slow bound counts the accesses to one bank; with
-    stated it counts them over both banks, as the specification bounds v_s and v_c, and gives the centres
-    the accesses of every later selection that can have begun in their clocks.
+    drain. No engine is taken to overrun its allowance. The slow bound counts the accesses to one bank, which
+    is tighter than the specification's bounds on v_s and v_c (raster_limits.py takes those).
     """
-    slow = slow or stated
     half_height = height // 2
     words = (width // 2) // 8
     allowance = allowance_clocks(passes, engines)
@@ -811,7 +801,7 @@ def search_queue(bands, width, height, line_period, vertical_blanking, passes, e
         refused = 0
         if slow:
             refused = refused_clocks(width, height, line_period, chain_first, chain_work + selection, engines,
-                                     searches, stated=stated)
+                                     searches)
         stripes_last = chain_first + chain_work + stripes + refused - 1
         selection_last = chain_first + chain_work + selection + refused - 1
         chain_work += selection
@@ -823,20 +813,14 @@ def search_queue(bands, width, height, line_period, vertical_blanking, passes, e
                 chain_first, chain_work = stopped + 1, missed_selection_clocks(engines, words)
                 refused = 0
                 if slow:
-                    refused = refused_clocks(width, height, line_period, chain_first, chain_work, engines, searches,
-                                             stated=stated)
+                    refused = refused_clocks(width, height, line_period, chain_first, chain_work, engines, searches)
                 selection_last = stopped + chain_work + refused
 
         # centres
         centre_first = max(selection_last, generator_start,
                            previous_start if previous_start is not None else 0) + 2
         centres = centre_clocks(engines)
-        if stated:
-            later = [((2 * later_entry["row"] + 8) * line_period + 1, selector_accesses)
-                     for later_entry in bands if later_entry["band"] > band]
-            centres += refused_clocks(width, height, line_period, centre_first, centres, engines, searches,
-                                      stated=True, selections=later)
-        elif slow:
+        if slow:
             centres += refused_clocks(width, height, line_period, centre_first, centres, engines, searches,
                                       2 * selector_accesses)
 

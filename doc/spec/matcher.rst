@@ -199,9 +199,9 @@ and holds two words ahead of the sample it streams, so it makes at most
 L/8 + 7 reads in L clocks and 4 + 108 × P + 8 in a band. Engine reads can
 refuse no more clocks than their band searches, so with eight engines or
 more a selection can wait for the whole search of a band. A band's start and
-write clocks that depend on v\ :sub:`s` or v\ :sub:`c` vary within these
-bounds, and the raster limits take both at their bounds (see *Raster
-minimums of the matcher*).
+write clocks that depend on v\ :sub:`s` or v\ :sub:`c` vary with them, and
+the raster limits hold for every v\ :sub:`s` and v\ :sub:`c` from 0 to these
+bounds (see *Raster minimums of the matcher*).
 
 The right rows hold row r\ :sub:`b` only until row r\ :sub:`b` + 8
 replaces it, from the registered ``vid_in_sol`` of input line
@@ -240,8 +240,8 @@ meet. That is 337 + v\ :sub:`c` with four engines and 953 + v\ :sub:`c`
 with twelve. For band 0, and for a band that becomes ready as soon as its
 selection ends (s = 4), this time adds to the start. Elsewhere it sets the
 start wherever it outlasts the band before it and the band's ready line,
-which at its bound happens on the test raster (see *Raster minimums of the
-matcher*).
+which happens on the test raster with v\ :sub:`c` near its bound (see
+*Raster minimums of the matcher*).
 
 With *w*\* the patch word, the patch centre in full-resolution centred
 coordinates is
@@ -768,16 +768,20 @@ Raster minimums of the matcher
 
 A band starts at the latest of its ready line, the end of the band before it
 and the end of its centres (see *Search queue*), and its selection and centres
-end later the more of their strip accesses are refused. The raster limits take
-v\ :sub:`s` and v\ :sub:`c` at their bounds (see *Stripes and patch
-selection* and *Search centre*): every selection and every centre computation
-is taken to lose every clock that the bounds allow, so each band starts at the
-latest clock that the raster and its search centres allow. A raster meets the
-limits when, so taken, no selection is missed and every band's allowance ends
-before its deadline, and when it has the vertical blanking below. Lp must also
-be at least W/2 + 16. The reference model evaluates these rules band by band,
-for given predicted shifts and spreads of centres, with a patch in every stripe,
-which makes every selection its longest. ``python3 model/raster_limits.py``
+end later the more of their strip accesses are refused. The raster limits hold
+for every v\ :sub:`s` and v\ :sub:`c` from 0 to their bounds (see *Stripes
+and patch selection* and *Search centre*). Taking every count at its bound does
+not give each band its latest start. A band whose centres lose fewer clocks
+starts its search earlier, and that search can refuse a later band's selection
+in every clock that it overlaps. A raster meets the limits when, for every such
+count, no selection is missed and every band's allowance ends before its
+deadline, and when it has the vertical blanking below. Lp must also be at
+least W/2 + 16. The reference model evaluates these rules band by band, for
+given predicted shifts and spreads of centres, with a patch in every stripe,
+which makes every selection its longest. It keeps the earliest and latest
+clock at which each band's selection ends and its search starts, and bounds
+each count against every search that these ranges let overlap it, so a raster
+that it passes meets the rules. ``python3 model/raster_limits.py``
 prints the figures of this subsection, of the section *Raster minimums* and of
 *Ouarzazate-SGC interface*, section *Raster limits*. Refused clocks are counted
 by the lines that they touch, so a longer line period can fail where a shorter
@@ -797,7 +801,8 @@ band *b* are equal and 5 at the largest spread. Bands with the frame-start
 deadline must end before the next input frame start, which the vertical
 blanking below covers.
 
-The selections give the second condition, with T\ :sub:`sel` at its bound. No
+The selections give the second condition, with T\ :sub:`sel` at its bound for
+the searches that can run beside it. No
 selection is missed when, for every run of bands *a* to *b* in which band *b*
 has a bound (r\ :sub:`b` + 8 ≤ Hh − 1),
 
@@ -824,10 +829,12 @@ lines are 24, 28, 32, 34, 38, 40, 44 and 48 and the deadlines of bands 0 to 3
 are lines 35, 39, 43 and 45. Bands 4 to 7 (c ≥ 11) have the frame-start
 deadline. For the queue alone the binding run is bands 2 and 3 at the largest
 spread, which gives Lp ≥ 2 × S / 7, and bands 0 to 3 with equal centres, which
-gives Lp ≥ 4 × S / 21. At their bounds the centres can bind instead: the centres
-of band *b* start only when band *b* − 1 does, and they meet its search, the
-later selections and the video lines. The table gives the line periods with the
-selections and centres at their bounds.
+gives Lp ≥ 4 × S / 21. The centres can bind instead: the centres of band *b*
+start only when band *b* − 1 does, and they meet its search, the later
+selections and the video lines. With eight engines or more the selections bind
+with equal centres, where a search that starts early can hold a later
+selection until it is missed. The table gives the line periods for every
+refused count from 0 to its bound.
 
 .. list-table:: Line period needed on the 192 × 48 raster at zero disparity
    :header-rows: 1
@@ -847,12 +854,12 @@ selections and centres at their bounds.
      - 1
      - 1,253
      - 588
-     - 406
+     - 458
    * - 12
      - 1
      - 1,449
      - 770
-     - 522
+     - 594
    * - 4
      - 2
      - 2,021
@@ -862,8 +869,8 @@ selections and centres at their bounds.
 The testbench's 288 clocks meet the equal-centre case with four engines. A
 case with more engines or passes needs its own, longer line period. The next
 table shows the queue at 288 clocks, four engines, one pass and zero
-disparity, with no refused clock in the selections and centres, and with both
-at their bounds.
+disparity, with no refused clock in the selections and centres, and the
+latest start over every refused count from 0 to its bound.
 
 .. list-table:: Search queue on the 192 × 48 raster at 288 clocks, four engines, one pass
    :header-rows: 1
@@ -874,7 +881,7 @@ at their bounds.
      - Ready (line)
      - Start (clock)
      - Last write (clock)
-     - Start at the bounds (clock)
+     - Latest start (clock)
      - Deadline (line)
    * - 0
      - 4
@@ -935,12 +942,12 @@ at their bounds.
 
 Clocks count from the input frame start, whose registered ``vid_in_sof`` is
 clock 0. They follow from the rules above. The start and last write with no
-refused clock agree with a simulation of four engines on a textured scene. At
-the bounds the centres set the starts of bands 1 to 5 and the band before sets
-those of bands 6 and 7. Each last write comes 1,090 clocks after its start.
+refused clock agree with a simulation of four engines on a textured scene. In
+the latest starts the centres set those of bands 1 to 5 and the band before
+sets those of bands 6 and 7. Each last write comes 1,090 clocks after its start.
 ``search_done`` follows in the clock after the last write of band 7, 1,949
-clocks (6.8 lines) after the start of line 48 with no refused clock, and 3,553
-clocks (12.3 lines) at the bounds. On such a small raster a large offset pushes
+clocks (6.8 lines) after the start of line 48 with no refused clock, and at
+most 3,553 clocks (12.3 lines). On such a small raster a large offset pushes
 many centres onto the frame clamp (c = 4 or c = Hh − 8), so several bands
 become ready in the same line and some may overrun. At 1080p the bands are 132
 lines apart and a band with four passes takes under 6 lines, so the queue
@@ -948,8 +955,8 @@ never forms there.
 
 The vertical blanking that the matcher needs is the time from the last
 active line to ``search_done``. On the test raster with four engines at zero
-disparity it is 1,949 clocks (6.8 lines) with no refused clock and 3,553
-clocks (12.3 lines) at the bounds. The estimator's fit follows
+disparity it is 1,949 clocks (6.8 lines) with no refused clock and at most
+3,553 clocks (12.3 lines). The estimator's fit follows
 ``search_done`` and sets the larger part of the vertical blanking.
 
 Unit ports
