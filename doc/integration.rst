@@ -100,8 +100,9 @@ For your integration of release 5.0, coming from release 2.0:
   rising edge of ``fs_clk`` after ``fs_rst_n`` falls, and a word offered
   before the second still leaves two cycles later with its data. A write
   that the core side has carried out by the second rising edge of
-  ``core_clk`` after ``core_rst_n`` falls ends with OKAY and reads back, and
-  a write that ends with ERROR has no effect.
+  ``core_clk`` after ``core_rst_n`` falls ends with OKAY, and a write that
+  ends with ERROR has no effect. A ``CTRL`` or ``FRAME_SIZE`` write reads
+  back, and the reset then clears the parameters that a parameter write set.
 - Revision 0x02 is rebuilt from its own commit: check out 3751244 and run
   ``make signoff``, which builds release 1.2 and the revision on its final
   database. ``make eco-views`` of that checkout writes the revision's
@@ -455,7 +456,9 @@ interface*, section *Resets*, is the rule, and the table sums it up.
        and no effect once the AHB side has seen the reset for four
        ``ahb_clk`` cycles, and other accesses are served. A write that the
        core side has carried out by the second rising edge of ``core_clk``
-       after the port falls ends with OKAY and reads back.
+       after the port falls ends with OKAY. A ``CTRL`` or ``FRAME_SIZE``
+       write reads back. The reset then clears the parameters that a
+       parameter write set.
      - The AHB side resends ``CTRL`` and ``FRAME_SIZE`` before any access
        that needs the core, so an access in the first cycle waits and never
        gets ERROR. The core keeps its control set, ``KEYSTONE_LOCK``

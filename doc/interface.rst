@@ -880,8 +880,10 @@ bypassed.
        ends with the two-cycle ERROR and has no effect. An access already
        waiting for the core when the reset comes ends the same way, with two
        exceptions. A write that the core side has carried out by the second
-       rising edge of ``core_clk`` after the port falls ends with OKAY and
-       reads back, even when the reset overtakes its acknowledge. A read
+       rising edge of ``core_clk`` after the port falls ends with OKAY,
+       even when the reset overtakes its acknowledge. A ``CTRL`` or
+       ``FRAME_SIZE`` write reads back. The reset then clears the
+       parameters that a parameter write set. A read
        whose handshake the core side has ended by that edge is served. A
        write that ends with ERROR never has an effect, and every write that
        a frame shows has ended with OKAY. Other accesses are served as
