@@ -255,9 +255,26 @@ proc macro_lead {inst} {
     return $lead
 }
 
+# Hang the macros farthest from their gate first
+# The early nets have room for only a few branches, and a far macro needs one most, since its branch wire
+# is the longest.
+proc gate_distance {inst net} {
+    set pin_box [[$inst findITerm $::line_macro_clock_pin] getBBox]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set box [[$iterm getInst] getBBox]
+        }
+    }
+    expr {abs([$box xMin] - ([$pin_box xMin] + [$pin_box xMax]) / 2) +
+          abs([$box yMin] - ([$pin_box yMin] + [$pin_box yMax]) / 2)}
+}
+set hang_order [lsort -integer -decreasing -index 0 \
+    [lmap {inst original} $line_macros {list [gate_distance $inst $original] $inst $original}]]
+
 set branches {}
 set index 0
-foreach {inst original} $line_macros {
+foreach entry $hang_order {
+    lassign $entry distance inst original
     set buffer [hang_macro $inst $original $index $macro_branch_lead 1]
     dict set branches $index [list $inst $original $buffer $macro_branch_lead]
     incr index

@@ -124,8 +124,9 @@ set line_macro_output_pins A_DOUT*
 # the largest, since each drives up to 2.4 mm of trunk or a macro's clock pin. The flops of a tree with
 # line macros start behind three small buffers, so the branches start ahead of them. The tree builder does
 # not take the delay off the gate's clock: the line store's flops come about 0.76 ns after the other trees'
-# at the slow corner, and hold repair pads the paths into them.
-set macro_branch_lead 0.6
+# at the slow corner, and hold repair pads the paths into them. The line store's read paths set the
+# slow-corner setup, and the lead of 0.7 ns gives them 0.1 ns more than release 5.0's 0.6 ns.
+set macro_branch_lead 0.7
 set macro_branch_buffer sg13g2_buf_16
 set macro_tree_delay {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2}
 set macro_branch_step 0.3
@@ -142,16 +143,16 @@ set scan_end_skew 0.3
 # a nanosecond better than the extracted routes at the slow corner, so setup keeps that much back. Hold
 # repair buffers only the ends below its margin, where the layout tool's hook allows. Sign-off reads
 # fast-corner hold up to 18 ps below the route stage's extraction, at the line-store address flops behind
-# the macro tree delay, so the margin keeps release 2.0's 0.109 ns at sign-off.
+# the macro tree delay, so the margin keeps release 5.0's 0.1305 ns at sign-off.
 set setup_margin 0.4
-set hold_margin 0.14
+set hold_margin 0.15
 
 # Slow-corner hold
 # The block keeps 0.3 ns of hold at the slow corner. The route's ECO stage pads each end under the margin
 # with one small buffer. Sign-off reads hold at the strip macros' data pins up to 0.02 ns below the
-# stage's own extraction, and one buffer does not always reach the margin, so the margin keeps 0.07 ns
-# more, which holds the slow-corner hold of release 2.0.
-set slow_hold_margin 0.37
+# stage's own extraction, and one buffer does not always reach the margin, so the margin keeps 0.09 ns
+# more, which holds the slow-corner hold of release 5.0.
+set slow_hold_margin 0.39
 set hold_pad_cell sg13g2_buf_1
 set hold_repair_options {}
 
@@ -178,8 +179,9 @@ set capacitance_scale [dict create slow 1.12 fast 0.88]
 # Setup repair on the extracted routes
 # The margin keeps the slow-corner setup slack of release 2.0 on every path. At 0.05 ns it left the
 # resampler's bank select, whose long wires the estimates read short, at 0.64 ns, and at 0.8 ns the
-# resampler's output stage read 0.96 ns at sign-off.
-set route_setup_margin 1.1
+# resampler's output stage read 0.96 ns at sign-off. At 1.2 ns the line store's read paths read
+# 1.219 ns at sign-off in trial C of run 32, below release 5.0's 1.234 ns.
+set route_setup_margin 1.25
 
 # Floorplan checks
 set region_utilization_max 0.60
