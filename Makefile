@@ -226,7 +226,7 @@ compare-masks: $(ECO_BUILD)/final.gds $(BUILD)/final.gds
 	    $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --threads $(THREADS) --report $(ECO_BUILD)/masks.txt
 
 # Trial revision on the final layout
-# A revision byte of 0x42 and two spare flops, one on a clock tap, must give a layout that differs in
+# A revision byte of 0x52 and two spare flops, one on a clock tap, must give a layout that differs in
 # metal alone and that the router finishes clean.
 metal-eco-trial:
 	$(MAKE) --no-print-directory compare-cells compare-masks ECO_CHANGE=tests/metal_eco/trial.tcl ECO_BUILD=build/eco-trial

@@ -500,9 +500,9 @@ Register map
    * - 0x000
      - ``ID``
      - RO
-     - 0x53474341
-     - [31:8] block identifier 0x534743, [7:0] revision, 0x41 in release
-       5.0, set by tie cells so that a metal-only change can alter it
+     - 0x53474351
+     - [31:8] block identifier 0x534743, [7:0] revision, 0x51 in release
+       6.0, set by tie cells so that a metal-only change can alter it
        (specification, section *Revisions*)
    * - 0x004
      - ``CTRL``

@@ -1302,10 +1302,16 @@ revision on it adds one.
        trees and crossings timed tighter in the layout
    * - 0x41
      - 5.0
-     - see the README
+     - 847a98d
      - full layer
      - the frame-store relay's reset asserted on ``fs_clk`` edges, and a
        write that the core has loaded ends with OKAY through a core reset
+   * - 0x51
+     - 6.0
+     - see the README
+     - full layer
+     - a write taken at a core reset before its own request has been sent
+       ends with ERROR
 
 Releases 1.0 (commit 3a05fd2) and 1.1 (commit fafe599) read 0x01 as well,
 from logic rather than tie cells, so ``ID`` does not tell them from
@@ -1315,20 +1321,20 @@ The eight bits come from the wrapper ``sgc_revision``, one tie cell a bit
 (``u_regs.u_ahb.u_revision.g_bit[N].g_tie.u_cell``), with the value of the
 parameter ``REVISION`` in ``rtl/sgc_regs_ahb.v``. Synthesis keeps the cells,
 and the placement stage (``flow/spares.tcl``) puts each at the read
-multiplexer cell that it feeds, fixes it and sets ``dont_touch``. At 0x41
-bits 0 and 6 are tie-highs and the other six tie-lows, and the eight
+multiplexer cell that it feeds, fixes it and sets ``dont_touch``. At 0x51
+bits 0, 4 and 6 are tie-highs and the other five tie-lows, and the eight
 cells lie in the north band.
 
 A metal revision changes a bit by moving its load, one input of the read
 multiplexer, onto a cell of the other value among the eight. A tie cell may
 drive up to 8 loads, the fanout limit, so either tie-high can take every bit
 that must read 1 and any tie-low every bit that must read 0. Every low nibble
-of release 5.0, 0x40 to 0x4F, is therefore reachable by metal alone, with
-bit 6 left on its tie-high. For example, 0x42 swaps the loads of
-bits 0 and 1, 0x43 moves the load of bit 1 onto a tie-high, and 0x40 moves
+of release 6.0, 0x50 to 0x5F, is therefore reachable by metal alone, with
+bits 4 and 6 left on their tie-highs. For example, 0x52 swaps the loads of
+bits 0 and 1, 0x53 moves the load of bit 1 onto a tie-high, and 0x50 moves
 the load of bit 0 onto a tie-low. A cell that loses its load keeps its place
 with its output open. The next full-layer revision sets ``REVISION`` to
-0x51.
+0x61.
 
 Revision 0x02, release 1.3, added ``CTRL.KEYSTONE_LOCK`` (the interface,
 section *Register map*, and the estimator, section *Keystone floor*) to

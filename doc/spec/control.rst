@@ -240,9 +240,10 @@ returned by the core side. In the clock in which the core side carries out a
 write (``CTRL``, ``FRAME_SIZE``, a parameter set or a restore), it loads the
 write and returns the write's tag in ``served_tag``, which passes the
 synchronizer ``u_regs.u_served_tag_sync``. ``served_tag`` has no core reset.
-The AHB side ends a write with OKAY, and commits it, once the returned tag
-equals the write's own, when the handshake ends or when it gives up on the
-core. A write that the core side carries out in the clock in which its reset
+The AHB side ends a write with OKAY, and commits it, once it has sent the
+write's own request (``access_sent``) and the returned tag equals that
+request's, when the handshake ends or when it gives up on the core. A write
+that the core side carries out in the clock in which its reset
 asserts therefore ends with OKAY although the reset then holds the
 acknowledge high, and a write that the core side has not carried out ends
 with ERROR and has no effect. A write that ends with ERROR never shows in a

@@ -1,6 +1,6 @@
 # Trial metal-only revision
 
-# Revision byte 0x42
+# Revision byte 0x52
 # Bits 0 and 1 swap the loads of their tie cells.
 set high [[[find_inst {u_regs.u_ahb.u_revision.g_bit[0].g_tie.u_cell}] findITerm L_HI] getNet]
 set low [[[find_inst {u_regs.u_ahb.u_revision.g_bit[1].g_tie.u_cell}] findITerm L_LO] getNet]
