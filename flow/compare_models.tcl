@@ -4,6 +4,7 @@ source [file dirname [info script]]/view_setup.tcl
 set side $::env(VIEW_SIDE)
 set corner $::env(VIEW_CORNER)
 set tolerance_pct 5.0
+set tolerance_ns 0.001
 
 # Ports of each interface
 set interfaces {
@@ -89,7 +90,9 @@ if {$side eq "flat"} {
 }
 
 # Compare the model with flat timing
-# A figure passes within 5% of flat timing. Beyond that, a model that asks more of the chip than flat
+# A figure passes within 5% of flat timing, or within 1 ps where 5% of the figure is less, since a
+# figure near zero, such as a hold of a few picoseconds, is more than 5% off when the model and flat
+# timing are a fraction of a picosecond apart. Beyond that, a model that asks more of the chip than flat
 # timing does (a longer setup or hold, a later latest or earlier earliest output) is marked pessimistic,
 # and one that asks less fails.
 set channel [open $::env(VIEW_FLAT)]
@@ -103,7 +106,7 @@ dict for {port values} $figures {
         set flat_value [dict get [lrange [dict get $flat $port] 1 end] $figure]
         set apart_pct [expr {100.0 * abs($model_value - $flat_value) / max(abs($flat_value), 1e-6)}]
         set more [expr {$figure eq "clock_to_output_min" ? $model_value < $flat_value : $model_value > $flat_value}]
-        if {$apart_pct <= $tolerance_pct} {
+        if {$apart_pct <= $tolerance_pct || abs($model_value - $flat_value) <= $tolerance_ns} {
             set verdict ok
         } elseif {$more} {
             set verdict pessimistic
@@ -120,10 +123,10 @@ foreach line $lines {
     puts "models: $line"
 }
 if {$failures > 0} {
-    puts "models: FAIL $failures figures of the $corner model ask less of the chip than flat timing, by more than $tolerance_pct%"
+    puts "models: FAIL $failures figures of the $corner model ask less of the chip than flat timing, by more than $tolerance_pct% and 1 ps"
     exit 1
 }
 set channel [open $::env(VIEW_OUT) w]
 puts $channel [join $lines \n]
 close $channel
-puts "models: the $corner model is within $tolerance_pct% of flat timing, or pessimistic, at every port"
+puts "models: the $corner model is within $tolerance_pct% or 1 ps of flat timing, or pessimistic, at every port"
