@@ -10,18 +10,18 @@ shapes on its north and south edges, and route over it on TopMetal2 only.
 What is seen at its ports is specified in *Ouarzazate-SGC interface*, and
 this guide does not repeat it.
 
-This guide covers release 5.0, revision 0x41 of the block (commit
-847a98d). Release 5.0 mends two faults at the resets and is a new layout at
-the outline that has been frozen since run 18, with the same supply pins,
-obstructions and layers. The signal pins stay on their edges and layers, but
-every full-layer layout places them again, so take their positions from
-release 5.0's abstract. Each table names the layout that it was measured on:
-run 31, the whole ``make signoff`` of commit 847a98d, is release 5.0's, runs
-25 and 26 are release 2.0's, and run 22, the whole ``make signoff`` of commit
-c2857d7, is release 1.2's. Release 1.2 added spare cell groups inside the
-block and took the low byte of ``ID``, the revision, from tie cells, so that
-a metal-only ECO can mend a fault and show it to software. Neither changes
-what you see at the ports.
+This guide covers release 6.0, revision 0x51 of the block (commit
+cfa067f). Release 6.0 mends one fault of the register file at the core
+reset and is a new layout at the outline that has been frozen since run 18,
+with the same supply pins, obstructions and layers. The signal pins stay on
+their edges and layers, but every full-layer layout places them again, so
+take their positions from release 6.0's abstract. Each table names the layout
+that it was measured on: run 34, the whole ``make signoff`` of the release
+commit, is release 6.0's, runs 25 and 26 are release 2.0's, and run 22, the
+whole ``make signoff`` of commit c2857d7, is release 1.2's. Release 1.2 added
+spare cell groups inside the block and took the low byte of ``ID``, the
+revision, from tie cells, so that a metal-only ECO can mend a fault and show
+it to software. Neither changes what you see at the ports.
 
 Revisions
 =========
@@ -70,23 +70,33 @@ document gives ``CTRL.KEYSTONE_LOCK``.
      - The relay takes ``fs_rst_n`` at the second rising edge of ``fs_clk``,
        and a write that the core has carried out as its reset asserts ends
        with OKAY. Pin positions, views and chain lengths are new.
+   * - 0x51
+     - 6.0, cfa067f
+     - full layer
+     - A write that needs the core, taken while the core is in reset and
+       before its own request has been sent, ends with the two-cycle ERROR
+       and has no effect, where 0x41 ended it with OKAY after a served write.
+       Pin positions and views are new, and the chains keep the lengths of
+       0x41 but link their flip-flops in a new order.
 
-For your integration of release 5.0, coming from release 2.0:
+For your integration of release 6.0, coming from release 2.0:
 
 - The die, the supply pins, the obstructions and the routing layers of the
   abstract are those of every release since run 18, and TopMetal2 stays
   free. Every signal pin keeps its edge, layer and shape, but all except the
-  26 scan and unread AHB pins at the two ends of the north edge have moved
-  along their edges (section *Outline and pins*).
-- Every mask is new, since releases 3.0, 4.0 and 5.0 are each a new
+  26 scan and unread AHB pins at the two ends of the north edge and
+  ``fs_in_data[9]`` have moved along their edges (section *Outline and
+  pins*).
+- Every mask is new, since releases 3.0, 4.0, 5.0 and 6.0 are each a new
   full-layer layout.
 - The committed abstract and timing models (``views/``) are written from
-  the layout of run 31, and ``make views`` writes every view (section
+  the layout of run 34, and ``make views`` writes every view (section
   *Views*).
 - The ``core_clk`` and ``ahb_clk`` chains have new lengths (section
-  *Test*), so test patterns must be generated again from
-  ``scan_chains_cts.txt`` of the release's build.
-- ``ID`` reads 0x53474341. The register map is that of release 2.0, and
+  *Test*), and every full-layer layout links the flip-flops in a new order,
+  so test patterns must be generated again from ``scan_chains_cts.txt`` of
+  the release's build.
+- ``ID`` reads 0x53474351. The register map is that of release 2.0, and
   ``CTRL.KEYSTONE_LOCK`` has the address, reset value and behaviour that it
   had in revisions 0x02 and 0x11. ``STATUS.SEARCH_OVERRUN`` is now also set
   when a band misses its patch selection or a match is written late
@@ -143,14 +153,14 @@ cells and lower-layer wires outside the outline.
 Signal pins stand on the west, east and north edges. The south edge carries
 only supply pins. Pins on the west and east edges are Metal3 shapes of
 0.72 × 0.2 µm, and those on the north edge Metal2 shapes of 0.2 × 0.72 µm.
-The table gives where each interface lies along its edge in release 5.0's
+The table gives where each interface lies along its edge in release 6.0's
 abstract. Positions are pin centres, counted from the south edge for the west
 and east edges and from the west edge for the north edge. Within a group the
 order of the bits was left to the pin placer, so take exact positions from
 the LEF (``sgc_top.lef``). The groups lie on the same edges as in earlier
 releases, but at other positions.
 
-.. list-table:: Signal pins by edge, abstract of run 31 (``views/sgc_top.lef``)
+.. list-table:: Signal pins by edge, abstract of run 34 (``views/sgc_top.lef``)
    :header-rows: 1
    :widths: 10 46 10 34
 
@@ -161,50 +171,49 @@ releases, but at other positions.
    * - West
      - ``vid_in_pair``, ``vid_in_luma``
      - 60
-     - 282.66 to 538.02
+     - 280.98 to 529.62
    * - West
      - ``vid_in_valid``
      - 1
-     - 800.10
+     - 631.26
    * - West
      - ``vid_in_sol``
      - 1
-     - 1,114.26
+     - 1,720.74
    * - West
-     - 70 ``fs_in_data`` pins, with ``vid_in_sof`` (1,618.26) among them
+     - 51 ``fs_in_data`` pins, with ``vid_in_sof`` (2,081.94) and
+       ``core_clk`` (2,138.22) among them
+     - 53
+     - 1,969.38 to 2,139.90
+   * - West
+     - ``fs_in_data[4]``, ``fs_in_data[78]`` and ``fs_in_data[41]``
+     - 3
+     - 2,186.94, 2,223.06 and 2,249.94
+   * - West
+     - the other 90 ``fs_in_data`` pins, with ``core_rst_n`` (2,415.42),
+       ``fs_rst_n`` (2,437.26), ``fs_clk`` (2,438.10) and ``fs_in_valid``
+       (2,438.94) among them
+     - 94
+     - 2,368.38 to 2,522.94
+   * - East
+     - ``vid_out_pair[19:10]``
+     - 10
+     - 1,700.58 to 1,852.62
+   * - East
+     - ``vid_out_pair[39:20]`` and 51 ``fs_out_data`` pins, interleaved
      - 71
-     - 1,464.54 to 1,691.34
-   * - West
-     - ``fs_in_data[85]``, ``fs_in_data[49]``, ``core_clk`` and
-       ``fs_in_data[45]``
-     - 4
-     - 1,876.14, 1,974.42, 2,036.58 and 2,122.26
-   * - West
-     - the other 71 ``fs_in_data`` pins, with ``core_rst_n`` (2,439.78),
-       ``fs_rst_n`` (2,478.42), ``fs_clk`` (2,481.78) and ``fs_in_valid``
-       (2,486.82) among them
-     - 75
-     - 2,370.06 to 2,518.74
+     - 1,934.94 to 2,156.70
    * - East
-     - 70 ``fs_out_data`` pins
-     - 70
-     - 1,463.70 to 1,687.98
+     - ``vid_out_pair[9:0]``, with ``fs_out_data[4]``, ``fs_out_data[78]``,
+       ``fs_out_data[41]``, ``vid_out_sof`` (2,327.22) and ``vid_out_sol``
+       (2,341.50) among them
+     - 15
+     - 2,180.22 to 2,341.50
    * - East
-     - ``vid_out_pair[39:20]``, with ``vid_out_valid`` (2,083.62) and
-       ``fs_out_data[85]``, ``fs_out_data[49]`` and ``fs_out_data[45]``
-       among them
-     - 24
-     - 1,824.90 to 2,264.22
-   * - East
-     - ``vid_out_pair[19:0]`` and 15 ``fs_out_data`` pins, interleaved, with
-       ``vid_out_sol`` (2,363.34) and ``vid_out_sof`` (2,367.54) among them
-     - 37
-     - 2,344.86 to 2,405.34
-   * - East
-     - the other 56 ``fs_out_data`` pins, with ``fs_out_valid`` (2,482.62)
-       among them
-     - 57
-     - 2,406.18 to 2,519.58
+     - ``vid_out_valid`` (2,364.18) and the other 90 ``fs_out_data`` pins,
+       with ``fs_out_valid`` (2,438.94) among them
+     - 92
+     - 2,364.18 to 2,522.94
    * - North
      - ``scan_in[2]`` to ``scan_in[9]``
      - 8
@@ -212,17 +221,18 @@ releases, but at other positions.
    * - North
      - ``scan_en``
      - 1
-     - 1,285.92
+     - 1,300.32
    * - North
-     - AHB ports that the block reads and drives, with ``ahb_clk``
-       (1,908.96), ``ahb_rst_n`` (1,913.76) and ``test_mode`` (1,914.72)
-       among them
-     - 81
-     - 1,595.04 to 1,914.72
+     - ``ahb_hrdata``
+     - 32
+     - 1,622.88 to 1,716.00
    * - North
-     - ``scan_out[0]`` to ``scan_out[17]``
-     - 18
-     - 1,921.44 to 1,937.76
+     - the other AHB ports that the block reads and drives, with
+       ``scan_out[0]`` to ``scan_out[17]`` (1,917.60 to 1,937.76),
+       ``ahb_clk`` (1,972.32), ``ahb_rst_n`` (1,973.28) and ``test_mode``
+       (1,976.16) among them
+     - 67
+     - 1,814.88 to 1,976.16
    * - North
      - ``scan_in[0]``, ``scan_in[1]``, ``scan_in[10]`` to ``scan_in[17]``
      - 10
@@ -250,7 +260,7 @@ shapes per rail on each of the north and south edges, twenty in all. A VDD
 strap and its VSS partner are 38.45 µm apart, centre to centre, and each pair
 lies over one logic channel or over the middle of the first macro column.
 The positions below were read from the DEF of run 18 by script, and those
-of runs 22 and 25 and of release 5.0's abstract (run 31) are the same.
+of runs 22 and 25 and of release 6.0's abstract (run 34) are the same.
 
 .. list-table:: Supply pins, x in µm from the west edge
    :header-rows: 1
@@ -324,7 +334,7 @@ The block has three clocks, asynchronous to each other, each on a port of its
 own. Setup uncertainty is 3% of the period and hold uncertainty 50 ps, and the
 constraints apply a 5% on-chip variation derate, early and late.
 
-.. list-table:: Clocks (``constraints/func.sdc``, pin positions of run 31)
+.. list-table:: Clocks (``constraints/func.sdc``, pin positions of run 34)
    :header-rows: 1
    :widths: 14 26 16 22 22
 
@@ -334,29 +344,29 @@ constraints apply a 5% on-chip variation derate, early and late.
      - Uncertainty, setup / hold
      - Domain
    * - ``core_clk``
-     - west edge, y = 2,036.58 µm
+     - west edge, y = 2,138.22 µm
      - 11.111 ns (90 MHz)
      - 0.334 / 0.05 ns
      - video, matcher, estimator
    * - ``ahb_clk``
-     - north edge, x = 1,908.96 µm
+     - north edge, x = 1,972.32 µm
      - 20 ns (50 MHz)
      - 0.6 / 0.05 ns
      - AHB side of the register file
    * - ``fs_clk``
-     - west edge, y = 2,481.78 µm
+     - west edge, y = 2,438.10 µm
      - 8 ns (125 MHz)
      - 0.24 / 0.05 ns
      - frame-store relay
 
-Each tree was measured on the routed design of run 31 with its extracted
+Each tree was measured on the routed design of run 34 with its extracted
 parasitics at one corner per timing session, because with several corners
 loaded the arrivals mix. The insertion delay of a flip-flop is its clock
 arrival from the port, taken midway between the early and the late arrival,
 which removes the symmetric 5% derate. Skew is the spread of these delays
 over the flip-flops of the tree. Clock gates are not counted as sinks.
 
-.. list-table:: Clock trees of run 31 at the flip-flops (``flow/clock_report.tcl``, ``make views``)
+.. list-table:: Clock trees of run 34 at the flip-flops (``flow/clock_report.tcl``, ``make views``)
    :header-rows: 1
    :widths: 14 10 12 16 16 16 16
 
@@ -370,55 +380,55 @@ over the flip-flops of the tree. Clock gates are not counted as sinks.
    * - ``core_clk``
      - slow
      - 10,471
-     - 2.536 ns
-     - 3.532 ns
-     - 2.870 ns
-     - 0.996 ns
+     - 2.544 ns
+     - 3.569 ns
+     - 2.807 ns
+     - 1.025 ns
    * - ``core_clk``
      - fast
      - 10,471
-     - 1.059 ns
-     - 1.503 ns
-     - 1.218 ns
-     - 0.443 ns
+     - 1.063 ns
+     - 1.492 ns
+     - 1.200 ns
+     - 0.429 ns
    * - ``ahb_clk``
      - slow
      - 228
-     - 0.856 ns
-     - 0.887 ns
-     - 0.878 ns
-     - 0.031 ns
+     - 0.849 ns
+     - 0.873 ns
+     - 0.870 ns
+     - 0.024 ns
    * - ``ahb_clk``
      - fast
      - 228
-     - 0.363 ns
-     - 0.375 ns
-     - 0.372 ns
-     - 0.012 ns
+     - 0.358 ns
+     - 0.373 ns
+     - 0.370 ns
+     - 0.015 ns
    * - ``fs_clk``
      - slow
      - 292
-     - 1.709 ns
-     - 1.752 ns
-     - 1.737 ns
-     - 0.043 ns
+     - 1.807 ns
+     - 1.948 ns
+     - 1.903 ns
+     - 0.142 ns
    * - ``fs_clk``
      - fast
      - 292
-     - 0.761 ns
-     - 0.795 ns
-     - 0.783 ns
-     - 0.034 ns
+     - 0.771 ns
+     - 0.837 ns
+     - 0.820 ns
+     - 0.066 ns
 
-With the derate applied, the earliest ``core_clk`` arrival is 2.410 ns and
-the latest 3.709 ns at the slow corner (1.006 and 1.578 ns at the fast
+With the derate applied, the earliest ``core_clk`` arrival is 2.416 ns and
+the latest 3.747 ns at the slow corner (1.010 and 1.566 ns at the fast
 corner). The latest ``core_clk`` flip-flops are the line store's capture
 registers, which are late by design. The clock-tree stage puts three small
 buffers ahead of the flip-flops of every gated tree that clocks line macros,
 so that each line-store bank's clock arrives no later than its capture
 flip-flops (*Ouarzazate-SGC specification*, section *SRAM read path*). The
 SRAMs are left out of the table. The clock pins of the fifteen macros see
-1.632 to 2.564 ns at the slow corner and 0.698 to 1.114 ns at the fast
+1.527 to 2.585 ns at the slow corner and 0.681 to 1.116 ns at the fast
 corner. In run 22 the sign-off command's mean arrivals, from its own
 extraction, differed from this script's by up to 0.17 ns.
 
@@ -500,7 +510,7 @@ crosses a clock. ``scan_en`` selects the scan inputs and makes every clock
 gate transparent. ``test_mode`` takes each reset straight from its port past
 the synchronizer.
 
-.. list-table:: Scan chains of run 31 (``scan_chains_cts.txt``)
+.. list-table:: Scan chains of run 34 (``scan_chains_cts.txt``)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -623,7 +633,7 @@ must match the netlist's 526 ports.
        Metal1 to TopMetal1 over the die, antenna areas
      - TopMetal2, which stays free
    * - Netlist
-     - routed netlist, 223,760 instances with fill in run 31, 94 antenna
+     - routed netlist, 224,225 instances with fill in run 34, 81 antenna
        diodes among them, and the spare cells
      - supply connections
    * - SDC
@@ -644,9 +654,9 @@ must match the netlist's 526 ports.
    * - Liberty
      - timing model at the slow, typical and fast corners, one session a
        corner, from ``sgc_top_model.sdc``, with the insertion delay of each
-       clock; within 0.2% of flat timing on the 84 figures checked but
-       one, the fast corner's hold at ``ahb_hsel`` (5.8 against 5.7 ps,
-       1.3%), in run 22. The models' sessions take each input of a cell on
+       clock; within 0.42% of flat timing on the 84 figures checked but
+       one, the slow corner's hold at ``ahb_hsel`` (2.2 against 2.4 ps,
+       0.2 ps apart), in run 34. The models' sessions take each input of a cell on
        its own, as flat timing does
      - the crossing bounds, the asynchronous reset inputs and the scan modes
    * - Power
@@ -656,7 +666,7 @@ must match the netlist's 526 ports.
 
 On run 22 the ratios are 10.3% in idle and 39.7% in hold, of a full-load
 standard-cell power of 35.9 mW at the typical corner (``make power``). The
-timing models of run 31 write the reset ports as setup checks against the
+timing models of run 34 write the reset ports as setup checks against the
 clocks of their synchronizers (``ahb_rst_n`` against both ``ahb_clk`` and
 ``core_clk``), and ``scan_en``, ``test_mode`` and the eight unread AHB inputs
 have no arc.
@@ -702,9 +712,11 @@ Sign-off status
 ===============
 
 The block is not signed off. This section gives the sign-off of release
-2.0's layout. Release 5.0's is run 31, the whole ``make signoff`` of commit
-847a98d from a clean checkout with ``--record``, and the run record *Release
-5.0, revision 0x41* gives it.
+2.0's layout. Release 6.0's is run 34, the whole ``make signoff`` of the
+release commit from a clean checkout with ``--record``, and the run record
+*Release 6.0, revision 0x51* gives it. Release 5.0's is run 31, the whole
+``make signoff`` of commit 847a98d, and the run record *Release 5.0,
+revision 0x41* gives it.
 
 Run 25, release 2.0's layout with its whole ``make signoff`` without
 ``--record`` in a working build, ended ``SIGNOFF FAIL`` on the record check
@@ -875,15 +887,15 @@ release of this size leaves out, ran on run 22's GDS and gave no marker
 beyond NW.b1. The kit's density rules, which sign-off does not check, fail on
 the block alone, since it carries no fill (see *Views*).
 
-Metal revisions of release 5.0
+Metal revisions of release 6.0
 ==============================
 
-A fault found after release 5.0 can be mended with the spare cells and wires
+A fault found after release 6.0 can be mended with the spare cells and wires
 alone, and such a revision needs new masks only for the metal and via layers
-that it changes. It starts from release 5.0's final database, which
+that it changes. It starts from release 6.0's final database, which
 ``make gds`` rebuilds from the release's commit, and it leaves the release's
 sources, scripts and constraints as they are, so that they still rebuild that
-database. The first metal revision reads 0x42 (*Ouarzazate-SGC
+database. The first metal revision reads 0x52 (*Ouarzazate-SGC
 specification*, section *Revisions*).
 
 Procedure
@@ -995,7 +1007,7 @@ Comparisons
 
 ``make metal-eco-trial``, one of the checks of ``make signoff``, shows on
 every final layout that a revision can be made. It runs
-``tests/metal_eco/trial.tcl`` into ``build/eco-trial``: revision 0x42 (bits 0
+``tests/metal_eco/trial.tcl`` into ``build/eco-trial``: revision 0x52 (bits 0
 and 1 swap their loads), a spare flop on the AHB reset tree that keeps a 1
 once the AHB-side lock has been set, and a spare flop clocked from the first
 clock tap, which keeps a 1 in the same way once the nearest flop of that
@@ -1030,7 +1042,7 @@ description (the patched copies of the RTL and testbench), its files on the
 revised layout and a ``[frozen]`` table against the release's final layout.
 Its fault entries show that the bench sees the change through the function
 itself, and its ``[[rebuilt]]`` entries hold the committed views to the
-revised layout. For revision 0x42 it would begin as follows, with its
+revised layout. For revision 0x52 it would begin as follows, with its
 ``[[fault]]`` and ``[[rebuilt]]`` entries after the goals::
 
     include = ["signoff/sgc.limits.toml", "signoff/sgc.common.toml"]
@@ -1049,7 +1061,7 @@ revised layout. For revision 0x42 it would begin as follows, with its
     keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
     layers = ["TopVia2", "TopMetal2"]
     except = ["spare_*"]
-    reason = "revision 0x42 changes only the metal and via layers of release 5.0 up to TopMetal1, and its spare flops and clock taps join the clock tree"
+    reason = "revision 0x52 changes only the metal and via layers of release 6.0 up to TopMetal1, and its spare flops and clock taps join the clock tree"
 
     [[goal]]
     figure = "cells_added"
