@@ -1308,7 +1308,7 @@ revision on it adds one.
        write that the core has loaded ends with OKAY through a core reset
    * - 0x51
      - 6.0
-     - see the README
+     - cfa067f
      - full layer
      - a write taken at a core reset before its own request has been sent
        ends with ERROR

@@ -317,6 +317,36 @@ count of markers.
      - 0
      - 1.457
      - `release_5_0.rst <release_5_0.rst>`_
+   * - 32
+     - layouts of the mended RTL (revision 0x51), trials A to D with the line macros hung farthest
+       first and new margins, scratch builds
+     - 1.212
+     - 0.00
+     - 0.147
+     - none
+     - 0
+     - 1.451
+     - `release_6_0.rst <release_6_0.rst>`_
+   * - 33
+     - whole ``make signoff`` from a clean checkout of aca6c57 with ``--record``, trial D of run 32
+       rebuilt byte for byte; its ``make views`` failed the timing-model check
+     - 1.212
+     - 0.00
+     - 0.147
+     - none
+     - 0
+     - 1.451
+     - `release_6_0.rst <release_6_0.rst>`_
+   * - 34
+     - whole ``make signoff`` from a clean checkout of cfa067f with ``--record``, trial D of run 32
+       rebuilt byte for byte; release 6.0
+     - 1.212
+     - 0.00
+     - 0.147
+     - none
+     - 0
+     - 1.451
+     - `release_6_0.rst <release_6_0.rst>`_
 
 From run 17 on, the flow extracts the routes with sign-off's cut resistances and its capacitance
 scales of 1.12 at the slow corner and 0.88 at the fast one, so its slacks read somewhat below
@@ -373,3 +403,6 @@ Release 2.0, revision 0x11, the first full-layer revision, with runs 24 to 26, i
 Release 3.0, revision 0x21, with runs 27 and 28, is recorded in `release_3_0.rst <release_3_0.rst>`_,
 and release 4.0, revision 0x31, its logic laid out again, with run 29 and the trials before it, in
 `release_4_0.rst <release_4_0.rst>`_.
+
+Release 5.0, revision 0x41, with runs 30 and 31, is recorded in `release_5_0.rst <release_5_0.rst>`_,
+and release 6.0, revision 0x51, with runs 32 to 34, in `release_6_0.rst <release_6_0.rst>`_.
