@@ -150,7 +150,9 @@ check::
 
 The hold at ``ahb_hsel`` is 2.4 ps at the slow corner, and the model gives 2.2 ps. A bound of 5% means
 nothing on a figure that small, so commit cfa067f passes a figure within 1 ps of flat timing as well;
-a model that is more than 5% and 1 ps optimistic still fails. ``make views`` with that check on run
+a model that is more than 5% and 1 ps optimistic still fails. The mended check was seen to fail on a
+bad input: with the flat hold at ``ahb_hsel`` raised to 4.4 ps in a copy of run 34's ``slow.flat``, it
+reads the model's 2.2 ps as 49.80% and 2.2 ps optimistic and ends with ``models: FAIL 1 figures``. ``make views`` with that check on run
 33's build passed: every mode's constraints read back sign-off's WNS and TNS within 2%, and the models
 are within 0.42% of flat timing on 83 of the 84 figures, the hold at ``ahb_hsel`` being 0.2 ps apart.
 That ``make views`` ran in a copy of run 33's build folder, and its first attempt there failed on the
