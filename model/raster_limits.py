@@ -33,6 +33,28 @@ class Raster:
         self.selector_accesses = 4 * self.words + 8 * engines + 2
         self.centres = model.centre_clocks(engines)
 
+    def selection_clocks(self, entry):
+        """Clocks of a band's stripes, and of its whole selection."""
+        stripes = model.stripe_clocks(entry, self.engines, self.words)
+        return stripes, stripes + model.band_word_clocks(self.engines)
+
+    def selection_missed(self, entry, stripes_last):
+        """Whether the row that the band's selection reads is replaced before its stripes end."""
+        return entry["row"] + 8 <= self.half_height - 1 and (2 * entry["row"] + 17) * self.period <= stripes_last
+
+    def start_line(self, entry):
+        """First clock at which the band's search may start."""
+        return (2 * entry["highest"] + 16) * self.period + 1
+
+    def overruns(self, entry, end):
+        """Whether a search whose allowance ends at end passes the band's line deadline."""
+        return entry["lowest"] + 13 <= self.half_height - 1 and end >= (2 * entry["lowest"] + 27) * self.period
+
+    def later_selections(self, bands, band):
+        """Earliest first clock and accesses of every selection after band's."""
+        return [(ready_clock(other, self.period) + 1, self.selector_accesses) for other in bands
+                if other["band"] > band]
+
     def accesses(self, first, last, searches, selections=()):
         """Most accesses that can refuse a clock from first to last, as the specification bounds them.
 
@@ -112,29 +134,28 @@ def history(bands, raster, choose):
         selection_first = max(ready_clock(entry, r.period), selection_last) + 1
         if selection_first > selection_last + 1:
             chain_first, chain_work, chain_refused = selection_first, 0, 0
-        stripes = model.stripe_clocks(entry, r.engines, r.words)
-        selection = stripes + model.band_word_clocks(r.engines)
+        stripes, selection = r.selection_clocks(entry)
         spans = [(start, start) for start in searches]
         most = r.refused(chain_first, chain_first, chain_work + selection, spans)
         chain_refused += choose("s", band, most - chain_refused)
         stripes_last = chain_first + chain_work + stripes + chain_refused - 1
         selection_last = chain_first + chain_work + selection + chain_refused - 1
         chain_work += selection
-        if entry["row"] + 8 <= r.half_height - 1 and (2 * entry["row"] + 17) * r.period <= stripes_last:
+        if r.selection_missed(entry, stripes_last):
             return dict(met=False, band=band, schedule=schedule)
 
         # centres
         centre_first = max(selection_last, r.generator_start, previous_start or 0) + 2
-        later = [(ready_clock(other, r.period) + 1, r.selector_accesses) for other in bands if other["band"] > band]
+        later = r.later_selections(bands, band)
         most = r.refused(centre_first, centre_first, r.centres, spans, later)
         earliest = centre_first + r.centres + choose("c", band, most) + 2
         if previous_write is not None:
             earliest = max(earliest, previous_write + 3)
 
         # start and deadline
-        start = max((2 * entry["highest"] + 16) * r.period + 1, earliest)
+        start = max(r.start_line(entry), earliest)
         end = start + r.allowance
-        if entry["lowest"] + 13 <= r.half_height - 1 and end >= (2 * entry["lowest"] + 27) * r.period:
+        if r.overruns(entry, end):
             return dict(met=False, band=band, schedule=schedule)
         searches.append(start)
         previous_start, previous_write = start, end + r.writes
@@ -165,8 +186,7 @@ def latest(bands, raster, exact=True, limits=None):
     for entry in bands:
         band = entry["band"]
         ready = ready_clock(entry, r.period)
-        stripes = model.stripe_clocks(entry, r.engines, r.words)
-        selection = stripes + model.band_word_clocks(r.engines)
+        stripes, selection = r.selection_clocks(entry)
         chain.append((ready, selection, selection_low, selection_high))
 
         # selection, from each band whose selection can begin at its own ready clock
@@ -180,11 +200,11 @@ def latest(bands, raster, exact=True, limits=None):
             if before_high < ready_first:
                 break
         selection_low = max(ready, selection_low) + selection
-        if entry["row"] + 8 <= r.half_height - 1 and (2 * entry["row"] + 17) * r.period <= stripes_high:
+        if r.selection_missed(entry, stripes_high):
             return dict(met=False, band=band, schedule=schedule, ranges=ranges)
 
         # centres
-        later = [(ready_clock(other, r.period) + 1, r.selector_accesses) for other in bands if other["band"] > band]
+        later = r.later_selections(bands, band)
         first_low = max(selection_low, r.generator_start, previous[0] if previous else 0) + 2
         first_high = max(selection_high, r.generator_start, previous[1] if previous else 0) + 2
         earliest_low = first_low + r.centres + 2
@@ -194,14 +214,13 @@ def latest(bands, raster, exact=True, limits=None):
             earliest_high = max(earliest_high, previous[1] + r.allowance + r.writes + 3)
 
         # start and deadline
-        ready_line = (2 * entry["highest"] + 16) * r.period + 1
+        ready_line = r.start_line(entry)
         previous = (max(ready_line, earliest_low), max(ready_line, earliest_high))
         if limits and band in limits:
             previous = (max(previous[0], limits[band][0]), min(previous[1], limits[band][1]))
             if previous[0] > previous[1]:
                 return dict(met=True, done=None, schedule=schedule)
-        deadline = (2 * entry["lowest"] + 27) * r.period
-        if entry["lowest"] + 13 <= r.half_height - 1 and previous[1] + r.allowance >= deadline:
+        if r.overruns(entry, previous[1] + r.allowance):
             return dict(met=False, band=band, schedule=schedule, ranges=ranges)
         ranges.append(previous)
         searches.append(previous)
