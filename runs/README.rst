@@ -318,8 +318,9 @@ count of markers.
      - 1.457
      - `release_5_0.rst <release_5_0.rst>`_
    * - 32
-     - layouts of the mended RTL (revision 0x51), trials A to D with the line macros hung farthest
-       first and new margins, scratch builds
+     - layouts of the mended RTL (revision 0x51) from commit 106a105's sources, trials A to D with the
+       line macros hung farthest first and new margins (trial D's scripts are commit 4d0c336's), scratch
+       builds
      - 1.212
      - 0.00
      - 0.147
