@@ -13,6 +13,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import sgc_model as model  # noqa: E402
+import raster_limits  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -887,6 +888,53 @@ def case_negative_products():
     return case
 
 
+def case_wide_roll():
+    # The raster limit of 1920 x 32 for every predicted shift and spread (interface, section Raster limits)
+    width, height = 1920, 32
+    shifts, spreads = raster_limits.SHIFTS, raster_limits.SPREADS
+    period = raster_limits.line_period(width, height, 1, model.N_ENGINES, shifts, spreads)
+    blanking = raster_limits.blanking(width, height, period, 1, model.N_ENGINES, shifts, spreads)
+    case = Case("wide_roll", "Roll and zoom written as start values on the full-width raster at its raster limit, "
+                "UPDATE clear: the zoom moves the predicted column of the patches by up to a word either way, so "
+                "many lie near a rounding step of the column shift, where an error in a product of the search "
+                "centre's column moves the search.", model.Scene(77), width=width, height=height,
+                line_period=period, vertical_blanking=blanking)
+    case.note(f"{width} x {height} at {model.N_ENGINES} engines and one pass: raster limit {period} clocks with "
+              f"{blanking} blanking lines for every predicted shift and spread (model/raster_limits.py)")
+    real = (0.0, 0.01, 0.015, 0.0)
+    closed_loop(case, update=0, alpha_shift=1, start=model.parameters_from_real(*real))
+    for frame in range(2):
+        case.frame(real, parallax=2.0, **loop_expect(frame, 2, extra=True))
+    first = case.records[0]["search"]
+    if first["overrun"] or first["abandoned"] or first["missed"]:
+        raise ValueError(f"wide_roll: frame 0 overruns bands {sorted(first['overrun'])}, misses bands "
+                         f"{sorted(first['missed'])} and abandons bands {sorted(first['abandoned'])}")
+
+    # Count the selected patches whose predicted column lies within 1/4 word of a rounding step of the shift,
+    # on each side of it, and the spread of the shifts
+    below, above, shifts, bands = 0, 0, set(), set()
+    for entry in first["bands"]:
+        for patch in entry["patches"]:
+            if not patch.selected:
+                continue
+            shifts.add((patch.column_prediction + 2048) >> 12)
+            step = (patch.column_prediction + 2048) % 4096
+            if step < 1024:
+                above += 1
+                bands.add(entry["band"])
+            elif step >= 3072:
+                below += 1
+                bands.add(entry["band"])
+    if below < 4 or above < 4 or len(bands) < 6 or len(shifts) < 3:
+        raise ValueError(f"wide_roll: {below} patches below and {above} above a rounding step in bands "
+                         f"{sorted(bands)}, column shifts {sorted(shifts)}")
+    case.note(f"frame 0: column shifts of the selected patches {min(shifts)} to {max(shifts)} words; within 1/4 "
+              f"word of a rounding step: {below} below it and {above} above it, in bands "
+              f"{', '.join(str(band) for band in sorted(bands))}")
+    note_loop(case, lambda frame: true_parameters(real))
+    return case
+
+
 VIDEO_CASES = [case_idle, case_hold, case_keystone, case_limits, case_limits_wide, case_line_zero, case_bank_conflict,
                case_narrow, case_short_line]
 LOOP_CASES = [
@@ -909,6 +957,7 @@ LOOP_CASES = [
     case_selection_bound,
     case_wide_queue,
     case_tall_bands,
+    case_wide_roll,
     case_write_meets_fit,
 ]
 

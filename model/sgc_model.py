@@ -366,6 +366,7 @@ class Patch:
         self.row = None
         self.centre_row = None
         self.centre_column = None
+        self.column_prediction = None  # predicted column offset in 1/4096 word, before rounding
         self.x = 0
         self.y = 0
         self.valid = False
@@ -419,6 +420,7 @@ def select_patches(right_half, width, height, engines, params):
             kx = (k * x) >> 11
             dyp = t + ((r * x) >> 12) + ((z * y) >> 12) + ((kx * y) >> 11)
             dxp = ((z * x) >> 12) - ((r * y) >> 12) + ((kx * x) >> 11)
+            patch.column_prediction = dxp
             shift = min(max((dyp + 256) >> 9, -10), 4)
             patch.centre_row = min(max(top - shift, 4), half_height - 8)
             patch.centre_column = 8 * min(max(patch.word - ((dxp + 2048) >> 12), 0), words - 1)

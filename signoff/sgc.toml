@@ -32,6 +32,11 @@ fails = "bench"
 patch = "tests/faults/selector_first.patch"
 fails = "bench"
 
+# A fault of the search centres that the full-width roll case must see
+[[fault]]
+patch = "tests/faults/band_step_down.patch"
+fails = "bench:run/test=search"
+
 # Faults of the frame decisions and of the resets of the register file's core side
 [[fault]]
 patch = "tests/faults/fit_at_frame_start.patch"

@@ -2319,6 +2319,7 @@ module sgc_tb;
           run_case("selection_bound");
           run_case("wide_queue");
           run_case("tall_bands");
+          run_case("wide_roll");
         end
         "hold_to_run": begin
           run_case("hold_to_run");
