@@ -912,12 +912,12 @@ def case_wide_roll():
 
     # Count the selected patches whose predicted column lies within 1/4 word of a rounding step of the shift,
     # on each side of it, and the spread of the shifts
-    below, above, shifts, bands = 0, 0, set(), set()
+    below, above, column_shifts, bands = 0, 0, set(), set()
     for entry in first["bands"]:
         for patch in entry["patches"]:
             if not patch.selected:
                 continue
-            shifts.add((patch.column_prediction + 2048) >> 12)
+            column_shifts.add((patch.column_prediction + 2048) >> 12)
             step = (patch.column_prediction + 2048) % 4096
             if step < 1024:
                 above += 1
@@ -925,11 +925,11 @@ def case_wide_roll():
             elif step >= 3072:
                 below += 1
                 bands.add(entry["band"])
-    if below < 4 or above < 4 or len(bands) < 6 or len(shifts) < 3:
+    if below < 4 or above < 4 or len(bands) < 6 or len(column_shifts) < 3:
         raise ValueError(f"wide_roll: {below} patches below and {above} above a rounding step in bands "
-                         f"{sorted(bands)}, column shifts {sorted(shifts)}")
-    case.note(f"frame 0: column shifts of the selected patches {min(shifts)} to {max(shifts)} words; within 1/4 "
-              f"word of a rounding step: {below} below it and {above} above it, in bands "
+                         f"{sorted(bands)}, column shifts {sorted(column_shifts)}")
+    case.note(f"frame 0: column shifts of the selected patches {min(column_shifts)} to {max(column_shifts)} words; "
+              f"within 1/4 word of a rounding step: {below} below it and {above} above it, in bands "
               f"{', '.join(str(band) for band in sorted(bands))}")
     note_loop(case, lambda frame: true_parameters(real))
     return case
