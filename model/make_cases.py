@@ -917,8 +917,9 @@ def case_wide_roll():
         for patch in entry["patches"]:
             if not patch.selected:
                 continue
-            column_shifts.add((patch.column_prediction + 2048) >> 12)
-            step = (patch.column_prediction + 2048) % 4096
+            rounded = patch.column_prediction + 2048
+            column_shifts.add(rounded >> 12)
+            step = rounded % 4096
             if step < 1024:
                 above += 1
                 bands.add(entry["band"])
