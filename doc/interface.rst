@@ -446,11 +446,13 @@ A raster below these limits can cost matches, never video:
   word of its stripe.
 * A search that runs past its band's fixed allowance is written as a late
   match, invalid with zero dy, sad and confidence, while the other matches of
-  the band keep their fields, and ``STATUS.SEARCH_OVERRUN`` is set. The
-  longest searches measured lie at least 72 clocks within the allowance,
-  from 4 to 12 engines with one or four passes, on the 192 × 48 raster and
-  at full width with a line period of 976 clocks, so a late match is not
-  expected at a raster within the limits.
+  the band keep their fields, and ``STATUS.SEARCH_OVERRUN`` is set. With
+  four or eight engines, the longest searches measured lie at least 72
+  clocks within the allowance, so a late match is not expected at a raster
+  within the limits. With twelve engines at full width, an engine's waits
+  for the strip can lengthen its search by hundreds of clocks, so a late
+  match can occur at a raster within the limits. Five to seven and nine to
+  eleven engines were not measured, and a late match is not ruled out there.
 * A frame is partial when the next ``vid_in_sof`` is registered no later than
   the clock after its last band's last match-list write, with ``CTRL.RUN`` 1
   or 0. Its remaining bands are abandoned, and its fit is skipped

@@ -375,7 +375,8 @@ centre reads). Among the engines the first requester at or after the bank's
 pointer, in the order 0 to N − 1, is served, and the pointer moves to the
 engine after it. An engine waits only when other engines or video-side
 accesses hold the bank of its next word, so its search varies in length by
-some tens of clocks.
+some tens of clocks with four or eight engines, and by hundreds of clocks with
+twelve at full width.
 
 To keep the matcher's timing independent of these waits, every band is given
 the same number of clocks. Its allowance ends exactly A clocks after its
@@ -390,11 +391,14 @@ constant, 64 clocks cover the streaming of the re-read of row offset
 *d*\* − 1, and its refill and waits come out of the margin that the other
 terms leave.
 
-The longest searches measured lie at least 72 clocks below A. They include
-full width at the shortest line period of 976 clocks, where the video side
-takes the most strip cycles, so a late match is not expected at a raster
-within the limits. The waits have no proven bound, however, and a late match
-that does occur is reported as above.
+With four or eight engines, the longest searches measured lie at least 72
+clocks below A, also at full width with the shortest line period of 976
+clocks, where the video side takes the most strip cycles, so a late match is
+not expected at a raster within the limits. With twelve engines at full width,
+an engine's waits can lengthen its search past A at a raster within the
+limits. Five to seven and nine to eleven engines were not measured, and a
+late match is not ruled out there. The waits have no proven bound, and a late
+match is reported as above.
 
 .. list-table:: Longest search in simulation, re-read included
    :header-rows: 1
@@ -418,7 +422,7 @@ that does occur is reported as above.
    * - 12
      - 1
      - 1,046
-     - 1,203
+     - —
      - 1,312
    * - 4
      - 4
@@ -433,12 +437,13 @@ that does occur is reported as above.
    * - 12
      - 4
      - 3,594
-     - 4,357
+     - —
      - 4,864
 
 The 192 × 48 figures are taken at 288 clocks a line with one pass and at
 1,200 with four, over six textured scenes with offsets of up to 3 lines and
-parallax of up to 7 pixels (three scenes with four passes).
+parallax of up to 7 pixels (three scenes with four passes). With twelve
+engines a full-width search can reach A, so that column gives none (—).
 
 The writes take 8 clocks a stripe, or 11 with ranking (N > 8). With
 t\ :sub:`s` the start clock, the word of stripe *e* is written at
