@@ -112,9 +112,9 @@ With the engines ahead of the selector the longest searches measured, re-read in
 72 clocks below the allowance (specification, section *Matcher*, table *Longest search in
 simulation*), at 4 to 12 engines with one or four passes, at 192 × 48 and at 1920 × 64 with 976 clocks a
 line. No late match, missed selection or overrun came in those runs. These were scratch builds with
-prints, not kept. The specification's table no longer gives the twelve-engine figures at 1920 × 64,
-1,203 and 4,357 clocks with one and four passes, since a full-width search with twelve engines can
-reach the allowance.
+prints, not kept, and the table came in with commit bb39b95. Its twelve-engine figures at 1920 × 64,
+1,203 and 4,357 clocks with one and four passes, have since left it (specification, section
+*Matcher*, subsection *Search*).
 
 Layout
 ------

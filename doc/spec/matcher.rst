@@ -442,8 +442,8 @@ match is reported as above.
 
 The 192 × 48 figures are taken at 288 clocks a line with one pass and at
 1,200 with four, over six textured scenes with offsets of up to 3 lines and
-parallax of up to 7 pixels (three scenes with four passes). With twelve
-engines a full-width search can reach A, so that column gives none (—).
+parallax of up to 7 pixels (three scenes with four passes). The full-width
+column gives no figure for twelve engines (—), for the reason above.
 
 The writes take 8 clocks a stripe, or 11 with ranking (N > 8). With
 t\ :sub:`s` the start clock, the word of stripe *e* is written at
